@@ -15,15 +15,18 @@ technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.map_file = os.path.join(platform, "sg13g2.map")
-lefdef.lef_files = [
+lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
 ] + [os.path.join(sram, "lef", macro + ".lef") for macro in macros]
 layouts = [os.path.join(platform, "gds", "sg13g2_stdcell.gds")]
 layouts += [os.path.join(sram, "gds", macro + ".gds") for macro in macros]
 if design == "fdec":
-    lefdef.lef_files.append(os.path.join(lane, "views", "fdec_lane.lef"))
+    lef_files.append(os.path.join(lane, "views", "fdec_lane.lef"))
     layouts.append(os.path.join(lane, "final.gds"))
+
+# the list is set whole: the configuration hands out a copy of it
+lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 1
 options.lefdef_config = lefdef
@@ -31,6 +34,13 @@ options.lefdef_config = lefdef
 layout = pya.Layout()
 layout.read(os.path.join(build, "final.def"), options)
 top_index = layout.cell(design).cell_index()
+
+# a macro missing from the LEFs is read as an empty cell, and its flipped instances land off by its size
+unsized = sorted({instance.cell.name for instance in layout.cell(design).each_inst()
+                  if instance.cell.bbox().empty() and not instance.cell.name.startswith("VIA_")})
+if unsized:
+    print("gds: no LEF for " + " ".join(unsized))
+    sys.exit(1)
 
 # cells of the DEF are emptied and filled from the kit's and the blocks' layouts
 for cell in layout.each_cell():

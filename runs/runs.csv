@@ -10,7 +10,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-25-lane-signoff-1,fdec_lane,signoff,9506406,0.153,0.000,0.116,0,0,311224,"first full sign-off of the routed lane: 26 checks pass; electrical fails on SRAM pin capacitance (A_DOUT up to 82 fF of 64) and A_DIN slew (0.634 of 0.595 ns); IR 0.06%; 32.3 mW at the workload"
 2026-12-25-fdec_lane-route-4,fdec_lane,final,1b8d02d,0.148,0.000,0.084,0,0,312681,"slew and capacitance repaired again after hold repair with 30% margins; 345 hold cells (1.80%); detailed route 455 s, 0 violations"
 2026-12-25-lane-signoff-2,fdec_lane,signoff,1b8d02d,0.148,0.000,0.084,0,0,312681,"second full sign-off on route-4: 28 checks pass, electrical 37 of 37; only record fails (no row in runs/signoff.csv)"
-2026-12-25-fdec_lane-route-5,fdec_lane,final,1b8d02d,0.243,0.000,0.076,0,0,311003,"read data registers fixed beside their SRAM pins before global placement (208); detailed route 423 s, 0 violations, no slew or capacitance miss at the slow corner; not signed off"
+2026-12-25-fdec_lane-route-5,fdec_lane,final,1b8d02d,0.243,0.000,0.076,0,0,311003,"read data registers fixed beside their SRAM pins before global placement (208); detailed route 423 s, 0 violations, no slew or capacitance miss at the slow corner; 299 hold cells (1.60%); signed off as lane-signoff-3"
 2026-12-25-fdec-cts-1,fdec,cts,9506406,-1.606,-55.98,-3.937,,,1010011,"views of the placed lane (clk pin 5.03 pF, no insertion delay): 850 delay buffers, insertion 7.1 to 13.0 ns; discarded"
 2026-12-25-fdec-cts-2,fdec,cts,9506406,-0.391,-0.837,-0.210,,,983497,"views of the routed lane: top registers 3.13 to 3.42 ns, lane pins 1.93 to 2.00 ns, sample buffers 2.00 to 2.05 ns; 136 delay buffers; placement parasitics"
 2026-12-25-fdec-repair-1,fdec,repair,9506406,-2.272,-8.429,0.137,,,1037706,"hold margin 0.15: 3,316 hold buffers on scan shift paths, legalization +14% HPWL; read multiplexers of u_spectrum_buffer 2.3 ns short"
@@ -20,3 +20,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-25-fdec-grt-4,fdec,grt,1b8d02d,-0.715,-2.482,-0.011,0,,1008113,"top placed from the lane with read registers beside the SRAMs; one u_spectrum_buffer read path -0.368 after repair (stretched multiplexer nets); -0.514 with placement parasitics, route not started"
 2026-12-25-fdec-grt-5,fdec,grt,1b8d02d,0.018,0.000,-0.039,0,,1007335,"full setup repair with margin 0.3 after the hold buffers are legal (+0.272 after repair); 1,019 + 188 hold buffers; global route estimate +0.018; 25.5% of capacity"
 2026-12-25-top-route-1,fdec,final,2e509e2,-2.065,-46.455,0.020,0,0,1007427,"first routed top with four lanes and a GDS; every failing path is the Y reorder buffer's one-cycle 64-to-1 read across the spine; sign-off not run"
+2026-12-25-lane-signoff-3,fdec_lane,signoff,4542490,0.243,0.000,0.076,0,0,311003,"full sign-off of route-5 (read registers beside the SRAM pins): SIGNOFF PASS, 29 checks"
+2026-12-25-fdec-grt-6,fdec,grt,4542490,-0.722,-1.368,0.011,0,,1043425,"chain nets renamed, register port clock tapped for test mode, slew limit 0.6 ns after the tree (1,855 buffers); 0.05 adjustment above Metal3 after Metal5 overflowed (59) at 0.15; read multiplexer of u_spectrum_buffer short; route not started"
+2026-12-25-fdec-route-2,fdec,final,4542490,-4.224,-28.70,-0.044,0,0,1043605,"taken through with ROUTE_WNS_LIMIT=-1; u_spectrum_buffer read paths; scan shift hold -1.017 -> -0.044 ns fast; 1,302 hold cells (2.04%); detailed route 1,379 s on 8 threads; ECO on the extracted layout stopped in incremental global route"

@@ -35,33 +35,30 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
-global_route -congestion_report_file $build/grt_congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $build/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
 # Hold by the routed estimate, below the margin of the repair after the tree so that only what the
-# routes took is added; then slew and capacitance with 30% kept, and setup by sizing alone, since
-# this estimate reads about 0.55 ns worse than the extracted layout and buffers would be placed for
-# wires that are not there. Legalizing the hold buffers of the top's reorder buffers had stretched
-# the read multiplexers' nets, which read 1.5 ns short until sized. The moved cells are routed again.
+# routes took is added; then slew and capacitance with 30% kept, and setup with no margin, since this
+# estimate reads about 0.55 ns worse than the extracted layout. The reorder buffers' read
+# multiplexers gather 64 words spread across the spine, and their single-strength and-or gates
+# (a22oi_1, nand4_1) drove 0.13 pF at over 1.6 ns, which only a buffer mends. The moved cells are
+# routed again. The flow's slew limit of 0.6 ns is left to the repair after the tree: read against
+# this estimate it added 278 buffers, and the incremental route after them ran for over 20 minutes.
 set scan_enable [scan_enable_pin]
-set test_mode [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" \
-  [get_fanin -to [get_pins u_reg_clock_mux.u_cell/S] -flat -only_cells -trace_arcs all]] -filter "direction == output"]
 unset_case_analysis $scan_enable
-unset_case_analysis $test_mode
-set_max_transition 0.6 [current_design]
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_hold.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -verbose
+repair_timing -setup -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 set_case_analysis 0 $scan_enable
-set_case_analysis 0 $test_mode
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

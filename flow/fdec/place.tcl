@@ -24,19 +24,26 @@ if {$::env(STAGE) eq "gpl"} {
 
   # ends of the top's own chains 8 to 15, a buffer for each port where its wire leaves the south
   # channel, so that the stitcher finds them by name; added after global placement, since its
-  # repair would take out buffers that drive nothing yet
+  # repair would take out buffers that drive nothing yet; their nets are named apart from them, since
+  # a netlist reader refuses a wire and a cell of one name
   set buffer [[ord::get_db] findMaster sg13g2_buf_2]
   for {set chain 0} {$chain < 8} {incr chain} {
     set port_in [$block findBTerm "scan_in\[[expr {$chain + 8}]\]"]
     set head [odb::dbInst_create $block $buffer chain_in_$chain]
     [$head findITerm A] connect [$port_in getNet]
-    [$head findITerm X] connect [odb::dbNet_create $block chain_in_$chain]
+    [$head findITerm X] connect [odb::dbNet_create $block chain_in_${chain}_net]
 
     release_port "scan_out\[[expr {$chain + 8}]\]"
     set port_out [$block findBTerm "scan_out\[[expr {$chain + 8}]\]"]
+
+    # The last port keeps the tie net, which synthesis named after the first (scan_out[8]), and a
+    # netlist writes that name as the first port's bit, which then has two drivers. It is renamed.
+    if {[[$port_out getNet] getName] ne [$port_out getName]} {
+      [$port_out getNet] rename "[$port_out getName]_chain"
+    }
     set tail [odb::dbInst_create $block $buffer chain_out_$chain]
     [$tail findITerm X] connect [$port_out getNet]
-    [$tail findITerm A] connect [odb::dbNet_create $block chain_out_$chain]
+    [$tail findITerm A] connect [odb::dbNet_create $block chain_out_${chain}_net]
 
     foreach {inst port} [list $head $port_in $tail $port_out] {
       set pin [[lindex [$port getBPins] 0] getBBox]

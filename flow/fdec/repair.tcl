@@ -3,16 +3,10 @@ source flow/fdec/setup.tcl
 load_stage cts
 report_stage cts
 
-# Scan enable and test mode are left free here. Free scan enable gives the shift paths from flop to
-# flop along a chain their hold repair. With test mode set, the register port's flops run on clk
-# through their clock mux, 1 ns behind the core's flops at the fast corner, and their capture and
-# shift paths from the core need hold repair too. The sign-off holds both by case analysis in each
-# mode.
+# Scan enable is left free here, so that the shift paths from flop to flop along a chain get hold
+# repair too. The sign-off holds it low or high by case analysis in each mode.
 set scan_enable [scan_enable_pin]
-set test_mode [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" \
-  [get_fanin -to [get_pins u_reg_clock_mux.u_cell/S] -flat -only_cells -trace_arcs all]] -filter "direction == output"]
 unset_case_analysis $scan_enable
-unset_case_analysis $test_mode
 
 # A slew limit of 0.6 ns for the flow alone, under the kit's 2.5 ns. The reorder buffers' select nets
 # run side by side across their flop arrays, and extraction gave them twice the estimated capacitance:
@@ -46,7 +40,6 @@ detailed_placement
 check_placement -verbose
 
 set_case_analysis 0 $scan_enable
-set_case_analysis 0 $test_mode
 estimate_parasitics -placement
 report_stage repair
 save_stage repair
