@@ -406,6 +406,13 @@ The cycles of a block are counted from its own frame start and run on through th
 and the two natural-order inputs, Y and the tail, pass through register-file reorder buffers of 64 and 32
 words. Each data signal to or from a lane is registered in the top beside the lane's pins.
 
+The reorder buffers and the READ return buffer take their read address one cycle ahead, from the next state
+of the feed's word counter. The tail and READ return buffers register it twice and read the addressed word
+into their output register. The Y reorder buffer's 64 words spread across the spine, so it reads in two
+levels: a one-hot select flop beside each word picks one word of each group of eight into a group register,
+and the group select, a cycle later, picks one group register into the output register. Its words are read
+one cycle earlier than those of the other buffers.
+
 Latencies
 ---------
 
@@ -448,7 +455,8 @@ Hand-offs
 ---------
 
 Cycles are counted from the frame start of the block. A write is given in the cycle in which it is presented
-to the buffer or macro, and a read in the cycle in which its address is presented. The margin is the least
+to the buffer or macro, and a read in the cycle in which its address is presented (for the reorder and READ
+return buffers, the cycle after the address comes ahead). The margin is the least
 number of cycles, over all words, by which a word's write could come later and still be read. These cycles
 and those under Lane windows were logged in the bench runs ``+test=workload`` and ``+test=converge``, and
 the correction rows cover blocks of all four segments.
@@ -464,7 +472,7 @@ the correction rows cover blocks of all four segments.
    * - Y, from FILTER to T2 (Y reorder buffer)
      - 95 to 158
      - 193 to 256
-     - 49 (bin 56)
+     - 48 (bin 56), since this buffer reads its words a cycle earlier
    * - e, from the error unit to T3 (``u_rcv_buf``)
      - 310 to 340
      - 386 to 448

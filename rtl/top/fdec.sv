@@ -418,12 +418,12 @@ module fdec (
   );
 
   // transform core and its input
-  logic [5:0]                    spectrum_read_address;
+  logic [5:0]                    spectrum_read_address_ahead;
   logic [35:0]                   spectrum_read_data;
-  logic [READ_ADDRESS_WIDTH-1:0] grad_read_address;
+  logic [READ_ADDRESS_WIDTH-1:0] grad_read_address_ahead;
   logic        grad_take;
   logic [35:0]                   grad_read_data;
-  logic [4:0]                    tail_read_address;
+  logic [4:0]                    tail_read_address_ahead;
   logic [35:0]                   tail_read_data;
   logic                          core_in_valid;
   logic                          core_in_first;
@@ -446,12 +446,12 @@ module fdec (
     .slot_parity(slot_parity),
     .reference_data(reference_read_data),
     .received_data(received_read_data),
-    .spectrum_address(spectrum_read_address),
+    .spectrum_address_ahead(spectrum_read_address_ahead),
     .spectrum_data(spectrum_read_data),
-    .grad_address(grad_read_address),
+    .grad_address_ahead(grad_read_address_ahead),
     .grad_take(grad_take),
     .grad_data(grad_read_data),
-    .tail_address(tail_read_address),
+    .tail_address_ahead(tail_read_address_ahead),
     .tail_data(tail_read_data),
     .core_valid(core_in_valid),
     .core_first(core_in_first),
@@ -544,7 +544,7 @@ module fdec (
     .write_enable(spectrum_write),
     .write_address(spectrum_write_address),
     .write_data(spectrum_write_data),
-    .read_address(spectrum_read_address),
+    .read_address_ahead(spectrum_read_address_ahead),
     .read_data(spectrum_read_data)
   );
 
@@ -557,7 +557,7 @@ module fdec (
     .write_enable(tail_write),
     .write_address(tail_write_address),
     .write_data(tail_write_data),
-    .read_address(tail_read_address),
+    .read_address_ahead(tail_read_address_ahead),
     .read_data(tail_read_data)
   );
 
@@ -570,7 +570,7 @@ module fdec (
     .write_enable(grad_write),
     .write_address(grad_write_address),
     .write_data(grad_write_data),
-    .read_address(grad_read_address),
+    .read_address_ahead(grad_read_address_ahead),
     .read_data(grad_read_data)
   );
 

@@ -8,7 +8,7 @@ module fdec_reorder_buffer #(
   input  logic                     write_enable,
   input  logic [$clog2(WORDS)-1:0] write_address,
   input  logic [WIDTH-1:0]         write_data,
-  input  logic [$clog2(WORDS)-1:0] read_address,
+  input  logic [$clog2(WORDS)-1:0] read_address_ahead,
   output logic [WIDTH-1:0]         read_data
 );
 
@@ -37,44 +37,67 @@ module fdec_reorder_buffer #(
     assign storage[index] = value;
   end
 
-  // read, two cycles: the address is registered first, then the word
-  logic [WIDTH-1:0] selected;
+  // Read. The address comes one cycle ahead of the cycle in which it is the read address, and the
+  // word is in read_data two cycles after that cycle.
+  localparam int GROUPS = 1 << HIGH_WIDTH;
+  localparam int GROUP_WORDS = 1 << LOW_WIDTH;
 
   if (DECODED_READ) begin : g_decoded
-    // The address is decoded into two one-hot selects in the first cycle, so the wide read
-    // multiplexer of the second cycle starts straight from flops.
-    logic [(1 << LOW_WIDTH)-1:0]  select_low;
-    logic [(1 << HIGH_WIDTH)-1:0] select_high;
+    // Two levels for a buffer whose words spread wide: in the read address's cycle a one-hot select
+    // flop beside each word picks one word of its group of GROUP_WORDS into the group's register, and
+    // in the next cycle the delayed group select picks one group register. The words are thus read a
+    // cycle earlier than in the binary read.
+    logic [WORDS-1:0]        select_word;
+    logic [GROUPS-1:0]       select_group;
+    logic [WIDTH-1:0]        group_word [GROUPS];
+    logic [WIDTH-1:0]        group_data [GROUPS];
+    logic [WIDTH-1:0]        selected;
 
     always_ff @(posedge clk) begin
-      for (int value = 0; value < (1 << LOW_WIDTH); value++) begin
-        select_low[value] <= read_address[LOW_WIDTH-1:0] == LOW_WIDTH'(value);
+      for (int index = 0; index < WORDS; index++) begin
+        select_word[index] <= read_address_ahead == ADDRESS_WIDTH'(index);
       end
-      for (int value = 0; value < (1 << HIGH_WIDTH); value++) begin
-        select_high[value] <= read_address[ADDRESS_WIDTH-1:LOW_WIDTH] == HIGH_WIDTH'(value);
+    end
+
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_word[group] = '0;
+        for (int word = 0; word < GROUP_WORDS; word++) begin
+          if (select_word[group * GROUP_WORDS + word]) begin
+            group_word[group] = group_word[group] | storage[group * GROUP_WORDS + word];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        select_group[group] <= |select_word[group * GROUP_WORDS +: GROUP_WORDS];
+        group_data[group] <= group_word[group];
       end
     end
 
     always_comb begin
       selected = '0;
-      for (int index = 0; index < WORDS; index++) begin
-        if (select_low[index % (1 << LOW_WIDTH)] && select_high[index / (1 << LOW_WIDTH)]) begin
-          selected = selected | storage[index];
+      for (int group = 0; group < GROUPS; group++) begin
+        if (select_group[group]) begin
+          selected = selected | group_data[group];
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      read_data <= selected;
+    end
   end else begin : g_binary
+    logic [ADDRESS_WIDTH-1:0] address_ahead;
     logic [ADDRESS_WIDTH-1:0] address;
 
     always_ff @(posedge clk) begin
-      address <= read_address;
+      address_ahead <= read_address_ahead;
+      address <= address_ahead;
+      read_data <= storage[address];
     end
-
-    assign selected = storage[address];
-  end
-
-  always_ff @(posedge clk) begin
-    read_data <= selected;
   end
 
 endmodule

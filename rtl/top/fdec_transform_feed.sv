@@ -8,12 +8,12 @@ module fdec_transform_feed #(
   input  logic               slot_parity,
   input  logic [63:0]        reference_data,
   input  logic [63:0]        received_data,
-  output logic [5:0]         spectrum_address,
+  output logic [5:0]         spectrum_address_ahead,
   input  logic [35:0]        spectrum_data,
-  output logic [$clog2(READ_BUFFER_WORDS)-1:0] grad_address,
+  output logic [$clog2(READ_BUFFER_WORDS)-1:0] grad_address_ahead,
   output logic               grad_take,
   input  logic [35:0]        grad_data,
-  output logic [4:0]         tail_address,
+  output logic [4:0]         tail_address_ahead,
   input  logic [35:0]        tail_data,
   output logic               core_valid,
   output logic               core_first,
@@ -85,22 +85,42 @@ module fdec_transform_feed #(
     end
   end
 
-  // buffer addresses, two cycles ahead of the core input
+  // buffer addresses, two cycles ahead of the core input; the buffers take them one cycle earlier
+  // still, from the next state of the fetch index and of the READ return buffer's address
   localparam int GRAD_ADDRESS_WIDTH = $clog2(READ_BUFFER_WORDS);
+  logic [5:0]                    fetch_index_next;
+  logic [GRAD_ADDRESS_WIDTH-1:0] grad_address;
+  logic [GRAD_ADDRESS_WIDTH-1:0] grad_address_next;
+
+  always_comb begin
+    if (slot_start) begin
+      fetch_index_next = '0;
+    end else if (fetch_active) begin
+      fetch_index_next = fetch_index + 6'd1;
+    end else begin
+      fetch_index_next = fetch_index;
+    end
+    if (slot_start || grad_address == GRAD_ADDRESS_WIDTH'(READ_BUFFER_WORDS - 1)) begin
+      grad_address_next = '0;
+    end else if (fetch_active) begin
+      grad_address_next = grad_address + GRAD_ADDRESS_WIDTH'(1);
+    end else begin
+      grad_address_next = grad_address;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grad_address <= '0;
-    end else if (slot_start || grad_address == GRAD_ADDRESS_WIDTH'(READ_BUFFER_WORDS - 1)) begin
-      grad_address <= '0;
-    end else if (fetch_active) begin
-      grad_address <= grad_address + GRAD_ADDRESS_WIDTH'(1);
+    end else begin
+      grad_address <= grad_address_next;
     end
   end
 
   assign grad_take = fetch_active && fetch_transform[T4];
-  assign spectrum_address = reverse6(fetch_index);
-  assign tail_address = reverse5(fetch_index[5:1]);
+  assign grad_address_ahead = grad_address_next;
+  assign spectrum_address_ahead = reverse6(fetch_index_next);
+  assign tail_address_ahead = reverse5(fetch_index_next[5:1]);
 
   // source of the next core input word, one flop each
   localparam int SOURCE_HIGH = 0;
