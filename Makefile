@@ -8,7 +8,7 @@ LEVELS := fdec_lane fdec
 include flow/flow.mk
 include scripts/checks/checks.mk
 
-.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff
+.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff handoff
 
 # vectors of the bench, from the bit-exact model
 cases:
@@ -44,7 +44,28 @@ check-floorplan-demo: $(BUILD)/fdec_lane/synth.v
 	@echo "floorplan check failed on the turned u_grad, as it should"
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: flow-layout
+signoff: flow-layout handoff
 	$(SIGNOFF) run signoff/fdec_lane.toml -j 8
 	$(SIGNOFF) run signoff/fdec.toml -j 8
 	$(MAKE) checks
+
+# hand-off views of each level: GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, SDC
+HANDOFF ?= $(BUILD)/handoff
+CORNERS := slow fast typ
+
+$(BUILD)/fdec/views/fdec.lef: $(BUILD)/fdec/final.odb flow/fdec/views.tcl
+	mkdir -p $(BUILD)/fdec/views
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner $(call openroad_stage,fdec,views_$$corner,views) || exit 1; \
+	done
+
+handoff: layout-fdec_lane layout-fdec $(BUILD)/fdec_lane/views/fdec_lane.lef $(BUILD)/fdec/views/fdec.lef
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level/sdc && \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level/ && \
+	  for corner in $(CORNERS); do \
+	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
+	  done && \
+	  cp -r constraints/$$level constraints/derate.sdc $(HANDOFF)/$$level/sdc/ || exit 1; \
+	done
+	@echo "hand-off views in $(HANDOFF)"

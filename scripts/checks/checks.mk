@@ -30,12 +30,12 @@ IR_RUN ?= $(shell git rev-parse --short HEAD)
 HOTSPOTS ?= runs/hotspots.csv
 
 .PHONY: checks checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
-  checks-ir checks-scan checks-four-state checks-four-state-synth checks-demo checks-demo-outline \
+  checks-ir checks-ir-flat checks-scan checks-four-state checks-four-state-synth checks-bist checks-demo checks-demo-outline \
   checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion checks-demo-flat-timing \
-  checks-demo-ir checks-demo-scan checks-demo-four-state
+  checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist
 
 checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing checks-ir \
-  checks-scan checks-four-state
+  checks-ir-flat checks-scan checks-four-state checks-bist
 
 checks-outline:
 	LEVEL=fdec_lane ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/outline.tcl
@@ -79,13 +79,33 @@ checks-ir:
 	$(PYTHON) scripts/checks/ir_hotspots.py --run $(IR_RUN) --level fdec --ir $(SIGNOFF_OUT)/fdec/ir \
 	  --supply $(IR_SUPPLY) --table $(HOTSPOTS)
 
+# The two levels' drops add: the top's at each lane's supply pins and the lane's own worst. Their sum must
+# stay within 2% at 1.25 times the workload's power, which is 1.6% at the workload.
+IR_FLAT_LIMIT ?= 1.6
+
+checks-ir-flat:
+	$(PYTHON) scripts/checks/ir_flat.py --top-ir $(SIGNOFF_OUT)/fdec/ir --lane-ir $(SIGNOFF_OUT)/fdec_lane/ir \
+	  --supply $(IR_SUPPLY) --limit-pct $(IR_FLAT_LIMIT)
+
 checks-scan:
+	$(PYTHON) scripts/checks/scan_shift.py --top fdec_lane --netlist $(FINAL_NETLIST_fdec_lane) \
+	  --chains $(SCAN_CHAINS_fdec_lane) --work $(CHECKS_WORK)/scan_lane
 	$(PYTHON) scripts/checks/scan_shift.py --top fdec --netlist $(FINAL_NETLIST_fdec) --netlist $(FINAL_NETLIST_fdec_lane) \
 	  --chains $(SCAN_CHAINS_fdec) --lane-chains $(SCAN_CHAINS_fdec_lane) --work $(CHECKS_WORK)/scan
 
 checks-four-state:
 	$(PYTHON) scripts/checks/four_state.py --netlist $(FINAL_NETLIST_fdec) --netlist $(FINAL_NETLIST_fdec_lane) \
 	  --work $(CHECKS_WORK)/four_state
+
+# every macro passes, then a stuck read data bit must show in its own BIST_RESULT bit and no other
+BIST_NETLISTS = --netlist $(FINAL_NETLIST_fdec) --netlist $(FINAL_NETLIST_fdec_lane)
+BIST_STUCK ?= u_lane2/u_coef1:29:1
+BIST_STUCK_MACRO = $(firstword $(subst :, ,$(BIST_STUCK)))
+
+checks-bist:
+	$(PYTHON) scripts/checks/bist_sim.py $(BIST_NETLISTS) --work $(CHECKS_WORK)/bist
+	$(PYTHON) scripts/checks/bist_sim.py $(BIST_NETLISTS) --stuck $(BIST_STUCK) --expect-fail $(BIST_STUCK_MACRO) \
+	  --work $(CHECKS_WORK)/bist_stuck
 
 checks-four-state-synth:
 	$(PYTHON) scripts/checks/four_state.py --netlist $(BUILD)/fdec/synth.v --netlist $(BUILD)/fdec_lane/synth.v \
@@ -99,7 +119,7 @@ DEMO_CASES = $(CHECKS_WORK)/cases
 LANE_VIEWS = slow $(BUILD)/fdec_lane/views/fdec_lane_slow.lib fast $(BUILD)/fdec_lane/views/fdec_lane_fast.lib
 
 checks-demo: checks-demo-outline checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion \
-  checks-demo-flat-timing checks-demo-ir checks-demo-scan checks-demo-four-state
+  checks-demo-flat-timing checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist
 
 checks-demo-outline:
 	mkdir -p $(DEMO_CASES)
@@ -159,6 +179,15 @@ checks-demo-ir:
 	  --supply 1.0 --table $(DEMO_CASES)/hotspots.csv | tee $(DEMO_CASES)/ir.log
 	grep -q "is not a number" $(DEMO_CASES)/ir.log
 
+checks-demo-ir-flat:
+	$(PYTHON) tests/cases/checks/ir_flat_case.py $(DEMO_CASES)/ir_flat
+	$(PYTHON) tests/cases/checks/ir_flat_case.py $(DEMO_CASES)/ir_flat_deep deep
+	$(PYTHON) scripts/checks/ir_flat.py --top-ir $(DEMO_CASES)/ir_flat/top --lane-ir $(DEMO_CASES)/ir_flat/lane \
+	  --supply 1.2 --limit-pct $(IR_FLAT_LIMIT)
+	set -o pipefail; ! $(PYTHON) scripts/checks/ir_flat.py --top-ir $(DEMO_CASES)/ir_flat_deep/top \
+	  --lane-ir $(DEMO_CASES)/ir_flat_deep/lane --supply 1.2 --limit-pct $(IR_FLAT_LIMIT) | tee $(DEMO_CASES)/ir_flat.log
+	grep -q "^ir flat: worst flat drop 1.667% over 1.6%" $(DEMO_CASES)/ir_flat.log
+
 checks-demo-scan:
 	mkdir -p $(DEMO_CASES)
 	OUT=$(DEMO_CASES)/scan_pair.v $(YOSYS) -q -c tests/cases/checks/scan_pair_synth.tcl
@@ -175,3 +204,13 @@ checks-demo-four-state:
 	set -o pipefail; ! $(PYTHON) scripts/checks/four_state.py --netlist $(DEMO_CASES)/fdec_synth_tdo.v \
 	  --netlist $(BUILD)/fdec_lane/synth.v --work $(CHECKS_WORK)/four_state_tdo | tee $(DEMO_CASES)/four_state.log
 	grep -q "^four state: 1 control outputs unknown after reset" $(DEMO_CASES)/four_state.log
+
+# the stuck bit with every macro expected to pass, then that macro expected to fail with nothing planted
+checks-demo-bist:
+	mkdir -p $(DEMO_CASES)
+	set -o pipefail; ! $(PYTHON) scripts/checks/bist_sim.py $(BIST_NETLISTS) --stuck $(BIST_STUCK) \
+	  --work $(DEMO_CASES)/bist_stuck | tee $(DEMO_CASES)/bist_stuck.log
+	grep -q "^bist: 1 of 18 macros differ from the expectation: $(BIST_STUCK_MACRO)$$" $(DEMO_CASES)/bist_stuck.log
+	set -o pipefail; ! $(PYTHON) scripts/checks/bist_sim.py $(BIST_NETLISTS) --expect-fail $(BIST_STUCK_MACRO) \
+	  --work $(DEMO_CASES)/bist_unplanted | tee $(DEMO_CASES)/bist_unplanted.log
+	grep -q "^bist: 1 of 18 macros differ from the expectation: $(BIST_STUCK_MACRO)$$" $(DEMO_CASES)/bist_unplanted.log

@@ -54,5 +54,8 @@ foreach lane $lanes {
   read_parasitics $lane_spef -path [get_full_name $lane]
 }
 
+# The SDC counts port budgets from the mean clock arrival only once the tree is marked as built. Otherwise
+# the input delays start from an ideal clock, 2 to 3 ns ahead of the tree, and every input misses hold.
+set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

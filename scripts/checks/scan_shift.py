@@ -136,7 +136,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True)
-    parser.add_argument("--chains", required=True, help="chain listing of the top")
+    parser.add_argument("--chains", required=True, help="chain listing of the level given by --top")
     parser.add_argument("--lane-chains", help="chain listing of the lane, for top chains 0 to 7")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--clock", default="clk")
