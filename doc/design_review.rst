@@ -58,8 +58,9 @@ named below passes on the RTL. Runs marked as later have not been made yet.
      - A memory controller zero-fills all 18 macros after ``rst_n`` with the ready outputs at 0. BIST start is
        synchronized once, stops the scheduler, holds ready at 0 and fences A_BIST_EN, and ``rst_n`` must
        follow. A per-pair clear register is added.
-     - ``+test=tdr`` (BIST in mid-traffic, then reset), ``+test=clear``. Gate simulations from random and
-       all-ones starts and the memory BIST simulation on the final netlist (later).
+     - ``+test=tdr`` (BIST in mid-traffic, then reset, and BIST with read faults planted in the bench's
+       macro models), ``+test=clear``. Gate simulations from random and all-ones starts and the memory BIST
+       simulation on the final netlist (later).
    * - R6
      - With pair 0 at the head of the reference buffer and pair 1 at the head of the received buffer,
        neither pair could start and both ports stalled until reset.

@@ -69,13 +69,57 @@ output_ns = [0.0, 3.7]
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
 stage = "layout"
-reason = "scan chains are stitched after placement; in functional mode the test data register holds scan enable and test mode low"
+reason = "scan chains are stitched after placement; functional mode holds the scan flops' scan enable low, which the test data register drives from its own flop and not from a port"
 
+# register port: level request and acknowledge, with address, write data and read data held while they
+# cross
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "register port request, a level from the reg_clk domain"
+from = ["u_reg_port.request_reg", "u_reg_port.acknowledge_reg"]
+reason = "request and acknowledge are levels, each held until the other side answers"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write_reg", "u_reg_port.held_address[*]_reg", "u_reg_port.held_write_data[*]_reg"]
+reason = "held in reg_clk flops from the request until the acknowledge; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data[*]_reg"]
+reason = "held in the core from the acknowledge until the next request; reg_rdata loads it on the synchronized acknowledge"
+
+# memory BIST start from the test data register, done and fail back to it
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start_tck_reg", "bist_done_reg", "bist_fail_any_reg"]
+reason = "levels, each held until the BIST run or the next reset ends"
+
+# resets: asserted at once, released through two-stage synchronizers in each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "scan_shift", "mbist"]
+reason = "asynchronous reset inputs"
+
+# In scan capture test mode bypasses every reset synchronizer, so that the tester drives the flops'
+# resets from the pins. It changes them only while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["scan_capture"]
+reason = "reset synchronizers bypassed in test mode; the tester changes the resets with the clocks stopped"
+
+# the lanes' first scan flops take the scan inputs only with scan enable high, in shift mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "scan_capture", "mbist"]
+reason = "scan inputs are only shifted in, in scan shift mode, where they are timed on clk"
+
+# The lanes' timing views carry no power, so each lane adds the power of its own sign-off run at its
+# workload (32.04 mW, lane-signoff-3), which the drop analysis draws through the lane's pins.
 [power]
 workload = "test=workload"
+macro_mw.fdec_lane = 32.04
