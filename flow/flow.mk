@@ -27,7 +27,8 @@ openroad_stage = BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(TIME) -o $(BUILD)/$(1)/$(2
 .PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/synth.v $(BUILD)/%/floorplan.hash $(BUILD)/%/floorplan.odb \
   $(BUILD)/%/pdn.hash $(BUILD)/%/pdn.odb $(BUILD)/%/gpl.hash $(BUILD)/%/gpl.odb $(BUILD)/%/placed.hash $(BUILD)/%/placed.odb \
   $(BUILD)/%/placed.png $(BUILD)/%/cts.hash $(BUILD)/%/cts.odb $(BUILD)/%/repair.hash $(BUILD)/%/repair.odb \
-  $(BUILD)/%/grt.hash $(BUILD)/%/grt.odb $(BUILD)/%/route.hash $(BUILD)/%/route.odb $(BUILD)/%/fill.hash \
+  $(BUILD)/%/grt.hash $(BUILD)/%/grt.odb $(BUILD)/%/route.hash $(BUILD)/%/route.odb $(BUILD)/%/eco.hash \
+  $(BUILD)/%/eco.odb $(BUILD)/%/fill.hash \
   $(BUILD)/%/fill.odb $(BUILD)/%/final.hash $(BUILD)/%/final.odb $(BUILD)/%/gds.hash $(BUILD)/%/final.gds \
   $(BUILD)/%/final.png
 FORCE:
@@ -97,8 +98,21 @@ $(BUILD)/%/route.hash: $(BUILD)/%/grt.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 	$(call openroad_stage,$*,route,route)
 
+# Repair after detailed routing, at the levels listed, whose fill starts from it. Its first session
+# extracts the routed layout, and the second repairs and routes again.
+ECO_LEVELS := fdec
+fill_source = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
+
+$(BUILD)/%/eco.hash: $(BUILD)/%/route.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/$*/eco.tcl
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
+	$(call openroad_stage,$*,eco_parasitics,eco)
+	$(call openroad_stage,$*,eco,eco)
+
 $(BUILD)/%/fill.hash: $(BUILD)/%/route.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/$*/final.tcl
+	@flow/stamp.sh $@ $(BUILD)/$*/$(call fill_source,$*).hash flow/$*/final.tcl
+$(ECO_LEVELS:%=$(BUILD)/%/fill.hash): $(BUILD)/%/fill.hash: $(BUILD)/%/eco.odb
 
 $(BUILD)/%/fill.odb: $(BUILD)/%/fill.hash
 	$(call openroad_stage,$*,fill,final)
@@ -167,6 +181,7 @@ cts-%: $(BUILD)/%/cts.odb ; @:
 repair-%: $(BUILD)/%/repair.odb ; @:
 grt-%: $(BUILD)/%/grt.odb ; @:
 route-%: $(BUILD)/%/route.odb ; @:
+eco-%: $(BUILD)/%/eco.odb ; @:
 fill-%: $(BUILD)/%/fill.odb ; @:
 final-%: $(BUILD)/%/final.odb ; @:
 gds-%: $(BUILD)/%/final.gds ; @:
