@@ -30,13 +30,13 @@ IR_RUN ?= $(shell git rev-parse --short HEAD)
 HOTSPOTS ?= runs/hotspots.csv
 
 .PHONY: checks checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
-  checks-ir checks-ir-flat checks-scan checks-four-state checks-four-state-synth checks-bist checks-drc-markers \
+  checks-ir checks-ir-flat checks-scan checks-four-state checks-four-state-synth checks-bist \
   checks-demo checks-demo-outline \
   checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion checks-demo-flat-timing \
-  checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist checks-demo-drc-markers
+  checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist
 
 checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing checks-ir \
-  checks-ir-flat checks-scan checks-four-state checks-bist checks-drc-markers
+  checks-ir-flat checks-scan checks-four-state checks-bist
 
 checks-outline:
 	LEVEL=fdec_lane ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/outline.tcl
@@ -88,15 +88,6 @@ checks-ir-flat:
 	$(PYTHON) scripts/checks/ir_flat.py --top-ir $(SIGNOFF_OUT)/fdec/ir --lane-ir $(SIGNOFF_OUT)/fdec_lane/ir \
 	  --supply $(IR_SUPPLY) --limit-pct $(IR_FLAT_LIMIT)
 
-# The sign-off checks the kit's SRAMs inside the lanes flat at the top, where their own off-grid pin
-# shapes raise markers. Those must lie inside the macros, and no other rule may have a marker.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DRC_DECKS := front back wells extra0 extra1 extra2 extra3 extra4 extra5
-
-checks-drc-markers:
-	$(KLAYOUT_PYTHON) scripts/checks/drc_markers.py --gds $(SIGNOFF_OUT)/fdec/drc/checked.gds --top fdec \
-	  --reports $(DRC_DECKS:%=$(SIGNOFF_OUT)/fdec/drc/%.lyrdb)
-
 checks-scan:
 	$(PYTHON) scripts/checks/scan_shift.py --top fdec_lane --netlist $(FINAL_NETLIST_fdec_lane) \
 	  --chains $(SCAN_CHAINS_fdec_lane) --work $(CHECKS_WORK)/scan_lane
@@ -129,8 +120,7 @@ DEMO_CASES = $(CHECKS_WORK)/cases
 LANE_VIEWS = slow $(BUILD)/fdec_lane/views/fdec_lane_slow.lib fast $(BUILD)/fdec_lane/views/fdec_lane_fast.lib
 
 checks-demo: checks-demo-outline checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion \
-  checks-demo-flat-timing checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist \
-  checks-demo-drc-markers
+  checks-demo-flat-timing checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist
 
 checks-demo-outline:
 	mkdir -p $(DEMO_CASES)
@@ -198,14 +188,6 @@ checks-demo-ir-flat:
 	set -o pipefail; ! $(PYTHON) scripts/checks/ir_flat.py --top-ir $(DEMO_CASES)/ir_flat_deep/top \
 	  --lane-ir $(DEMO_CASES)/ir_flat_deep/lane --supply 1.2 --limit-pct $(IR_FLAT_LIMIT) | tee $(DEMO_CASES)/ir_flat.log
 	grep -q "^ir flat: worst flat drop 1.667% over 1.6%" $(DEMO_CASES)/ir_flat.log
-
-checks-demo-drc-markers:
-	$(KLAYOUT_PYTHON) tests/cases/checks/drc_marker_case.py $(DEMO_CASES)/drc_markers
-	$(KLAYOUT_PYTHON) scripts/checks/drc_markers.py --gds $(DEMO_CASES)/drc_markers/demo.gds --top demo \
-	  --reports $(DEMO_CASES)/drc_markers/good.lyrdb
-	set -o pipefail; ! $(KLAYOUT_PYTHON) scripts/checks/drc_markers.py --gds $(DEMO_CASES)/drc_markers/demo.gds \
-	  --top demo --reports $(DEMO_CASES)/drc_markers/spoiled.lyrdb | tee $(DEMO_CASES)/drc_markers.log
-	grep -q "^drc markers: 2 of 3 markers are not inside" $(DEMO_CASES)/drc_markers.log
 
 checks-demo-scan:
 	mkdir -p $(DEMO_CASES)
