@@ -6,7 +6,7 @@ Findings R1 to R11 come from the review of the plan against the Statement of Wor
 work by working concrete cases through the plan. Cases S1 to S6 come from a second review of the plan.
 Every finding was fixed in the plan or in the specification, and each row names the bench run, model study,
 script or sign-off run that covers it. Bench runs are named by their ``+test`` argument, and every bench run
-named below passes on the RTL. Runs marked as later have not been made yet.
+named below passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +59,9 @@ named below passes on the RTL. Runs marked as later have not been made yet.
        synchronized once, stops the scheduler, holds ready at 0 and fences A_BIST_EN, and ``rst_n`` must
        follow. A per-pair clear register is added.
      - ``+test=tdr`` (BIST in mid-traffic, then reset, and BIST with read faults planted in the bench's
-       macro models), ``+test=clear``. Gate simulations from random and all-ones starts and the memory BIST
-       simulation on the final netlist (later).
+       macro models), ``+test=clear``. The sign-off's gate simulations from random and all-ones starts, and
+       ``make checks-bist``, the memory BIST simulation on the final netlists with a fault planted in one
+       macro model.
    * - R6
      - With pair 0 at the head of the reference buffer and pair 1 at the head of the received buffer,
        neither pair could start and both ports stalled until reset.
@@ -75,8 +76,8 @@ named below passes on the RTL. Runs marked as later have not been made yet.
      - high
      - Scan enable, test mode and reset reach the lanes through buffers. In test mode each reset comes
        from its pin, and ``rst_n`` and ``reg_rst_n`` are held asserted whenever test mode changes.
-     - Case analysis reaching every scan cell in the early sign-off run of each mode. Scan shift
-       simulation through every chain on the final netlist (later).
+     - Case analysis reaching every scan cell in the early sign-off run of each mode. ``make checks-scan``,
+       the scan shift simulation through every chain on the final netlists of the lane and of the top.
    * - R8
      - A 370 um spine held 668,000 to 762,000 um\ :sup:`2` of top content in 943,500 um\ :sup:`2` (71% to
        81%) before clock tree, hold buffers and repeaters.
@@ -90,14 +91,14 @@ named below passes on the RTL. Runs marked as later have not been made yet.
      - high
      - Each input port has an input buffer and ready comes from a flop, so no path runs combinationally
        from an input port to an output port. S1 made the buffer two words deep.
-     - Early sign-off run in CI. Timing sign-off of the port budgets in every mode (later).
+     - Early sign-off run in CI. Timing sign-off of the port budgets in every mode at both levels.
    * - R10
      - Rotated, ``u_grad`` has its Metal4 supply strips parallel to the lane's Metal5 straps, so no strap
        reaches them and the macro supply check fails.
      - medium
      - A macro grid over ``u_grad`` steps down from the lane's TopMetal1 straps through Metal5 to its
        Metal4 strips.
-     - CI flow check for unconnected supplies. Grid and macro checks of the lane sign-off (later).
+     - CI flow check for unconnected supplies. Grid and macro checks of the lane sign-off.
    * - R11
      - The coefficient row takes 1,192.96 um of the 1,250 um lane width and sets its floor, and with
        ``LANE_MULTIPLIERS`` = 1 the lane content fell to about 49% to 50% of that smallest outline.
@@ -130,7 +131,8 @@ named below passes on the RTL. Runs marked as later have not been made yet.
        lane's budget.
      - high
      - Interleaved TopMetal2 combs with a vertical trunk per rail through the taps, and a flat drop check.
-     - IR run (later)
+     - The top's IR run with the five taps a rail as sources, and ``make checks-ir-flat``, which adds each
+       lane's own drop to the top's at the lane's pins
    * - S5
      - The reset that must follow BIST restarted BIST, because the start bit was still 1.
      - high

@@ -25,3 +25,5 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-25-fdec-route-2,fdec,final,4542490,-4.224,-28.70,-0.044,0,0,1043605,"taken through with ROUTE_WNS_LIMIT=-1; u_spectrum_buffer read paths; scan shift hold -1.017 -> -0.044 ns fast; 1,302 hold cells (2.04%); detailed route 1,379 s on 8 threads; ECO on the extracted layout stopped in incremental global route"
 2026-12-25-fdec-grt-7,fdec,grt,a62ec3f,0.266,0.000,0.051,0,,1046103,"Y reorder buffer read in two levels from an address one cycle ahead; 697 + 6 hold buffers; repair +0.412; 21.2% of capacity"
 2026-12-25-fdec-route-3,fdec,final,a62ec3f,0.392,0.000,0.049,0,0,1046201,"third routed top: worst path in the transform core's twiddle adder; detailed route 911 s on 8 threads including antenna repair; flow 23 minutes from synthesis"
+2026-12-25-fdec-eco-1,fdec,eco,e675dab,0.392,0.000,0.061,0,0,1047083,"eco stage on route-3: 13 functional and 41 test-mode hold buffers, 110 nets; 4 minutes on 8 threads; test-mode hold -0.024 -> met at sign-off"
+2026-12-25-lane-signoff-4,fdec_lane,signoff,9d98a03,0.243,0.000,0.076,0,0,311003,"full sign-off of route-5 on the GDS restreamed by the corrected stream-out, with the tdr run's planted faults: SIGNOFF PASS, 29 checks"

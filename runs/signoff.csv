@@ -1,4 +1,18 @@
 name,figure,value
+fdec,bench_pair_block_cycles,320
+fdec,cell_area_um2,1.04708e+06
+fdec,core_area_um2,6.81144e+06
+fdec,die_area_um2,7.21049e+06
+fdec,excepted_endpoints,4217
+fdec,exceptions,14
+fdec,hold_slack_ns,0.06126
+fdec,max_delays_ns,27
+fdec,period_ns,7.407
+fdec,power_mw,231.242
+fdec,setup_slack_ns,0.366936
+fdec,synth_cells,44696
+fdec,timed_endpoints,83065
+fdec,wire_length_um,2.98222e+06
 fdec_lane,bench_pair_block_cycles,320
 fdec_lane,cell_area_um2,311003
 fdec_lane,core_area_um2,1.14048e+06

@@ -17,31 +17,36 @@ findings with the runs that cover them.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size, scan-replaced and placed on their
-designed floorplans. The lane partition `fdec_lane` is routed and streamed and gives SIGNOFF PASS
-(runs/2026-12-25-fdec_lane-signoff.rst, commit 28b93f6). The top level is routed and streamed with its four lanes, but misses
-setup by 2.07 ns in the Y reorder buffer's read after extraction. A partial sign-off of the routed top passes
-placement, macros, grid, routing, antennas and the constraint checks, and lists its other misses in
-signoff/pending (runs/2026-12-25-fdec-route.rst).
+Both levels are routed and streamed at full size. The lane partition `fdec_lane` gives SIGNOFF PASS
+(runs/2026-12-25-fdec_lane-signoff.rst). The top level `fdec`, with its four lanes, gives SIGNOFF PASS
+as well (runs/2026-12-25-fdec-signoff.rst, commit e675dab). The project's own checks (`make checks`) pass on both levels.
+
+RTL freeze is declared at commit a62ec3f, the last change to `rtl/`, which split the Y reorder buffer's read
+into two levels. At 52% utilization, counted as standard cells and macros over the core, the lane's outline
+is 1272.00 x 910.98 um (1,158,765 um2, core 1,140,477 um2, 1.40:1), and the four lanes around an 824.04 um
+spine give a die of 2634.72 x 2736.72 um (7,210,479 um2, core 6,811,439 um2). The routed lane fills 54.1% of
+its core with its tree, repair and hold cells.
 
 | target | required | measured | where from |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.407 ns, setup and hold met in every mode | lane signed off: setup +0.243 ns, hold +0.076 ns over four modes and three corners; top routed: extracted -2.065 ns setup, +0.020 ns hold (Y reorder buffer read) | runs/2026-12-25-fdec_lane-signoff.rst, runs/2026-12-25-fdec-route.rst |
-| throughput | at most 320 cycles a pair-block | 320 (block-ordered and sample-interleaved sources) | `signoff run --only bench`, commit acb8a13 |
+| core clock, slow corner (1.08 V, 125 C) | 7.407 ns, setup and hold met in every mode | top: setup +0.367 ns, hold +0.061 ns over four modes and three corners; lane: setup +0.243 ns, hold +0.076 ns; flat across both levels: setup +0.243 ns, hold +0.065 ns | runs/2026-12-25-fdec-signoff.rst, runs/2026-12-25-fdec_lane-signoff.rst |
+| throughput | at most 320 cycles a pair-block | 320 (block-ordered and sample-interleaved sources) | top sign-off bench, runs/2026-12-25-fdec-signoff.rst |
 | residual against the fully constrained floating-point filter (R1) | within 2 dB | 0.6 dB above | `model/convergence.py`, runs/2026-12-25-r1-rounding.rst |
-| size | about 82,000 placed cells | 124,700 placed (4 x 20,787 + 41,597), `LANE_MULTIPLIERS` = 1 | runs/2026-12-25-first-synthesis.rst, runs/2026-12-25-placement.rst |
-| lane outline | about 1.4:1 at 52% | 1272.00 x 910.98 um (1.40:1) at 51.7% | `flow/check_floorplan.tcl`, commit f20b1ca |
-| top outline | nearly square, lanes 2 x 2 around a spine | 2634.72 x 2714.04 um (0.97:1), spine 801 um | same |
-| channels between lanes | at most 40 um | 30.24 um | `scripts/checks/channels.tcl` on the placed top |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs closer; nearest 10.00 um | `scripts/checks/topmetal2_spacing.tcl` on the top's grid |
-| supply taps | five a rail on TopMetal2 | 5 VDD, 5 VSS | `flow/check_floorplan.tcl` |
-| scan chains | sixteen, two a lane, eight in the top | 16 stitched (895/894 in a lane, 1,122 to 1,124 in the top) | `flow/check_floorplan.tcl` |
-| bench and mutants | every run passes; 26 of 30 and 14 of 20 caught | 12 of 12 runs pass; mutants top 27 of 30 and 17 of 20 (pass), lane 27 of 30 and 17 of 20 with its own bench (pass) | runs/2026-12-25-mutants.rst, commit 5cd866e |
-| coverage | 90% of lines and branches | top 96.7% lines, 93.2% branches; lane 97.6%, 97.7% | `signoff run --only coverage`, commit 5cd866e |
-| core insertion delay | at most 5.1 ns | lane alone 1.41 ns at the slow corner; the top's own tree 1.60 to 3.31 ns (flow report); flat not measured yet | lane sign-off, commit 28b93f6; runs/2026-12-25-fdec-route.rst |
-| hold buffers | under 10% of cell area | not measured yet | |
-| static IR drop | 2% per rail at 1.25 times the workload power (lane 0.6%, top 1.0% at the workload) | lane 0.049% at 32.0 mW; top not measured yet | lane sign-off, commit 28b93f6 |
-| DRC, LVS, antennas | clean | lane clean; top antennas and routing clean, LVS fails on the mirrored lanes' placement in the GDS, DRC not run | lane sign-off, commit 28b93f6 |
+| size | about 82,000 placed cells | 135,753 placed (4 x 21,747 + 48,765), `LANE_MULTIPLIERS` = 1 | outline check, runs/2026-12-25-fdec-signoff.rst |
+| lane outline | about 1.4:1 at 52% | 1272.00 x 910.98 um (1.396:1), 51.7% placed, 54.1% routed | `flow/check_floorplan.tcl`, `make checks-outline` |
+| top outline | nearly square, lanes 2 x 2 around a spine | 2634.72 x 2736.72 um (0.963:1), spine 824.04 um | `make checks-outline`, `make checks-channels` |
+| channels between lanes | at most 40 um | 30.24 um | `make checks-channels` |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs closer; nearest 10.00 um | `make checks-topmetal2` |
+| supply taps | five a rail on TopMetal2 | 5 VDD, 5 VSS, the top's power sources in the IR run | `flow/check_floorplan.tcl`, top sign-off ir |
+| scan chains | sixteen, two a lane, eight in the top; shift through each on the final netlist at 25 MHz | 16 (895/894 in a lane, 1,140 to 1,141 in the top), each shifts its pattern through, lane alone and top with lanes | `make checks-scan` |
+| memory BIST on the final netlist | all 18 macros pass; a planted fault shows in its own bit | 18 of 18 pass; bit 29 of `u_lane2/u_coef1` stuck at 1 sets bit 11 alone | `make checks-bist` |
+| control outputs after reset (four-state) | none unknown | none | `make checks-four-state` |
+| bench and mutants | every run passes; 26 of 30 and 14 of 20 caught | 12 of 12 runs pass; top 29 of 30 and 17 of 20, lane 27 of 30 and 18 of 20 (the top's fourth missed mutant and three control mutants are not seen at the ports, see the sign-off record) | top and lane sign-off |
+| coverage | 90% of lines and branches | top 96.9% lines, 93.4% branches; lane 98.1% lines, 98.2% branches | top and lane sign-off |
+| core insertion delay | at most 5.1 ns | flat, every flop and SRAM clock pin: 1.761 to 3.434 ns | `make checks-insertion` |
+| hold buffers | under 10% of cell area | top 1.19% (766 cells), lane 1.60% (299 cells) | `make checks-hold` |
+| static IR drop | 2% per rail at 1.25 times the workload power (lane 0.6%, top 1.0% at the workload) | top 0.882% (VDD, 10.6 mV) at 231.2 mW, each lane counted at 32.04 mW; lane 0.049%; flat, the top's drop at a lane's pins plus the lane's own: 0.33% | top sign-off ir, `make checks-ir-flat`, runs/hotspots.csv |
+| DRC, LVS, antennas | clean | both levels clean | top and lane sign-off |
 
 ## Use
 
@@ -53,8 +58,12 @@ platform files from `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through global placement, `signoff run --early` at both levels, and the floorplan check |
+| `make signoff` | every level from synthesis to GDS, the hand-off views, the full `signoff run` of the lane and of the top, and `make checks` |
+| `make layout-fdec_lane`, `make layout-fdec` | a level through every stage of the flow to its final database, GDS and picture (`THREADS`, `BUILD`) |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of each level in `build/handoff` |
+| `make checks` | the project's own checks on the signed-off levels: outline, channels, TopMetal2 spacing, hold cells, flat clock insertion, flat timing in every mode and corner, IR hot spots, flat drop, scan shift, four-state and memory BIST simulations |
+| `make checks-demo` | each own check on a bad input, where it must fail |
 | `make cases` | writes the bench's vectors in `tests/cases/` from the bit-exact model |
 | `make model-check` | the model's own checks and the convergence study of the plan review's finding R1 |
-| `make place-fdec_lane`, `make place-fdec` | synthesis, floorplan, scan replacement, power grid and placement of a level |
 
 Build results go to `build/`, which is not part of the repository.
