@@ -81,3 +81,9 @@ design repair with 30% margins after hold repair (commit 28b93f6, record
 
 The figures are recorded in ``runs/signoff.csv``. The thinnest margin left is the slew of
 ``u_hist.u_macro/A_DIN[21]``, 34 ps inside its limit on a 424 um write-data net.
+
+The lane was signed off once more (lane-signoff-4 in ``runs/runs.csv``) after the stream-out was corrected to
+read the lane's LEF for the top. The lane's database was unchanged, but its GDS had been written again, and
+the top's LVS and levels checks ask for a lane run on that same file. The bench's ``tdr`` run with planted
+memory faults was part of it. Every figure stayed within its recorded value, with coverage at 98.1% of
+lines and 98.2% of branches and the control mutants at 18 of 20.
