@@ -899,7 +899,32 @@ north channel.
    * - die height, two lanes and the spine (2 x 892.08 + 500 um)
      - 2,284.16 um, about 2.3 mm with edge clearance
 
-Both outlines are confirmed from the first synthesis. The ports are placed by group.
+Both outlines are confirmed from the first synthesis. The floorplan scripts compute them from the synthesized
+netlist. The lane's core holds its cells, with 8% added for the tree and repair, and its macros at 52% and
+1.4:1. The spine holds the top's own cells and its two macros at 55% of the core width. The top's own cells
+came to about 2.3 times the plan's estimate, so the spine and the die are taller than above. The frozen RTL
+gives these outlines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Quantity
+     - Figure
+   * - lane die
+     - 1,272.00 x 910.98 um, 1,158,765 um\ :sup:`2`
+   * - lane core
+     - 1,262.40 x 903.42 um, 1,140,477 um\ :sup:`2`
+   * - lane utilization, placed and routed
+     - 51.7% and 54.1%
+   * - spine between the north and south lanes
+     - 824.04 um
+   * - die
+     - 2,634.72 x 2,736.72 um, 7,210,479 um\ :sup:`2`
+   * - top core
+     - 6,811,439 um\ :sup:`2`
+
+The ports are placed by group.
 
 .. list-table::
    :header-rows: 1
