@@ -27,3 +27,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-25-fdec-route-3,fdec,final,a62ec3f,0.392,0.000,0.049,0,0,1046201,"third routed top: worst path in the transform core's twiddle adder; detailed route 911 s on 8 threads including antenna repair; flow 23 minutes from synthesis"
 2026-12-25-fdec-eco-1,fdec,eco,e675dab,0.392,0.000,0.061,0,0,1047083,"eco stage on route-3: 13 functional and 41 test-mode hold buffers, 110 nets; 4 minutes on 8 threads; test-mode hold -0.024 -> met at sign-off"
 2026-12-25-lane-signoff-4,fdec_lane,signoff,9d98a03,0.243,0.000,0.076,0,0,311003,"full sign-off of route-5 on the GDS restreamed by the corrected stream-out, with the tdr run's planted faults: SIGNOFF PASS, 29 checks"
+2026-12-25-make-signoff,both,signoff,9824e2d,0.367,0.000,0.061,0,0,1047083,"make signoff on a clean clone: both levels rebuilt to GDS and SIGNOFF PASS (lane 29 checks, top 31 with record), make checks pass; 59 minutes"

@@ -20,6 +20,8 @@ findings with the runs that cover them.
 Both levels are routed and streamed at full size. The lane partition `fdec_lane` gives SIGNOFF PASS
 (runs/2026-12-25-fdec_lane-signoff.rst). The top level `fdec`, with its four lanes, gives SIGNOFF PASS
 as well (runs/2026-12-25-fdec-signoff.rst, commit e675dab). The project's own checks (`make checks`) pass on both levels.
+`make signoff` on a clean clone of commit 9824e2d rebuilt both levels to GDS in 59 minutes and gave the same
+figures, SIGNOFF PASS at both levels and passing own checks (runs/2026-12-25-make-signoff.rst).
 
 RTL freeze is declared at commit a62ec3f, the last change to `rtl/`, which split the Y reorder buffer's read
 into two levels. At 52% utilization, counted as standard cells and macros over the core, the lane's outline
