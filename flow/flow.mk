@@ -23,7 +23,7 @@ PIN_CPUS = $(if $(CPUS),taskset -c $(CPUS))
 openroad_stage = BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(TIME) -o $(BUILD)/$(1)/$(2).time $(PIN_CPUS) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log flow/$(1)/$(3).tcl
 
-.PHONY: FORCE flow-synth flow-floorplan flow-place flow-check flow-layout lane-gpl lane-views
+.PHONY: FORCE flow-synth flow-floorplan flow-place flow-check flow-layout lane-gpl lane-placed lane-views
 .PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/synth.v $(BUILD)/%/floorplan.hash $(BUILD)/%/floorplan.odb \
   $(BUILD)/%/pdn.hash $(BUILD)/%/pdn.odb $(BUILD)/%/gpl.hash $(BUILD)/%/gpl.odb $(BUILD)/%/placed.hash $(BUILD)/%/placed.odb \
   $(BUILD)/%/placed.png $(BUILD)/%/cts.hash $(BUILD)/%/cts.odb $(BUILD)/%/repair.hash $(BUILD)/%/repair.odb \
@@ -75,7 +75,7 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/placed.hash
 # clock tree, timing repair (the database before hold repair kept as pre_hold.odb), global route
 # with antenna repair, detailed route, fill, the final database and its stream
 $(BUILD)/%/cts.hash: $(BUILD)/%/placed.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/placed.hash flow/$*/cts.tcl
+	@flow/stamp.sh $@ $(BUILD)/$*/placed.hash flow/lib/clock_tree.tcl flow/$*/cts.tcl
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash
 	$(call openroad_stage,$*,cts,cts)
@@ -100,11 +100,11 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 
 # Repair after detailed routing, at the levels listed, whose fill starts from it. Its first session
 # extracts the routed layout, and the second repairs and routes again.
-ECO_LEVELS := fdec
+ECO_LEVELS := fdec_lane fdec
 fill_source = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 
 $(BUILD)/%/eco.hash: $(BUILD)/%/route.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/$*/eco.tcl
+	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/lib/eco.tcl flow/$*/eco.tcl
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 	$(call openroad_stage,$*,eco_parasitics,eco)
@@ -160,7 +160,7 @@ $(BUILD)/%/check_floorplan.log: $(BUILD)/%/placed.odb flow/check_floorplan.tcl
 	BUILD_DIR=$(BUILD)/$* DESIGN=$* STAGE=placed $(OPENROAD) -no_init -no_splash -exit -log $@.partial flow/check_floorplan.tcl
 	mv $@.partial $@
 
-FLOORPLAN_CHECK = BUILD_DIR=$(BUILD)/fdec_lane DESIGN=fdec_lane STAGE=gpl \
+FLOORPLAN_CHECK = BUILD_DIR=$(BUILD)/fdec_lane DESIGN=fdec_lane STAGE=placed \
   $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 flow-synth: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/synth.v)
@@ -169,6 +169,7 @@ flow-place: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/placed.odb $(BUILD)
 flow-check: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/check_floorplan.log)
 flow-layout: $(foreach level,$(FLOW_LEVELS),layout-$(level))
 lane-gpl: $(BUILD)/fdec_lane/gpl.odb
+lane-placed: $(BUILD)/fdec_lane/placed.odb
 lane-views: $(BUILD)/fdec_lane/views/fdec_lane.lef
 
 synth-%: $(BUILD)/%/synth.v ; @:

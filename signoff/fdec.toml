@@ -119,7 +119,7 @@ modes = ["func", "scan_capture", "mbist"]
 reason = "scan inputs are only shifted in, in scan shift mode, where they are timed on clk"
 
 # The lanes' timing views carry no power, so each lane adds the power of its own sign-off run at its
-# workload (32.04 mW, lane-signoff-3), which the drop analysis draws through the lane's pins.
+# workload (22.95 mW), which the drop analysis draws through the lane's pins.
 [power]
 workload = "test=workload"
-macro_mw.fdec_lane = 32.04
+macro_mw.fdec_lane = 22.95

@@ -1,13 +1,102 @@
 source flow/fdec/setup.tcl
+load_stage placed
+source flow/lib/clock_tree.tcl
 
-# the sample buffers' clock 1.2 ns ahead in the tree builder's eyes (write_lead_views); the lanes'
-# views give their own trees' latency, so that the builder clocks their pins that much earlier
-load_stage placed [write_lead_views 1.2]
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
 
-# clock tree, built as in a lane
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -no_obstruction_aware -apply_ndr none -repair_clock_nets
+# core clock sinks by kind; the register port's clock mux stays on the root for its own tap below
+set registers {}
+set gates {}
+set lanes {}
+set sample_buffers {}
+foreach iterm [clock_sinks $root] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "fdec_lane"} {
+    lappend lanes [clock_item $iterm]
+  } elseif {[$master isBlock]} {
+    dict lappend sample_buffers [[$iterm getInst] getName] [clock_item $iterm]
+  } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
+    lappend gates $iterm
+  } elseif {[string match sg13g2_*df* [$master getName]]} {
+    lappend registers [clock_item $iterm]
+  }
+}
+puts "clock sinks: [llength $registers] registers, [llength $gates] word gates, [llength $lanes] lanes,\
+  [dict size $sample_buffers] sample buffers"
+
+# Gated reorder-buffer words
+# A word's registers spread over up to 360 um beside their readers, and the gate is a single-strength
+# cell, so it drives one buffer beside it, which drives the word's leaves. Gate and driver then stand
+# where a third- and a second-level buffer stand on a free branch, and both kinds of register sit
+# five stages below the hub.
+set gate_inputs {}
+set index 0
+foreach gate_pin $gates {
+  set gated [[[$gate_pin getInst] findITerm GCLK] getNet]
+  set words [lmap iterm [clock_sinks $gated] {clock_item $iterm}]
+  set leaves [clock_level $words clkbuf_word${index}_leaf]
+  set driver [clock_drive $leaves clkbuf_word$index]
+  [lindex $driver 3] connect $gated
+  lappend gate_inputs [clock_item $gate_pin]
+  incr index
+}
+
+# free registers: leaves, two levels above them, then the gates join for two more
+set level [clock_level $registers clkbuf_leaf]
+set level [clock_level $level clkbuf_l2]
+set level [clock_level $level clkbuf_l3]
+set level [clock_level [concat $level $gate_inputs] clkbuf_l4]
+set level [clock_level $level clkbuf_l5]
+
+# Lanes, a branch for each pair facing the spine, taken from the trunk. A lane has five stages from
+# its pin to its registers, so that with the branch they sit six stages below the trunk, as the top's
+# registers do.
+set spine_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set north {}
+set south {}
+foreach lane $lanes {
+  if {[lindex $lane 1] > $spine_middle} {
+    lappend north $lane
+  } else {
+    lappend south $lane
+  }
+}
+set lane_branches [list [clock_drive $north clkbuf_lanes_north] [clock_drive $south clkbuf_lanes_south]]
+
+# sample buffers, a branch for each macro beside the hub, so that their clock leads the registers by
+# four stages
+set branches {}
+set index 0
+dict for {name pins} $sample_buffers {
+  lappend branches [clock_drive $pins clkbuf_sample$index]
+  incr index
+}
+
+# hub, and the trunk buffer at the spine's north edge where the channel from the clock pin opens
+set hub [clock_drive [concat $level $branches] clkbuf_hub]
+set channel_x [expr {([[[find_macro fdec_lane u_lane0] getBBox] xMax] + [[[find_macro fdec_lane u_lane1] getBBox] xMin]) / 2}]
+set spine_top [[[find_macro fdec_lane u_lane0] getBBox] yMin]
+set trunk [clock_drive [concat [list $hub] $lane_branches] clkbuf_trunk [list $channel_x [expr {$spine_top - 5000}]]]
+[lindex $trunk 3] connect $root
+
+# Levels balanced from the hub down, the gates and word drivers with the levels whose place they take,
+# then legalized. Leaves stop at sg13g2_buf_4 and the second level at sg13g2_buf_8, as in a lane.
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_balance {^clkbuf_l5_[0-9]+$}
+clock_balance {^clkbuf_l4_[0-9]+$}
+clock_balance {^clkbuf_l3_[0-9]+$|\.u_gate\.}
+clock_balance {^clkbuf_(l2_|word)[0-9]+$} sg13g2_buf_8
+clock_balance {^clkbuf_(leaf_|word[0-9]+_leaf_)[0-9]+$} sg13g2_buf_4
+clock_cells_summary
+detailed_placement
+estimate_parasitics -placement
+
+# The register port's clock behind its mux, and the test clock, have trees of their own.
+clock_subtree [[[$block findInst u_reg_clock_mux.u_cell] findITerm X] getNet] clkbuf_register_clock
+clock_subtree [[$block findBTerm tck] getNet] clkbuf_test_clock
 detailed_placement
 estimate_parasitics -placement
 
@@ -39,7 +128,7 @@ lassign [[$mux findITerm A1] getAvgXY] found mux_x mux_y
 set best ""
 set best_cost 1e9
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|delaybuf)_.*_(clk|clk_regs)$} [$inst getName]]} {
+  if {![regexp {^clkbuf_(hub|l[2-5]_[0-9]+)$} [$inst getName]]} {
     continue
   }
   set output [$inst findITerm X]
@@ -64,7 +153,24 @@ $tap setPlacementStatus PLACED
 puts [format "register port clock taken from %s, target %.3f ns, core %.3f ns, mux to flops %.3f ns" \
   [[$best getInst] getName] $target $core $behind]
 
+
+# arrival at each group of clock pins at the slow corner
+set gated_pins {}
+foreach gate_pin $gates {
+  foreach iterm [clock_sinks [[[$gate_pin getInst] findITerm GCLK] getNet]] {
+    foreach leaf_pin [clock_sinks [[[$iterm getInst] findITerm X] getNet]] {
+      foreach word_pin [clock_sinks [[[$leaf_pin getInst] findITerm X] getNet]] {
+        lappend gated_pins [get_pins [[$word_pin getInst] getName]/[[$word_pin getMTerm] getName]]
+      }
+    }
+  }
+}
+clock_report [list \
+  "all registers" [all_registers -clock clk -clock_pins -edge_triggered] \
+  "gated words" $gated_pins \
+  "lane pins" [get_pins u_lane*/clk] \
+  "sample buffers" [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "name =~ A*CLK"]]
+
 detailed_placement
 check_placement -verbose
-report_cts -out_file $build/cts.cts
 save_stage cts

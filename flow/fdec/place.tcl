@@ -15,7 +15,12 @@ if {$::env(STAGE) eq "gpl"} {
   set_io_pin_constraint -region left:$spine -pin_names [get_ports {ref_* rcv_*}]
   set_io_pin_constraint -region right:$spine -pin_names [get_ports res_*]
   set_io_pin_constraint -region top:[expr {$centre - 400.0}]-[expr {$centre + 400.0}] \
-    -pin_names [get_ports {reg_* tap_* tck clk rst_n}]
+    -pin_names [get_ports {reg_* tap_* tck rst_n}]
+
+  # the clock enters at the north end of the channel between the north lanes, above the tree's trunk
+  set channel [expr {([[[find_macro fdec_lane u_lane0] getBBox] xMax] + [[[find_macro fdec_lane u_lane1] getBBox] xMin]) / 2}]
+  place_pin -pin_name clk -layer Metal4 -location [list [ord::dbu_to_microns $channel] [ord::dbu_to_microns [$die yMax]]] \
+    -pin_size {0.2 0.8} -force_to_die_boundary
   set_io_pin_constraint -region bottom:[expr {$centre - 300.0}]-[expr {$centre + 300.0}] \
     -pin_names [get_ports scan_*]
   place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
@@ -59,6 +64,7 @@ if {$::env(STAGE) eq "gpl"} {
     -scan_enable_name_pattern "[get_full_name $scan_enable_register]/Q" \
     -scan_in_name_pattern "chain_in_{}/X" -scan_out_name_pattern "chain_out_{}/A"
   execute_dft_plan
+  check_supplies global
 
   estimate_parasitics -placement
   report_stage gpl
@@ -82,8 +88,7 @@ if {$::env(STAGE) eq "gpl"} {
   detailed_placement
   optimize_mirroring
   check_placement -verbose
-  check_power_grid -net VDD
-  check_power_grid -net VSS
+  check_supplies
 
   estimate_parasitics -placement
   report_stage placed

@@ -1,16 +1,59 @@
 source flow/fdec_lane/setup.tcl
+load_stage placed
+source flow/lib/clock_tree.tcl
 
-# the SRAMs' clock 1.2 ns ahead in the tree builder's eyes (write_lead_views)
-load_stage placed [write_lead_views 1.2]
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
 
-# clock tree
-# The kit's fanout limit of 8 holds on the clock too, so a leaf buffer drives 8 sinks at most.
-# Buffers may stand over the macros while the tree is built: steering the branches around them
-# unbalanced the tree by 0.3 ns, and the legalizer moves the buffers less than 35 um.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -no_obstruction_aware -apply_ndr none -repair_clock_nets
+# clock sinks: registers, and the memories' two clock pins each
+set registers {}
+set memories {}
+foreach iterm [clock_sinks $root] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend memories [[$iterm getInst] getName] [clock_item $iterm]
+  } else {
+    lappend registers [clock_item $iterm]
+  }
+}
+puts "clock sinks: [llength $registers] registers, [dict size $memories] memories"
+
+# registers: leaves and two levels above them
+set level [clock_level $registers clkbuf_leaf]
+set level [clock_level $level clkbuf_l2]
+set level [clock_level $level clkbuf_l3]
+
+# Memories, a branch each beside the third level under the root. Their read paths bind, so their
+# clock leads the registers by two stages.
+set index 0
+dict for {name pins} $memories {
+  lappend level [clock_drive $pins clkbuf_memory$index]
+  incr index
+}
+set root_buffer [clock_drive $level clkbuf_root]
+
+# One buffer at the pin drives the root, so that the top sees a light clock pin. The registers sit
+# five stages below the pin.
+set pin_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
+set pin_buffer [clock_drive [list $root_buffer] clkbuf_pin \
+  [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + [[$block getCoreArea] yMin]}]]]
+[lindex $pin_buffer 3] connect $root
+
+# Levels balanced from the root down, then legalized. Leaves stop at sg13g2_buf_4 and the second level
+# at sg13g2_buf_8: a larger leaf loads its parent's net, which slows its siblings, and the sizes ran up.
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_balance {^clkbuf_l3_[0-9]+$}
+clock_balance {^clkbuf_l2_[0-9]+$} sg13g2_buf_8
+clock_balance {^clkbuf_leaf_[0-9]+$} sg13g2_buf_4
+clock_cells_summary
+detailed_placement
+estimate_parasitics -placement
+
+# arrival at each group of clock pins at the slow corner
+clock_report [list \
+  "registers" [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "name == CLK"] \
+  "memories" [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filter "name =~ A*CLK"]]
+
 check_placement -verbose
-report_cts -out_file $build/cts.cts
 save_stage cts

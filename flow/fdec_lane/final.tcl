@@ -1,7 +1,7 @@
 source flow/fdec_lane/setup.tcl
 
 if {$::env(STAGE) eq "fill"} {
-  load_stage route
+  load_stage eco
 
   # plain fill cells: the kit's decap cells break M1.b beside some neighbours
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

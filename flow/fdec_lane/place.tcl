@@ -107,6 +107,7 @@ if {$::env(STAGE) eq "gpl"} {
   set_dft_config -max_chains 2 -clock_mixing no_mix -scan_enable_name_pattern scan_en \
     -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
   execute_dft_plan
+  check_supplies global
 
   estimate_parasitics -placement
   report_stage gpl
@@ -128,8 +129,7 @@ if {$::env(STAGE) eq "gpl"} {
   detailed_placement
   optimize_mirroring
   check_placement -verbose
-  check_power_grid -net VDD
-  check_power_grid -net VSS
+  check_supplies
 
   estimate_parasitics -placement
   report_stage placed

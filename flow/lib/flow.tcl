@@ -71,6 +71,34 @@ proc scan_enable_pin {} {
     [get_fanin -to [get_pins u_lane0/scan_en] -flat -only_cells -trace_arcs all]] -filter "direction == output"]
 }
 
+# Every supply pin must sit on its own rail, and each rail's grid must reach every instance: placement
+# stops here, so that an unconnected supply never leaves this stage. Before legalization the cells
+# stand off their rows, and only the grid and the macros can be traced.
+proc check_supplies {{stage legal}} {
+  global_connect
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set rail [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $rail} {
+        puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName] (expected $rail)"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "check_supplies: $unconnected supply pins off their rail"
+  }
+  set options [expr {$stage eq "global" ? "-floorplanning" : ""}]
+  check_power_grid -net VDD {*}$options
+  check_power_grid -net VSS {*}$options
+}
+
 proc save_stage {stage} {
   write_db $::build/$stage.odb
 }

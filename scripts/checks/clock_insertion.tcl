@@ -76,10 +76,10 @@ dict for {group values} $arrivals {
   }
   lappend entries $entry
   set values [lsort -real $values]
-  row "$group inside" [llength $values] [expr {[lindex $values 0] - $entry}] [expr {[lindex $values end] - $entry}] "about 1.8"
+  row "$group inside" [llength $values] [expr {[lindex $values 0] - $entry}] [expr {[lindex $values end] - $entry}] "-"
 }
 set entries [lsort -real $entries]
-row "lane clock entries" [llength $entries] [lindex $entries 0] [lindex $entries end] "about 3.0"
+row "lane clock entries" [llength $entries] [lindex $entries 0] [lindex $entries end] "-"
 set all [lsort -real $all]
 set result ok
 if {[lindex $all end] > $limit} {

@@ -1,0 +1,251 @@
+# pins over a slew or capacitance limit at a corner, as a list of pin name and value for each check,
+# the worst first
+proc limit_violations {corner} {
+  sta::redirect_string_begin
+  report_check_types -scenes $corner -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set found {slew {} capacitance {}}
+  set check ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)$} [string trim $line] -> check]} {
+      continue
+    }
+    if {[regexp {^\s*(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)$} $line -> pin value]} {
+      dict lappend found $check $pin $value
+    }
+  }
+  return $found
+}
+
+# Slew, capacitance and timing at each corner, with scan enable held as the functional SDC holds it,
+# to the log and to $build/$name.checks
+proc report_limits {name} {
+  set file $::build/$name.checks
+  close [open $file w]
+  foreach corner {slow fast} {
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators >> $file
+    set line $corner
+    dict for {check violations} [limit_violations $corner] {
+      append line [format " %s_violations %d worst_%s %s" $check [expr {[llength $violations] / 2}] $check \
+        [expr {[llength $violations] ? [lindex $violations 1] : "-"}]]
+    }
+    set scene [sta::find_scene $corner]
+    append line [format " setup_wns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    puts $line
+    set report [open $file a]
+    puts $report $line
+    close $report
+  }
+}
+
+# Violations in a detailed router's report, one 'violation type' line each; a missing report counts
+# as a failure.
+proc route_violations {file} {
+  if {![file exists $file]} {
+    error "route_violations: no router report $file"
+  }
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# master, location and orientation of every cell
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# the instance pins of every net
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+if {$::env(STAGE) eq "eco_parasitics"} {
+  # Extraction rewrites every wire and drops the router's patches, so the routed layout is extracted
+  # in a session of its own, and the repair reads the files that it leaves.
+  load_stage route
+  extract_and_read_parasitics
+  report_limits route
+} else {
+  load_stage route
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/final_$corner.spef
+  }
+
+  set block [ord::get_db_block]
+  set cells_before [cell_states]
+  set pins_before [net_pins]
+
+  # The routed wires count as blockages in the global router's grid, so the layer adjustments that
+  # the global route left in the database are taken off, or the same tracks would count twice.
+  set_routing_layers -signal $signal_layers
+  set_global_routing_layer_adjustment $signal_layers 0
+  global_route -start_incremental
+
+  # repair
+  # Scan enable is left free, as in the repair after the tree, so that shift paths get hold repair.
+  # Slew and capacitance keep 20% at both corners. The SRAMs' input slew limits at the typical corner
+  # lie between their slow and fast ones, so the two loaded corners cover it.
+  set scan_enable [scan_enable_pin]
+  unset_case_analysis $scan_enable
+  repair_design -slew_margin 20 -cap_margin 20
+
+  # Repair leaves two kinds of net as they are. A tie's net is a constant, yet a long one breaks an
+  # SRAM's input slew limit: the tie is moved among its loads, and the placer finds it a site. An
+  # SRAM's outputs may drive 0.06 pF, less than some of their extracted wires, which the estimate
+  # puts under the limit: a buffer goes beside the output.
+  set mended {}
+  foreach corner {slow fast} {
+    dict for {check violations} [limit_violations $corner] {
+      foreach {name value} $violations {
+        set net [get_nets -of_objects [sta::find_pin $name]]
+        set db_net [sta::sta_to_db_net $net]
+        set driver [$db_net getFirstOutput]
+        if {[dict exists $mended [$db_net getName]] || $driver eq "NULL"} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          set sum_x 0
+          set sum_y 0
+          set loads 0
+          foreach iterm [$db_net getITerms] {
+            if {[$iterm isInputSignal]} {
+              lassign [$iterm getAvgXY] found x y
+              incr sum_x $x
+              incr sum_y $y
+              incr loads
+            }
+          }
+          $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+          puts "tie [$inst getName] moved among its $loads loads, $check $value at $name"
+        } elseif {[[$inst getMaster] isBlock]} {
+          lassign [$driver getAvgXY] found x y
+          insert_buffer -net $net -buffer_cell sg13g2_buf_2 -buffer_name eco_buffer -net_name eco_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+          puts "output [$inst getName]/[[$driver getMTerm] getName] buffered, $check $value at $name"
+        } else {
+          continue
+        }
+        dict set mended [$db_net getName] 1
+      }
+    }
+  }
+
+  # Hold keeps 0.06 ns, since the router also reroutes clock nets beside the new cells, which moved
+  # one leaf's clock by 0.04 ns.
+  repair_timing -hold -hold_margin 0.06 -verbose
+
+  # a level's own hold passes, such as a test mode
+  eco_hold_passes
+
+  # Setup is repaired by sizing alone and on the worst endpoint only. A miss of more than 0.3 ns is
+  # left to the stages before routing, since sizing it away here would touch too many nets.
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  if {$setup_wns < 0.0 && $setup_wns > -0.3} {
+    repair_timing -setup -setup_margin 0 -repair_tns 0 -sequence "sizeup,swap" -max_passes 50 -verbose
+  } elseif {$setup_wns < 0.0} {
+    puts [format "setup WNS %.3f ns at the slow corner, left to the stages before routing" $setup_wns]
+  }
+  set_case_analysis 0 $scan_enable
+
+  # legalization
+  # Only new, resized and moved cells are placed: every other cell is locked around the placer and
+  # given its own status back after.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name]
+        eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  global_connect
+
+  # changed cells and nets
+  set cells_after [cell_states]
+  set changed {}
+  set inserted 0
+  set resized 0
+  set moved 0
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      incr inserted
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+      incr resized
+    } elseif {[dict get $cells_before $name] ne $state} {
+      incr moved
+    } else {
+      continue
+    }
+    dict set changed $name 1
+  }
+  set removed [llength [lmap name [dict keys $cells_before] {
+    expr {[dict exists $cells_after $name] ? [continue] : $name}
+  }]]
+
+  # A net whose pins changed or moved loses its wires, and is routed again from the new guides.
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+      set moved_pin 0
+      foreach pin $pins {
+        if {[dict exists $changed [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+          set moved_pin 1
+          break
+        }
+      }
+      if {!$moved_pin} {
+        continue
+      }
+    }
+    incr touched
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $inserted cells inserted, $resized resized, $moved moved, $removed removed, $touched nets touched"
+
+  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt -verbose
+
+  # detailed route, and antenna repair, which reroutes the nets it touches
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $build/eco_antennas.rpt
+  set violations [route_violations $build/eco_drc.rpt]
+  if {$violations} {
+    error "detailed route ended with $violations violations, listed in $build/eco_drc.rpt"
+  }
+
+  # the database is written before extraction, which rewrites the wires
+  save_stage eco
+
+  extract_and_read_parasitics
+  report_stage eco
+  report_limits eco
+  unset_case_analysis $scan_enable
+  puts [format "fast hold with scan enable free: WNS %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+}
