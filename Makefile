@@ -7,6 +7,7 @@ LEVELS := fdec_lane fdec
 
 include flow/flow.mk
 include scripts/checks/checks.mk
+include scripts/report/report.mk
 
 .PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff handoff
 
@@ -19,17 +20,17 @@ model-check:
 	$(PYTHON) model/convergence.py
 
 # what CI runs on every landing
-ci: check-ci-function lane-gpl check-ci-floorplan check-floorplan-demo check-ci-early
+ci: check-ci-function lane-placed check-ci-floorplan check-floorplan-demo checks-demo-supply check-ci-early
 
 check-ci-function:
 	$(SIGNOFF) run signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 8
 	$(SIGNOFF) run signoff/fdec.toml --only lock,design,bench,coverage,mutants -j 8
 
-check-ci-floorplan: lane-gpl
+check-ci-floorplan: lane-placed
 	$(FLOORPLAN_CHECK)
 
-check-ci-early: lane-gpl synth-fdec
-	$(SIGNOFF) run signoff/fdec_lane.toml --early build/fdec_lane/gpl.odb -j 8
+check-ci-early: lane-placed synth-fdec
+	$(SIGNOFF) run signoff/fdec_lane.toml --early build/fdec_lane/placed.odb -j 8
 	$(SIGNOFF) run signoff/fdec.toml --early build/fdec/synth.v -j 8
 
 # the floorplan check must fail on a lane floorplan with u_grad turned the wrong way
@@ -43,15 +44,33 @@ check-floorplan-demo: $(BUILD)/fdec_lane/synth.v
 	grep -q "u_grad_orientation *R90 *MISS" $(BUILD)/floorplan_demo/check.log
 	@echo "floorplan check failed on the turned u_grad, as it should"
 
-# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: flow-layout handoff
-	$(SIGNOFF) run signoff/fdec_lane.toml -j 8
-	$(SIGNOFF) run signoff/fdec.toml -j 8
+# Every level from a clean checkout to GDS with its views, then the sign-off command, then the hand-off
+# reports, of which scan, BIST and IR read the sign-off's outputs, and the project's own checks.
+# SIGNOFF_FLAGS="--release --record" makes it the release run.
+SIGNOFF_FLAGS ?=
+
+signoff: flow-layout handoff-views
+	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/fdec.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) handoff
 	$(MAKE) checks
 
-# hand-off views of each level: GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, SDC
+# hand-off of each level: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, chain
+# listing, timing reports, and the logs of the netlist simulations of scan and memory BIST
 HANDOFF ?= $(BUILD)/handoff
 CORNERS := slow fast typ
+HANDOFF_MODES := func scan_shift scan_capture mbist
+HANDOFF_RUN ?= $(shell git describe --always --dirty --abbrev=7)
+TIMING_THREADS ?= 4
+
+-include scripts/handoff/ir.mk
+HANDOFF_IR := $(if $(wildcard scripts/handoff/ir.mk),handoff-ir)
+
+.PHONY: handoff-views handoff-timing handoff-test handoff-demo
+.NOTPARALLEL: handoff handoff-timing
+
+handoff: handoff-views handoff-timing handoff-test $(HANDOFF_IR)
+	@echo "hand-off of run $(HANDOFF_RUN) in $(HANDOFF)"
 
 $(BUILD)/fdec/views/fdec.lef: $(BUILD)/fdec/final.odb flow/fdec/views.tcl
 	mkdir -p $(BUILD)/fdec/views
@@ -59,13 +78,88 @@ $(BUILD)/fdec/views/fdec.lef: $(BUILD)/fdec/final.odb flow/fdec/views.tcl
 	  CORNER=$$corner $(call openroad_stage,fdec,views_$$corner,views) || exit 1; \
 	done
 
-handoff: layout-fdec_lane layout-fdec $(BUILD)/fdec_lane/views/fdec_lane.lef $(BUILD)/fdec/views/fdec.lef
+# The mode SDCs keep their folder beside derate.sdc, which they source as ../derate.sdc.
+handoff-views: layout-fdec_lane layout-fdec $(BUILD)/fdec_lane/views/fdec_lane.lef $(BUILD)/fdec/views/fdec.lef
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level/sdc && \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level/ && \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/views/$$level.lef \
+	    $(BUILD)/$$level/scan_chains.txt $(HANDOFF)/$$level/ && \
 	  for corner in $(CORNERS); do \
 	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
 	  done && \
 	  cp -r constraints/$$level constraints/derate.sdc $(HANDOFF)/$$level/sdc/ || exit 1; \
 	done
-	@echo "hand-off views in $(HANDOFF)"
+	$(PYTHON) scripts/handoff/supply_taps.py --lef $(BUILD)/fdec/views/fdec.lef --macro fdec --run $(HANDOFF_RUN) \
+	  > $(HANDOFF)/fdec/supply_taps.txt || { cat $(HANDOFF)/fdec/supply_taps.txt; exit 1; }
+	$(PYTHON) scripts/handoff/clock_tree_paths.py $(foreach corner,$(CORNERS),--view $(corner) \
+	  $(BUILD)/fdec/views/fdec_$(corner).lib) --clock clk --clock reg_clk --clock tck --run $(HANDOFF_RUN) \
+	  > $(HANDOFF)/fdec/clock_insertion.txt || { cat $(HANDOFF)/fdec/clock_insertion.txt; exit 1; }
+
+# Timing of the extracted final databases: the lane alone, the top with the lanes' timing models, and
+# both flat, each mode and corner in an sta session of its own, since one session with several corners
+# mixes their delays. The slow session of each level also writes its mode's SDC as applied.
+TIMING_INPUTS = $(BUILD)/fdec_lane/final.v $(BUILD)/fdec_lane/final_$(1).spef $(BUILD)/fdec/final.v \
+  $(BUILD)/fdec/final_$(1).spef $(BUILD)/fdec_lane/views/fdec_lane_$(1).lib
+TIMING_SDC = constraints/$(if $(filter fdec_lane,$(1)),fdec_lane,fdec)/$(2).sdc
+TIMING_WRITE_SDC = $(if $(filter slow,$(3)),$(if $(filter-out flat,$(1)),WRITE_SDC=$(HANDOFF)/$(1)/sdc/applied/$(2).sdc))
+
+define timing_report
+$(HANDOFF)/$(1)/timing/$(2)-$(3).rpt: $(call TIMING_INPUTS,$(3)) $(call TIMING_SDC,$(1),$(2)) scripts/handoff/timing.tcl
+	mkdir -p $$(@D) $(if $(call TIMING_WRITE_SDC,$(1),$(2),$(3)),$(HANDOFF)/$(1)/sdc/applied)
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) $(call TIMING_WRITE_SDC,$(1),$(2),$(3)) \
+	  LANE_NETLIST=$(BUILD)/fdec_lane/final.v LANE_SPEF=$(BUILD)/fdec_lane/final_$(3).spef \
+	  TOP_NETLIST=$(BUILD)/fdec/final.v TOP_SPEF=$(BUILD)/fdec/final_$(3).spef \
+	  LANE_LIB=$(BUILD)/fdec_lane/views/fdec_lane_$(3).lib \
+	  $(TIME) -o $$@.time $(STA) -no_init -no_splash -exit -threads $(TIMING_THREADS) scripts/handoff/timing.tcl \
+	  > $$@.partial 2>&1 || { tail -n 3 $$@.partial; exit 1; }
+	mv $$@.partial $$@
+endef
+TIMING_LEVELS := fdec_lane fdec flat
+TIMING_REPORTS := $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(HANDOFF)/$(level)/timing/$(mode)-$(corner).rpt)))
+$(foreach level,$(TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call timing_report,$(level),$(mode),$(corner))))))
+
+handoff-timing: $(TIMING_REPORTS)
+	set -o pipefail; $(PYTHON) scripts/handoff/timing_summary.py --reports $(HANDOFF) --levels $(TIMING_LEVELS) \
+	  --modes $(HANDOFF_MODES) --corners $(CORNERS) --run $(HANDOFF_RUN) | tee $(HANDOFF)/timing_summary.txt
+
+# Scan shift and memory BIST on the sign-off's final netlists; their output and the simulators' logs are kept.
+# The checks run through a variable, so that make -n lists this line and does not run it into the logs.
+RUN_CHECK = $(MAKE) --no-print-directory
+
+handoff-test:
+	mkdir -p $(HANDOFF)/test
+	for check in checks-scan checks-bist; do \
+	  set -o pipefail; $(TIME) -o $(HANDOFF)/test/$$check.time $(RUN_CHECK) $$check \
+	    2>&1 | tee $(HANDOFF)/test/$$check.log || exit 1; \
+	done
+	for run in scan_lane scan bist bist_stuck; do \
+	  cp $(CHECKS_WORK)/$$run/run.log $(HANDOFF)/test/$$run.run.log && \
+	  cp $(CHECKS_WORK)/$$run/build.log $(HANDOFF)/test/$$run.build.log || exit 1; \
+	done
+
+# each hand-off script on a bad input, where it must fail for the reason shown
+HANDOFF_CASES = $(HANDOFF)/cases
+
+handoff-demo: $(HANDOFF)/fdec_lane/timing/func-slow.rpt
+	mkdir -p $(HANDOFF_CASES)
+	set -o pipefail; ! LEVEL=fdec_lane MODE=func CORNER=slow LANE_NETLIST=$(BUILD)/fdec_lane/final.v \
+	  LANE_SPEF=$(HANDOFF_CASES)/missing.spef $(STA) -no_init -no_splash -exit scripts/handoff/timing.tcl \
+	  | tee $(HANDOFF_CASES)/timing.log
+	grep -q "^timing report: no file for LANE_SPEF" $(HANDOFF_CASES)/timing.log
+	for spoil in cut miss; do \
+	  mkdir -p $(HANDOFF_CASES)/$$spoil/fdec_lane/timing && \
+	  $(PYTHON) tests/cases/handoff/spoil_report.py $$spoil $< $(HANDOFF_CASES)/$$spoil/fdec_lane/timing/func-slow.rpt && \
+	  set -o pipefail && ! $(PYTHON) scripts/handoff/timing_summary.py --reports $(HANDOFF_CASES)/$$spoil \
+	    --levels fdec_lane --modes func --corners slow --run $$spoil | tee $(HANDOFF_CASES)/summary_$$spoil.log || exit 1; \
+	done
+	grep -q "^timing summary: .* does not end as a complete report" $(HANDOFF_CASES)/summary_cut.log
+	grep -q "^timing summary: 1 of 1 reports show negative slack" $(HANDOFF_CASES)/summary_miss.log
+	set -o pipefail; ! $(PYTHON) scripts/handoff/supply_taps.py --lef $(BUILD)/fdec_lane/views/fdec_lane.lef \
+	  --macro fdec_lane --run case | tee $(HANDOFF_CASES)/supply_taps.log
+	grep -q "^supply taps: fdec_lane has no supply pin on TopMetal2" $(HANDOFF_CASES)/supply_taps.log
+	set -o pipefail; ! $(PYTHON) scripts/handoff/clock_tree_paths.py --view slow \
+	  $(BUILD)/fdec_lane/views/fdec_lane_slow.lib --clock clk --clock reg_clk --run case | tee $(HANDOFF_CASES)/clock.log
+	grep -q "^clock tree paths: .* has no pin reg_clk" $(HANDOFF_CASES)/clock.log
+	@echo "hand-off scripts failed on their bad inputs, as they should"

@@ -4,76 +4,527 @@ Bogan-FDEC integration notes
 
 ``fdec`` is delivered as one hardened block with its four lanes inside. It needs three asynchronous clocks,
 three active-low resets, sample sources that follow the stream rules, the chip's TAP for test access and
-five supply taps a rail.
+five supply taps a rail. The block is 2,634.72 x 2,736.72 um and runs ``clk`` at 135 MHz at the slow corner
+(1.08 V, 125 C).
+
+Every figure below names the run that made it.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What was run
+   * - hand-off d9176b9
+     - ``make handoff`` at commit d9176b9 on the final databases signed off at commits 9d98a03 (lane) and
+       e675dab (top): timing reports, Liberty clock tree paths and supply taps
+   * - checks d9176b9
+     - ``make checks-insertion`` and ``make checks-topmetal2`` at commit d9176b9 on the same databases and on
+       the netlists and parasitics that the sign-off exported from them, and the insertion script again at
+       the fast corner
+   * - 2026-12-25-netlist-scan-bist
+     - ``make checks-scan checks-bist`` on the sign-off's final netlists, at commit d9176b9
+   * - 2026-12-25-fdec-signoff
+     - the full sign-off of the top level, which gives the power and the static drop
+
+Figures marked *abstract* rest on the lanes' Liberty timing models in place of their netlists.
+
+Hand-off views
+==============
+
+``make handoff`` writes one folder a level, ``build/handoff/fdec`` and ``build/handoff/fdec_lane``, and the
+flat timing reports in ``build/handoff/flat``. It needs the sign-off's outputs, because the scan and BIST
+simulations read its final netlists and the drop reports read its power and drop analysis. ``make signoff``
+therefore builds the layout views first, then runs the sign-off of both levels, then ``make handoff`` and last
+``make checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - View
+     - File
+     - How it is made
+   * - layout
+     - ``final.gds``
+     - streamed by KLayout from the final database; the top's stream takes in the lane's, so it is complete
+   * - abstract
+     - ``fdec.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the pins, the obstructions and,
+       for the top, the ten TopMetal2 supply taps
+   * - timing model
+     - ``fdec_slow.lib``, ``fdec_typ.lib``, ``fdec_fast.lib``
+     - ``write_timing_model`` on the final database with its extracted parasitics, one corner a session and the
+       clocks alone, propagated; the top's models are built on the lanes' models (abstract)
+   * - netlist
+     - ``final.v``
+     - written by the final stage of the flow, before extraction
+   * - parasitics
+     - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+     - one OpenROAD extraction with the platform's rules, written with its capacitance scaled by 1.12 (slow),
+       1.00 (typical) and 0.88 (fast); resistance is not scaled
+   * - constraints
+     - ``sdc/fdec/MODE.sdc`` and ``sdc/derate.sdc``
+     - the project's constraints for the modes ``func``, ``scan_shift``, ``scan_capture`` and ``mbist``, with
+       the files that they source. They count port budgets from the mean clock arrival through a helper of the
+       sign-off installation, so they read only where that is installed.
+   * - applied constraints
+     - ``sdc/applied/MODE.sdc``
+     - ``write_sdc`` after the constraints were read at the slow corner, with each budget tied to the register
+       nearest the mean arrival. These files stand alone and give the same slack as the reports (top,
+       ``func`` and ``scan_shift`` at the slow corner).
+   * - scan chains
+     - ``scan_chains.txt``
+     - one line a chain: index, length, first and last flop, written by the final stage
+   * - timing reports
+     - ``timing/MODE-CORNER.rpt``, ``timing_summary.txt``
+     - one sta session for each level, mode and corner (Timing reports)
+   * - clock insertion
+     - ``fdec/clock_insertion.txt``
+     - the minimum and maximum clock tree paths of each clock pin in the timing models (abstract)
+   * - supply taps
+     - ``fdec/supply_taps.txt``
+     - the TopMetal2 supply pins of the abstract
+   * - test logs
+     - ``test/``
+     - output of the scan shift and memory BIST simulations and the simulators' logs
+   * - static drop
+     - ``ir_VDD.rpt``, ``ir_VSS.rpt``, and ``ir_flat.rpt`` for the top
+     - the sign-off's power and drop analysis of each level, reported by ``make handoff-ir``
+
+The lane's folder holds the same views of ``fdec_lane``. The lane is placed only inside ``fdec`` and needs no
+integration of its own.
+
+Timing reports
+--------------
+
+The reports time the flow's extracted final databases in OpenSTA, one corner a session, because a session
+with several corners mixes their delays. There are three levels: the lane alone, the top with its lanes as
+timing models (abstract), and both netlists flat with each lane's parasitics read under its instance. Each
+report gives the worst negative slack, total negative slack and failing endpoints for setup and hold, the worst
+path of each path group and the ten worst paths with their launch and capture clocks, the port budgets and the
+worst path of each group in full.
+
+.. list-table:: Worst slack over the four modes (hand-off d9176b9)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Setup, slow
+     - Hold, fast
+     - Worst paths
+   * - ``fdec_lane`` alone
+     - +0.243 ns
+     - +0.076 ns
+     - shared multiplier
+   * - ``fdec``, lanes as models (abstract)
+     - +0.368 ns
+     - +0.061 ns
+     - stream inputs, lane outputs into the top
+   * - flat
+     - +0.243 ns
+     - +0.065 ns
+     - inside the lanes
 
 Clocks
 ======
 
-``clk`` runs at 135 MHz in operation and at 25 MHz (40 ns) for scan shift. Its insertion delay inside the
-block, from the ``clk`` port to each flop and SRAM clock pin, is at most 5.1 ns, and the chip's tree
-balances the neighbouring modulator and demodulator to that figure. ``reg_clk`` (50 MHz) and ``tck`` (20
-MHz) are asynchronous to ``clk`` and to each other, and the block contains the crossings. In test mode the
+``clk`` runs at 135 MHz in operation and at 25 MHz (40 ns) for scan shift. ``reg_clk`` (50 MHz) and ``tck``
+(20 MHz) are asynchronous to ``clk`` and to each other, and the block contains the crossings. In test mode the
 register-port logic runs on ``clk``, so ``reg_clk`` need not run then.
+
+The insertion delay of ``clk`` inside the block, from its port to each flop and SRAM clock pin, is at most 5.1
+ns. The chip's tree balances the neighbouring modulator and demodulator to the figures below. The flat figures
+are late arrivals of the rising edge with the 5% derating of the constraints, with an ``sg13g2_buf_4`` driving
+the port. The timing models carry their own clock tree paths without derating or a driver.
+
+.. list-table:: Insertion of ``clk``
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Source
+     - Corner
+     - Earliest sink
+     - Latest sink
+     - Spread
+   * - flat, all 16,590 sinks (checks d9176b9)
+     - slow
+     - 1.761 ns
+     - 3.434 ns
+     - 1.673 ns
+   * - flat, all 16,590 sinks (checks d9176b9)
+     - fast
+     - 0.776 ns
+     - 1.491 ns
+     - 0.715 ns
+   * - timing model (hand-off d9176b9, abstract)
+     - slow
+     - 1.366 ns
+     - 2.958 ns
+     - 1.592 ns
+   * - timing model (hand-off d9176b9, abstract)
+     - typical
+     - 0.913 ns
+     - 1.922 ns
+     - 1.009 ns
+   * - timing model (hand-off d9176b9, abstract)
+     - fast
+     - 0.657 ns
+     - 1.337 ns
+     - 0.681 ns
+
+At the slow corner the top's own sinks span 1.761 to 3.434 ns and the lanes' sinks 2.118 to 3.037 ns, and the
+lane clock pins are reached at 1.547 to 1.813 ns (checks d9176b9). The port budgets count from the mean arrival
+at the port registers, which the next section gives for each corner.
+
+Port budgets
+============
+
+Every budget counts from the mean arrival of its clock at the block's registers, and every minimum delay is 0
+ns. Each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The chip must deliver each input and
+take each output within its budget. The limit is the budget plus the block's worst setup slack on those ports,
+the most the chip's side can take before the block fails. The table gives the top with its lanes as timing
+models (hand-off d9176b9, abstract), setup at the slow corner and hold at the fast corner.
+
+.. list-table:: Mean arrival at the port registers (hand-off d9176b9, abstract)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 2.984 ns
+     - 1.901 ns
+     - 1.310 ns
+   * - ``reg_clk``
+     - 1.327 ns
+     - 0.835 ns
+     - 0.555 ns
+   * - ``tck``
+     - 0.931 ns
+     - 0.577 ns
+     - 0.383 ns
+
+.. list-table:: Port budgets (hand-off d9176b9, abstract)
+   :header-rows: 1
+   :widths: 30 10 22 9 9 10 10
+
+   * - Ports
+     - Clock
+     - Modes
+     - Budget
+     - Limit
+     - Setup slack
+     - Hold slack
+   * - ``ref_*``, ``rcv_*``, ``res_ready`` in
+     - clk
+     - ``func``, ``scan_capture``, ``mbist``
+     - 3.3 ns
+     - 3.668 ns
+     - +0.368 ns
+     - +0.151 ns
+   * - ``ref_ready``, ``rcv_ready``, ``res_*`` out
+     - clk
+     - ``func``, ``scan_capture``, ``mbist``
+     - 3.7 ns
+     - 6.184 ns
+     - +2.484 ns
+     - +0.185 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
+     - reg_clk
+     - ``func``, ``mbist``
+     - 8.0 ns
+     - 17.582 ns
+     - +9.582 ns
+     - +0.225 ns
+   * - ``reg_ack``, ``reg_rdata`` out
+     - reg_clk
+     - ``func``, ``mbist``
+     - 8.0 ns
+     - 17.820 ns
+     - +9.820 ns
+     - +0.315 ns
+   * - register port in, on ``clk``
+     - clk
+     - ``scan_capture``
+     - 3.3 ns
+     - 4.882 ns
+     - +1.582 ns
+     - +0.322 ns
+   * - register port out, on ``clk``
+     - clk
+     - ``scan_capture``
+     - 3.7 ns
+     - 5.964 ns
+     - +2.264 ns
+     - +0.158 ns
+   * - ``tap_*`` in
+     - tck
+     - all
+     - 20 ns
+     - 45.747 ns
+     - +25.747 ns
+     - +0.183 ns
+   * - ``tap_tdo`` out
+     - tck
+     - all
+     - 20 ns
+     - 47.199 ns
+     - +27.199 ns
+     - +0.360 ns
+   * - ``scan_in`` in
+     - clk
+     - ``scan_shift``
+     - 16 ns
+     - 36.333 ns
+     - +20.333 ns
+     - +0.137 ns
+   * - ``scan_out`` out
+     - clk
+     - ``scan_shift``
+     - 16 ns
+     - 36.214 ns
+     - +20.214 ns
+     - +0.271 ns
+
+In the modes other than ``scan_shift`` the tester neither drives nor samples the scan ports, and their paths
+keep a 20 ns bound. ``rst_n`` and ``reg_rst_n`` have no budget. Their paths from the pin keep a 7 ns bound
+without hold check, and the worst slack on that bound is +2.216 ns, on ``rst_n`` in the test modes, where the
+reset synchronizers are bypassed (hand-off d9176b9, abstract). Flat, the stream inputs keep +0.483 ns of setup
+slack at the slow corner and +0.122 ns of hold slack at the fast corner, counted from a mean arrival that then
+includes the lanes' registers.
 
 Resets
 ======
 
-All three resets assert asynchronously. Their minimum lengths are given in the specification, Resets. At
-power-up the order is as follows.
+All three resets assert asynchronously. Outside test mode ``rst_n`` and ``reg_rst_n`` are released through a
+two-flop synchronizer in each clock domain that they reach, and ``tap_rst_n`` acts directly on the test data
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum assertion
+     - Basis
+   * - ``rst_n``
+     - 160 ns
+     - 8 cycles of the slower of ``clk`` and ``reg_clk``, for the reset synchronizer into the other domain and a
+       request or acknowledge level in flight
+   * - ``reg_rst_n``
+     - 160 ns
+     - as ``rst_n``
+   * - ``tap_rst_n``
+     - 200 ns
+     - 4 ``tck`` cycles, for the capture synchronizers of BIST done and fail and the update stage
+
+At power-up the order is as follows.
 
 1. Assert ``rst_n``, ``reg_rst_n`` and ``tap_rst_n``, with all three clocks running.
 2. Release ``tap_rst_n``. The test data register is then 0, which selects functional operation.
 3. Release ``rst_n`` and ``reg_rst_n``, in either order.
-4. Wait for STATUS.init_done, or for the ready outputs, after the zero fill of the memories.
+4. Wait for STATUS.init_done, or for the ready outputs. After the release of ``rst_n`` the memories are
+   zero-filled, and init_done reads 1 from 267 ``clk`` cycles after it.
 
 CONTROL.enable resets to 1 and mu_shift to 4, so the block starts adapting as soon as both streams deliver a
 block. A system that needs another step size for its first blocks writes CONTROL before its sources start.
-``rst_n`` and ``reg_rst_n`` must be asserted whenever test mode changes, and ``rst_n`` must be asserted
-after each BIST run.
+``rst_n`` and ``reg_rst_n`` must be asserted whenever test mode changes, because the register port's clock mux
+is not glitch-free, and ``rst_n`` must be asserted after each BIST run.
 
 Sources
 =======
 
 The reference and received sources must carry the same sequence of pair IDs, and after each ``rst_n`` they
 must restart each pair at sample 0 of a block, on both streams at the same sample index. A source that
-interleaves pairs sample by sample at full rate needs storage for one round of 256 samples. The residual
-sink may hold ``res_ready`` low at any time. Its back-pressure reaches both input ports, and no sample is
-dropped. The full rules are in the interface specification, Streams. The echo level and the echo path gain
-must stay within the limits given in the specification, Operating range, which also advises against the
-largest step size for a strongly coloured reference.
-
-Test access
-===========
-
-The test data register sits behind the chip's IEEE 1149.1 TAP, which drives ``tap_select``, ``tap_capture``,
-``tap_shift`` and ``tap_update`` from its state and instruction. ``tap_tdo`` changes on the rising edge of
-``tck``, so the TAP retimes it to the falling edge as the standard requires.
-
-To run memory BIST, shift a 1 into bist_start and update, with scan_enable and test_mode at 0. Completion
-and an overall fail show in the register's captured bits 3 and 4 and in STATUS, and BIST_RESULT gives the
-fail of each of the 18 macros. Then assert ``rst_n``. Another run needs bist_start at 0 and then at 1.
-
-For scan, set test_mode and scan_enable through the register with ``rst_n`` and ``reg_rst_n`` asserted. The
-sixteen chains enter on ``scan_in[15:0]`` and leave on ``scan_out[15:0]`` at the south edge, and each reset
-synchronizer is bypassed so that the resets come straight from their pins.
+interleaves pairs sample by sample at full rate needs storage for one round of 256 samples. The residual sink
+may hold ``res_ready`` low at any time. Its back-pressure reaches both input ports, and no sample is dropped.
+The full rules are in the interface specification, Streams. The echo level and the echo path gain must stay
+within the limits given in the specification, Operating range, which also advises against the largest step
+size for a strongly coloured reference.
 
 Supply
 ======
 
-The supply enters on TopMetal2 at five taps a rail, where the chip's trunks must cross the block: two near
-the north edge and two near the south edge, at a quarter and three quarters of the width, and one at the die
-centre. The block uses TopMetal2 for its supply only and routes signals up to TopMetal1, so the chip can
-route nothing over the block on either layer. The block's static drop, from the taps to its cells, is held
-to the budget in the specification, Power grid. The chip's drop up to the taps comes on top of it.
+The supply enters on TopMetal2 at five taps a rail, where the chip's trunks must cross the block: two near the
+north edge and two near the south edge, at a quarter and three quarters of the width, and one near the die
+centre. Each tap is a 10 x 10 um pin of the abstract. The taps are the sources of the sign-off's drop
+analysis.
 
-Hand-off views
-==============
+.. list-table:: Supply taps, lower left corner of each pin, um (hand-off d9176b9)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
-The Makefile builds the views from a clean checkout:
+   * - Position
+     - VDD x
+     - VDD y
+     - VSS x
+     - VSS y
+   * - north, west
+     - 653.68
+     - 2,680.36
+     - 653.68
+     - 2,660.36
+   * - north, east
+     - 1,971.04
+     - 2,680.36
+     - 1,971.04
+     - 2,660.36
+   * - centre
+     - 1,312.36
+     - 1,360.36
+     - 1,312.36
+     - 1,380.36
+   * - south, west
+     - 653.68
+     - 80.36
+     - 653.68
+     - 60.36
+   * - south, east
+     - 1,971.04
+     - 80.36
+     - 1,971.04
+     - 60.36
 
-- GDS of the block, lanes included,
-- LEF abstract with pins, obstructions and the TopMetal2 supply taps,
-- Liberty timing models at the sign-off corners,
-- the final gate-level netlist,
-- SPEF parasitics at the sign-off corners,
-- SDC constraints for each of the modes ``func``, ``scan_shift``, ``scan_capture`` and ``mbist``.
+The block's TopMetal2 carries supply only. VDD and VSS form interleaved combs of horizontal straps, 10 um wide
+and 10 um apart, each comb with a vertical trunk 20 um wide at 5 um from the die edge, VDD on the west and VSS
+on the east. The straps drop onto the lanes' TopMetal1 supply pins. TopMetal2 lines wider than 5 um must keep 5
+um apart where they run side by side for over 50 um (TM2.bR). Inside the block no pair is closer, and the
+nearest wide pair is 10.00 um apart over 2,512.8 um (checks d9176b9). The chip's own TopMetal2 at the taps must
+keep the same rule to the block's straps. The block routes signals up to TopMetal1, so the chip can route
+nothing over the block on either layer.
+
+The sign-off counts 231.2 mW at the workload, with each lane at 32.04 mW. The static drop from the taps to the
+cells is 0.882% (10.6 mV) on VDD at that power against the top's budget of 1.0%, and adding the lane's own
+drop at each lane's pins gives 0.33% (2026-12-25-fdec-signoff). The chip's drop up to the taps comes on top of
+it.
+
+Test access
+===========
+
+The test data register is an 8-bit register in the ``tck`` domain behind the chip's IEEE 1149.1 TAP, which
+drives ``tap_select``, ``tap_capture``, ``tap_shift`` and ``tap_update`` from its state and instruction. Data
+goes in on ``tap_tdi`` and comes out on ``tap_tdo`` least significant bit first, and eight shifts replace the
+whole register. ``tap_tdo`` changes on the rising edge of ``tck``, so the TAP retimes it to the falling edge as
+the standard requires. The register is reset by ``tap_rst_n`` and is not on a scan chain.
+
+.. list-table:: Test data register
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Bit
+     - Update stage
+     - Captured into the shift stage
+   * - 0
+     - scan_enable
+     - update stage bit 0
+   * - 1
+     - test_mode
+     - update stage bit 1
+   * - 2
+     - bist_start
+     - update stage bit 2
+   * - 3
+     -
+     - bist_done, synchronized into ``tck``
+   * - 4
+     -
+     - bist_fail (any macro), synchronized into ``tck``
+   * - 7:5
+     -
+     - 0
+
+Memory BIST
+-----------
+
+BIST runs March C- on all 18 macros at once, at 135 MHz, with one engine in each lane and one in the top. It
+needs test_mode and scan_enable at 0.
+
+1. Release the resets as at power-up and wait for STATUS.init_done.
+2. Shift 0000_0100 into the register and update, which sets bist_start.
+3. Capture and shift until captured bit 3 (bist_done) is 1. Bit 4 is then 1 if any macro failed. The engines
+   take 2,564 cycles, and the netlist simulation captured bist_done 2,700 ``clk`` cycles (20.0 us) after the
+   update (2026-12-25-netlist-scan-bist).
+4. Read BIST_RESULT (0x04) through the register port for the fail of each macro: bit 0 ``u_ref_buf``, bit 1
+   ``u_rcv_buf``, and lane i at bits 4i+2 to 4i+5 as ``u_coef0``, ``u_coef1``, ``u_hist`` and ``u_grad``.
+5. Assert ``rst_n`` for at least 160 ns. BIST destroys the contents of every macro, and the memories count as
+   not ready until ``rst_n``. The zero fill then runs again.
+
+A start bit left at 1 does not start BIST again after ``rst_n``, so another run needs bist_start at 0 and then
+at 1. In the netlist simulation all 18 macros passed, and read data bit 29 of ``u_lane2/u_coef1`` held at 1
+set BIST_RESULT bit 11 alone (2026-12-25-netlist-scan-bist).
+
+Scan
+----
+
+For scan, assert ``rst_n`` and ``reg_rst_n``, then shift 0000_0011 into the register and update, which sets
+test_mode and scan_enable. Each reset synchronizer is bypassed in test mode, so the resets then act straight
+from their pins and must be released before the first shift. Capture uses 0000_0010, with test_mode alone.
+Shift runs ``clk`` at 40 ns, and the sixteen chains enter on ``scan_in[15:0]`` and leave on
+``scan_out[15:0]`` at the south edge. Leaving test mode needs ``rst_n`` and ``reg_rst_n`` asserted again.
+
+.. list-table:: Scan chains (2026-12-25-netlist-scan-bist)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chains
+     - Through
+     - Length
+   * - 0, 2, 4, 6
+     - lane chain 0 of ``u_lane0`` to ``u_lane3``
+     - 895
+   * - 1, 3, 5, 7
+     - lane chain 1 of ``u_lane0`` to ``u_lane3``
+     - 894
+   * - 8 to 15
+     - flops of the top
+     - 1,185 each
+
+A full load of the longest chain takes 1,185 shifts, 47.4 us at 40 ns. The netlist simulation shifted a random
+pattern through every chain and measured each length as listed. It did not simulate capture, so no fault
+coverage figure exists yet.
+
+Known limits
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Limit
+     - Figure
+     - Run
+   * - stream input setup margin, the thinnest at the ports
+     - +0.368 ns over the 3.3 ns budget at the slow corner (abstract)
+     - hand-off d9176b9
+   * - setup margin inside a lane, the worst of the block
+     - +0.243 ns in the shared multiplier, at the slow corner
+     - hand-off d9176b9
+   * - hold margin at the fast corner
+     - +0.061 ns in the top (abstract), +0.065 ns flat, +0.076 ns in a lane alone
+     - hand-off d9176b9
+   * - hold margin of the ports at the fast corner
+     - +0.137 ns on ``scan_in`` in ``scan_shift``, +0.151 ns on the stream inputs (abstract)
+     - hand-off d9176b9
+   * - corner parasitics of the views
+     - capacitance of one extraction scaled by 1.12 and 0.88, resistance not scaled; the sign-off extracts
+       its own and gives setup +0.367 ns and hold +0.061 ns
+     - 2026-12-25-fdec-signoff
+   * - supply
+     - 231.2 mW at the workload, drop 0.882% against 1.0% for the top
+     - 2026-12-25-fdec-signoff
+   * - test mode change
+     - the register port's clock mux is not glitch-free; ``rst_n`` and ``reg_rst_n`` held across every change
+     -
+   * - memory BIST
+     - destroys all 18 macros, ``rst_n`` must follow; only one planted stuck bit was simulated
+     - 2026-12-25-netlist-scan-bist
+   * - scan
+     - shift alone was simulated, no capture and no fault coverage
+     - 2026-12-25-netlist-scan-bist
+   * - operating range
+     - echo below about -18 dBFS for a white reference, echo path gain below 1.0 in each component of every
+       bin (specification, Operating range)
+     -
