@@ -963,7 +963,50 @@ centre. These taps are the sources of the IR analysis.
 
 The static drop limit is 2% per rail at 1.25 times the power-virus power, which is 1.6% at the power-virus
 power itself. The power-virus load is that of the workload run, in which all eight pairs adapt at the
-largest step size on full-scale uncorrelated noise. The plan review estimated it at about 120 mW.
+largest step size on full-scale uncorrelated noise. The top's sign-off at commit e675dab (run record *Full
+sign-off of the top level*) measured its power on the routed top at the typical corner with the workload
+run's activity. It counted each lane as a macro of 32.04 mW, the power that the lane's sign-off at commit
+9d98a03 (lane-signoff-4) measured. The top's own logic is the top less its four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group (mW)
+     - Top's own logic
+     - Lane
+   * - clock network
+     - 35.25
+     - 12.21
+   * - sequential
+     - 49.12
+     - 10.34
+   * - combinational
+     - 14.86
+     - 3.88
+   * - SRAM macros
+     - 3.85
+     - 5.61
+   * - total
+     - 103.08
+     - 32.04
+   * - of which leakage
+     - 0.015
+     - 0.005
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Load
+     - Power (mW)
+   * - workload, top's own logic and four lanes at 32.04 mW
+     - 231.24
+   * - 1.25 times the workload, the load of the drop limit
+     - 289.05
+
+Each total agrees within 0.5% with the sum over the sign-off's table of instances. ``make report-tables``
+prints both tables from the sign-off reports. The drop limit is shared out between the levels:
 
 .. list-table::
    :header-rows: 1
@@ -984,24 +1027,103 @@ Clock tree
 ==========
 
 The insertion delay from the ``clk`` port to each flop and SRAM clock pin, lanes included, is at most 5.1
-ns, so that the modulator and demodulator beside the block stay balanced.
+ns, so that the modulator and demodulator beside the block stay balanced. Scan shift runs on the same tree.
 
-.. list-table::
+The tree is built by the flow's own clock stage from the placement, the same way at both levels. Sinks
+are cut into leaves of at most eight, the kit's fanout limit on clock nets, by halving the longer side of
+their bounding box at the share of leaves on each side, so that leaves hold seven or eight sinks. The
+leaves' inputs are grouped the same way for the level above, and so on. Each buffer stands at the centre
+of the pins that it drives, unless its place is given, and is the smallest that drives its load within
+0.22 ns of output slew at the slow corner from a 0.1 ns input slew. The load is the pins' capacitance and
+the wire at 0.173 fF/um, taken as 0.6 of the star from the buffer to its pins and never less than their
+half perimeter.
+
+.. list-table:: Buffer limits at the slow corner
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
-   * - Part
-     - Insertion
-   * - ``clk`` port to the lane clock pins
-     - about 3.0 ns
-   * - lane clock pin to its sinks
-     - 1.8 ns
-   * - sinks of the top
-     - balanced to the lanes' sinks
+   * - Cell
+     - Largest load (pF)
+     - Used for
+   * - ``sg13g2_buf_2``
+     - 0.066
+     - leaves of seven or eight registers (about 40 fF)
+   * - ``sg13g2_buf_4``
+     - 0.132
+     - leaves of spread registers, second and third levels
+   * - ``sg13g2_buf_8``
+     - 0.264
+     - upper levels, word drivers, a lane's pin buffer
+   * - ``sg13g2_buf_16``
+     - 0.528
+     - root, trunk, hub and branches to the lanes
 
-Clock buffers at the SRAM banks are spread to limit local drop, within the 5.1 ns cap. Scan shift runs on
-the same tree.
+Sizing by load leaves each buffer between half and all of its cell's limit, so the stage delays differ by
+up to 0.25 ns at the slow corner. The levels are therefore balanced from the root down. At each level, a
+buffer whose output is more than 0.03 ns later than the level's median is upsized a step, and one as much
+earlier is downsized unless its slew would pass 0.3 ns. Leaves stop at ``sg13g2_buf_4`` and the second level
+at ``sg13g2_buf_8``, since a larger leaf loads its parent and slows its siblings.
 
+A lane's 1,789 registers form 224 leaves, 28 second-level and 4 third-level buffers. The root buffer at the
+middle of the lane drives the four third-level buffers and a branch buffer beside each SRAM for its two
+clock pins. One buffer beside the ``clk`` pin drives the root, so that the top sees a light clock pin. The
+registers are five stages below the pin and the SRAMs three, so the SRAMs' clock leads by two stages, about
+0.7 ns, because their read paths bind.
+
+The top's clock enters at the north end of the channel between the north lanes. Its wire runs down the
+channel, which holds no cells, to the trunk buffer where the channel opens into the spine. The trunk
+drives the hub at the middle of the spine and a branch buffer for each pair of lanes, placed between the
+pair's ``clk`` pins. The hub drives two fifth-level buffers, one for each half of the spine, and a branch
+buffer beside each sample buffer. The 5,638 free registers form 705 leaves, 89 second-level and 12
+third-level buffers. Each of the 108 gated reorder-buffer words (32 or 36 registers spread over up to 360
+um) has its leaves under a driver buffer beside its clock gate, which is a single-strength cell. The gates
+join the third-level buffers under the 15 fourth-level buffers. Every register of the top, gated or free,
+is six stages below the trunk, and so is every register of a lane, behind its branch, its pin buffer and
+its own four levels. The sample buffers' clock leads the registers by four stages. The register port's
+clock behind its mux and the test clock ``tck`` get levels of their own in the same way. In test mode the
+mux takes ``clk`` from the tree buffer whose arrival lets the port's flops meet the core's registers,
+through a buffer of its own.
+
+The routed levels give these arrivals at the slow corner with extracted parasitics (run record *Clock trees
+built from the floorplan*). The lanes' registers meet the top's within 0.1 ns on average, and the whole
+insertion stays under 3.1 ns.
+
+.. list-table:: Clock arrival at the slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Sinks
+     - Arrival (ns)
+     - Spread (ns)
+   * - top's free registers
+     - 5,638
+     - 2.21 to 2.68
+     - 0.47
+   * - gated reorder-buffer words
+     - 3,760
+     - 2.29 to 3.01
+     - 0.72
+   * - sample buffers
+     - 4 pins
+     - 1.13 to 1.15
+     - 0.02
+   * - lane ``clk`` pins
+     - 4
+     - 0.90 to 0.94
+     - 0.05
+   * - a lane's registers, from its pin
+     - 1,789
+     - 1.28 to 1.57
+     - 0.29
+   * - a lane's SRAMs, from its pin
+     - 8 pins
+     - 0.66 to 0.69
+     - 0.03
+   * - flat, every flop and SRAM clock pin from ``clk``
+     - 16,590
+     - 1.13 to 3.01
+     - 1.88
 Scan
 ====
 
@@ -1015,29 +1137,498 @@ are instantiated through wrappers.
 Size
 ====
 
+At ``LANE_MULTIPLIERS`` = 1, its smallest setting, the block places 135,753 cells: 21,747 in each lane and
+48,765 in the top's own logic. This is the planned size of the block. The Statement of Work estimated about
+82,000 placed cells, 16,000 a lane and 18,000 of the top's own, and the design does not come down to that
+estimate without cutting its function.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 36 16 16 16 16
 
    * - Part
-     - Planned cells
-     - First synthesis, estimate
-   * - lane, ``LANE_MULTIPLIERS`` = 1
+     - Estimate
+     - First synthesis
+     - Final synthesis
+     - Placed
+   * - lane
      - 16,000
-     - 20,200
-   * - lane, ``LANE_MULTIPLIERS`` = 2
-     -
-     - 28,050
-   * - top, not counting the lanes
+     - 20,196
+     - 19,592
+     - 21,747
+   * - top's own logic
      - 18,000
-     - about 30,300
-   * - unique, ``LANE_MULTIPLIERS`` = 1
-     - 34,000
-     - about 50,500
-   * - placed in all, ``LANE_MULTIPLIERS`` = 1
+     - 30,296
+     - 44,696
+     - 48,765
+   * - block, four lanes and the top
      - 82,000
-     - about 111,100
+     - 111,080
+     - 123,064
+     - 135,753
 
-``LANE_MULTIPLIERS`` is set to 1 at the first synthesis, because that brings the placed total nearest the
-planned one (about 142,500 with 2). The top is counted flattened, with the lanes as black boxes. Throughput
-stays at 320 cycles a pair-block with either value, because the transform pipeline sets it.
+``LANE_MULTIPLIERS`` was set to 1 at the first synthesis, because that brings the block nearest the estimate.
+With two multipliers a lane came to 28,050 cells with its macros at the first synthesis, 7,850 more than with
+one. Throughput stays at 320 cycles a pair-block with either value, because the transform pipeline sets it.
+
+Counting
+--------
+
+Cells are standard cells, antenna diodes included. The SRAM macros and the lanes inside the top are counted
+apart, and fill cells are left out (73,823 in the top and 42,152 in a lane). The databases hold no tap or
+decap cells. Area is the cells' own area. The three stages are these netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Netlist
+   * - first synthesis
+     - The RTL of commit e2e7324, synthesized again with the mapping that the first synthesis used: Yosys's
+       built-in ABC script for the top, and for the lane an ABC script that maps, buffers and sizes for a
+       ``sg13g2_buf_1`` driver. It reproduces the recorded counts, 30,302 cells in the top and 20,200 in a
+       lane, which include the macros and, in the top, the four lane boxes. The top's area of 673,010
+       um\ :sup:`2` matches its record, and the lane's comes out 5 um\ :sup:`2` above, from one buffer
+       sized differently.
+   * - final synthesis
+     - The flow's synthesis of the frozen RTL (commit a62ec3f), the netlists that both sign-offs read.
+   * - placed
+     - The final databases that the top's sign-off at commit e675dab and the lane's at commit 9d98a03 read.
+
+The synthesized netlists are flat, and only the flops and some nets keep the names of the RTL. Each cell is
+given to a unit by the first of these rules that applies:
+
+#. A cell whose output net carries a name of the RTL goes to the unit whose logic drives that signal. A name
+   that the flattening took from a port is traced through the RTL's hierarchy to the driving unit.
+#. A cell whose output net or instance name lies inside a unit's scope goes to that unit. Memory words and
+   the cells that the RTL instantiates (clock gates, clock muxes, macros) are assigned this way.
+#. A cell goes with the cells that it drives, by majority, working outward from the cells already assigned.
+   An output port counts for the unit that drives it in the RTL.
+#. A cell that drives none of these goes with the cells that drive it. An input port counts for the level's
+   own logic.
+
+In the top's final synthesis the first two rules assign 10,815 cells, among them all but 4 of the 9,495
+flops, and the last two assign the other 33,881. At placement every cell kept from the final synthesis keeps
+its unit. The cells that the flow adds (clock tree, hold, repair, tie and scan-chain buffers) carry no unit
+in their names and follow the same rules, so a tree buffer goes with the flops and clock gates that it
+clocks. An antenna diode goes with the inputs on its net.
+
+The division is a rule and not a boundary that the netlist keeps. As a check of the rule, the frozen RTL was
+also synthesized with each unit kept as a module of its own. That gives 20,486 cells for the transform core
+and 13,907 for the reorder buffers, against 23,263 and 11,305 below, with their flops within 4% of the
+counts below. The other units of the top differ by at most 12%, except the memory BIST (547 cells against
+385). Its read data register duplicates the buffer control's registers on the same macro outputs, and the
+flat netlist merges them.
+
+Top
+---
+
+The reorder buffers include the READ return buffer, the ingress and sample-buffer control includes the
+wrappers of ``u_ref_buf`` and ``u_rcv_buf``, and the register port and bank includes the register clock mux.
+The last row holds the reset synchronizers and the registers of the top level itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Unit
+     - First synthesis, cells
+     - um\ :sup:`2`
+     - Final synthesis, cells
+     - um\ :sup:`2`
+     - Placed, cells
+     - um\ :sup:`2`
+   * - transform core
+     - 16,783
+     - 289,067
+     - 23,263
+     - 346,781
+     - 21,480
+     - 387,592
+   * - reorder buffers
+     - 6,929
+     - 231,940
+     - 11,305
+     - 269,752
+     - 15,487
+     - 414,859
+   * - ingress and sample-buffer control
+     - 1,989
+     - 44,179
+     - 2,993
+     - 49,110
+     - 3,617
+     - 73,389
+   * - scheduler and transform feed
+     - 966
+     - 19,338
+     - 1,590
+     - 22,686
+     - 1,598
+     - 29,577
+   * - bin router and lane bus
+     - 759
+     - 21,579
+     - 1,028
+     - 24,621
+     - 1,815
+     - 44,366
+   * - error unit
+     - 882
+     - 19,023
+     - 1,177
+     - 19,136
+     - 1,175
+     - 23,792
+   * - egress
+     - 816
+     - 20,280
+     - 1,561
+     - 23,623
+     - 1,449
+     - 29,018
+   * - register port and bank
+     - 701
+     - 18,725
+     - 1,202
+     - 21,177
+     - 1,391
+     - 29,439
+   * - test data register
+     - 51
+     - 1,058
+     - 70
+     - 1,154
+     - 88
+     - 1,595
+   * - memory controller
+     - 88
+     - 3,043
+     - 101
+     - 3,159
+     - 126
+     - 4,603
+   * - memory BIST
+     - 320
+     - 4,307
+     - 385
+     - 4,661
+     - 435
+     - 6,791
+   * - reset control and top-level registers
+     - 12
+     - 472
+     - 21
+     - 537
+     - 104
+     - 2,063
+   * - all
+     - 30,296
+     - 673,010
+     - 44,696
+     - 786,396
+     - 48,765
+     - 1,047,083
+
+Lane
+----
+
+The lane's control is the logic of its own level, with the wrappers of its four macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Unit
+     - First synthesis, cells
+     - um\ :sup:`2`
+     - Final synthesis, cells
+     - um\ :sup:`2`
+     - Placed, cells
+     - um\ :sup:`2`
+   * - datapath
+     - 7,155
+     - 100,229
+     - 7,666
+     - 102,071
+     - 8,228
+     - 124,967
+   * - multiplier
+     - 10,917
+     - 119,686
+     - 10,033
+     - 114,365
+     - 10,624
+     - 126,222
+   * - control
+     - 1,566
+     - 32,607
+     - 1,475
+     - 31,773
+     - 2,458
+     - 53,888
+   * - memory BIST
+     - 558
+     - 7,577
+     - 418
+     - 5,120
+     - 437
+     - 5,926
+   * - all
+     - 20,196
+     - 260,099
+     - 19,592
+     - 253,329
+     - 21,747
+     - 311,003
+
+What the cells are
+------------------
+
+The flops, XOR and XNOR cells, buffers and inverters are counted in the netlists, and the cells that
+placement adds are counted by the names that the flow gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - Unit
+     - Flops, first
+     - Flops, final
+     - XOR and XNOR, final
+     - Buffers and inverters, first
+     - Buffers and inverters, final
+     - Tree cells placed
+     - Hold cells placed
+     - Repair, tie and diode cells placed
+   * - transform core
+     - 3,002
+     - 3,139
+     - 3,028
+     - 714
+     - 6,114
+     - 571
+     - 37
+     - 2,063
+   * - reorder buffers
+     - 3,889
+     - 4,242
+     - 0
+     - 73
+     - 1,939
+     - 1,527
+     - 539
+     - 3,109
+   * - ingress and sample-buffer control
+     - 628
+     - 627
+     - 8
+     - 31
+     - 965
+     - 160
+     - 131
+     - 887
+   * - scheduler and transform feed
+     - 236
+     - 236
+     - 12
+     - 34
+     - 537
+     - 36
+     - 0
+     - 347
+   * - bin router and lane bus
+     - 364
+     - 393
+     - 6
+     - 20
+     - 219
+     - 75
+     - 3
+     - 849
+   * - error unit
+     - 245
+     - 217
+     - 80
+     - 23
+     - 303
+     - 42
+     - 2
+     - 171
+   * - egress
+     - 266
+     - 266
+     - 21
+     - 50
+     - 513
+     - 53
+     - 0
+     - 246
+   * - register port and bank
+     - 263
+     - 263
+     - 29
+     - 13
+     - 356
+     - 79
+     - 41
+     - 323
+   * - test data register
+     - 15
+     - 15
+     - 0
+     - 1
+     - 20
+     - 6
+     - 1
+     - 22
+   * - memory controller
+     - 56
+     - 57
+     - 1
+     - 7
+     - 16
+     - 7
+     - 0
+     - 28
+   * - memory BIST
+     - 33
+     - 32
+     - 10
+     - 9
+     - 101
+     - 2
+     - 3
+     - 106
+   * - reset control and top-level registers
+     - 8
+     - 8
+     - 0
+     - 0
+     - 8
+     - 0
+     - 0
+     - 92
+   * - all
+     - 9,005
+     - 9,495
+     - 3,195
+     - 975
+     - 11,091
+     - 2,558
+     - 757
+     - 8,243
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - Unit
+     - Flops, first
+     - Flops, final
+     - XOR and XNOR, final
+     - Buffers and inverters, first
+     - Buffers and inverters, final
+     - Tree cells placed
+     - Hold cells placed
+     - Repair, tie and diode cells placed
+   * - datapath
+     - 879
+     - 872
+     - 335
+     - 1,333
+     - 1,578
+     - 246
+     - 17
+     - 974
+   * - multiplier
+     - 398
+     - 392
+     - 2,044
+     - 948
+     - 1,388
+     - 115
+     - 14
+     - 898
+   * - control
+     - 484
+     - 491
+     - 0
+     - 248
+     - 322
+     - 140
+     - 226
+     - 758
+   * - memory BIST
+     - 35
+     - 34
+     - 10
+     - 69
+     - 66
+     - 6
+     - 0
+     - 35
+   * - all
+     - 1,796
+     - 1,789
+     - 2,389
+     - 2,598
+     - 3,354
+     - 507
+     - 257
+     - 2,665
+
+Differences from the estimate
+-----------------------------
+
+The plan's first estimate counted about 2,300 flops in the transform core's delay lines and 3,100 in the
+reorder buffers, and gave no other unit a figure of its own. The netlists show where each unit stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Reason, as measured
+   * - transform core
+     - The delay lines hold 2,268 flops, as estimated. The core holds 3,139 flops in all, 137 more than at the
+       first synthesis after its re-pipelining for 135 MHz (commit b03d831). Its adders and twiddle
+       multipliers map to 3,028 XOR and XNOR cells among simple gates, because the kit has no full-adder
+       cell.
+   * - reorder buffers
+     - The estimate counted 96 words of 32 bits. The Y and tail reorder buffers and the READ return buffer
+       hold 108 words of 36 bits in 3,888 flops. The Y reorder buffer's two-level read (commit a62ec3f) adds
+       group registers, for 4,242 flops, and 1,902 cells with the same mapping. Each word has its own clock
+       gate, and placement adds 1,527 tree cells and 539 hold cells in the buffers.
+   * - the other units of the top
+     - Together 6,584 cells at the first synthesis and 10,128 at the final one, with 2,114 flops at both.
+       Buffers and inverters make 2,850 of the 3,544 cells added (188 to 3,038).
+   * - lane multiplier
+     - The shared complex multiplier takes 10,033 of the lane's 19,592 synthesized cells, 2,044 of them XOR
+       and XNOR cells, because the kit has no full-adder cell.
+   * - lane datapath
+     - 7,666 cells, with 872 of the lane's 1,789 flops and 1,578 buffers and inverters.
+   * - lane control and memory BIST
+     - 1,893 cells, with 525 flops. Placement adds 226 of the lane's 257 hold cells here.
+
+From the first to the final synthesis the top grew by 14,400 cells. The first synthesis's RTL through the
+flow's synthesis script gives 43,209 cells, so the mapping accounts for 12,913 cells and the RTL changes for
+1,487. The flow's ABC script maps twice and buffers and sizes after each mapping, against a ``sg13g2_buf_4``
+driver. Buffers and inverters rose from 975 to 11,091, and the 1,258 multiplexer cells of the first synthesis
+gave way to NAND and NOR gates (7,334 to 12,918 cells, with 74 multiplexers left). The carry-lookahead adders
+account for 796 cells, measured by a synthesis without them. The lane's logic has not changed since its first
+synthesis, and the flow's synthesis gives 19,592 cells for both commits, 604 fewer than the first mapping.
+
+From the final synthesis to placement, every flop except the 15 of the test data register becomes a scan flop
+(``sg13g2_sdfrbpq_1``, 63.5 um\ :sup:`2` against 49.0 um\ :sup:`2`). In the top, repair removes 7,489
+synthesized cells, all but two of them buffers, and the flow adds 2,558 tree cells (2,142 of them 16x
+buffers), 757 hold cells, 6,908 repair buffers, 1,086 tie cells, 233 antenna diodes and 16 scan-chain
+buffers. Each tie cell holds up to eight constant inputs, 8,561 of the 8,693 being the reset pins of flops
+without a reset. The top's cell area grows by 33%: the flops from 465,149 to 603,567 um\ :sup:`2`, and the
+tree adds 100,222 um\ :sup:`2`. In a lane,
+repair removes 1,274 synthesized cells and the flow adds 507 tree cells, 257 hold cells, 2,340 repair
+buffers, 240 tie cells and 85 antenna diodes. The lane's flops grow from 87,641 to 113,687 um\ :sup:`2`.
+
+``make report-tables`` prints the tables of this section from the first synthesis, rebuilt at its commit,
+the final netlists and the placed databases.

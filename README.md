@@ -34,7 +34,7 @@ its core with its tree, repair and hold cells.
 | core clock, slow corner (1.08 V, 125 C) | 7.407 ns, setup and hold met in every mode | top: setup +0.367 ns, hold +0.061 ns over four modes and three corners; lane: setup +0.243 ns, hold +0.076 ns; flat across both levels: setup +0.243 ns, hold +0.065 ns | runs/2026-12-25-fdec-signoff.rst, runs/2026-12-25-fdec_lane-signoff.rst |
 | throughput | at most 320 cycles a pair-block | 320 (block-ordered and sample-interleaved sources) | top sign-off bench, runs/2026-12-25-fdec-signoff.rst |
 | residual against the fully constrained floating-point filter (R1) | within 2 dB | 0.6 dB above | `model/convergence.py`, runs/2026-12-25-r1-rounding.rst |
-| size | about 82,000 placed cells | 135,753 placed (4 x 21,747 + 48,765), `LANE_MULTIPLIERS` = 1 | outline check, runs/2026-12-25-fdec-signoff.rst |
+| size | plan, corrected: 135,753 placed cells at `LANE_MULTIPLIERS` = 1, its smallest setting (specification, Size); Statement of Work estimate: about 82,000 | 135,753 placed (4 x 21,747 + 48,765) in the databases signed off at commits 9d98a03 (lane) and e675dab (top); 123,064 at the final synthesis (4 x 19,592 + 44,696, RTL of a62ec3f); 111,080 at the first synthesis (4 x 20,196 + 30,296, RTL of e2e7324) | runs/2026-12-25-fdec_lane-signoff.rst, runs/2026-12-25-fdec-signoff.rst, runs/2026-12-25-first-synthesis.rst, `make report-tables` |
 | lane outline | about 1.4:1 at 52% | 1272.00 x 910.98 um (1.396:1), 51.7% placed, 54.1% routed | `flow/check_floorplan.tcl`, `make checks-outline` |
 | top outline | nearly square, lanes 2 x 2 around a spine | 2634.72 x 2736.72 um (0.963:1), spine 824.04 um | `make checks-outline`, `make checks-channels` |
 | channels between lanes | at most 40 um | 30.24 um | `make checks-channels` |
@@ -43,8 +43,8 @@ its core with its tree, repair and hold cells.
 | scan chains | sixteen, two a lane, eight in the top; shift through each on the final netlist at 25 MHz | 16 (895/894 in a lane, 1,140 to 1,141 in the top), each shifts its pattern through, lane alone and top with lanes | `make checks-scan` |
 | memory BIST on the final netlist | all 18 macros pass; a planted fault shows in its own bit | 18 of 18 pass; bit 29 of `u_lane2/u_coef1` stuck at 1 sets bit 11 alone | `make checks-bist` |
 | control outputs after reset (four-state) | none unknown | none | `make checks-four-state` |
-| bench and mutants | every run passes; 26 of 30 and 14 of 20 caught | 12 of 12 runs pass; top 29 of 30 and 17 of 20, lane 27 of 30 and 18 of 20 (the top's fourth missed mutant and three control mutants are not seen at the ports, see the sign-off record) | top and lane sign-off |
-| coverage | 90% of lines and branches | top 96.9% lines, 93.4% branches; lane 98.1% lines, 98.2% branches | top and lane sign-off |
+| bench and mutants | every run passes; 26 of 30 and 14 of 20 caught | 12 of 12 runs pass in 2.5 s; from the top bench alone, as a release counts them, top 29 of 30 and 17 of 20 and lane 28 of 30 and 18 of 20; no port shows the eight survivors | `signoff run --release` of both levels on d9176b9 with the `tdr` fault at address 0 of lane 0's `u_coef0`, runs/2026-12-25-mutants.rst |
+| coverage | 90% of lines and branches | from the top bench alone: top 96.9% lines, 93.4% branches; lane 96.8% lines, 97.1% branches (98.1% and 98.2% with the lane's own bench) | the same release runs; lane sign-off for the lane's own bench |
 | core insertion delay | at most 5.1 ns | flat, every flop and SRAM clock pin: 1.761 to 3.434 ns | `make checks-insertion` |
 | hold buffers | under 10% of cell area | top 1.19% (766 cells), lane 1.60% (299 cells) | `make checks-hold` |
 | static IR drop | 2% per rail at 1.25 times the workload power (lane 0.6%, top 1.0% at the workload) | top 0.882% (VDD, 10.6 mV) at 231.2 mW, each lane counted at 32.04 mW; lane 0.049%; flat, the top's drop at a lane's pins plus the lane's own: 0.33% | top sign-off ir, `make checks-ir-flat`, runs/hotspots.csv |
