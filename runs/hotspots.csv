@@ -1,81 +1,53 @@
-run,level,net,rank,x_um,y_um,drop_mv,drop_pct,note
-fdec_lane-route-5,fdec_lane,VDD,1,528.72,430.92,0.541,0.045,FILLER_113_1091/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,2,960.96,264.60,0.526,0.044,FILLER_69_1988/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,3,396.24,430.92,0.510,0.043,FILLER_113_815/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,4,859.20,264.60,0.471,0.039,FILLER_69_1778/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,5,736.32,665.28,0.464,0.039,FILLER_175_1522/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,6,1122.00,687.45,0.463,0.039,clkload104/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,7,877.92,90.72,0.460,0.038,FILLER_23_1815/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,8,1065.12,529.20,0.457,0.038,FILLER_139_2207/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,9,1027.44,180.93,0.446,0.037,clkload19/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VDD,10,831.84,619.92,0.444,0.037,FILLER_162_1721/VDD on Metal1
-fdec_lane-route-5,fdec_lane,VSS,1,901.20,230.58,0.587,0.049,FILLER_59_1867/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,2,699.12,223.02,0.561,0.047,FILLER_58_1446/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,3,1127.04,472.50,0.536,0.045,FILLER_123_2336/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,4,966.48,525.03,0.536,0.045,clkload26/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,5,536.40,435.09,0.534,0.044,clkload6/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,6,888.48,653.94,0.513,0.043,FILLER_172_1837/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,7,803.55,253.10,0.498,0.042,_32194_/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,8,1119.30,736.80,0.476,0.040,coef1_read_data[42]_reg/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,9,1093.44,230.58,0.475,0.040,FILLER_59_2266/VSS on Metal1
-fdec_lane-route-5,fdec_lane,VSS,10,592.57,351.85,0.474,0.040,_32275_/VSS on Metal1
-fdec-route-3-eco,fdec,VDD,1,2332.80,1682.10,10.580,0.882,FILLER_185_4793/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,2,2191.92,1682.61,10.578,0.881,clkbuf_7_121__f_clk_regs/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,3,2091.84,1682.10,10.565,0.880,FILLER_185_4293/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,4,1992.72,1719.39,10.553,0.879,clkbuf_leaf_363_clk_regs/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,5,2298.72,1576.26,10.458,0.871,FILLER_157_4722/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,6,2412.96,1614.06,10.445,0.870,FILLER_167_4962/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,7,2507.28,1651.86,10.366,0.864,FILLER_178_5160/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,8,1882.08,1704.78,10.303,0.859,FILLER_192_3857/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,9,2073.36,1583.82,10.206,0.850,FILLER_160_4256/VDD on Metal1
-fdec-route-3-eco,fdec,VDD,10,1775.09,1719.41,10.200,0.850,u_fft_core.u_stage5.delay_im[1][58]_reg/VDD on Metal1
-fdec-route-3-eco,fdec,VSS,1,1706.88,1716.12,8.436,0.703,FILLER_195_3492/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,2,1545.60,1716.12,8.435,0.703,FILLER_195_3153/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,3,1442.82,1715.82,8.307,0.692,u_fft_core.u_stage6.delay_re[0][112]_reg/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,4,936.00,1655.64,8.227,0.686,FILLER_179_1886/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,5,1815.36,1716.12,8.221,0.685,FILLER_194_3718/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,6,1244.88,1648.08,8.204,0.684,FILLER_177_2530/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,7,1602.00,1625.40,8.200,0.683,FILLER_170_3274/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,8,835.68,1655.64,8.193,0.683,FILLER_179_1676/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,9,1499.76,1625.40,8.182,0.682,FILLER_170_3061/VSS on Metal1
-fdec-route-3-eco,fdec,VSS,10,1049.52,1655.64,8.156,0.680,FILLER_179_2123/VSS on Metal1
-9824e2d,fdec_lane,VDD,1,528.72,430.92,0.541,0.045,FILLER_113_1091/VDD on Metal1
-9824e2d,fdec_lane,VDD,2,960.96,264.60,0.526,0.044,FILLER_69_1988/VDD on Metal1
-9824e2d,fdec_lane,VDD,3,396.24,430.92,0.510,0.043,FILLER_113_815/VDD on Metal1
-9824e2d,fdec_lane,VDD,4,859.20,264.60,0.471,0.039,FILLER_69_1778/VDD on Metal1
-9824e2d,fdec_lane,VDD,5,736.32,665.28,0.464,0.039,FILLER_175_1522/VDD on Metal1
-9824e2d,fdec_lane,VDD,6,1122.00,687.45,0.463,0.039,clkload104/VDD on Metal1
-9824e2d,fdec_lane,VDD,7,877.92,90.72,0.460,0.038,FILLER_23_1815/VDD on Metal1
-9824e2d,fdec_lane,VDD,8,1065.12,529.20,0.457,0.038,FILLER_139_2207/VDD on Metal1
-9824e2d,fdec_lane,VDD,9,1027.44,180.93,0.446,0.037,clkload19/VDD on Metal1
-9824e2d,fdec_lane,VDD,10,831.84,619.92,0.444,0.037,FILLER_162_1721/VDD on Metal1
-9824e2d,fdec_lane,VSS,1,901.20,230.58,0.587,0.049,FILLER_59_1867/VSS on Metal1
-9824e2d,fdec_lane,VSS,2,699.12,223.02,0.561,0.047,FILLER_58_1446/VSS on Metal1
-9824e2d,fdec_lane,VSS,3,1127.04,472.50,0.536,0.045,FILLER_123_2336/VSS on Metal1
-9824e2d,fdec_lane,VSS,4,966.48,525.03,0.536,0.045,clkload26/VSS on Metal1
-9824e2d,fdec_lane,VSS,5,536.40,435.09,0.534,0.044,clkload6/VSS on Metal1
-9824e2d,fdec_lane,VSS,6,888.48,653.94,0.513,0.043,FILLER_172_1837/VSS on Metal1
-9824e2d,fdec_lane,VSS,7,803.55,253.10,0.498,0.042,_32194_/VSS on Metal1
-9824e2d,fdec_lane,VSS,8,1119.30,736.80,0.476,0.040,coef1_read_data[42]_reg/VSS on Metal1
-9824e2d,fdec_lane,VSS,9,1093.44,230.58,0.475,0.040,FILLER_59_2266/VSS on Metal1
-9824e2d,fdec_lane,VSS,10,592.57,351.85,0.474,0.040,_32275_/VSS on Metal1
-9824e2d,fdec,VDD,1,2332.80,1682.10,10.580,0.882,FILLER_185_4793/VDD on Metal1
-9824e2d,fdec,VDD,2,2191.92,1682.61,10.578,0.881,clkbuf_7_121__f_clk_regs/VDD on Metal1
-9824e2d,fdec,VDD,3,2091.84,1682.10,10.565,0.880,FILLER_185_4293/VDD on Metal1
-9824e2d,fdec,VDD,4,1992.72,1719.39,10.553,0.879,clkbuf_leaf_363_clk_regs/VDD on Metal1
-9824e2d,fdec,VDD,5,2298.72,1576.26,10.458,0.871,FILLER_157_4722/VDD on Metal1
-9824e2d,fdec,VDD,6,2412.96,1614.06,10.445,0.870,FILLER_167_4962/VDD on Metal1
-9824e2d,fdec,VDD,7,2507.28,1651.86,10.366,0.864,FILLER_178_5160/VDD on Metal1
-9824e2d,fdec,VDD,8,1882.08,1704.78,10.303,0.859,FILLER_192_3857/VDD on Metal1
-9824e2d,fdec,VDD,9,2073.36,1583.82,10.206,0.850,FILLER_160_4256/VDD on Metal1
-9824e2d,fdec,VDD,10,1775.09,1719.41,10.200,0.850,u_fft_core.u_stage5.delay_im[1][58]_reg/VDD on Metal1
-9824e2d,fdec,VSS,1,1706.88,1716.12,8.436,0.703,FILLER_195_3492/VSS on Metal1
-9824e2d,fdec,VSS,2,1545.60,1716.12,8.435,0.703,FILLER_195_3153/VSS on Metal1
-9824e2d,fdec,VSS,3,1442.82,1715.82,8.307,0.692,u_fft_core.u_stage6.delay_re[0][112]_reg/VSS on Metal1
-9824e2d,fdec,VSS,4,936.00,1655.64,8.227,0.686,FILLER_179_1886/VSS on Metal1
-9824e2d,fdec,VSS,5,1815.36,1716.12,8.221,0.685,FILLER_194_3718/VSS on Metal1
-9824e2d,fdec,VSS,6,1244.88,1648.08,8.204,0.684,FILLER_177_2530/VSS on Metal1
-9824e2d,fdec,VSS,7,1602.00,1625.40,8.200,0.683,FILLER_170_3274/VSS on Metal1
-9824e2d,fdec,VSS,8,835.68,1655.64,8.193,0.683,FILLER_179_1676/VSS on Metal1
-9824e2d,fdec,VSS,9,1499.76,1625.40,8.182,0.682,FILLER_170_3061/VSS on Metal1
-9824e2d,fdec,VSS,10,1049.52,1655.64,8.156,0.680,FILLER_179_2123/VSS on Metal1
+revision,commit,level,rail,region,rank,x_um,y_um,window_um,drop_mv,drop_pct,drop_125_pct,local_mv,current_ma,worst_pin,cells,cause
+fdec_lane-route-3,9506406,fdec_lane,VDD,lane multipliers beside the SRAM strips,13,600,400,100,0.475,0.0396,0.0495,0.109,0.328,_31061_/VDD at 601.23 416.13,"clock tree 35% (10 cells, 8 sg13g2_buf_16); u_datapath.g_one.u_multiplier 30% (144 cells, 19 sg13g2_nand2_1); u_datapath 22% (138 cells, 34 sg13g2_nor2_1)","u_datapath.g_one.u_multiplier draws 30% of the window's current, 277 um from u_hist; the drop is mostly shared with the windows around, which average 0.366 mV, this one adding 0.109 mV; nearest source 2 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VDD,clock buffers massed at the SRAM banks,1,800,100,100,0.726,0.0605,0.0756,0.213,0.631,FILLER_47_1817/VDD at 877.44 181.44,"clock tree 52% (16 cells, 14 sg13g2_buf_16); fdec_lane own 37% (350 cells, 53 sg13g2_inv_1); u_datapath 11% (37 cells, 18 sg13g2_sdfrbpq_1)","clock buffers and dummy loads draw 52% of the cells' current, 11 um from u_hist; the drop is mostly local, 0.213 mV above the windows around; nearest source 16 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VDD,"fdec_lane own, beside u_coef1",10,700,700,100,0.478,0.0398,0.0498,0.024,0.323,FILLER_193_1493/VDD at 721.68 733.32,"fdec_lane own 45% (133 cells, 47 sg13g2_nand2_1); clock tree 45% (8 cells, 7 sg13g2_buf_16); u_coef1.u_macro (RM_IHPSG13_1P_256x48_c2_bm_bist) 9% (1 cells, 1 RM_IHPSG13_1P_256x48_c2_bm_bist)","fdec_lane own draws 45% of the window's current, 0 um from u_coef1; the drop is mostly shared with the windows around, which average 0.454 mV, this one adding 0.024 mV; nearest source 10 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VDD,"clock tree, beside u_coef0",16,400,700,100,0.467,0.0389,0.0486,0.153,0.291,FILLER_192_931/VDD at 451.92 733.32,"clock tree 50% (7 cells, 6 sg13g2_buf_16); fdec_lane own 26% (83 cells, 17 sg13g2_sdfrbpq_1); u_datapath 15% (28 cells, 13 sg13g2_sdfrbpq_1)","clock tree draws 50% of the window's current, 0 um from u_coef0; the drop is mostly local, 0.153 mV above the windows around; nearest source 12 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VDD,"clock tree, east",21,900,400,100,0.445,0.0371,0.0464,0.051,0.501,FILLER_130_1934/VDD at 933.36 498.96,"clock tree 59% (17 cells, 14 sg13g2_buf_16); u_datapath 38% (278 cells, 93 sg13g2_nand2_1); fdec_lane own 2% (124 cells, 28 sg13g2_nand3_1)","clock tree draws 59% of the window's current, 148 um from u_grad; the drop is mostly shared with the windows around, which average 0.394 mV, this one adding 0.051 mV; nearest source 8 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VSS,lane multipliers beside the SRAM strips,13,400,400,100,0.508,0.0423,0.0529,0.140,0.353,clkload3/VSS at 456.24 411.63,"u_datapath.g_one.u_multiplier 46% (282 cells, 38 sg13g2_nand2_1); clock tree 41% (9 cells, 8 sg13g2_buf_16); u_datapath 9% (163 cells, 33 sg13g2_nand2_1)","u_datapath.g_one.u_multiplier draws 46% of the window's current, 277 um from u_hist; the drop is mostly local, 0.140 mV above the windows around; nearest source 4 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VSS,clock buffers massed at the SRAM banks,1,1100,200,100,0.743,0.0619,0.0774,0.304,0.160,FILLER_61_2336/VSS at 1127.04 238.14,"clock tree 52% (6 cells, 4 sg13g2_buf_16); fdec_lane own 28% (95 cells, 20 sg13g2_inv_1); u_grad.u_macro (RM_IHPSG13_1P_256x48_c2_bm_bist) 21% (1 cells, 1 RM_IHPSG13_1P_256x48_c2_bm_bist)","clock buffers and dummy loads draw 65% of the cells' current, 0 um from u_grad; the drop is mostly local, 0.304 mV above the windows around; nearest source 10 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VSS,"clock tree, beside u_coef1",2,1100,700,100,0.683,0.0569,0.0711,0.176,0.125,FILLER_190_2304/VSS at 1110.96 721.98,"clock tree 36% (4 cells, 2 sg13g2_buf_16); fdec_lane own 26% (29 cells, 12 sg13g2_nand2_1); u_coef1.u_macro (RM_IHPSG13_1P_256x48_c2_bm_bist) 22% (1 cells, 1 RM_IHPSG13_1P_256x48_c2_bm_bist)","clock tree draws 36% of the window's current, 0 um from u_coef1; the drop is mostly local, 0.176 mV above the windows around; nearest source 10 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VSS,"clock tree, beside u_hist",3,800,100,100,0.635,0.0529,0.0661,0.156,0.631,FILLER_48_1734/VSS at 838.08 185.22,"clock tree 52% (16 cells, 14 sg13g2_buf_16); fdec_lane own 37% (350 cells, 53 sg13g2_inv_1); u_datapath 11% (37 cells, 18 sg13g2_sdfrbpq_1)","clock tree draws 52% of the window's current, 11 um from u_hist; the drop is mostly shared with the windows around, which average 0.479 mV, this one adding 0.156 mV; nearest source 0 um away on TopMetal1"
+fdec_lane-route-3,9506406,fdec_lane,VSS,"clock tree, centre",11,700,400,100,0.521,0.0434,0.0543,0.136,0.391,FILLER_106_1571/VSS at 759.84 404.46,"clock tree 48% (12 cells, 8 sg13g2_buf_16); u_datapath 22% (129 cells, 22 sg13g2_nor2_1); u_datapath.g_one.u_multiplier 22% (131 cells, 23 sg13g2_nand2_1)","clock tree draws 48% of the window's current, 277 um from u_hist; the drop is mostly local, 0.136 mV above the windows around; nearest source 6 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VDD,lane multipliers beside the SRAM strips,1,500,400,100,0.541,0.0451,0.0564,0.168,0.539,FILLER_113_1091/VDD at 528.72 430.92,"clock tree 57% (15 cells, 12 sg13g2_buf_16); u_datapath.g_one.u_multiplier 25% (235 cells, 36 sg13g2_nand2_1); u_datapath 11% (117 cells, 30 sg13g2_nand2_1)","u_datapath.g_one.u_multiplier draws 25% of the window's current, 277 um from u_hist; the drop is mostly local, 0.168 mV above the windows around; nearest source 4 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VDD,clock buffers massed at the SRAM banks,8,1100,600,100,0.463,0.0386,0.0482,0.046,0.140,clkload104/VDD at 1122.00 687.45,"clock tree 46% (4 cells, 4 sg13g2_buf_16); fdec_lane own 26% (16 cells, 9 sg13g2_sdfrbpq_1); u_grad.u_macro (RM_IHPSG13_1P_256x48_c2_bm_bist) 24% (1 cells, 1 RM_IHPSG13_1P_256x48_c2_bm_bist)","clock buffers and dummy loads draw 60% of the cells' current, 0 um from u_grad; the drop is mostly shared with the windows around, which average 0.417 mV, this one adding 0.046 mV; nearest source 6 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VDD,"clock tree, south-east",2,900,200,100,0.526,0.0438,0.0548,0.112,0.554,FILLER_69_1988/VDD at 960.96 264.60,"clock tree 52% (11 cells, 11 sg13g2_buf_16); fdec_lane own 37% (209 cells, 52 sg13g2_sdfrbpq_1); u_datapath 10% (194 cells, 57 sg13g2_nand2_1)","clock tree draws 52% of the window's current, 135 um from u_hist; the drop is mostly shared with the windows around, which average 0.414 mV, this one adding 0.112 mV; nearest source 8 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VDD,"clock tree, north-east",13,800,600,100,0.452,0.0377,0.0471,0.078,0.719,FILLER_163_1661/VDD at 802.56 619.92,"clock tree 51% (20 cells, 16 sg13g2_buf_16); u_datapath 47% (334 cells, 74 sg13g2_nand2_1); fdec_lane own 2% (26 cells, 10 sg13g2_buf_4)","clock tree draws 51% of the window's current, 86 um from u_coef1; the drop is mostly shared with the windows around, which average 0.374 mV, this one adding 0.078 mV; nearest source 16 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VDD,"clock tree, beside u_hist",20,600,100,100,0.436,0.0363,0.0454,0.034,0.290,FILLER_45_1436/VDD at 694.32 173.88,"clock tree 38% (6 cells, 5 sg13g2_buf_16); fdec_lane own 31% (143 cells, 37 sg13g2_o21ai_1); u_datapath 19% (73 cells, 13 sg13g2_sdfrbpq_1)","clock tree draws 38% of the window's current, 0 um from u_hist; the drop is mostly shared with the windows around, which average 0.402 mV, this one adding 0.034 mV; nearest source 2 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VSS,lane multipliers beside the SRAM strips,4,900,500,100,0.536,0.0447,0.0558,0.083,0.428,clkload26/VSS at 966.48 525.03,"clock tree 48% (10 cells, 8 sg13g2_buf_16); u_datapath.g_one.u_multiplier 34% (217 cells, 48 sg13g2_nand2_1); u_datapath 16% (181 cells, 26 sg13g2_nand2_1)","u_datapath.g_one.u_multiplier draws 34% of the window's current, 148 um from u_grad; the drop is mostly shared with the windows around, which average 0.453 mV, this one adding 0.083 mV; nearest source 8 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VSS,clock buffers massed at the SRAM banks,5,1100,400,100,0.536,0.0447,0.0558,0.155,0.117,FILLER_123_2336/VSS at 1127.04 472.50,"clock tree 38% (2 cells, 2 sg13g2_buf_16); fdec_lane own 33% (26 cells, 13 sg13g2_sdfrbpq_1); u_grad.u_macro (RM_IHPSG13_1P_256x48_c2_bm_bist) 28% (1 cells, 1 RM_IHPSG13_1P_256x48_c2_bm_bist)","clock buffers and dummy loads draw 53% of the cells' current, 0 um from u_grad; the drop is mostly local, 0.155 mV above the windows around; nearest source 10 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VSS,"clock tree, south",2,600,200,100,0.561,0.0467,0.0584,0.153,0.390,FILLER_58_1446/VSS at 699.12 223.02,"clock tree 44% (10 cells, 8 sg13g2_buf_16); u_datapath 17% (89 cells, 19 sg13g2_buf_1); u_datapath.g_one.u_multiplier 17% (69 cells, 14 sg13g2_sdfrbpq_1)","clock tree draws 44% of the window's current, 77 um from u_hist; the drop is mostly local, 0.153 mV above the windows around; nearest source 14 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VSS,"fdec_lane own, south-east",19,900,100,100,0.451,0.0376,0.0470,0.008,0.510,FILLER_25_1961/VSS at 948.00 102.06,"fdec_lane own 54% (280 cells, 56 sg13g2_sdfrbpq_1); clock tree 42% (10 cells, 10 sg13g2_buf_16); u_bist 4% (10 cells, 6 sg13g2_sdfrbpq_1)","fdec_lane own draws 54% of the window's current, 111 um from u_hist; the drop is mostly shared with the windows around, which average 0.443 mV, this one adding 0.008 mV; nearest source 8 um away on TopMetal1"
+fdec_lane-route-5,28b93f6,fdec_lane,VSS,"u_datapath, north",21,600,600,100,0.446,0.0372,0.0465,0.098,0.519,FILLER_174_1433/VSS at 693.12 661.50,"u_datapath 64% (288 cells, 67 sg13g2_nand2_1); clock tree 32% (9 cells, 8 sg13g2_buf_16); fdec_lane own 3% (63 cells, 18 sg13g2_buf_1)","u_datapath draws 64% of the window's current, 86 um from u_coef0; the drop is mostly shared with the windows around, which average 0.348 mV, this one adding 0.098 mV; nearest source 14 um away on TopMetal1"
+top-route-1,2e509e2,fdec,VDD,clock buffers massed at the SRAM banks,49,1700,1000,100,9.040,0.7533,0.9417,0.404,0.391,FILLER_11_3627/VDD at 1773.12 1024.38,"clock tree 62% (11 cells, 10 sg13g2_buf_16); u_fft_core.u_stage4 18% (15 cells, 15 sg13g2_sdfrbpq_1); u_tail_buffer.g_word 12% (53 cells, 23 sg13g2_sdfrbpq_1)","clock buffers and dummy loads draw 62% of the cells' current, 20 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.636 mV, this one adding 0.404 mV; nearest source 528 um away on TopMetal2"
+top-route-1,2e509e2,fdec,VDD,"u_fft_core.u_stage6, east",1,2200,1700,100,10.447,0.8706,1.0882,0.117,0.452,FILLER_199_4545/VDD at 2212.08 1735.02,"u_fft_core.u_stage6 46% (37 cells, 36 sg13g2_sdfrbpq_1); clock tree 32% (7 cells, 7 sg13g2_buf_16); u_lane1 (fdec_lane) 22% (1 cells, 1 fdec_lane)","u_fft_core.u_stage6 draws 46% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.330 mV, this one adding 0.117 mV; nearest source 930 um away on TopMetal2"
+top-route-1,2e509e2,fdec,VDD,"clock tree, east",9,1900,1700,100,10.247,0.8539,1.0674,0.101,0.463,FILLER_198_4093/VDD at 1996.80 1727.46,"clock tree 32% (8 cells, 8 sg13g2_buf_16); u_fft_core.u_stage5 28% (27 cells, 25 sg13g2_sdfrbpq_1); u_lane1 (fdec_lane) 21% (1 cells, 1 fdec_lane)","clock tree draws 32% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.146 mV, this one adding 0.101 mV; nearest source 734 um away on TopMetal2"
+top-route-1,2e509e2,fdec,VDD,"u_fft_core.u_stage6, east",16,2500,1500,100,10.096,0.8413,1.0517,0.329,0.197,FILLER_153_5147/VDD at 2502.72 1561.14,"u_fft_core.u_stage6 63% (23 cells, 23 sg13g2_sdfrbpq_1); clock tree 37% (4 cells, 4 sg13g2_buf_16); fdec own 0% (2 cells, 2 sg13g2_tiehi)","u_fft_core.u_stage6 draws 63% of the window's current, 406 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 9.767 mV, this one adding 0.329 mV; nearest source 1230 um away on TopMetal2"
+top-route-1,2e509e2,fdec,VSS,clock buffers massed at the SRAM banks,1,500,1500,100,8.646,0.7205,0.9006,0.961,0.586,clkbuf_7_34__f_clk_regs/VSS at 584.40 1594.77,"clock tree 73% (63 cells, 37 sg13g2_buf_16); u_spectrum_buffer.g_word 18% (243 cells, 100 sg13g2_sdfrbpq_1); fdec own 8% (43 cells, 20 sg13g2_tiehi)","clock buffers and dummy loads draw 73% of the cells' current, 18 um from u_ref_buf; the drop is mostly shared with the windows around, which average 7.685 mV, this one adding 0.961 mV; nearest source 788 um away on TopMetal2"
+top-route-1,2e509e2,fdec,VSS,"clock tree, centre",4,1100,1600,100,8.504,0.7087,0.8858,0.367,0.682,FILLER_189_2369/VSS at 1167.84 1693.44,"clock tree 64% (16 cells, 16 sg13g2_buf_16); u_ref_control 20% (243 cells, 53 sg13g2_nor2_1); u_scheduler 8% (127 cells, 25 sg13g2_nand2_1)","clock tree draws 64% of the window's current, 285 um from u_ref_buf; the drop is mostly shared with the windows around, which average 8.137 mV, this one adding 0.367 mV; nearest source 341 um away on TopMetal2"
+top-route-1,2e509e2,fdec,VSS,"clock tree, centre",5,1500,1700,100,8.444,0.7037,0.8796,0.045,0.568,FILLER_199_3128/VSS at 1533.60 1731.24,"clock tree 37% (10 cells, 10 sg13g2_buf_16); u_fft_core.u_stage6 24% (27 cells, 24 sg13g2_sdfrbpq_1); u_lane1 (fdec_lane) 17% (1 cells, 1 fdec_lane)","clock tree draws 37% of the window's current, 645 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.399 mV, this one adding 0.045 mV; nearest source 460 um away on TopMetal2"
+top-route-1,2e509e2,fdec,VSS,"clock tree, east",9,1800,1700,100,8.416,0.7013,0.8767,0.089,0.510,clkbuf_7_107__f_clk_regs/VSS at 1801.68 1700.61,"clock tree 42% (11 cells, 11 sg13g2_buf_16); u_fft_core.u_stage5 20% (23 cells, 20 sg13g2_sdfrbpq_1); u_fft_core.u_stage6 19% (15 cells, 14 sg13g2_sdfrbpq_1)","clock tree draws 42% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.327 mV, this one adding 0.089 mV; nearest source 662 um away on TopMetal2"
+fdec-route-2,efb76e2,fdec,VDD,clock buffers massed at the SRAM banks,45,1700,1000,100,9.214,0.7678,0.9598,0.298,0.395,FILLER_12_3605/VDD at 1761.12 1024.38,"clock tree 63% (11 cells, 10 sg13g2_buf_16); u_fft_core.u_stage4 18% (15 cells, 14 sg13g2_sdfrbpq_1); u_tail_buffer.g_word 11% (53 cells, 23 sg13g2_sdfrbpq_1)","clock buffers and dummy loads draw 63% of the cells' current, 20 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.916 mV, this one adding 0.298 mV; nearest source 528 um away on TopMetal2"
+fdec-route-2,efb76e2,fdec,VDD,"u_fft_core.u_stage6, east",1,2200,1700,100,10.542,0.8785,1.0981,0.126,0.452,FILLER_199_4545/VDD at 2212.08 1735.02,"u_fft_core.u_stage6 46% (37 cells, 36 sg13g2_sdfrbpq_1); clock tree 32% (7 cells, 7 sg13g2_buf_16); u_lane1 (fdec_lane) 22% (1 cells, 1 fdec_lane)","u_fft_core.u_stage6 draws 46% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.416 mV, this one adding 0.126 mV; nearest source 930 um away on TopMetal2"
+fdec-route-2,efb76e2,fdec,VDD,"clock tree, east",9,1900,1700,100,10.339,0.8616,1.0770,0.106,0.463,FILLER_198_4093/VDD at 1996.80 1727.46,"clock tree 32% (8 cells, 8 sg13g2_buf_16); u_fft_core.u_stage5 28% (25 cells, 25 sg13g2_sdfrbpq_1); u_lane1 (fdec_lane) 21% (1 cells, 1 fdec_lane)","clock tree draws 32% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.233 mV, this one adding 0.106 mV; nearest source 734 um away on TopMetal2"
+fdec-route-2,efb76e2,fdec,VDD,"u_fft_core.u_stage6, east",16,2500,1500,100,10.187,0.8489,1.0611,0.330,0.194,FILLER_153_5149/VDD at 2503.68 1561.14,"u_fft_core.u_stage6 63% (23 cells, 17 sg13g2_sdfrbpq_1); clock tree 37% (4 cells, 4 sg13g2_buf_16); fdec own 0% (2 cells, 2 sg13g2_tiehi)","u_fft_core.u_stage6 draws 63% of the window's current, 406 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 9.857 mV, this one adding 0.330 mV; nearest source 1230 um away on TopMetal2"
+fdec-route-2,efb76e2,fdec,VSS,clock buffers massed at the SRAM banks,1,600,1500,100,8.824,0.7353,0.9192,0.842,0.566,FILLER_162_1366/VSS at 686.16 1595.16,"clock tree 67% (44 cells, 33 sg13g2_buf_16); u_spectrum_buffer.g_word 18% (207 cells, 91 sg13g2_sdfrbpq_1); fdec own 10% (26 cells, 10 sg13g2_sdfrbpq_2)","clock buffers and dummy loads draw 67% of the cells' current, 18 um from u_ref_buf; the drop is mostly shared with the windows around, which average 7.982 mV, this one adding 0.842 mV; nearest source 692 um away on TopMetal2"
+fdec-route-2,efb76e2,fdec,VSS,"u_fft_core.u_stage6, centre",4,1600,1700,100,8.740,0.7283,0.9104,0.178,0.544,FILLER_199_3269/VSS at 1601.28 1731.24,"u_fft_core.u_stage6 29% (27 cells, 24 sg13g2_sdfrbpq_1); clock tree 29% (10 cells, 10 sg13g2_buf_16); u_lane1 (fdec_lane) 18% (1 cells, 1 fdec_lane)","u_fft_core.u_stage6 draws 29% of the window's current, 618 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.562 mV, this one adding 0.178 mV; nearest source 517 um away on TopMetal2"
+fdec-route-2,efb76e2,fdec,VSS,"clock tree, centre",7,1100,1600,100,8.635,0.7196,0.8995,0.385,0.679,FILLER_189_2369/VSS at 1167.84 1693.44,"clock tree 64% (16 cells, 16 sg13g2_buf_16); u_ref_control 20% (246 cells, 55 sg13g2_nor2_1); u_scheduler 8% (130 cells, 24 sg13g2_nand2_1)","clock tree draws 64% of the window's current, 285 um from u_ref_buf; the drop is mostly shared with the windows around, which average 8.250 mV, this one adding 0.385 mV; nearest source 341 um away on TopMetal2"
+fdec-route-2,efb76e2,fdec,VSS,"clock tree, east",18,1900,1700,100,8.402,0.7002,0.8752,0.046,0.463,FILLER_190_3896/VSS at 1900.56 1701.00,"clock tree 32% (8 cells, 8 sg13g2_buf_16); u_fft_core.u_stage5 28% (25 cells, 25 sg13g2_sdfrbpq_1); u_lane1 (fdec_lane) 21% (1 cells, 1 fdec_lane)","clock tree draws 32% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.356 mV, this one adding 0.046 mV; nearest source 744 um away on TopMetal2"
+fdec-route-3,a62ec3f,fdec,VDD,clock buffers massed at the SRAM banks,49,1900,1100,100,9.211,0.7676,0.9595,0.254,0.839,FILLER_36_4014/VDD at 1957.20 1115.10,"clock tree 52% (19 cells, 18 sg13g2_buf_16); u_error_unit 27% (163 cells, 31 sg13g2_sdfrbpq_1); fdec own 19% (101 cells, 29 sg13g2_sdfrbpq_1)","clock buffers and dummy loads draw 52% of the cells' current, 6 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.957 mV, this one adding 0.254 mV; nearest source 662 um away on TopMetal2"
+fdec-route-3,a62ec3f,fdec,VDD,"u_fft_core.u_stage6, east",1,2300,1600,100,10.580,0.8817,1.1021,0.118,1.181,FILLER_185_4793/VDD at 2332.80 1682.10,"u_fft_core.u_stage6 67% (139 cells, 124 sg13g2_sdfrbpq_1); clock tree 33% (17 cells, 17 sg13g2_buf_16); fdec own 0% (13 cells, 13 sg13g2_tiehi)","u_fft_core.u_stage6 draws 67% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.462 mV, this one adding 0.118 mV; nearest source 1065 um away on TopMetal2"
+fdec-route-3,a62ec3f,fdec,VDD,"u_fft_core.u_stage5, east",4,2000,1600,100,10.566,0.8805,1.1006,0.167,1.427,FILLER_185_4297/VDD at 2093.04 1682.10,"u_fft_core.u_stage5 55% (141 cells, 124 sg13g2_sdfrbpq_1); clock tree 38% (24 cells, 24 sg13g2_buf_16); u_fft_core.u_stage6 3% (14 cells, 7 sg13g2_buf_1)","u_fft_core.u_stage5 draws 55% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.399 mV, this one adding 0.167 mV; nearest source 780 um away on TopMetal2"
+fdec-route-3,a62ec3f,fdec,VDD,"u_fft_core.u_stage5, east",19,1700,1700,100,10.213,0.8511,1.0639,0.074,0.625,u_fft_core.u_stage5.delay_im[0][84]_reg/VDD at 1796.69 1720.39,"u_fft_core.u_stage5 51% (60 cells, 52 sg13g2_sdfrbpq_1); clock tree 30% (11 cells, 11 sg13g2_buf_16); u_fft_core.u_stage6 11% (12 cells, 12 sg13g2_sdfrbpq_1)","u_fft_core.u_stage5 draws 51% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.139 mV, this one adding 0.074 mV; nearest source 572 um away on TopMetal2"
+fdec-route-3,a62ec3f,fdec,VSS,clock buffers massed at the SRAM banks,12,800,1600,100,8.211,0.6843,0.8553,0.252,0.180,FILLER_179_1809/VSS at 898.80 1655.64,"u_grad_buffer.g_word 61% (175 cells, 61 sg13g2_sdfrbpq_1); clock tree 25% (26 cells, 17 sg13g2_buf_16); u_ref_buf.u_macro (RM_IHPSG13_1P_256x64_c2_bm_bist) 6% (1 cells, 1 RM_IHPSG13_1P_256x64_c2_bm_bist)","clock buffers and dummy loads draw 27% of the cells' current, 0 um from u_ref_buf; the drop is mostly shared with the windows around, which average 7.959 mV, this one adding 0.252 mV; nearest source 530 um away on TopMetal2"
+fdec-route-3,a62ec3f,fdec,VSS,"u_fft_core.u_stage5, east",1,1700,1700,100,8.436,0.7030,0.8788,0.169,0.625,FILLER_195_3492/VSS at 1706.88 1716.12,"u_fft_core.u_stage5 51% (60 cells, 52 sg13g2_sdfrbpq_1); clock tree 30% (11 cells, 11 sg13g2_buf_16); u_fft_core.u_stage6 11% (12 cells, 12 sg13g2_sdfrbpq_1)","u_fft_core.u_stage5 draws 51% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.267 mV, this one adding 0.169 mV; nearest source 559 um away on TopMetal2"
+fdec-route-3,a62ec3f,fdec,VSS,"clock tree, centre",4,1400,1700,100,8.323,0.6936,0.8670,0.033,0.575,FILLER_194_3047/VSS at 1493.28 1716.12,"clock tree 40% (12 cells, 12 sg13g2_buf_16); u_fft_core.u_stage6 35% (36 cells, 33 sg13g2_sdfrbpq_1); g_lane_bus 13% (39 cells, 13 sg13g2_buf_4)","clock tree draws 40% of the window's current, 585 um from u_ref_buf; the drop is mostly shared with the windows around, which average 8.290 mV, this one adding 0.033 mV; nearest source 382 um away on TopMetal2"
+fdec-route-3,a62ec3f,fdec,VSS,"clock tree, centre",17,1100,1600,100,8.135,0.6779,0.8474,0.131,0.437,FILLER_178_2229/VSS at 1100.64 1655.64,"clock tree 43% (9 cells, 9 sg13g2_buf_16); u_ref_control 39% (319 cells, 51 sg13g2_inv_1); fdec own 11% (113 cells, 21 sg13g2_inv_1)","clock tree draws 43% of the window's current, 285 um from u_ref_buf; the drop is mostly shared with the windows around, which average 8.004 mV, this one adding 0.131 mV; nearest source 306 um away on TopMetal2"
+fdec-eco-1,e675dab,fdec,VDD,clock buffers massed at the SRAM banks,49,1900,1100,100,9.211,0.7676,0.9595,0.254,0.839,FILLER_36_4014/VDD at 1957.20 1115.10,"clock tree 52% (19 cells, 18 sg13g2_buf_16); u_error_unit 27% (163 cells, 31 sg13g2_sdfrbpq_1); fdec own 19% (101 cells, 29 sg13g2_sdfrbpq_1)","clock buffers and dummy loads draw 52% of the cells' current, 6 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.957 mV, this one adding 0.254 mV; nearest source 662 um away on TopMetal2"
+fdec-eco-1,e675dab,fdec,VDD,"u_fft_core.u_stage6, east",1,2300,1600,100,10.580,0.8817,1.1021,0.118,1.181,FILLER_185_4793/VDD at 2332.80 1682.10,"u_fft_core.u_stage6 67% (139 cells, 124 sg13g2_sdfrbpq_1); clock tree 33% (17 cells, 17 sg13g2_buf_16); fdec own 0% (13 cells, 13 sg13g2_tiehi)","u_fft_core.u_stage6 draws 67% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.462 mV, this one adding 0.118 mV; nearest source 1065 um away on TopMetal2"
+fdec-eco-1,e675dab,fdec,VDD,"u_fft_core.u_stage5, east",4,2000,1600,100,10.565,0.8804,1.1005,0.166,1.427,FILLER_185_4297/VDD at 2093.04 1682.10,"u_fft_core.u_stage5 55% (141 cells, 124 sg13g2_sdfrbpq_1); clock tree 38% (24 cells, 24 sg13g2_buf_16); u_fft_core.u_stage6 3% (14 cells, 7 sg13g2_buf_1)","u_fft_core.u_stage5 draws 55% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.399 mV, this one adding 0.166 mV; nearest source 780 um away on TopMetal2"
+fdec-eco-1,e675dab,fdec,VDD,"u_fft_core.u_stage5, east",19,1700,1700,100,10.213,0.8511,1.0639,0.074,0.625,u_fft_core.u_stage5.delay_im[0][84]_reg/VDD at 1796.69 1720.39,"u_fft_core.u_stage5 51% (60 cells, 52 sg13g2_sdfrbpq_1); clock tree 30% (11 cells, 11 sg13g2_buf_16); u_fft_core.u_stage6 11% (12 cells, 12 sg13g2_sdfrbpq_1)","u_fft_core.u_stage5 draws 51% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 10.139 mV, this one adding 0.074 mV; nearest source 572 um away on TopMetal2"
+fdec-eco-1,e675dab,fdec,VSS,clock buffers massed at the SRAM banks,12,800,1600,100,8.211,0.6843,0.8553,0.252,0.180,FILLER_179_1809/VSS at 898.80 1655.64,"u_grad_buffer.g_word 61% (175 cells, 61 sg13g2_sdfrbpq_1); clock tree 25% (26 cells, 17 sg13g2_buf_16); u_ref_buf.u_macro (RM_IHPSG13_1P_256x64_c2_bm_bist) 6% (1 cells, 1 RM_IHPSG13_1P_256x64_c2_bm_bist)","clock buffers and dummy loads draw 27% of the cells' current, 0 um from u_ref_buf; the drop is mostly shared with the windows around, which average 7.959 mV, this one adding 0.252 mV; nearest source 530 um away on TopMetal2"
+fdec-eco-1,e675dab,fdec,VSS,"u_fft_core.u_stage5, east",1,1700,1700,100,8.436,0.7030,0.8788,0.169,0.625,FILLER_195_3492/VSS at 1706.88 1716.12,"u_fft_core.u_stage5 51% (60 cells, 52 sg13g2_sdfrbpq_1); clock tree 30% (11 cells, 11 sg13g2_buf_16); u_fft_core.u_stage6 11% (12 cells, 12 sg13g2_sdfrbpq_1)","u_fft_core.u_stage5 draws 51% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 8.267 mV, this one adding 0.169 mV; nearest source 559 um away on TopMetal2"
+fdec-eco-1,e675dab,fdec,VSS,"clock tree, centre",4,1400,1700,100,8.323,0.6936,0.8670,0.033,0.575,FILLER_194_3047/VSS at 1493.28 1716.12,"clock tree 40% (12 cells, 12 sg13g2_buf_16); u_fft_core.u_stage6 35% (36 cells, 33 sg13g2_sdfrbpq_1); g_lane_bus 13% (39 cells, 13 sg13g2_buf_4)","clock tree draws 40% of the window's current, 585 um from u_ref_buf; the drop is mostly shared with the windows around, which average 8.290 mV, this one adding 0.033 mV; nearest source 382 um away on TopMetal2"
+fdec-eco-1,e675dab,fdec,VSS,"clock tree, centre",17,1100,1600,100,8.135,0.6779,0.8474,0.131,0.437,FILLER_178_2229/VSS at 1100.64 1655.64,"clock tree 43% (9 cells, 9 sg13g2_buf_16); u_ref_control 39% (319 cells, 51 sg13g2_inv_1); fdec own 11% (113 cells, 21 sg13g2_inv_1)","clock tree draws 43% of the window's current, 285 um from u_ref_buf; the drop is mostly shared with the windows around, which average 8.004 mV, this one adding 0.131 mV; nearest source 306 um away on TopMetal2"

@@ -27,13 +27,13 @@ SCAN_CHAINS_fdec ?= $(BUILD)/fdec/scan_chains.txt
 # signoff's drop analysis runs at its typical corner, 1.2 V
 IR_SUPPLY ?= 1.20
 IR_RUN ?= $(shell git rev-parse --short HEAD)
-HOTSPOTS ?= runs/hotspots.csv
+HOTSPOTS ?= $(CHECKS_WORK)/hotspots.csv
 
 .PHONY: checks checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
   checks-ir checks-ir-flat checks-scan checks-four-state checks-four-state-synth checks-bist \
   checks-demo checks-demo-outline \
   checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion checks-demo-flat-timing \
-  checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist
+  checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist checks-demo-supply
 
 checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing checks-ir \
   checks-ir-flat checks-scan checks-four-state checks-bist
@@ -74,11 +74,21 @@ checks-flat-timing:
 	grep -h -E "^(func|scan_shift|scan_capture|mbist) " $(CHECKS_WORK)/flat_timing/*.log; \
 	exit $$status
 
+# drop regions of the signed-off databases, in a list of their own so that the tracked list in
+# runs/hotspots.csv (make hotspots) keeps its named revisions
 checks-ir:
-	$(PYTHON) scripts/checks/ir_hotspots.py --run $(IR_RUN) --level fdec_lane --ir $(SIGNOFF_OUT)/fdec_lane/ir \
+	mkdir -p $(CHECKS_WORK)/ir
+	ODB=$(CHECK_ODB_fdec_lane) OUT=$(CHECKS_WORK)/ir/fdec_lane_cells.tsv OUT_PINS=$(CHECKS_WORK)/ir/fdec_lane_pins.tsv \
+	  $(CHECK_OPENROAD) scripts/handoff/ir_cells.tcl
+	$(PYTHON) scripts/handoff/ir_regions.py --revision $(IR_RUN) --commit $(IR_RUN) --level fdec_lane \
+	  --signoff $(SIGNOFF_OUT)/fdec_lane --cells $(CHECKS_WORK)/ir/fdec_lane_cells.tsv \
+	  --pins $(CHECKS_WORK)/ir/fdec_lane_pins.tsv --config signoff/fdec_lane.toml --odb $(CHECK_ODB_fdec_lane) \
 	  --supply $(IR_SUPPLY) --table $(HOTSPOTS)
-	$(PYTHON) scripts/checks/ir_hotspots.py --run $(IR_RUN) --level fdec --ir $(SIGNOFF_OUT)/fdec/ir \
-	  --supply $(IR_SUPPLY) --table $(HOTSPOTS)
+	ODB=$(CHECK_ODB_fdec) OUT=$(CHECKS_WORK)/ir/fdec_cells.tsv OUT_PINS=$(CHECKS_WORK)/ir/fdec_pins.tsv \
+	  $(CHECK_OPENROAD) scripts/handoff/ir_cells.tcl
+	$(PYTHON) scripts/handoff/ir_regions.py --revision $(IR_RUN) --commit $(IR_RUN) --level fdec \
+	  --signoff $(SIGNOFF_OUT)/fdec --cells $(CHECKS_WORK)/ir/fdec_cells.tsv --pins $(CHECKS_WORK)/ir/fdec_pins.tsv \
+	  --config signoff/fdec.toml --odb $(CHECK_ODB_fdec) --supply $(IR_SUPPLY) --table $(HOTSPOTS)
 
 # The two levels' drops add: the top's at each lane's supply pins and the lane's own worst. Their sum must
 # stay within 2% at 1.25 times the workload's power, which is 1.6% at the workload.
@@ -120,7 +130,17 @@ DEMO_CASES = $(CHECKS_WORK)/cases
 LANE_VIEWS = slow $(BUILD)/fdec_lane/views/fdec_lane_slow.lib fast $(BUILD)/fdec_lane/views/fdec_lane_fast.lib
 
 checks-demo: checks-demo-outline checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion \
-  checks-demo-flat-timing checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist
+  checks-demo-flat-timing checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist \
+  checks-demo-supply
+
+# the placement stage's supply stop must fail on a lane whose middle row lost its VDD rail
+checks-demo-supply: $(DEMO_LANE_ODB)
+	mkdir -p $(DEMO_CASES)
+	BUILD_DIR=$(DEMO_CASES) IN=$(DEMO_LANE_ODB) OUT=$(DEMO_CASES)/cut_row.odb $(CHECK_OPENROAD) tests/cases/checks/cut_row_supply.tcl
+	set -o pipefail; ! BUILD_DIR=$(DEMO_CASES) DESIGN=fdec_lane ODB=$(DEMO_CASES)/cut_row.odb $(CHECK_OPENROAD) \
+	  flow/check_supplies.tcl 2>&1 | tee $(DEMO_CASES)/supply.log
+	grep -q "PSM-0069" $(DEMO_CASES)/supply.log
+	@echo "supply stop failed on the cut rail, as it should"
 
 checks-demo-outline:
 	mkdir -p $(DEMO_CASES)
@@ -174,10 +194,13 @@ checks-demo-flat-timing: $(DEMO_CASES)/lane_estimated/netlist.v $(DEMO_CASES)/to
 checks-demo-ir:
 	$(PYTHON) tests/cases/checks/ir_case.py $(DEMO_CASES)/ir
 	$(PYTHON) tests/cases/checks/ir_case.py $(DEMO_CASES)/ir_spoiled spoiled
-	$(PYTHON) scripts/checks/ir_hotspots.py --run case --level fdec --ir $(DEMO_CASES)/ir --supply 1.0 \
-	  --table $(DEMO_CASES)/hotspots.csv
-	set -o pipefail; ! $(PYTHON) scripts/checks/ir_hotspots.py --run spoiled --level fdec --ir $(DEMO_CASES)/ir_spoiled \
-	  --supply 1.0 --table $(DEMO_CASES)/hotspots.csv | tee $(DEMO_CASES)/ir.log
+	$(PYTHON) scripts/handoff/ir_regions.py --revision case --commit case --level case --signoff $(DEMO_CASES)/ir \
+	  --cells $(DEMO_CASES)/ir/cells.tsv --pins $(DEMO_CASES)/ir/pins.tsv --config $(DEMO_CASES)/ir/case.toml \
+	  --supply 1.0 --table $(DEMO_CASES)/hotspots.csv
+	set -o pipefail; ! $(PYTHON) scripts/handoff/ir_regions.py --revision spoiled --commit case --level case \
+	  --signoff $(DEMO_CASES)/ir_spoiled --cells $(DEMO_CASES)/ir_spoiled/cells.tsv \
+	  --pins $(DEMO_CASES)/ir_spoiled/pins.tsv --config $(DEMO_CASES)/ir_spoiled/case.toml --supply 1.0 \
+	  --table $(DEMO_CASES)/hotspots.csv | tee $(DEMO_CASES)/ir.log
 	grep -q "is not a number" $(DEMO_CASES)/ir.log
 
 checks-demo-ir-flat:

@@ -1,0 +1,48 @@
+# Static-drop reports of the hand-off, and the drop regions of one grid revision in the hot-spot list.
+# Both read the sign-off's power and ir outputs in $(SIGNOFF_OUT) and the databases they analysed in
+# $(BUILD), and neither rebuilds anything: an earlier revision is given by its own BUILD and SIGNOFF_OUT.
+BUILD ?= build
+PYTHON ?= python3
+OPENROAD ?= openroad
+SIGNOFF_OUT ?= build/signoff
+HANDOFF ?= $(BUILD)/handoff
+IR_SUPPLY ?= 1.20
+IR_COMMIT ?= $(if $(HANDOFF_RUN),$(HANDOFF_RUN),$(shell git describe --always --dirty --abbrev=7))
+IR_REVISION ?= $(IR_COMMIT)
+IR_LEVELS ?= fdec_lane fdec
+IR_WORK ?= $(BUILD)/ir
+HOTSPOTS_LIST ?= runs/hotspots.csv
+# the configurations that the sign-off ran with, for the lanes' macro_mw
+IR_CONFIG ?= signoff
+
+# the specification's shares of the drop at the workload's power, 1.6% in all, which is 2% at 1.25 times
+IR_SHARE_fdec_lane := 0.6
+IR_SHARE_fdec := 1.0
+IR_FLAT_SHARE := 1.6
+
+ir_cells = ODB=$(BUILD)/$(1)/final.odb OUT=$(IR_WORK)/$(1)_cells.tsv OUT_PINS=$(IR_WORK)/$(1)_pins.tsv \
+  $(OPENROAD) -no_init -no_splash -exit scripts/handoff/ir_cells.tcl
+ir_inputs = --signoff $(SIGNOFF_OUT)/$(1) --cells $(IR_WORK)/$(1)_cells.tsv --pins $(IR_WORK)/$(1)_pins.tsv \
+  --config $(IR_CONFIG)/$(1).toml
+
+.PHONY: handoff-ir hotspots
+
+handoff-ir:
+	mkdir -p $(IR_WORK)
+	$(call ir_cells,fdec_lane)
+	$(call ir_cells,fdec)
+	$(PYTHON) scripts/handoff/ir_report.py --level fdec_lane $(call ir_inputs,fdec_lane) \
+	  --odb $(BUILD)/fdec_lane/final.odb --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_fdec_lane) \
+	  --run "signoff power and ir in $(SIGNOFF_OUT)/fdec_lane" --commit $(IR_COMMIT) --out $(HANDOFF)/fdec_lane
+	$(PYTHON) scripts/handoff/ir_report.py --level fdec $(call ir_inputs,fdec) --odb $(BUILD)/fdec/final.odb \
+	  --lane-signoff $(SIGNOFF_OUT)/fdec_lane --lane-cells $(IR_WORK)/fdec_lane_cells.tsv \
+	  --lane-pins $(IR_WORK)/fdec_lane_pins.tsv --lane-config $(IR_CONFIG)/fdec_lane.toml \
+	  --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_fdec) --flat-limit-pct $(IR_FLAT_SHARE) \
+	  --run "signoff power and ir in $(SIGNOFF_OUT)/fdec" --commit $(IR_COMMIT) --out $(HANDOFF)/fdec
+
+# one revision's rows replace its earlier ones; other revisions stay in the list
+hotspots:
+	mkdir -p $(IR_WORK)
+	$(foreach level,$(IR_LEVELS),$(call ir_cells,$(level)) && $(PYTHON) scripts/handoff/ir_regions.py \
+	  --revision $(IR_REVISION) --commit $(IR_COMMIT) --level $(level) $(call ir_inputs,$(level)) \
+	  --odb $(BUILD)/$(level)/final.odb --supply $(IR_SUPPLY) --table $(HOTSPOTS_LIST) &&) true
