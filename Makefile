@@ -142,7 +142,7 @@ handoff-test:
 # each hand-off script on a bad input, where it must fail for the reason shown
 HANDOFF_CASES = $(HANDOFF)/cases
 
-handoff-demo: $(HANDOFF)/fdec_lane/timing/func-slow.rpt
+handoff-demo: $(HANDOFF)/fdec_lane/timing/func-slow.rpt $(if $(HANDOFF_IR),handoff-demo-ir)
 	mkdir -p $(HANDOFF_CASES)
 	set -o pipefail; ! LEVEL=fdec_lane MODE=func CORNER=slow LANE_NETLIST=$(BUILD)/fdec_lane/final.v \
 	  LANE_SPEF=$(HANDOFF_CASES)/missing.spef $(STA) -no_init -no_splash -exit scripts/handoff/timing.tcl \

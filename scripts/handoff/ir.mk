@@ -25,7 +25,7 @@ ir_cells = ODB=$(BUILD)/$(1)/final.odb OUT=$(IR_WORK)/$(1)_cells.tsv OUT_PINS=$(
 ir_inputs = --signoff $(SIGNOFF_OUT)/$(1) --cells $(IR_WORK)/$(1)_cells.tsv --pins $(IR_WORK)/$(1)_pins.tsv \
   --config $(IR_CONFIG)/$(1).toml
 
-.PHONY: handoff-ir hotspots
+.PHONY: handoff-ir hotspots handoff-demo-ir
 
 handoff-ir:
 	mkdir -p $(IR_WORK)
@@ -46,3 +46,21 @@ hotspots:
 	$(foreach level,$(IR_LEVELS),$(call ir_cells,$(level)) && $(PYTHON) scripts/handoff/ir_regions.py \
 	  --revision $(IR_REVISION) --commit $(IR_COMMIT) --level $(level) $(call ir_inputs,$(level)) \
 	  --odb $(BUILD)/$(level)/final.odb --supply $(IR_SUPPLY) --table $(HOTSPOTS_LIST) &&) true
+
+# the report on a small case within the limit, then over it, then with a voltage that is not a number
+IR_CASES ?= $(HANDOFF)/cases/ir
+ir_case_inputs = --level case --signoff $(IR_CASES)/$(1) --cells $(IR_CASES)/$(1)/cells.tsv \
+  --pins $(IR_CASES)/$(1)/pins.tsv --config $(IR_CASES)/$(1)/case.toml --supply 1.0 --run case --commit case \
+  --out $(IR_CASES)/$(1)/report
+
+handoff-demo-ir:
+	$(PYTHON) tests/cases/checks/ir_case.py $(IR_CASES)/good
+	$(PYTHON) tests/cases/checks/ir_case.py $(IR_CASES)/spoiled spoiled
+	$(PYTHON) scripts/handoff/ir_report.py $(call ir_case_inputs,good) --limit-pct 1.6
+	set -o pipefail; ! $(PYTHON) scripts/handoff/ir_report.py $(call ir_case_inputs,good) --limit-pct 1.0 \
+	  | tee $(IR_CASES)/over.log
+	grep -q "^ir report: 2 parts over the limit" $(IR_CASES)/over.log
+	set -o pipefail; ! $(PYTHON) scripts/handoff/ir_report.py $(call ir_case_inputs,spoiled) --limit-pct 1.6 \
+	  | tee $(IR_CASES)/spoiled.log
+	grep -q "is not a number" $(IR_CASES)/spoiled.log
+	@echo "ir report failed on its bad inputs, as it should"

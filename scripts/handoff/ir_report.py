@@ -63,7 +63,7 @@ def main():
     parser.add_argument("--cells", required=True, help="instance table of the analysed database (ir_cells.tcl)")
     parser.add_argument("--pins", required=True, help="supply pins of the analysed database (ir_cells.tcl)")
     parser.add_argument("--config", required=True)
-    parser.add_argument("--odb", required=True, help="the analysed database")
+    parser.add_argument("--odb", help="the analysed database, checked against the sign-off's inputs")
     parser.add_argument("--lane-signoff", help="the lanes' sign-off folder, for the flat drop of the top")
     parser.add_argument("--lane-cells")
     parser.add_argument("--lane-pins")
@@ -89,11 +89,13 @@ def main():
     except InputError as error:
         fail(TOOL, error)
 
-    odb = Path(arguments.odb)
-    try:
-        digest = same_database(odb, level.data, arguments.signoff)
-    except InputError as error:
-        fail(TOOL, error)
+    database = "not given"
+    if arguments.odb:
+        try:
+            digest = same_database(arguments.odb, level.data, arguments.signoff)
+        except InputError as error:
+            fail(TOOL, error)
+        database = f"{arguments.odb}, sha256 {digest[:16]}, the one the sign-off read"
 
     own_mw = 1e3 * sum(watts for _, watts in level.power.values())
     block_mw = sum(level.added[level.cells[name]["master"]] for name in level.blocks)
@@ -107,78 +109,84 @@ def main():
                        + ", ".join(f"{name} {level.added[level.cells[name]['master']]:.2f} mW"
                                    for name in level.blocks) + " from the configuration's macro_mw")
 
-    out = Path(arguments.out)
-    out.mkdir(parents=True, exist_ok=True)
-    missed = []
-    for net in level.nets:
-        rows = []
-        own = level.worst(net, lambda name: name not in level.blocks)
-        text, met = line(f"{level.name} cells", own[4], supply, arguments.limit_pct,
-                         f"{own[0]}/{own[1]} ({own[2]:.2f}, {own[3]:.2f})")
-        rows.append(text)
-        missed += [] if met else [f"{net} {level.name} cells"]
-        for block in level.blocks:
-            pin = level.worst(net, lambda name, block=block: name == block)
-            text, met = line(f"{block} pins", pin[4], supply, arguments.limit_pct,
-                             f"{pin[0]}/{pin[1]} ({pin[2]:.2f}, {pin[3]:.2f})")
-            rows.append(text)
-            missed += [] if met else [f"{net} {block} pins"]
-        body = [
-            f"Static IR drop of {level.name}, rail {net}",
-            "",
-            f"run        {arguments.run} (signoff {level.data.get('version', 'of unknown version')}), "
-            f"commit {arguments.commit}",
-            f"database   {odb}, sha256 {digest[:16]}, the one the sign-off read",
-            f"power      {power_text}",
-            f"workload   {workload}" if workload else "workload   (not stated in the report)",
-            f"analysis   static, supplies ideal at the sources, {supply:.2f} V",
-            f"sources    {sources(level.pins, net)}",
-            f"limit      the specification's 2% per rail at 1.25 times the power-virus power; "
-            f"{level.name}'s share {arguments.limit_pct:g}% at the workload, {1.25 * arguments.limit_pct:g}% at 1.25 times",
-            "",
-            "The workload run is the power-virus load. The drop at 1.25 times its power is the drop scaled by 1.25,",
-            "since the static analysis is linear in the cells' currents for a fixed activity pattern.",
-            "",
-            HEADER,
-            *rows,
-            "",
-        ]
-        (out / f"ir_{net}.rpt").write_text("\n".join(body))
-        print("\n".join(body))
-
-    if lane is not None:
-        body = [
-            f"Flat static IR drop of {level.name} with its lanes",
-            "",
-            f"run        {arguments.run}, commit {arguments.commit}",
-            f"top        {arguments.signoff}, {level.power_mw:.2f} mW",
-            f"lane       {arguments.lane_signoff}, {lane.power_mw:.2f} mW in its own run",
-            f"limit      the specification's 2% per rail at 1.25 times the power-virus power, "
-            f"{arguments.flat_limit_pct:g}% at the workload",
-            "",
-            "The levels' drops add: the top's drop at a lane's supply pins and the lane's own worst, from its pins.",
-            "",
-            f"{'rail':<5} {'part':<10} {'top_mv':>8} {'lane_mv':>8} {'flat_mv':>8} {'flat_%':>8} {'x1.25_%':>8} "
-            f"{'lim_%':>6} {'x1.25':>6}  result",
-        ]
+    try:
+        out = Path(arguments.out)
+        out.mkdir(parents=True, exist_ok=True)
+        missed = []
         for net in level.nets:
-            if net not in lane.nets:
-                fail(TOOL, f"the lane's sign-off has no {net} drop")
-            lane_worst = lane.worst(net, lambda name: True)[4]
-            parts = [("top cells", level.worst(net, lambda name: name not in level.blocks)[4], 0.0)]
+            rows = []
+            own = level.worst(net, lambda name: name not in level.blocks)
+            text, met = line(f"{level.name} cells", own[4], supply, arguments.limit_pct,
+                             f"{own[0]}/{own[1]} ({own[2]:.2f}, {own[3]:.2f})")
+            rows.append(text)
+            missed += [] if met else [f"{net} {level.name} cells"]
             for block in level.blocks:
-                parts.append((block, level.worst(net, lambda name, block=block: name == block)[4], lane_worst))
-            for part, top_drop, lane_drop in parts:
-                flat = top_drop + lane_drop
-                pct = 100 * flat / supply
-                met = pct <= arguments.flat_limit_pct
-                missed += [] if met else [f"{net} flat at {part}"]
-                body.append(f"{net:<5} {part:<10} {1e3 * top_drop:8.3f} {1e3 * lane_drop:8.3f} {1e3 * flat:8.3f} "
-                            f"{pct:8.4f} {1.25 * pct:8.4f} {arguments.flat_limit_pct:6.2f} "
-                            f"{1.25 * arguments.flat_limit_pct:6.2f}  {'met' if met else 'MISSED'}")
-        body.append("")
-        (out / "ir_flat.rpt").write_text("\n".join(body))
-        print("\n".join(body))
+                pin = level.worst(net, lambda name, block=block: name == block)
+                text, met = line(f"{block} pins", pin[4], supply, arguments.limit_pct,
+                                 f"{pin[0]}/{pin[1]} ({pin[2]:.2f}, {pin[3]:.2f})")
+                rows.append(text)
+                missed += [] if met else [f"{net} {block} pins"]
+            body = [
+                f"Static IR drop of {level.name}, rail {net}",
+                "",
+                f"run        {arguments.run} (signoff {level.data.get('version', 'of unknown version')}), "
+                f"commit {arguments.commit}",
+                f"database   {database}",
+                f"power      {power_text}",
+                f"workload   {workload}" if workload else "workload   (not stated in the report)",
+                f"analysis   static, supplies ideal at the sources, {supply:.2f} V",
+                f"sources    {sources(level.pins, net)}",
+                f"limit      the specification's 2% per rail at 1.25 times the power-virus power; "
+                f"{level.name}'s share {arguments.limit_pct:g}% at the workload, "
+                f"{1.25 * arguments.limit_pct:g}% at 1.25 times",
+                "",
+                "The workload run is the power-virus load. The drop at 1.25 times its power is the drop scaled by",
+                "1.25, since the static analysis is linear in the cells' currents for a fixed activity pattern.",
+                "",
+                HEADER,
+                *rows,
+                "",
+            ]
+            (out / f"ir_{net}.rpt").write_text("\n".join(body))
+            print("\n".join(body))
+
+        if lane is not None:
+            body = [
+                f"Flat static IR drop of {level.name} with its lanes",
+                "",
+                f"run        {arguments.run}, commit {arguments.commit}",
+                f"top        {arguments.signoff}, {level.power_mw:.2f} mW",
+                f"lane       {arguments.lane_signoff}, {lane.power_mw:.2f} mW in its own run",
+                f"limit      the specification's 2% per rail at 1.25 times the power-virus power, "
+                f"{arguments.flat_limit_pct:g}% at the workload",
+                "",
+                "The levels' drops add: the top's drop at a lane's supply pins and the lane's own worst, from its",
+                "pins.",
+                "",
+                f"{'rail':<5} {'part':<10} {'top_mv':>8} {'lane_mv':>8} {'flat_mv':>8} {'flat_%':>8} {'x1.25_%':>8} "
+                f"{'lim_%':>6} {'x1.25':>6}  result",
+            ]
+            for net in level.nets:
+                if net not in lane.nets:
+                    fail(TOOL, f"the lane's sign-off has no {net} drop")
+                lane_worst = lane.worst(net, lambda name: True)[4]
+                parts = [("top cells", level.worst(net, lambda name: name not in level.blocks)[4], 0.0)]
+                for block in level.blocks:
+                    parts.append((block, level.worst(net, lambda name, block=block: name == block)[4], lane_worst))
+                for part, top_drop, lane_drop in parts:
+                    flat = top_drop + lane_drop
+                    pct = 100 * flat / supply
+                    met = pct <= arguments.flat_limit_pct
+                    missed += [] if met else [f"{net} flat at {part}"]
+                    body.append(f"{net:<5} {part:<10} {1e3 * top_drop:8.3f} {1e3 * lane_drop:8.3f} {1e3 * flat:8.3f} "
+                                f"{pct:8.4f} {1.25 * pct:8.4f} {arguments.flat_limit_pct:6.2f} "
+                                f"{1.25 * arguments.flat_limit_pct:6.2f}  {'met' if met else 'MISSED'}")
+            body.append("")
+            (out / "ir_flat.rpt").write_text("\n".join(body))
+            print("\n".join(body))
+
+    except InputError as error:
+        fail(TOOL, error)
 
     if missed:
         fail(TOOL, f"{len(missed)} parts over the limit: {', '.join(missed)}")

@@ -54,7 +54,8 @@ total_mw = 1e3 * sum(watts for _, _, _, _, watts, _, _ in cells) + macro_mw
 (folder / "report.json").write_text(json.dumps({"figures": {"power_mw": total_mw}, "inputs": {}}))
 
 rows = ["instance\tmaster\tclass\tx0_um\ty0_um\tx1_um\ty1_um\tnets"]
-rows += [f"{name}\t{master}\t{kind}\t{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\t" for name, master, kind, box, _, _, _ in cells]
+rows += [f"{name}\t{master}\t{kind}\t{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\t"
+         for name, master, kind, box, _, _, _ in cells]
 (folder / "cells.tsv").write_text("\n".join(rows) + "\n")
 rows = ["net\tlayer\tx0_um\ty0_um\tx1_um\ty1_um"]
 rows += [f"{net}\tTopMetal2\t{x}\t{y}\t{x + 10}\t{y + 10}" for net in ("VDD", "VSS") for x, y in ((0, 0), (990, 740))]

@@ -10,6 +10,7 @@ processes one pair-block of 32 samples every 320 cycles (13.5 Msps in all).
 ![Routed top level with its four lanes](doc/fdec_routed.png)
 
 The routed lane is [doc/fdec_lane_routed.png](doc/fdec_lane_routed.png).
+The static-drop hot spots, tracked from the first routed grid to the last, are in [runs/hotspots.csv](runs/hotspots.csv).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/design_review.rst](doc/design_review.rst) keeps the review
@@ -47,7 +48,7 @@ its core with its tree, repair and hold cells.
 | coverage | 90% of lines and branches | from the top bench alone: top 96.9% lines, 93.4% branches; lane 96.8% lines, 97.1% branches (98.1% and 98.2% with the lane's own bench) | the same release runs; lane sign-off for the lane's own bench |
 | core insertion delay | at most 5.1 ns | flat, every flop and SRAM clock pin: 1.761 to 3.434 ns | `make checks-insertion` |
 | hold buffers | under 10% of cell area | top 1.19% (766 cells), lane 1.60% (299 cells) | `make checks-hold` |
-| static IR drop | 2% per rail at 1.25 times the workload power (lane 0.6%, top 1.0% at the workload) | top 0.882% (VDD, 10.6 mV) at 231.2 mW, each lane counted at 32.04 mW; lane 0.049%; flat, the top's drop at a lane's pins plus the lane's own: 0.33% | top sign-off ir, `make checks-ir-flat`, runs/hotspots.csv |
+| static IR drop | 2% per rail at 1.25 times the power-virus (workload) power, of which the top takes 1.0% and a lane 0.6% at the workload | at the workload and at 1.25 times it: top 0.882% and 1.102% (VDD, 10.58 mV at 231.2 mW, each lane counted at 32.04 mW); lane 0.049% and 0.061%; flat, the top's drop at a lane's pins plus the lane's own, 0.328% and 0.410% | top and lane sign-off ir, `make handoff-ir`, `make checks-ir-flat`, [hot-spot list](runs/hotspots.csv) by grid revision (runs/2026-12-25-ir-hotspots.rst) |
 | DRC, LVS, antennas | clean | both levels clean | top and lane sign-off |
 
 ## Use
@@ -59,12 +60,14 @@ platform files from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through global placement, `signoff run --early` at both levels, and the floorplan check |
-| `make signoff` | every level from synthesis to GDS, the hand-off views, the full `signoff run` of the lane and of the top, and `make checks` |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through legal placement, which stops on an unconnected supply, the floorplan check and its bad case, the supply stop's bad case, and `signoff run --early` at both levels |
+| `make signoff` | every level from synthesis to GDS with its views, the full `signoff run` of the lane and of the top, the hand-off and `make checks`; `SIGNOFF_FLAGS="--release --record"` makes it the release run |
 | `make layout-fdec_lane`, `make layout-fdec` | a level through every stage of the flow to its final database, GDS and picture (`THREADS`, `BUILD`) |
-| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of each level in `build/handoff` |
-| `make checks` | the project's own checks on the signed-off levels: outline, channels, TopMetal2 spacing, hold cells, flat clock insertion, flat timing in every mode and corner, IR hot spots, flat drop, scan shift, four-state and memory BIST simulations |
-| `make checks-demo` | each own check on a bad input, where it must fail |
+| `make handoff` | in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, chain list, timing reports of each level and flat in every mode and corner, the static drop reports, and the scan and BIST simulation logs; it reads the sign-off's outputs |
+| `make checks` | the project's own checks on the signed-off levels: outline, channels, TopMetal2 spacing, hold cells, flat clock insertion, flat timing in every mode and corner, drop regions, flat drop, scan shift, four-state and memory BIST simulations |
+| `make checks-demo`, `make handoff-demo` | each own check and hand-off script on a bad input, where it must fail |
+| `make hotspots` | the drop regions of one grid revision into runs/hotspots.csv (`IR_REVISION`, `BUILD`, `SIGNOFF_OUT`) |
+| `make report-tables` | the specification's size and power tables from the builds and the sign-off reports |
 | `make cases` | writes the bench's vectors in `tests/cases/` from the bit-exact model |
 | `make model-check` | the model's own checks and the convergence study of the plan review's finding R1 |
 
