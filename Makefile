@@ -46,7 +46,8 @@ check-floorplan-demo: $(BUILD)/fdec_lane/synth.v
 
 # Every level from a clean checkout to GDS with its views, then the sign-off command, then the hand-off
 # reports, of which scan, BIST and IR read the sign-off's outputs, and the project's own checks.
-# SIGNOFF_FLAGS="--release --record" makes it the release run.
+# SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv;
+# --record renews that file, in a run of its own.
 SIGNOFF_FLAGS ?=
 
 signoff: flow-layout handoff-views

@@ -15,17 +15,20 @@ Every figure below names the run that made it.
 
    * - Run
      - What was run
-   * - hand-off d9176b9
-     - ``make handoff`` at commit d9176b9 on the final databases signed off at commits 9d98a03 (lane) and
-       e675dab (top): timing reports, Liberty clock tree paths and supply taps
-   * - checks d9176b9
-     - ``make checks-insertion`` and ``make checks-topmetal2`` at commit d9176b9 on the same databases and on
-       the netlists and parasitics that the sign-off exported from them, and the insertion script again at
-       the fast corner
-   * - 2026-12-25-netlist-scan-bist
-     - ``make checks-scan checks-bist`` on the sign-off's final netlists, at commit d9176b9
-   * - 2026-12-25-fdec-signoff
-     - the full sign-off of the top level, which gives the power and the static drop
+   * - hand-off, working build
+     - ``make handoff-timing handoff-ir`` at commit 836d931 on the working build of commit 5e92bc4, whose flow
+       files are those of commit 836d931, and on that build's sign-off outputs. The top's timing models and
+       abstract were written by the flow's views script from the same database, and the hand-off scripts read
+       its clock tree paths and supply taps from them.
+   * - checks, working build
+     - ``make checks-insertion checks-topmetal2`` on the same databases and on the netlists and parasitics that
+       the sign-off exported from them, and the insertion script again at the fast corner
+   * - netlist simulations, working build
+     - ``make checks-scan checks-bist`` on the same sign-off's final netlists (run record *Scan shift and memory
+       BIST on the final netlists*)
+   * - sign-off, working build
+     - the full sign-off of both levels of the same build (run record *Clock trees built from the floorplan*),
+       which gives the power and the static drop that the hand-off's drop reports read
 
 Figures marked *abstract* rest on the lanes' Liberty timing models in place of their netlists.
 
@@ -72,7 +75,7 @@ therefore builds the layout views first, then runs the sign-off of both levels, 
      - ``sdc/applied/MODE.sdc``
      - ``write_sdc`` after the constraints were read at the slow corner, with each budget tied to the register
        nearest the mean arrival. These files stand alone and give the same slack as the reports (top,
-       ``func`` and ``scan_shift`` at the slow corner).
+       ``func`` and ``scan_shift`` at the slow corner, hand-off, working build).
    * - scan chains
      - ``scan_chains.txt``
      - one line a chain: index, length, first and last flop, written by the final stage
@@ -105,7 +108,7 @@ report gives the worst negative slack, total negative slack and failing endpoint
 path of each path group and the ten worst paths with their launch and capture clocks, the port budgets and the
 worst path of each group in full.
 
-.. list-table:: Worst slack over the four modes (hand-off d9176b9)
+.. list-table:: Worst slack over the four modes (hand-off, working build)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -114,17 +117,17 @@ worst path of each group in full.
      - Hold, fast
      - Worst paths
    * - ``fdec_lane`` alone
-     - +0.243 ns
-     - +0.076 ns
-     - shared multiplier
-   * - ``fdec``, lanes as models (abstract)
-     - +0.368 ns
+     - +0.149 ns
      - +0.061 ns
-     - stream inputs, lane outputs into the top
+     - shared multiplier, write data into ``u_grad``
+   * - ``fdec``, lanes as models (abstract)
+     - +0.511 ns
+     - +0.059 ns
+     - twiddle products of the transform, scan links between reorder-buffer words
    * - flat
-     - +0.243 ns
-     - +0.065 ns
-     - inside the lanes
+     - +0.149 ns
+     - +0.059 ns
+     - lanes' shared multiplier, reorder-buffer words
 
 Clocks
 ======
@@ -132,6 +135,10 @@ Clocks
 ``clk`` runs at 135 MHz in operation and at 25 MHz (40 ns) for scan shift. ``reg_clk`` (50 MHz) and ``tck``
 (20 MHz) are asynchronous to ``clk`` and to each other, and the block contains the crossings. In test mode the
 register-port logic runs on ``clk``, so ``reg_clk`` need not run then.
+
+The ``clk`` pin is on Metal4 at the north edge, 1,317.50 to 1,317.70 um from the west edge, at the north end
+of the channel between the north lanes (hand-off, working build). The block's clock trunk starts below it, so
+the chip's clock must be brought to that point.
 
 The insertion delay of ``clk`` inside the block, from its port to each flop and SRAM clock pin, is at most 5.1
 ns. The chip's tree balances the neighbouring modulator and demodulator to the figures below. The flat figures
@@ -147,35 +154,37 @@ the port. The timing models carry their own clock tree paths without derating or
      - Earliest sink
      - Latest sink
      - Spread
-   * - flat, all 16,590 sinks (checks d9176b9)
+   * - flat, all 16,590 sinks (checks, working build)
      - slow
-     - 1.761 ns
-     - 3.434 ns
-     - 1.673 ns
-   * - flat, all 16,590 sinks (checks d9176b9)
+     - 1.132 ns
+     - 3.011 ns
+     - 1.879 ns
+   * - flat, all 16,590 sinks (checks, working build)
      - fast
-     - 0.776 ns
-     - 1.491 ns
-     - 0.715 ns
-   * - timing model (hand-off d9176b9, abstract)
+     - 0.471 ns
+     - 1.154 ns
+     - 0.683 ns
+   * - timing model (hand-off, working build, abstract)
      - slow
-     - 1.366 ns
-     - 2.958 ns
-     - 1.592 ns
-   * - timing model (hand-off d9176b9, abstract)
+     - 0.777 ns
+     - 2.567 ns
+     - 1.790 ns
+   * - timing model (hand-off, working build, abstract)
      - typical
-     - 0.913 ns
-     - 1.922 ns
-     - 1.009 ns
-   * - timing model (hand-off d9176b9, abstract)
+     - 0.519 ns
+     - 1.579 ns
+     - 1.060 ns
+   * - timing model (hand-off, working build, abstract)
      - fast
-     - 0.657 ns
-     - 1.337 ns
-     - 0.681 ns
+     - 0.366 ns
+     - 1.017 ns
+     - 0.651 ns
 
-At the slow corner the top's own sinks span 1.761 to 3.434 ns and the lanes' sinks 2.118 to 3.037 ns, and the
-lane clock pins are reached at 1.547 to 1.813 ns (checks d9176b9). The port budgets count from the mean arrival
-at the port registers, which the next section gives for each corner.
+At the slow corner the top's own sinks span 1.132 to 3.011 ns and the lanes' sinks 1.614 to 2.575 ns, and the
+lane clock pins are reached at 0.896 to 0.944 ns (checks, working build). The earliest sinks are the clock pins
+of the two sample buffers, which the tree feeds four stages ahead of the registers (specification, Clock
+tree). The port budgets count from the mean arrival at the port registers, which the next section gives for
+each corner.
 
 Port budgets
 ============
@@ -184,9 +193,10 @@ Every budget counts from the mean arrival of its clock at the block's registers,
 ns. Each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The chip must deliver each input and
 take each output within its budget. The limit is the budget plus the block's worst setup slack on those ports,
 the most the chip's side can take before the block fails. The table gives the top with its lanes as timing
-models (hand-off d9176b9, abstract), setup at the slow corner and hold at the fast corner.
+models (hand-off, working build, abstract), setup at the slow corner and hold at the fast corner, each the worst
+over the modes listed.
 
-.. list-table:: Mean arrival at the port registers (hand-off d9176b9, abstract)
+.. list-table:: Mean arrival at the port registers in ``func`` (hand-off, working build, abstract)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -195,19 +205,19 @@ models (hand-off d9176b9, abstract), setup at the slow corner and hold at the fa
      - Typical
      - Fast
    * - ``clk``
-     - 2.984 ns
-     - 1.901 ns
-     - 1.310 ns
+     - 2.401 ns
+     - 1.468 ns
+     - 0.940 ns
    * - ``reg_clk``
-     - 1.327 ns
-     - 0.835 ns
-     - 0.555 ns
+     - 1.570 ns
+     - 0.951 ns
+     - 0.598 ns
    * - ``tck``
-     - 0.931 ns
-     - 0.577 ns
-     - 0.383 ns
+     - 0.716 ns
+     - 0.443 ns
+     - 0.289 ns
 
-.. list-table:: Port budgets (hand-off d9176b9, abstract)
+.. list-table:: Port budgets (hand-off, working build, abstract)
    :header-rows: 1
    :widths: 30 10 22 9 9 10 10
 
@@ -222,79 +232,80 @@ models (hand-off d9176b9, abstract), setup at the slow corner and hold at the fa
      - clk
      - ``func``, ``scan_capture``, ``mbist``
      - 3.3 ns
-     - 3.668 ns
-     - +0.368 ns
-     - +0.151 ns
+     - 3.966 ns
+     - +0.666 ns
+     - +0.162 ns
    * - ``ref_ready``, ``rcv_ready``, ``res_*`` out
      - clk
      - ``func``, ``scan_capture``, ``mbist``
      - 3.7 ns
-     - 6.184 ns
-     - +2.484 ns
-     - +0.185 ns
+     - 6.163 ns
+     - +2.463 ns
+     - +0.130 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
      - reg_clk
      - ``func``, ``mbist``
      - 8.0 ns
-     - 17.582 ns
-     - +9.582 ns
-     - +0.225 ns
+     - 17.383 ns
+     - +9.383 ns
+     - +0.169 ns
    * - ``reg_ack``, ``reg_rdata`` out
      - reg_clk
      - ``func``, ``mbist``
      - 8.0 ns
-     - 17.820 ns
-     - +9.820 ns
-     - +0.315 ns
+     - 17.522 ns
+     - +9.522 ns
+     - +0.345 ns
    * - register port in, on ``clk``
      - clk
      - ``scan_capture``
      - 3.3 ns
-     - 4.882 ns
-     - +1.582 ns
-     - +0.322 ns
+     - 5.177 ns
+     - +1.877 ns
+     - +0.119 ns
    * - register port out, on ``clk``
      - clk
      - ``scan_capture``
      - 3.7 ns
-     - 5.964 ns
-     - +2.264 ns
-     - +0.158 ns
+     - 5.208 ns
+     - +1.508 ns
+     - +0.359 ns
    * - ``tap_*`` in
      - tck
      - all
      - 20 ns
-     - 45.747 ns
-     - +25.747 ns
-     - +0.183 ns
+     - 45.706 ns
+     - +25.706 ns
+     - +0.243 ns
    * - ``tap_tdo`` out
      - tck
      - all
      - 20 ns
-     - 47.199 ns
-     - +27.199 ns
-     - +0.360 ns
+     - 47.521 ns
+     - +27.521 ns
+     - +0.253 ns
    * - ``scan_in`` in
      - clk
      - ``scan_shift``
      - 16 ns
-     - 36.333 ns
-     - +20.333 ns
-     - +0.137 ns
+     - 36.382 ns
+     - +20.382 ns
+     - +0.177 ns
    * - ``scan_out`` out
      - clk
      - ``scan_shift``
      - 16 ns
-     - 36.214 ns
-     - +20.214 ns
-     - +0.271 ns
+     - 36.237 ns
+     - +20.237 ns
+     - +0.297 ns
 
 In the modes other than ``scan_shift`` the tester neither drives nor samples the scan ports, and their paths
 keep a 20 ns bound. ``rst_n`` and ``reg_rst_n`` have no budget. Their paths from the pin keep a 7 ns bound
-without hold check, and the worst slack on that bound is +2.216 ns, on ``rst_n`` in the test modes, where the
-reset synchronizers are bypassed (hand-off d9176b9, abstract). Flat, the stream inputs keep +0.483 ns of setup
-slack at the slow corner and +0.122 ns of hold slack at the fast corner, counted from a mean arrival that then
-includes the lanes' registers.
+without hold check, and the worst slack on that bound is +1.199 ns, on ``rst_n`` in the test modes, where the
+reset synchronizers are bypassed (hand-off, working build, abstract). Flat, the mean arrival of ``clk`` at the
+port registers includes the lanes' registers and comes to 2.336 ns at the slow corner and 0.913 ns at the fast
+corner. From it the stream inputs keep +0.734 ns of setup slack and +0.136 ns of hold slack, and the register
+port inputs on ``clk`` keep +0.093 ns of hold slack in the scan modes (hand-off, working build).
 
 Resets
 ======
@@ -353,7 +364,7 @@ north edge and two near the south edge, at a quarter and three quarters of the w
 centre. Each tap is a 10 x 10 um pin of the abstract. The taps are the sources of the sign-off's drop
 analysis.
 
-.. list-table:: Supply taps, lower left corner of each pin, um (hand-off d9176b9)
+.. list-table:: Supply taps, lower left corner of each pin, um (hand-off, working build)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -392,14 +403,50 @@ The block's TopMetal2 carries supply only. VDD and VSS form interleaved combs of
 and 10 um apart, each comb with a vertical trunk 20 um wide at 5 um from the die edge, VDD on the west and VSS
 on the east. The straps drop onto the lanes' TopMetal1 supply pins. TopMetal2 lines wider than 5 um must keep 5
 um apart where they run side by side for over 50 um (TM2.bR). Inside the block no pair is closer, and the
-nearest wide pair is 10.00 um apart over 2,512.8 um (checks d9176b9). The chip's own TopMetal2 at the taps must
-keep the same rule to the block's straps. The block routes signals up to TopMetal1, so the chip can route
-nothing over the block on either layer.
+nearest wide pair is 10.00 um apart over 2,512.8 um (checks, working build). The chip's own TopMetal2 at the
+taps must keep the same rule to the block's straps. The block routes signals up to TopMetal1, so the chip can
+route nothing over the block on either layer.
 
-The sign-off counts 231.2 mW at the workload, with each lane at 32.04 mW. The static drop from the taps to the
-cells is 0.882% (10.6 mV) on VDD at that power against the top's budget of 1.0%, and adding the lane's own
-drop at each lane's pins gives 0.33% (2026-12-25-fdec-signoff). The chip's drop up to the taps comes on top of
-it.
+The sign-off counts 169.55 mW at the workload, 77.75 mW in the top's own cells and macros and 22.95 mW in each
+lane. Its static analysis of the top feeds each rail at its five taps with the supply ideal there, and the
+hand-off's drop reports scale the result by 1.25 for the load of the specification's limit of 2% per rail.
+The flat drop adds the lane's own worst drop to the top's drop at each lane's supply pins. The chip's drop up
+to the taps comes on top of these figures.
+
+.. list-table:: Static drop, % of 1.20 V, worst rail (hand-off, working build)
+   :header-rows: 1
+   :widths: 34 18 18 14 16
+
+   * - Part
+     - Rail
+     - Workload
+     - 1.25 times
+     - Limit at 1.25 times
+   * - top, taps to its own cells
+     - VDD
+     - 0.664 (7.97 mV)
+     - 0.830
+     - 1.25
+   * - top, taps to a lane's supply pins
+     - VSS, ``u_lane1``
+     - 0.203 (2.44 mV)
+     - 0.254
+     - 1.25
+   * - lane, its supply pins to its cells
+     - VSS
+     - 0.041 (0.49 mV)
+     - 0.051
+     - 0.75
+   * - flat, taps through a lane to its cells
+     - VSS, ``u_lane1``
+     - 0.244 (2.93 mV)
+     - 0.305
+     - 2.0
+   * - flat, anywhere in the block
+     - VDD, top's own cells
+     - 0.664 (7.97 mV)
+     - 0.830
+     - 2.0
 
 Test access
 ===========
@@ -446,7 +493,7 @@ needs test_mode and scan_enable at 0.
 2. Shift 0000_0100 into the register and update, which sets bist_start.
 3. Capture and shift until captured bit 3 (bist_done) is 1. Bit 4 is then 1 if any macro failed. The engines
    take 2,564 cycles, and the netlist simulation captured bist_done 2,700 ``clk`` cycles (20.0 us) after the
-   update (2026-12-25-netlist-scan-bist).
+   update (netlist simulations, working build).
 4. Read BIST_RESULT (0x04) through the register port for the fail of each macro: bit 0 ``u_ref_buf``, bit 1
    ``u_rcv_buf``, and lane i at bits 4i+2 to 4i+5 as ``u_coef0``, ``u_coef1``, ``u_hist`` and ``u_grad``.
 5. Assert ``rst_n`` for at least 160 ns. BIST destroys the contents of every macro, and the memories count as
@@ -454,7 +501,7 @@ needs test_mode and scan_enable at 0.
 
 A start bit left at 1 does not start BIST again after ``rst_n``, so another run needs bist_start at 0 and then
 at 1. In the netlist simulation all 18 macros passed, and read data bit 29 of ``u_lane2/u_coef1`` held at 1
-set BIST_RESULT bit 11 alone (2026-12-25-netlist-scan-bist).
+set BIST_RESULT bit 11 alone (netlist simulations, working build).
 
 Scan
 ----
@@ -465,7 +512,7 @@ from their pins and must be released before the first shift. Capture uses 0000_0
 Shift runs ``clk`` at 40 ns, and the sixteen chains enter on ``scan_in[15:0]`` and leave on
 ``scan_out[15:0]`` at the south edge. Leaving test mode needs ``rst_n`` and ``reg_rst_n`` asserted again.
 
-.. list-table:: Scan chains (2026-12-25-netlist-scan-bist)
+.. list-table:: Scan chains (netlist simulations, working build)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -497,33 +544,34 @@ Known limits
      - Figure
      - Run
    * - stream input setup margin, the thinnest at the ports
-     - +0.368 ns over the 3.3 ns budget at the slow corner (abstract)
-     - hand-off d9176b9
+     - +0.666 ns over the 3.3 ns budget at the slow corner (abstract)
+     - hand-off, working build
    * - setup margin inside a lane, the worst of the block
-     - +0.243 ns in the shared multiplier, at the slow corner
-     - hand-off d9176b9
+     - +0.149 ns in the shared multiplier, at the slow corner
+     - hand-off, working build
    * - hold margin at the fast corner
-     - +0.061 ns in the top (abstract), +0.065 ns flat, +0.076 ns in a lane alone
-     - hand-off d9176b9
+     - +0.059 ns in the top (abstract) and flat, +0.061 ns in a lane alone
+     - hand-off, working build
    * - hold margin of the ports at the fast corner
-     - +0.137 ns on ``scan_in`` in ``scan_shift``, +0.151 ns on the stream inputs (abstract)
-     - hand-off d9176b9
+     - +0.119 ns on the register port inputs on ``clk`` in the scan modes, +0.130 ns on the stream outputs
+       (abstract), +0.093 ns on the same register port inputs flat
+     - hand-off, working build
    * - corner parasitics of the views
      - capacitance of one extraction scaled by 1.12 and 0.88, resistance not scaled; the sign-off extracts
-       its own and gives setup +0.367 ns and hold +0.061 ns
-     - 2026-12-25-fdec-signoff
+       its own and gives setup +0.511 ns and hold +0.059 ns for the top, +0.149 ns and +0.061 ns for the lane
+     - sign-off, working build
    * - supply
-     - 231.2 mW at the workload, drop 0.882% against 1.0% for the top
-     - 2026-12-25-fdec-signoff
+     - 169.55 mW at the workload; drop 0.664% against the top's 1.0%, 0.830% at 1.25 times against 1.25%
+     - hand-off, working build
    * - test mode change
      - the register port's clock mux is not glitch-free; ``rst_n`` and ``reg_rst_n`` held across every change
      -
    * - memory BIST
      - destroys all 18 macros, ``rst_n`` must follow; only one planted stuck bit was simulated
-     - 2026-12-25-netlist-scan-bist
+     - netlist simulations, working build
    * - scan
      - shift alone was simulated, no capture and no fault coverage
-     - 2026-12-25-netlist-scan-bist
+     - netlist simulations, working build
    * - operating range
      - echo below about -18 dBFS for a white reference, echo path gain below 1.0 in each component of every
        bin (specification, Operating range)

@@ -938,7 +938,9 @@ The ports are placed by group.
      - east, at the spine
    * - register port and test access
      - north, through the north channel
-   * - ``clk`` and ``rst_n``
+   * - ``clk``
+     - north, at the end of the channel between the north lanes, above the clock trunk
+   * - ``rst_n``
      - north, at the centre
    * - scan
      - south, through the south channel
@@ -963,10 +965,13 @@ centre. These taps are the sources of the IR analysis.
 
 The static drop limit is 2% per rail at 1.25 times the power-virus power, which is 1.6% at the power-virus
 power itself. The power-virus load is that of the workload run, in which all eight pairs adapt at the
-largest step size on full-scale uncorrelated noise. The top's sign-off at commit e675dab (run record *Full
-sign-off of the top level*) measured its power on the routed top at the typical corner with the workload
-run's activity. It counted each lane as a macro of 32.04 mW, the power that the lane's sign-off at commit
-9d98a03 (lane-signoff-4) measured. The top's own logic is the top less its four lanes.
+largest step size on full-scale uncorrelated noise. The figures below come from the working build of the
+clock trees, the databases built from commit 5e92bc4, whose flow files are those of commit 836d931 (run
+record *Clock trees built from the floorplan*). Its sign-off measured the power of the routed top at the
+typical corner with the workload run's activity and counted each lane as a macro of 22.95 mW, the power
+that the lane's sign-off of the same build measured. The top's own logic is the top less its four lanes.
+Both sign-offs pass every check but ``record``, and at the top ``levels``, which follows from the lane's
+``record``.
 
 .. list-table::
    :header-rows: 1
@@ -976,23 +981,23 @@ run's activity. It counted each lane as a macro of 32.04 mW, the power that the 
      - Top's own logic
      - Lane
    * - clock network
-     - 35.25
-     - 12.21
+     - 10.64
+     - 3.31
    * - sequential
-     - 49.12
-     - 10.34
+     - 48.56
+     - 10.16
    * - combinational
-     - 14.86
-     - 3.88
+     - 14.70
+     - 3.86
    * - SRAM macros
      - 3.85
      - 5.61
    * - total
-     - 103.08
-     - 32.04
+     - 77.75
+     - 22.95
    * - of which leakage
-     - 0.015
-     - 0.005
+     - 0.012
+     - 0.004
 
 .. list-table::
    :header-rows: 1
@@ -1000,13 +1005,14 @@ run's activity. It counted each lane as a macro of 32.04 mW, the power that the 
 
    * - Load
      - Power (mW)
-   * - workload, top's own logic and four lanes at 32.04 mW
-     - 231.24
+   * - workload, top's own logic and four lanes at 22.95 mW
+     - 169.55
    * - 1.25 times the workload, the load of the drop limit
-     - 289.05
+     - 211.93
 
 Each total agrees within 0.5% with the sum over the sign-off's table of instances. ``make report-tables``
-prints both tables from the sign-off reports. The drop limit is shared out between the levels:
+prints both tables from the sign-off reports, and it prints them only from reports that pass. These were
+computed the same way from the working build's reports. The drop limit is shared out between the levels:
 
 .. list-table::
    :header-rows: 1
@@ -1020,8 +1026,10 @@ prints both tables from the sign-off reports. The drop limit is shared out betwe
      - 0.6%
 
 A flat drop check of the whole die holds the sum to 1.6%, because the levels' drops add. The worst current
-is expected at the lane multipliers beside the SRAM strips and at the clock buffers massed at the SRAM
-banks.
+was expected at the lane multipliers beside the SRAM strips and at the clock buffers massed at the SRAM
+banks. With the rebuilt trees the multipliers' windows have the lane's worst drop on both rails, and the
+windows of clock buffers at the SRAM banks rank 16th and 19th in a lane and 44th and 54th at the top (run
+record *Static drop at the power-virus load and its hot spots by grid revision*).
 
 Clock tree
 ==========
@@ -1124,6 +1132,7 @@ insertion stays under 3.1 ns.
      - 16,590
      - 1.13 to 3.01
      - 1.88
+
 Scan
 ====
 
@@ -1137,8 +1146,8 @@ are instantiated through wrappers.
 Size
 ====
 
-At ``LANE_MULTIPLIERS`` = 1, its smallest setting, the block places 135,753 cells: 21,747 in each lane and
-48,765 in the top's own logic. This is the planned size of the block. The Statement of Work estimated about
+At ``LANE_MULTIPLIERS`` = 1, its smallest setting, the block places 133,136 cells: 21,454 in each lane and
+47,320 in the top's own logic. This is the planned size of the block. The Statement of Work estimated about
 82,000 placed cells, 16,000 a lane and 18,000 of the top's own, and the design does not come down to that
 estimate without cutting its function.
 
@@ -1155,17 +1164,17 @@ estimate without cutting its function.
      - 16,000
      - 20,196
      - 19,592
-     - 21,747
+     - 21,454
    * - top's own logic
      - 18,000
      - 30,296
      - 44,696
-     - 48,765
+     - 47,320
    * - block, four lanes and the top
      - 82,000
      - 111,080
      - 123,064
-     - 135,753
+     - 133,136
 
 ``LANE_MULTIPLIERS`` was set to 1 at the first synthesis, because that brings the block nearest the estimate.
 With two multipliers a lane came to 28,050 cells with its macros at the first synthesis, 7,850 more than with
@@ -1175,7 +1184,7 @@ Counting
 --------
 
 Cells are standard cells, antenna diodes included. The SRAM macros and the lanes inside the top are counted
-apart, and fill cells are left out (73,823 in the top and 42,152 in a lane). The databases hold no tap or
+apart, and fill cells are left out (82,090 in the top and 43,600 in a lane). The databases hold no tap or
 decap cells. Area is the cells' own area. The three stages are these netlists:
 
 .. list-table::
@@ -1194,7 +1203,8 @@ decap cells. Area is the cells' own area. The three stages are these netlists:
    * - final synthesis
      - The flow's synthesis of the frozen RTL (commit a62ec3f), the netlists that both sign-offs read.
    * - placed
-     - The final databases that the top's sign-off at commit e675dab and the lane's at commit 9d98a03 read.
+     - The final databases of the working build of the clock trees, built from commit 5e92bc4, whose flow
+       files are those of commit 836d931 (run record *Clock trees built from the floorplan*).
 
 The synthesized netlists are flat, and only the flops and some nets keep the names of the RTL. Each cell is
 given to a unit by the first of these rules that applies:
@@ -1244,92 +1254,92 @@ The last row holds the reset synchronizers and the registers of the top level it
      - 289,067
      - 23,263
      - 346,781
-     - 21,480
-     - 387,592
+     - 21,465
+     - 368,399
    * - reorder buffers
      - 6,929
      - 231,940
      - 11,305
      - 269,752
-     - 15,487
-     - 414,859
+     - 14,134
+     - 359,970
    * - ingress and sample-buffer control
      - 1,989
      - 44,179
      - 2,993
      - 49,110
-     - 3,617
-     - 73,389
+     - 3,518
+     - 66,688
    * - scheduler and transform feed
      - 966
      - 19,338
      - 1,590
      - 22,686
-     - 1,598
-     - 29,577
+     - 1,593
+     - 28,238
    * - bin router and lane bus
      - 759
      - 21,579
      - 1,028
      - 24,621
-     - 1,815
-     - 44,366
+     - 1,932
+     - 44,016
    * - error unit
      - 882
      - 19,023
      - 1,177
      - 19,136
-     - 1,175
-     - 23,792
+     - 1,159
+     - 22,283
    * - egress
      - 816
      - 20,280
      - 1,561
      - 23,623
-     - 1,449
-     - 29,018
+     - 1,455
+     - 27,519
    * - register port and bank
      - 701
      - 18,725
      - 1,202
      - 21,177
-     - 1,391
-     - 29,439
+     - 1,321
+     - 26,654
    * - test data register
      - 51
      - 1,058
      - 70
      - 1,154
-     - 88
-     - 1,595
+     - 82
+     - 1,361
    * - memory controller
      - 88
      - 3,043
      - 101
      - 3,159
-     - 126
-     - 4,603
+     - 122
+     - 4,327
    * - memory BIST
      - 320
      - 4,307
      - 385
      - 4,661
-     - 435
-     - 6,791
+     - 446
+     - 7,045
    * - reset control and top-level registers
      - 12
      - 472
      - 21
      - 537
-     - 104
-     - 2,063
+     - 93
+     - 1,829
    * - all
      - 30,296
      - 673,010
      - 44,696
      - 786,396
-     - 48,765
-     - 1,047,083
+     - 47,320
+     - 958,328
 
 Lane
 ----
@@ -1352,36 +1362,36 @@ The lane's control is the logic of its own level, with the wrappers of its four 
      - 100,229
      - 7,666
      - 102,071
-     - 8,228
-     - 124,967
+     - 8,104
+     - 116,811
    * - multiplier
      - 10,917
      - 119,686
      - 10,033
      - 114,365
-     - 10,624
-     - 126,222
+     - 10,550
+     - 122,717
    * - control
      - 1,566
      - 32,607
      - 1,475
      - 31,773
-     - 2,458
-     - 53,888
+     - 2,365
+     - 48,366
    * - memory BIST
      - 558
      - 7,577
      - 418
      - 5,120
-     - 437
-     - 5,926
+     - 435
+     - 5,768
    * - all
      - 20,196
      - 260,099
      - 19,592
      - 253,329
-     - 21,747
-     - 311,003
+     - 21,454
+     - 293,662
 
 What the cells are
 ------------------
@@ -1408,99 +1418,99 @@ placement adds are counted by the names that the flow gives them.
      - 3,028
      - 714
      - 6,114
-     - 571
-     - 37
-     - 2,063
+     - 454
+     - 60
+     - 2,142
    * - reorder buffers
      - 3,889
      - 4,242
      - 0
      - 73
      - 1,939
-     - 1,527
-     - 539
-     - 3,109
+     - 698
+     - 122
+     - 3,002
    * - ingress and sample-buffer control
      - 628
      - 627
      - 8
      - 31
      - 965
-     - 160
-     - 131
-     - 887
+     - 104
+     - 44
+     - 931
    * - scheduler and transform feed
      - 236
      - 236
      - 12
      - 34
      - 537
-     - 36
+     - 29
      - 0
-     - 347
+     - 349
    * - bin router and lane bus
      - 364
      - 393
      - 6
      - 20
      - 219
-     - 75
-     - 3
-     - 849
+     - 46
+     - 133
+     - 865
    * - error unit
      - 245
      - 217
      - 80
      - 23
      - 303
-     - 42
-     - 2
-     - 171
+     - 33
+     - 1
+     - 165
    * - egress
      - 266
      - 266
      - 21
      - 50
      - 513
-     - 53
+     - 43
      - 0
-     - 246
+     - 262
    * - register port and bank
      - 263
      - 263
      - 29
      - 13
      - 356
-     - 79
-     - 41
-     - 323
+     - 42
+     - 0
+     - 331
    * - test data register
      - 15
      - 15
      - 0
      - 1
      - 20
-     - 6
-     - 1
-     - 22
+     - 2
+     - 0
+     - 21
    * - memory controller
      - 56
      - 57
      - 1
      - 7
      - 16
-     - 7
-     - 0
-     - 28
+     - 5
+     - 2
+     - 24
    * - memory BIST
      - 33
      - 32
      - 10
      - 9
      - 101
-     - 2
-     - 3
-     - 106
+     - 5
+     - 0
+     - 117
    * - reset control and top-level registers
      - 8
      - 8
@@ -1509,16 +1519,16 @@ placement adds are counted by the names that the flow gives them.
      - 8
      - 0
      - 0
-     - 92
+     - 81
    * - all
      - 9,005
      - 9,495
      - 3,195
      - 975
      - 11,091
-     - 2,558
-     - 757
-     - 8,243
+     - 1,461
+     - 362
+     - 8,290
 
 .. list-table::
    :header-rows: 1
@@ -1539,34 +1549,34 @@ placement adds are counted by the names that the flow gives them.
      - 335
      - 1,333
      - 1,578
-     - 246
-     - 17
-     - 974
+     - 130
+     - 38
+     - 945
    * - multiplier
      - 398
      - 392
      - 2,044
      - 948
      - 1,388
-     - 115
-     - 14
-     - 898
+     - 49
+     - 10
+     - 894
    * - control
      - 484
      - 491
      - 0
      - 248
      - 322
-     - 140
-     - 226
-     - 758
+     - 79
+     - 193
+     - 759
    * - memory BIST
      - 35
      - 34
      - 10
      - 69
      - 66
-     - 6
+     - 4
      - 0
      - 35
    * - all
@@ -1575,9 +1585,9 @@ placement adds are counted by the names that the flow gives them.
      - 2,389
      - 2,598
      - 3,354
-     - 507
-     - 257
-     - 2,665
+     - 262
+     - 241
+     - 2,633
 
 Differences from the estimate
 -----------------------------
@@ -1600,7 +1610,7 @@ reorder buffers, and gave no other unit a figure of its own. The netlists show w
      - The estimate counted 96 words of 32 bits. The Y and tail reorder buffers and the READ return buffer
        hold 108 words of 36 bits in 3,888 flops. The Y reorder buffer's two-level read (commit a62ec3f) adds
        group registers, for 4,242 flops, and 1,902 cells with the same mapping. Each word has its own clock
-       gate, and placement adds 1,527 tree cells and 539 hold cells in the buffers.
+       gate, and placement adds 698 tree cells and 122 hold cells in the buffers.
    * - the other units of the top
      - Together 6,584 cells at the first synthesis and 10,128 at the final one, with 2,114 flops at both.
        Buffers and inverters make 2,850 of the 3,544 cells added (188 to 3,038).
@@ -1610,7 +1620,7 @@ reorder buffers, and gave no other unit a figure of its own. The netlists show w
    * - lane datapath
      - 7,666 cells, with 872 of the lane's 1,789 flops and 1,578 buffers and inverters.
    * - lane control and memory BIST
-     - 1,893 cells, with 525 flops. Placement adds 226 of the lane's 257 hold cells here.
+     - 1,893 cells, with 525 flops. Placement adds 193 of the lane's 241 hold cells here.
 
 From the first to the final synthesis the top grew by 14,400 cells. The first synthesis's RTL through the
 flow's synthesis script gives 43,209 cells, so the mapping accounts for 12,913 cells and the RTL changes for
@@ -1622,13 +1632,13 @@ synthesis, and the flow's synthesis gives 19,592 cells for both commits, 604 few
 
 From the final synthesis to placement, every flop except the 15 of the test data register becomes a scan flop
 (``sg13g2_sdfrbpq_1``, 63.5 um\ :sup:`2` against 49.0 um\ :sup:`2`). In the top, repair removes 7,489
-synthesized cells, all but two of them buffers, and the flow adds 2,558 tree cells (2,142 of them 16x
-buffers), 757 hold cells, 6,908 repair buffers, 1,086 tie cells, 233 antenna diodes and 16 scan-chain
-buffers. Each tie cell holds up to eight constant inputs, 8,561 of the 8,693 being the reset pins of flops
-without a reset. The top's cell area grows by 33%: the flops from 465,149 to 603,567 um\ :sup:`2`, and the
-tree adds 100,222 um\ :sup:`2`. In a lane,
-repair removes 1,274 synthesized cells and the flow adds 507 tree cells, 257 hold cells, 2,340 repair
-buffers, 240 tie cells and 85 antenna diodes. The lane's flops grow from 87,641 to 113,687 um\ :sup:`2`.
+synthesized cells, all but two of them buffers, and the flow adds 1,461 tree cells (1,363 of them 2x and 4x
+buffers and four 16x), 362 hold cells, 6,970 repair buffers, 1,086 tie cells, 218 antenna diodes and 16
+scan-chain buffers. Each tie cell holds up to eight constant inputs, 8,561 of the 8,696 being the reset pins
+of flops without a reset. The top's cell area grows by 22%: the flops from 465,149 to 603,658 um\ :sup:`2`,
+and the tree adds 17,589 um\ :sup:`2`. In a lane, repair removes 1,274 synthesized cells and the flow adds
+262 tree cells, 241 hold cells, 2,314 repair buffers, 240 tie cells and 79 antenna diodes. The lane's flops
+grow from 87,641 to 113,705 um\ :sup:`2`.
 
 ``make report-tables`` prints the tables of this section from the first synthesis, rebuilt at its commit,
 the final netlists and the placed databases.

@@ -1,9 +1,10 @@
 Scan shift and memory BIST on the final netlists
 ================================================
 
-``make checks-scan checks-bist BUILD=build/flow2`` simulated scan access and memory BIST on the netlists that
-the sign-off exported from the signed-off databases. ``make handoff-test`` runs the same two targets and keeps
-their output and the simulators' logs in the hand-off's ``test`` folder. Both checks passed.
+``make checks-scan checks-bist`` simulated scan access and memory BIST on the netlists that the sign-off
+exported from the databases with the rebuilt clock trees and the lane's post-route repair (run record *Clock
+trees built from the floorplan*). ``make handoff-test`` runs the same two targets and keeps their output and
+the simulators' logs in the hand-off's ``test`` folder. Both checks passed.
 
 .. list-table:: Run
    :header-rows: 1
@@ -11,32 +12,33 @@ their output and the simulators' logs in the hand-off's ``test`` folder. Both ch
    * - item
      - value
    * - run
-     - 2026-12-25-netlist-scan-bist, commit d9176b9 (the simulation scripts as committed)
+     - netlist simulations, working build: the databases built from commit 5e92bc4, whose flow files are those
+       of commit 836d931, and the simulation scripts of commit 836d931
    * - netlists
-     - ``build/signoff/fdec/layout/final.v`` and ``build/signoff/fdec_lane/layout/final.v``, exported by the
-       sign-off from ``final.odb`` of ``build/flow2`` (SHA-256 b30619fa for the top, 4af4a339 for the lane)
+     - ``build/so7/fdec/layout/final.v`` and ``build/so7/fdec_lane/layout/final.v``, exported by the sign-off
+       from ``final.odb`` of ``build/flow7`` (SHA-256 4d4633a2 for the top, 71346b50 for the lane)
    * - chain listings
-     - ``build/flow2/fdec/scan_chains.txt`` and ``build/flow2/fdec_lane/scan_chains.txt``, written by the
+     - ``build/flow7/fdec/scan_chains.txt`` and ``build/flow7/fdec_lane/scan_chains.txt``, written by the
        final stage of the flow
    * - simulators
      - Verilator 5.046 for scan, Icarus Verilog 13.0 for BIST, Yosys 0.69 for the cell models of the scan bench
    * - run time, wall clock on four cores beside other jobs
-     - ``checks-scan`` 141 s, nearly all of it in the two Verilator builds, and 1 s again from
-       ``make handoff-test``, which reuses them; ``checks-bist`` 66 s (37 s and 28 s of simulation for the
-       two runs), and 61 s again
+     - ``checks-scan`` 130 s, nearly all of it in the two Verilator builds (108 s for the top, 21 s for the
+       lane), and 1 s again from ``make handoff-test``, which reuses them; ``checks-bist`` 42 s (21 s and 20 s
+       of simulation for the two runs), and 42 s again
 
 The targets ran these commands::
 
-   python3 scripts/checks/scan_shift.py --top fdec_lane --netlist build/signoff/fdec_lane/layout/final.v \
-     --chains build/flow2/fdec_lane/scan_chains.txt --work build/hhandoff/checks/scan_lane
-   python3 scripts/checks/scan_shift.py --top fdec --netlist build/signoff/fdec/layout/final.v \
-     --netlist build/signoff/fdec_lane/layout/final.v --chains build/flow2/fdec/scan_chains.txt \
-     --lane-chains build/flow2/fdec_lane/scan_chains.txt --work build/hhandoff/checks/scan
-   python3 scripts/checks/bist_sim.py --netlist build/signoff/fdec/layout/final.v \
-     --netlist build/signoff/fdec_lane/layout/final.v --work build/hhandoff/checks/bist
-   python3 scripts/checks/bist_sim.py --netlist build/signoff/fdec/layout/final.v \
-     --netlist build/signoff/fdec_lane/layout/final.v --stuck u_lane2/u_coef1:29:1 \
-     --expect-fail u_lane2/u_coef1 --work build/hhandoff/checks/bist_stuck
+   python3 scripts/checks/scan_shift.py --top fdec_lane --netlist build/so7/fdec_lane/layout/final.v \
+     --chains build/flow7/fdec_lane/scan_chains.txt --work build/h7/checks/scan_lane
+   python3 scripts/checks/scan_shift.py --top fdec --netlist build/so7/fdec/layout/final.v \
+     --netlist build/so7/fdec_lane/layout/final.v --chains build/flow7/fdec/scan_chains.txt \
+     --lane-chains build/flow7/fdec_lane/scan_chains.txt --work build/h7/checks/scan
+   python3 scripts/checks/bist_sim.py --netlist build/so7/fdec/layout/final.v \
+     --netlist build/so7/fdec_lane/layout/final.v --work build/h7/checks/bist
+   python3 scripts/checks/bist_sim.py --netlist build/so7/fdec/layout/final.v \
+     --netlist build/so7/fdec_lane/layout/final.v --stuck u_lane2/u_coef1:29:1 \
+     --expect-fail u_lane2/u_coef1 --work build/h7/checks/bist_stuck
 
 Scan shift
 ----------
@@ -75,8 +77,8 @@ sampled before each rising edge. The measured length is the lag at which ``scan_
 ::
 
    scan shift of fdec: 1249 cycles at 40 ns, seed 1
-       8    1185      1185  u_reset_ctrl.u_reg_core.stage1_reg   u_tail_buffer.g_word[10].value[25]_reg ok
-      15    1185      1185  received_head_i[3]_reg               g_lane_bus[3].u_lane_bus.result_re[17]_reg ok
+       8    1185      1185  u_transform_feed.fetch_index[3]_reg  u_tail_buffer.g_word[2].value[5]_reg ok
+      15    1185      1185  received_head_i[13]_reg              received_head_q[14]_reg              ok
    scan shift: every chain shifts its pattern through, 16 chains
 
 Memory BIST
@@ -118,6 +120,38 @@ The second run forces read data bit 29 of ``u_lane2/u_coef1`` to 1 and expects t
    planted: u_lane2/u_coef1 read data bit 29 stuck at 1
    u_lane2/u_coef1   11   1280   1280    1        1 ok
    bist: exactly the expected macros fail: u_lane2/u_coef1
+
+Against the old clock trees
+---------------------------
+
+The same simulations ran at commit d9176b9 on the netlists signed off at commits 9d98a03 (lane) and e675dab
+(top), before the clock trees were rebuilt. The trees, the repair cells and the hold buffers changed, and
+the chains and the BIST sequence did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit d9176b9, old trees
+     - working build, new trees
+   * - netlists, SHA-256 of top and lane
+     - b30619fa, 4af4a339
+     - 4d4633a2, 71346b50
+   * - chain lengths, lane and top
+     - 895 and 894, 1,185
+     - 895 and 894, 1,185
+   * - zero fill done, ``clk`` cycle
+     - 335
+     - 335
+   * - bist_done captured after the update
+     - 2,700 cycles
+     - 2,700 cycles
+   * - planted fault
+     - bit 11 alone
+     - bit 11 alone
+   * - ``checks-scan``, ``checks-bist`` wall clock
+     - 141 s, 66 s
+     - 130 s, 42 s
 
 Not simulated
 -------------

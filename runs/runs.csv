@@ -28,3 +28,11 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-25-fdec-eco-1,fdec,eco,e675dab,0.392,0.000,0.061,0,0,1047083,"eco stage on route-3: 13 functional and 41 test-mode hold buffers, 110 nets; 4 minutes on 8 threads; test-mode hold -0.024 -> met at sign-off"
 2026-12-25-lane-signoff-4,fdec_lane,signoff,9d98a03,0.243,0.000,0.076,0,0,311003,"full sign-off of route-5 on the GDS restreamed by the corrected stream-out, with the tdr run's planted faults: SIGNOFF PASS, 29 checks"
 2026-12-25-make-signoff,both,signoff,9824e2d,0.367,0.000,0.061,0,0,1047083,"make signoff on a clean clone: both levels rebuilt to GDS and SIGNOFF PASS (lane 29 checks, top 31 with record), make checks pass; 59 minutes"
+2026-12-25-fdec_lane-tree-1,fdec_lane,final,5e92bc4,0.076,0.000,0.070,0,0,292592,"own tree, first try (working tree before 5e92bc4): memory branches on the lane pin, whose view came to 0.380 pF against 0.199; 261 tree cells"
+2026-12-25-fdec-tree-1,fdec,grt,5e92bc4,0.236,0.000,-0.034,0,,958208,"own tree, first try, lanes from the hub; stopped at global route: the lane branches could not drive two 0.380 pF pins"
+2026-12-25-fdec_lane-tree-2,fdec_lane,final,5e92bc4,0.054,0.000,0.065,0,0,292483,"buffer at the lane pin, sized at the centre of its loads then moved to the pin (0.439 pF on sg13g2_buf_8); registers 1.49 to 1.81 ns extracted against 0.62 to 0.72 ns in the stage's own report, which had no clock parasitics"
+2026-12-25-fdec_lane-tree-3,fdec_lane,repair,5e92bc4,-0.110,-0.124,0.067,,,294452,"sized at the real place, memory branches under the root, no balance: two third-level buf_8 at 0.228 and 0.119 pF differ by 0.25 ns on the multiplier path; stopped"
+2026-12-25-fdec_lane-tree-4,fdec_lane,repair,5e92bc4,0.201,0.000,0.065,,,,"levels balanced by sizing up and down, leaves to buf_4 and second level to buf_8; every size allowed gave +0.199 with 33 buf_16 leaves"
+2026-12-25-fdec-tree-2,fdec,eco,5e92bc4,0.513,0.000,0.061,0,0,958473,"first full pass with the balanced trees; sign-off setup +0.464 ns, hold +0.053 ns, failed electrical and clocks: register port clock mux drove 82 flops and tck 15 with no tree"
+2026-12-25-fdec_lane-tree-5,fdec_lane,final,5e92bc4,0.149,0.000,0.061,0,0,293662,"post-route repair stage at the lane too (7 hold buffers, fast hold +0.025 -> +0.061 ns); sign-off passes all but record (power 22.95 mW against 32.04 recorded)"
+2026-12-25-fdec-tree-3,fdec,final,5e92bc4,0.511,0.000,0.059,0,0,958328,"trees for the register port and test clocks; sign-off passes all but levels and record; clock power 10.64 mW, 169.55 mW in all, drop 0.664%"
