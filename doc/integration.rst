@@ -15,20 +15,19 @@ Every figure below names the run that made it.
 
    * - Run
      - What was run
-   * - hand-off, working build
-     - ``make handoff-timing handoff-ir`` at commit 836d931 on the working build of commit 5e92bc4, whose flow
-       files are those of commit 836d931, and on that build's sign-off outputs. The top's timing models and
-       abstract were written by the flow's views script from the same database, and the hand-off scripts read
-       its clock tree paths and supply taps from them.
-   * - checks, working build
-     - ``make checks-insertion checks-topmetal2`` on the same databases and on the netlists and parasitics that
-       the sign-off exported from them, and the insertion script again at the fast corner
-   * - netlist simulations, working build
-     - ``make checks-scan checks-bist`` on the same sign-off's final netlists (run record *Scan shift and memory
-       BIST on the final netlists*)
-   * - sign-off, working build
-     - the full sign-off of both levels of the same build (run record *Clock trees built from the floorplan*),
-       which gives the power and the static drop that the hand-off's drop reports read
+   * - hand-off, release 1.0
+     - ``make handoff`` within the release run of ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+       of commit f4a3fb0 (run record *Release 1.0*): timing reports, the timing models' clock tree paths and
+       supply taps, and the drop reports
+   * - checks, release 1.0
+     - ``make checks`` within the same run, on its databases and on the netlists and parasitics that the
+       sign-off exported from them, and the insertion script again at the fast corner on an identical build
+   * - netlist simulations, release 1.0
+     - ``make checks-scan checks-bist`` within the same run, on the sign-off's final netlists (run record
+       *Scan shift and memory BIST on the final netlists*)
+   * - sign-off, release 1.0
+     - the release sign-off of both levels in the same run, which gives the power and the static drop that the
+       hand-off's drop reports read
 
 Figures marked *abstract* rest on the lanes' Liberty timing models in place of their netlists.
 
@@ -75,7 +74,7 @@ therefore builds the layout views first, then runs the sign-off of both levels, 
      - ``sdc/applied/MODE.sdc``
      - ``write_sdc`` after the constraints were read at the slow corner, with each budget tied to the register
        nearest the mean arrival. These files stand alone and give the same slack as the reports (top,
-       ``func`` and ``scan_shift`` at the slow corner, hand-off, working build).
+       ``func`` and ``scan_shift`` at the slow corner, hand-off, release 1.0).
    * - scan chains
      - ``scan_chains.txt``
      - one line a chain: index, length, first and last flop, written by the final stage
@@ -108,7 +107,7 @@ report gives the worst negative slack, total negative slack and failing endpoint
 path of each path group and the ten worst paths with their launch and capture clocks, the port budgets and the
 worst path of each group in full.
 
-.. list-table:: Worst slack over the four modes (hand-off, working build)
+.. list-table:: Worst slack over the four modes (hand-off, release 1.0)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -137,7 +136,7 @@ Clocks
 register-port logic runs on ``clk``, so ``reg_clk`` need not run then.
 
 The ``clk`` pin is on Metal4 at the north edge, 1,317.50 to 1,317.70 um from the west edge, at the north end
-of the channel between the north lanes (hand-off, working build). The block's clock trunk starts below it, so
+of the channel between the north lanes (hand-off, release 1.0). The block's clock trunk starts below it, so
 the chip's clock must be brought to that point.
 
 The insertion delay of ``clk`` inside the block, from its port to each flop and SRAM clock pin, is at most 5.1
@@ -154,34 +153,34 @@ the port. The timing models carry their own clock tree paths without derating or
      - Earliest sink
      - Latest sink
      - Spread
-   * - flat, all 16,590 sinks (checks, working build)
+   * - flat, all 16,590 sinks (checks, release 1.0)
      - slow
      - 1.132 ns
      - 3.011 ns
      - 1.879 ns
-   * - flat, all 16,590 sinks (checks, working build)
+   * - flat, all 16,590 sinks (checks, release 1.0)
      - fast
      - 0.471 ns
      - 1.154 ns
      - 0.683 ns
-   * - timing model (hand-off, working build, abstract)
+   * - timing model (hand-off, release 1.0, abstract)
      - slow
      - 0.777 ns
      - 2.567 ns
      - 1.790 ns
-   * - timing model (hand-off, working build, abstract)
+   * - timing model (hand-off, release 1.0, abstract)
      - typical
      - 0.519 ns
      - 1.579 ns
      - 1.060 ns
-   * - timing model (hand-off, working build, abstract)
+   * - timing model (hand-off, release 1.0, abstract)
      - fast
      - 0.366 ns
      - 1.017 ns
      - 0.651 ns
 
 At the slow corner the top's own sinks span 1.132 to 3.011 ns and the lanes' sinks 1.614 to 2.575 ns, and the
-lane clock pins are reached at 0.896 to 0.944 ns (checks, working build). The earliest sinks are the clock pins
+lane clock pins are reached at 0.896 to 0.944 ns (checks, release 1.0). The earliest sinks are the clock pins
 of the two sample buffers, which the tree feeds four stages ahead of the registers (specification, Clock
 tree). The port budgets count from the mean arrival at the port registers, which the next section gives for
 each corner.
@@ -193,10 +192,10 @@ Every budget counts from the mean arrival of its clock at the block's registers,
 ns. Each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The chip must deliver each input and
 take each output within its budget. The limit is the budget plus the block's worst setup slack on those ports,
 the most the chip's side can take before the block fails. The table gives the top with its lanes as timing
-models (hand-off, working build, abstract), setup at the slow corner and hold at the fast corner, each the worst
+models (hand-off, release 1.0, abstract), setup at the slow corner and hold at the fast corner, each the worst
 over the modes listed.
 
-.. list-table:: Mean arrival at the port registers in ``func`` (hand-off, working build, abstract)
+.. list-table:: Mean arrival at the port registers in ``func`` (hand-off, release 1.0, abstract)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -217,7 +216,7 @@ over the modes listed.
      - 0.443 ns
      - 0.289 ns
 
-.. list-table:: Port budgets (hand-off, working build, abstract)
+.. list-table:: Port budgets (hand-off, release 1.0, abstract)
    :header-rows: 1
    :widths: 30 10 22 9 9 10 10
 
@@ -302,10 +301,10 @@ over the modes listed.
 In the modes other than ``scan_shift`` the tester neither drives nor samples the scan ports, and their paths
 keep a 20 ns bound. ``rst_n`` and ``reg_rst_n`` have no budget. Their paths from the pin keep a 7 ns bound
 without hold check, and the worst slack on that bound is +1.199 ns, on ``rst_n`` in the test modes, where the
-reset synchronizers are bypassed (hand-off, working build, abstract). Flat, the mean arrival of ``clk`` at the
+reset synchronizers are bypassed (hand-off, release 1.0, abstract). Flat, the mean arrival of ``clk`` at the
 port registers includes the lanes' registers and comes to 2.336 ns at the slow corner and 0.913 ns at the fast
 corner. From it the stream inputs keep +0.734 ns of setup slack and +0.136 ns of hold slack, and the register
-port inputs on ``clk`` keep +0.093 ns of hold slack in the scan modes (hand-off, working build).
+port inputs on ``clk`` keep +0.093 ns of hold slack in the scan modes (hand-off, release 1.0).
 
 Resets
 ======
@@ -364,7 +363,7 @@ north edge and two near the south edge, at a quarter and three quarters of the w
 centre. Each tap is a 10 x 10 um pin of the abstract. The taps are the sources of the sign-off's drop
 analysis.
 
-.. list-table:: Supply taps, lower left corner of each pin, um (hand-off, working build)
+.. list-table:: Supply taps, lower left corner of each pin, um (hand-off, release 1.0)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -403,7 +402,7 @@ The block's TopMetal2 carries supply only. VDD and VSS form interleaved combs of
 and 10 um apart, each comb with a vertical trunk 20 um wide at 5 um from the die edge, VDD on the west and VSS
 on the east. The straps drop onto the lanes' TopMetal1 supply pins. TopMetal2 lines wider than 5 um must keep 5
 um apart where they run side by side for over 50 um (TM2.bR). Inside the block no pair is closer, and the
-nearest wide pair is 10.00 um apart over 2,512.8 um (checks, working build). The chip's own TopMetal2 at the
+nearest wide pair is 10.00 um apart over 2,512.8 um (checks, release 1.0). The chip's own TopMetal2 at the
 taps must keep the same rule to the block's straps. The block routes signals up to TopMetal1, so the chip can
 route nothing over the block on either layer.
 
@@ -413,7 +412,7 @@ hand-off's drop reports scale the result by 1.25 for the load of the specificati
 The flat drop adds the lane's own worst drop to the top's drop at each lane's supply pins. The chip's drop up
 to the taps comes on top of these figures.
 
-.. list-table:: Static drop, % of 1.20 V, worst rail (hand-off, working build)
+.. list-table:: Static drop, % of 1.20 V, worst rail (hand-off, release 1.0)
    :header-rows: 1
    :widths: 34 18 18 14 16
 
@@ -493,7 +492,7 @@ needs test_mode and scan_enable at 0.
 2. Shift 0000_0100 into the register and update, which sets bist_start.
 3. Capture and shift until captured bit 3 (bist_done) is 1. Bit 4 is then 1 if any macro failed. The engines
    take 2,564 cycles, and the netlist simulation captured bist_done 2,700 ``clk`` cycles (20.0 us) after the
-   update (netlist simulations, working build).
+   update (netlist simulations, release 1.0).
 4. Read BIST_RESULT (0x04) through the register port for the fail of each macro: bit 0 ``u_ref_buf``, bit 1
    ``u_rcv_buf``, and lane i at bits 4i+2 to 4i+5 as ``u_coef0``, ``u_coef1``, ``u_hist`` and ``u_grad``.
 5. Assert ``rst_n`` for at least 160 ns. BIST destroys the contents of every macro, and the memories count as
@@ -501,7 +500,7 @@ needs test_mode and scan_enable at 0.
 
 A start bit left at 1 does not start BIST again after ``rst_n``, so another run needs bist_start at 0 and then
 at 1. In the netlist simulation all 18 macros passed, and read data bit 29 of ``u_lane2/u_coef1`` held at 1
-set BIST_RESULT bit 11 alone (netlist simulations, working build).
+set BIST_RESULT bit 11 alone (netlist simulations, release 1.0).
 
 Scan
 ----
@@ -512,7 +511,7 @@ from their pins and must be released before the first shift. Capture uses 0000_0
 Shift runs ``clk`` at 40 ns, and the sixteen chains enter on ``scan_in[15:0]`` and leave on
 ``scan_out[15:0]`` at the south edge. Leaving test mode needs ``rst_n`` and ``reg_rst_n`` asserted again.
 
-.. list-table:: Scan chains (netlist simulations, working build)
+.. list-table:: Scan chains (netlist simulations, release 1.0)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -545,33 +544,33 @@ Known limits
      - Run
    * - stream input setup margin, the thinnest at the ports
      - +0.666 ns over the 3.3 ns budget at the slow corner (abstract)
-     - hand-off, working build
+     - hand-off, release 1.0
    * - setup margin inside a lane, the worst of the block
      - +0.149 ns in the shared multiplier, at the slow corner
-     - hand-off, working build
+     - hand-off, release 1.0
    * - hold margin at the fast corner
      - +0.059 ns in the top (abstract) and flat, +0.061 ns in a lane alone
-     - hand-off, working build
+     - hand-off, release 1.0
    * - hold margin of the ports at the fast corner
      - +0.119 ns on the register port inputs on ``clk`` in the scan modes, +0.130 ns on the stream outputs
        (abstract), +0.093 ns on the same register port inputs flat
-     - hand-off, working build
+     - hand-off, release 1.0
    * - corner parasitics of the views
      - capacitance of one extraction scaled by 1.12 and 0.88, resistance not scaled; the sign-off extracts
        its own and gives setup +0.511 ns and hold +0.059 ns for the top, +0.149 ns and +0.061 ns for the lane
-     - sign-off, working build
+     - sign-off, release 1.0
    * - supply
      - 169.55 mW at the workload; drop 0.664% against the top's 1.0%, 0.830% at 1.25 times against 1.25%
-     - hand-off, working build
+     - hand-off, release 1.0
    * - test mode change
      - the register port's clock mux is not glitch-free; ``rst_n`` and ``reg_rst_n`` held across every change
      -
    * - memory BIST
      - destroys all 18 macros, ``rst_n`` must follow; only one planted stuck bit was simulated
-     - netlist simulations, working build
+     - netlist simulations, release 1.0
    * - scan
      - shift alone was simulated, no capture and no fault coverage
-     - netlist simulations, working build
+     - netlist simulations, release 1.0
    * - operating range
      - echo below about -18 dBFS for a white reference, echo path gain below 1.0 in each component of every
        bin (specification, Operating range)

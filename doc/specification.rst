@@ -965,13 +965,11 @@ centre. These taps are the sources of the IR analysis.
 
 The static drop limit is 2% per rail at 1.25 times the power-virus power, which is 1.6% at the power-virus
 power itself. The power-virus load is that of the workload run, in which all eight pairs adapt at the
-largest step size on full-scale uncorrelated noise. The figures below come from the working build of the
-clock trees, the databases built from commit 5e92bc4, whose flow files are those of commit 836d931 (run
-record *Clock trees built from the floorplan*). Its sign-off measured the power of the routed top at the
-typical corner with the workload run's activity and counted each lane as a macro of 22.95 mW, the power
-that the lane's sign-off of the same build measured. The top's own logic is the top less its four lanes.
-Both sign-offs pass every check but ``record``, and at the top ``levels``, which follows from the lane's
-``record``.
+largest step size on full-scale uncorrelated noise. The figures below come from the sign-off of both levels
+on a clean build of commit 836d931, the run that renewed the sign-off record (run record *Release 1.0*),
+and the release run gives the same. The sign-off measured the power of the routed top at the typical corner
+with the workload run's activity and counted each lane as a macro of 22.95 mW, the power that the lane's
+sign-off of the same build measured. The top's own logic is the top less its four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -1011,8 +1009,8 @@ Both sign-offs pass every check but ``record``, and at the top ``levels``, which
      - 211.93
 
 Each total agrees within 0.5% with the sum over the sign-off's table of instances. ``make report-tables``
-prints both tables from the sign-off reports, and it prints them only from reports that pass. These were
-computed the same way from the working build's reports. The drop limit is shared out between the levels:
+prints both tables from the sign-off reports, and it prints them only from reports that pass. The drop
+limit is shared out between the levels:
 
 .. list-table::
    :header-rows: 1
@@ -1203,8 +1201,8 @@ decap cells. Area is the cells' own area. The three stages are these netlists:
    * - final synthesis
      - The flow's synthesis of the frozen RTL (commit a62ec3f), the netlists that both sign-offs read.
    * - placed
-     - The final databases of the working build of the clock trees, built from commit 5e92bc4, whose flow
-       files are those of commit 836d931 (run record *Clock trees built from the floorplan*).
+     - The final databases of a clean build of commit 836d931, whose flow files are those of the release
+       (run record *Release 1.0*).
 
 The synthesized netlists are flat, and only the flops and some nets keep the names of the RTL. Each cell is
 given to a unit by the first of these rules that applies:

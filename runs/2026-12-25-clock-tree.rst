@@ -190,6 +190,9 @@ extracted slow corner, power from the sign-off at the workload, hold cells from 
      - 0.049%
      - 0.041%
 
+The release run rebuilt the same databases from a clean checkout and gave SIGNOFF PASS at both levels with
+these figures (run record *Release 1.0*).
+
 Setup and hold at the typical corner and at the fast corner's setup moved by less than 0.3 ns and are in
 ``scripts/report/slack_table.py``'s table of the two sign-off reports. The top's own power fell by 25.3
 mW, of which 24.6 mW is clock, and each lane's by 9.1 mW, of which 8.9 mW is clock. The drop fell with

@@ -6,6 +6,10 @@ exported from the databases with the rebuilt clock trees and the lane's post-rou
 trees built from the floorplan*). ``make handoff-test`` runs the same two targets and keeps their output and
 the simulators' logs in the hand-off's ``test`` folder. Both checks passed.
 
+The release run of commit f4a3fb0 (run record *Release 1.0*) repeated both within its ``make handoff`` and
+``make checks`` on its own netlists, and gave the same chain lengths, the same BIST cycle counts and the same
+planted fault in its own bit.
+
 .. list-table:: Run
    :header-rows: 1
 

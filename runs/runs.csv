@@ -36,3 +36,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-25-fdec-tree-2,fdec,eco,5e92bc4,0.513,0.000,0.061,0,0,958473,"first full pass with the balanced trees; sign-off setup +0.464 ns, hold +0.053 ns, failed electrical and clocks: register port clock mux drove 82 flops and tck 15 with no tree"
 2026-12-25-fdec_lane-tree-5,fdec_lane,final,5e92bc4,0.149,0.000,0.061,0,0,293662,"post-route repair stage at the lane too (7 hold buffers, fast hold +0.025 -> +0.061 ns); sign-off passes all but record (power 22.95 mW against 32.04 recorded)"
 2026-12-25-fdec-tree-3,fdec,final,5e92bc4,0.511,0.000,0.059,0,0,958328,"trees for the register port and test clocks; sign-off passes all but levels and record; clock power 10.64 mW, 169.55 mW in all, drop 0.664%"
+2026-12-25-release-attempt-1,both,signoff,836d931,,,,,,,"make signoff with --release --record on a clean checkout: both levels built, then SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own"
+2026-12-25-record,both,signoff,836d931,0.511,0.000,0.059,0,0,958328,"signoff run --record on that clean build: SIGNOFF PASS (lane 29, top 30 checks); runs/signoff.csv renewed and committed as f4a3fb0"
+2026-12-25-release-1.0,both,signoff,f4a3fb0,0.511,0.000,0.059,0,0,958328,"make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS at both levels with the release bars (lane 30, top 31 checks), hand-off and make checks pass; 48 minutes"

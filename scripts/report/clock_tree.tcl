@@ -67,29 +67,14 @@ dict for {master names} $tree {
 }
 puts [format "tree_cells total %d, %.0f um2, %d sinks" $total $total_area [llength $sinks]]
 
-proc group_arrival {name pins} {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      lappend arrivals $arrival
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    puts [format "arrival %-16s none" $name]
-    return
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "arrival %-16s %5d %.3f %.3f %.3f ns" $name [llength $arrivals] \
-    [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
-}
-
-group_arrival "registers" $free
-group_arrival "gated words" $gated
-group_arrival "memories" [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_*" *] -filter "name =~ A*CLK"]
+# the flow's own summary of arrivals by group; the parasitics are the extracted ones read above
+source flow/lib/clock_tree.tcl
+set groups [list "registers" $free "gated words" $gated \
+  "memories" [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_*" *] -filter "name =~ A*CLK"]]
 if {$::env(LEVEL) eq "fdec"} {
-  group_arrival "lane pins" [get_pins u_lane*/clk]
+  lappend groups "lane pins" [get_pins u_lane*/clk]
 }
+clock_report $groups
 sta::redirect_string_begin
 report_clock_latency -clocks clk -include_internal_latency
 puts [sta::redirect_string_end]
