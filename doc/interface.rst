@@ -314,11 +314,44 @@ register bank is in the ``clk`` domain and is reset by ``rst_n`` only.
      - SCRATCH
      - RW
      - [31:0], reset 0.
+   * - 0x07
+     - ADAPT
+     - RW
+     - [7:0] one bit a pair, reset 0xFF. 1 lets the pair's coefficients adapt, 0 holds them.
+
+ADAPT came with release 1.1. A pair whose bit is 0 keeps filtering and sending residuals, computed with
+its coefficients as they were, while its coefficients stay exactly as they are. Its history is still
+written, so adaptation resumes from the held coefficients as soon as the bit is 1 again. A clear of the pair
+zeroes its coefficients whatever the bit. With ADAPT at 0xFF the block behaves as release 1.0, and release
+1.0 reads 0 at address 0x07 and ignores writes to it.
 
 enable stops new blocks from starting. Blocks that have started run to completion and send their residuals,
 and the input buffers keep accepting words while there is room. init_done is 1 once the zero fill after
 ``rst_n`` has finished, and it reads 0 from a BIST start until the next ``rst_n``. bist_busy is 1 from a BIST
 start until bist_done rises. bist_done and the fail bits are sticky until ``rst_n``.
+
+When a block takes its ADAPT bit
+--------------------------------
+
+Each block takes its pair's ADAPT bit once, in the cycle in which the scheduler commits the block, and keeps
+it through its five transforms. A later write changes only blocks committed after it. No copy of the whole
+register is kept, so each block reads its own pair's bit at its own commit.
+
+Frames run from the release of ``rst_n``, whether or not there is traffic. Counting the first rising edge of
+``clk`` at which ``rst_n`` is sampled at 1 as edge 0, the commit cycles end at edges 320, 640, 960 and so on,
+one every 320 cycles. A commit starts the next eligible pair's block or clear, or nothing. The specification,
+Scheduler, gives the eligibility rules, so a source that controls when each pair's samples arrive knows
+which block each commit starts.
+
+A write is performed in the register bank at the fourth rising edge of ``clk`` after the rising edge of
+``reg_clk`` at which the block first samples ``reg_req`` at 1, with the previous access finished. The
+register holds the new value from that edge on. A block committed in the cycle that ends at edge C takes the
+bit as the register holds it in that cycle:
+
+- a write performed at an edge before C acts on the block;
+- a write performed at edge C itself, in the same cycle as the commit, does not act on it, and acts on the
+  pair's next block;
+- a write performed after C acts on the pair's next block.
 
 Test data register
 ==================
@@ -411,6 +444,15 @@ Requests that meet
        residual is e = d.
    * - CLEAR write in the cycle in which that pair's clear starts
      - The write either merges with that clear or causes one more clear of the pair. The order is free.
+   * - ADAPT write near a commit
+     - The block committed in the cycle that ends at edge C takes the new bit only if the write is performed
+       at an edge before C, as given under When a block takes its ADAPT bit. A write in the same cycle as
+       the commit acts from the pair's next block.
+   * - ADAPT write while the pair's block is in flight
+     - The block keeps the bit that it took at its commit, for all its UPDATE and CORRECT bins.
+   * - CLEAR of a pair whose ADAPT bit is 0
+     - The clear runs and zeroes the pair's coefficients, history and accumulators. The pair's following
+       blocks then keep zero coefficients until the bit is 1 again, and their residual is e = d.
    * - CLEAR write while CONTROL.enable is 0
      - The clear runs, because a clear needs only the pair's previous correction and ready memories.
    * - BIST start during traffic or during the zero fill
