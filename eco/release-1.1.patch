@@ -121,3 +121,191 @@ index ffd8dcf..ed1b485 100644
      bank = CancellerBank(np.atleast_2d(reference).shape[0], mu_shift, constrain)
 -    return run_bank(bank, reference, received, clears)
 +    return run_bank(bank, reference, received, clears, adapt)
+diff --git a/rtl/top/fdec.sv b/rtl/top/fdec.sv
+index 8fffc99..7447c70 100644
+--- a/rtl/top/fdec.sv
++++ b/rtl/top/fdec.sv
+@@ -99,6 +99,7 @@ module fdec (
+   logic        control_enable;
+   logic [3:0]  mu_shift;
+   logic [7:0]  clear_request;
++  logic [7:0]  adapt;
+   logic [7:0]  clear_pending;
+   logic        block_started;
+   logic        memory_ready;
+@@ -136,6 +137,7 @@ module fdec (
+     .control_enable(control_enable),
+     .mu_shift(mu_shift),
+     .clear_request(clear_request),
++    .adapt(adapt),
+     .init_done(memory_ready),
+     .bist_busy(bist_busy),
+     .bist_done(bist_done),
+@@ -212,6 +214,7 @@ module fdec (
+   logic [2:0]  grad_read_pair;
+   logic [1:0]  grad_read_segment;
+   logic        tail_start;
++  logic        bin_data_pass;
+ 
+   fdec_scheduler #(
+     .READ_BUFFER_WORDS(READ_BUFFER_WORDS)
+@@ -222,6 +225,7 @@ module fdec (
+     .control_enable(control_enable),
+     .mu_shift(mu_shift),
+     .clear_request(clear_request),
++    .adapt(adapt),
+     .clear_pending(clear_pending),
+     .block_started(block_started),
+     .cfg_mu_shift(cfg_mu_shift),
+@@ -248,7 +252,8 @@ module fdec (
+     .grad_read_start(grad_read_start),
+     .grad_read_pair(grad_read_pair),
+     .grad_read_segment(grad_read_segment),
+-    .tail_start(tail_start)
++    .tail_start(tail_start),
++    .bin_data_pass(bin_data_pass)
+   );
+ 
+   // reference input and ring
+@@ -476,6 +481,13 @@ module fdec (
+   );
+ 
+   // bins to and from the lanes
++  // A frozen block's UPDATE and CORRECT bins go out as zero, ahead of the fan-out to the lane buses.
++  logic [17:0] command_re;
++  logic [17:0] command_im;
++
++  assign command_re = core_out_re & {18{bin_data_pass}};
++  assign command_im = core_out_im & {18{bin_data_pass}};
++
+   logic [3:0]  command_valid;
+   bin_kind_t   command_kind [4];
+   logic [2:0]  command_pair [4];
+@@ -661,8 +673,8 @@ module fdec (
+       .command_pair(command_pair[lane]),
+       .command_bin(command_bin[lane]),
+       .command_segment(command_segment[lane]),
+-      .command_re(core_out_re),
+-      .command_im(core_out_im),
++      .command_re(command_re),
++      .command_im(command_im),
+       .mu_shift(cfg_mu_shift),
+       .bist_start(lane_bist_start),
+       .result_valid(result_valid[lane]),
+diff --git a/rtl/top/fdec_reg_bank.sv b/rtl/top/fdec_reg_bank.sv
+index 04fb36a..2521a83 100644
+--- a/rtl/top/fdec_reg_bank.sv
++++ b/rtl/top/fdec_reg_bank.sv
+@@ -9,6 +9,7 @@ module fdec_reg_bank (
+   output logic        control_enable,
+   output logic [3:0]  mu_shift,
+   output logic [7:0]  clear_request,
++  output logic [7:0]  adapt,
+   input  logic        init_done,
+   input  logic        bist_busy,
+   input  logic        bist_done,
+@@ -25,6 +26,7 @@ module fdec_reg_bank (
+   localparam logic [7:0] ADDRESS_BIST_RESULT = 8'h04;
+   localparam logic [7:0] ADDRESS_BLOCKS = 8'h05;
+   localparam logic [7:0] ADDRESS_SCRATCH = 8'h06;
++  localparam logic [7:0] ADDRESS_ADAPT = 8'h07;
+ 
+   localparam logic [31:0] ID_VALUE = 32'h4644_4543;
+ 
+@@ -52,6 +54,15 @@ module fdec_reg_bank (
+     end
+   end
+ 
++  // adaptation enable, one bit a pair
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      adapt <= 8'hff;
++    end else if (write_strobe && access_address == ADDRESS_ADAPT) begin
++      adapt <= access_write_data[7:0];
++    end
++  end
++
+   // clear requests, one cycle
+   always_ff @(posedge clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+@@ -83,6 +94,7 @@ module fdec_reg_bank (
+       ADDRESS_BIST_RESULT: read_value[17:0] = bist_result;
+       ADDRESS_BLOCKS: read_value = blocks;
+       ADDRESS_SCRATCH: read_value = scratch;
++      ADDRESS_ADAPT: read_value[7:0] = adapt;
+       default: read_value = '0;
+     endcase
+   end
+diff --git a/rtl/top/fdec_scheduler.sv b/rtl/top/fdec_scheduler.sv
+index da54eba..196ca6c 100644
+--- a/rtl/top/fdec_scheduler.sv
++++ b/rtl/top/fdec_scheduler.sv
+@@ -7,6 +7,7 @@ module fdec_scheduler #(
+   input  logic                control_enable,
+   input  logic [3:0]          mu_shift,
+   input  logic [7:0]          clear_request,
++  input  logic [7:0]          adapt,
+   output logic [7:0]          clear_pending,
+   output logic                block_started,
+   output logic [3:0]          cfg_mu_shift,
+@@ -33,7 +34,8 @@ module fdec_scheduler #(
+   output logic                grad_read_start,
+   output logic [2:0]          grad_read_pair,
+   output logic [1:0]          grad_read_segment,
+-  output logic                tail_start
++  output logic                tail_start,
++  output logic                bin_data_pass
+ );
+ 
+   import fdec_pkg::*;
+@@ -74,6 +76,7 @@ module fdec_scheduler #(
+   logic       context_clear [3];
+   logic [2:0] context_pair [3];
+   logic [1:0] context_segment [3];
++  logic       context_frozen [3];
+   logic       context_block [3];
+ 
+   always_comb begin
+@@ -158,17 +161,20 @@ module fdec_scheduler #(
+         context_clear[index] <= 1'b0;
+         context_pair[index] <= '0;
+         context_segment[index] <= '0;
++        context_frozen[index] <= 1'b0;
+       end
+     end else if (commit) begin
+       context_valid[0] <= commit_block || commit_clear;
+       context_clear[0] <= commit_clear;
+       context_pair[0] <= pick_pair;
+       context_segment[0] <= segment[pick_pair];
++      context_frozen[0] <= !adapt[pick_pair];
+       for (int index = 1; index < 3; index++) begin
+         context_valid[index] <= context_valid[index - 1];
+         context_clear[index] <= context_clear[index - 1];
+         context_pair[index] <= context_pair[index - 1];
+         context_segment[index] <= context_segment[index - 1];
++        context_frozen[index] <= context_frozen[index - 1];
+       end
+     end
+   end
+@@ -304,6 +310,21 @@ module fdec_scheduler #(
+     end
+   end
+ 
++  // bin data of a frozen block's UPDATE and CORRECT windows
++  // The select is a flop loaded one cycle ahead of each window, so the lane data path sees a
++  // single AND gate behind the core output.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      bin_data_pass <= 1'b1;
++    end else if (frame_cycle == ahead(SLOT_CYCLES + OUTPUT_START)) begin
++      bin_data_pass <= !(context_block[1] && context_frozen[1]);
++    end else if (frame_cycle == ahead(2 * SLOT_CYCLES + OUTPUT_START)) begin
++      bin_data_pass <= !(context_block[2] && context_frozen[2]);
++    end else if (frame_cycle == ahead(3 * SLOT_CYCLES + OUTPUT_START)) begin
++      bin_data_pass <= 1'b1;
++    end
++  end
++
+   // write-back deadline
+   logic [11:0] context_age [3];
+ 
