@@ -80,27 +80,29 @@ $(BUILD)/fdec/views/fdec.lef: $(BUILD)/fdec/final.odb flow/fdec/views.tcl
 	done
 
 # The mode SDCs keep their folder beside derate.sdc, which they source as ../derate.sdc.
-handoff-views: layout-fdec_lane layout-fdec $(BUILD)/fdec_lane/views/fdec_lane.lef $(BUILD)/fdec/views/fdec.lef
-	for level in $(LEVELS); do \
+handoff-views: layout-fdec_lane layout-fdec $(foreach level,$(LEVELS),$(LAYOUT_$(level))/final.gds \
+  $(LAYOUT_$(level))/views/$(level).lef)
+	for pair in $(foreach level,$(LEVELS),$(level):$(LAYOUT_$(level))); do \
+	  level=$${pair%%:*} layout=$${pair#*:} && \
 	  mkdir -p $(HANDOFF)/$$level/sdc && \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/views/$$level.lef \
-	    $(BUILD)/$$level/scan_chains.txt $(HANDOFF)/$$level/ && \
+	  cp $$layout/final.gds $$layout/final.v $$layout/views/$$level.lef $$layout/scan_chains.txt \
+	    $(HANDOFF)/$$level/ && \
 	  for corner in $(CORNERS); do \
-	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
+	    cp $$layout/views/$${level}_$$corner.lib $$layout/final_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
 	  done && \
 	  cp -r constraints/$$level constraints/derate.sdc $(HANDOFF)/$$level/sdc/ || exit 1; \
 	done
-	$(PYTHON) scripts/handoff/supply_taps.py --lef $(BUILD)/fdec/views/fdec.lef --macro fdec --run $(HANDOFF_RUN) \
+	$(PYTHON) scripts/handoff/supply_taps.py --lef $(LAYOUT_fdec)/views/fdec.lef --macro fdec --run $(HANDOFF_RUN) \
 	  > $(HANDOFF)/fdec/supply_taps.txt || { cat $(HANDOFF)/fdec/supply_taps.txt; exit 1; }
 	$(PYTHON) scripts/handoff/clock_tree_paths.py $(foreach corner,$(CORNERS),--view $(corner) \
-	  $(BUILD)/fdec/views/fdec_$(corner).lib) --clock clk --clock reg_clk --clock tck --run $(HANDOFF_RUN) \
+	  $(LAYOUT_fdec)/views/fdec_$(corner).lib) --clock clk --clock reg_clk --clock tck --run $(HANDOFF_RUN) \
 	  > $(HANDOFF)/fdec/clock_insertion.txt || { cat $(HANDOFF)/fdec/clock_insertion.txt; exit 1; }
 
 # Timing of the extracted final databases: the lane alone, the top with the lanes' timing models, and
 # both flat, each mode and corner in an sta session of its own, since one session with several corners
 # mixes their delays. The slow session of each level also writes its mode's SDC as applied.
-TIMING_INPUTS = $(BUILD)/fdec_lane/final.v $(BUILD)/fdec_lane/final_$(1).spef $(BUILD)/fdec/final.v \
-  $(BUILD)/fdec/final_$(1).spef $(BUILD)/fdec_lane/views/fdec_lane_$(1).lib
+TIMING_INPUTS = $(LAYOUT_fdec_lane)/final.v $(LAYOUT_fdec_lane)/final_$(1).spef $(LAYOUT_fdec)/final.v \
+  $(LAYOUT_fdec)/final_$(1).spef $(LAYOUT_fdec_lane)/views/fdec_lane_$(1).lib
 TIMING_SDC = constraints/$(if $(filter fdec_lane,$(1)),fdec_lane,fdec)/$(2).sdc
 TIMING_WRITE_SDC = $(if $(filter slow,$(3)),$(if $(filter-out flat,$(1)),WRITE_SDC=$(HANDOFF)/$(1)/sdc/applied/$(2).sdc))
 
@@ -108,9 +110,9 @@ define timing_report
 $(HANDOFF)/$(1)/timing/$(2)-$(3).rpt: $(call TIMING_INPUTS,$(3)) $(call TIMING_SDC,$(1),$(2)) scripts/handoff/timing.tcl
 	mkdir -p $$(@D) $(if $(call TIMING_WRITE_SDC,$(1),$(2),$(3)),$(HANDOFF)/$(1)/sdc/applied)
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) $(call TIMING_WRITE_SDC,$(1),$(2),$(3)) \
-	  LANE_NETLIST=$(BUILD)/fdec_lane/final.v LANE_SPEF=$(BUILD)/fdec_lane/final_$(3).spef \
-	  TOP_NETLIST=$(BUILD)/fdec/final.v TOP_SPEF=$(BUILD)/fdec/final_$(3).spef \
-	  LANE_LIB=$(BUILD)/fdec_lane/views/fdec_lane_$(3).lib \
+	  LANE_NETLIST=$(LAYOUT_fdec_lane)/final.v LANE_SPEF=$(LAYOUT_fdec_lane)/final_$(3).spef \
+	  TOP_NETLIST=$(LAYOUT_fdec)/final.v TOP_SPEF=$(LAYOUT_fdec)/final_$(3).spef \
+	  LANE_LIB=$(LAYOUT_fdec_lane)/views/fdec_lane_$(3).lib \
 	  $(TIME) -o $$@.time $(STA) -no_init -no_splash -exit -threads $(TIMING_THREADS) scripts/handoff/timing.tcl \
 	  > $$@.partial 2>&1 || { tail -n 3 $$@.partial; exit 1; }
 	mv $$@.partial $$@

@@ -12,18 +12,24 @@ CHECK_STA = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_MODES := func scan_shift scan_capture mbist
 CHECK_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
+# each level's layout folder and the name of its sign-off configuration, which names its output folder too
+LAYOUT_fdec_lane ?= $(BUILD)/fdec_lane
+LAYOUT_fdec ?= $(BUILD)/fdec
+SIGNOFF_NAME_fdec_lane ?= fdec_lane
+SIGNOFF_NAME_fdec ?= fdec
+
 # sign-off inputs
-CHECK_ODB_fdec_lane ?= $(BUILD)/fdec_lane/final.odb
-CHECK_ODB_fdec ?= $(BUILD)/fdec/final.odb
+CHECK_ODB_fdec_lane ?= $(LAYOUT_fdec_lane)/final.odb
+CHECK_ODB_fdec ?= $(LAYOUT_fdec)/final.odb
 # databases from just before hold repair; without them the hold check counts by name and master alone
 HOLD_BEFORE_fdec_lane ?=
 HOLD_BEFORE_fdec ?=
-FINAL_NETLIST_fdec_lane ?= $(SIGNOFF_OUT)/fdec_lane/layout/final.v
-FINAL_NETLIST_fdec ?= $(SIGNOFF_OUT)/fdec/layout/final.v
-PARASITICS_fdec_lane ?= $(SIGNOFF_OUT)/fdec_lane/parasitics
-PARASITICS_fdec ?= $(SIGNOFF_OUT)/fdec/parasitics
-SCAN_CHAINS_fdec_lane ?= $(BUILD)/fdec_lane/scan_chains.txt
-SCAN_CHAINS_fdec ?= $(BUILD)/fdec/scan_chains.txt
+FINAL_NETLIST_fdec_lane ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane)/layout/final.v
+FINAL_NETLIST_fdec ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec)/layout/final.v
+PARASITICS_fdec_lane ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane)/parasitics
+PARASITICS_fdec ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec)/parasitics
+SCAN_CHAINS_fdec_lane ?= $(LAYOUT_fdec_lane)/scan_chains.txt
+SCAN_CHAINS_fdec ?= $(LAYOUT_fdec)/scan_chains.txt
 # signoff's drop analysis runs at its typical corner, 1.2 V
 IR_SUPPLY ?= 1.20
 IR_RUN ?= $(shell git rev-parse --short HEAD)
@@ -81,21 +87,23 @@ checks-ir:
 	ODB=$(CHECK_ODB_fdec_lane) OUT=$(CHECKS_WORK)/ir/fdec_lane_cells.tsv OUT_PINS=$(CHECKS_WORK)/ir/fdec_lane_pins.tsv \
 	  $(CHECK_OPENROAD) scripts/handoff/ir_cells.tcl
 	$(PYTHON) scripts/handoff/ir_regions.py --revision $(IR_RUN) --commit $(IR_RUN) --level fdec_lane \
-	  --signoff $(SIGNOFF_OUT)/fdec_lane --cells $(CHECKS_WORK)/ir/fdec_lane_cells.tsv \
-	  --pins $(CHECKS_WORK)/ir/fdec_lane_pins.tsv --config signoff/fdec_lane.toml --odb $(CHECK_ODB_fdec_lane) \
-	  --supply $(IR_SUPPLY) --table $(HOTSPOTS)
+	  --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane) --cells $(CHECKS_WORK)/ir/fdec_lane_cells.tsv \
+	  --pins $(CHECKS_WORK)/ir/fdec_lane_pins.tsv --config signoff/$(SIGNOFF_NAME_fdec_lane).toml \
+	  --odb $(CHECK_ODB_fdec_lane) --supply $(IR_SUPPLY) --table $(HOTSPOTS)
 	ODB=$(CHECK_ODB_fdec) OUT=$(CHECKS_WORK)/ir/fdec_cells.tsv OUT_PINS=$(CHECKS_WORK)/ir/fdec_pins.tsv \
 	  $(CHECK_OPENROAD) scripts/handoff/ir_cells.tcl
 	$(PYTHON) scripts/handoff/ir_regions.py --revision $(IR_RUN) --commit $(IR_RUN) --level fdec \
-	  --signoff $(SIGNOFF_OUT)/fdec --cells $(CHECKS_WORK)/ir/fdec_cells.tsv --pins $(CHECKS_WORK)/ir/fdec_pins.tsv \
-	  --config signoff/fdec.toml --odb $(CHECK_ODB_fdec) --supply $(IR_SUPPLY) --table $(HOTSPOTS)
+	  --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec) --cells $(CHECKS_WORK)/ir/fdec_cells.tsv \
+	  --pins $(CHECKS_WORK)/ir/fdec_pins.tsv --config signoff/$(SIGNOFF_NAME_fdec).toml --odb $(CHECK_ODB_fdec) \
+	  --supply $(IR_SUPPLY) --table $(HOTSPOTS)
 
 # The two levels' drops add: the top's at each lane's supply pins and the lane's own worst. Their sum must
 # stay within 2% at 1.25 times the workload's power, which is 1.6% at the workload.
 IR_FLAT_LIMIT ?= 1.6
 
 checks-ir-flat:
-	$(PYTHON) scripts/checks/ir_flat.py --top-ir $(SIGNOFF_OUT)/fdec/ir --lane-ir $(SIGNOFF_OUT)/fdec_lane/ir \
+	$(PYTHON) scripts/checks/ir_flat.py --top-ir $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec)/ir \
+	  --lane-ir $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane)/ir \
 	  --supply $(IR_SUPPLY) --limit-pct $(IR_FLAT_LIMIT)
 
 checks-scan:

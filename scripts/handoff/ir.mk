@@ -15,15 +15,21 @@ HOTSPOTS_LIST ?= runs/hotspots.csv
 # the configurations that the sign-off ran with, for the lanes' macro_mw
 IR_CONFIG ?= signoff
 
+# each level's layout folder and the name of its sign-off run
+LAYOUT_fdec_lane ?= $(BUILD)/fdec_lane
+LAYOUT_fdec ?= $(BUILD)/fdec
+SIGNOFF_NAME_fdec_lane ?= fdec_lane
+SIGNOFF_NAME_fdec ?= fdec
+
 # the specification's shares of the drop at the workload's power, 1.6% in all, which is 2% at 1.25 times
 IR_SHARE_fdec_lane := 0.6
 IR_SHARE_fdec := 1.0
 IR_FLAT_SHARE := 1.6
 
-ir_cells = ODB=$(BUILD)/$(1)/final.odb OUT=$(IR_WORK)/$(1)_cells.tsv OUT_PINS=$(IR_WORK)/$(1)_pins.tsv \
+ir_cells = ODB=$(LAYOUT_$(1))/final.odb OUT=$(IR_WORK)/$(1)_cells.tsv OUT_PINS=$(IR_WORK)/$(1)_pins.tsv \
   $(OPENROAD) -no_init -no_splash -exit scripts/handoff/ir_cells.tcl
-ir_inputs = --signoff $(SIGNOFF_OUT)/$(1) --cells $(IR_WORK)/$(1)_cells.tsv --pins $(IR_WORK)/$(1)_pins.tsv \
-  --config $(IR_CONFIG)/$(1).toml
+ir_inputs = --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(1)) --cells $(IR_WORK)/$(1)_cells.tsv \
+  --pins $(IR_WORK)/$(1)_pins.tsv --config $(IR_CONFIG)/$(SIGNOFF_NAME_$(1)).toml
 
 .PHONY: handoff-ir hotspots handoff-demo-ir
 
@@ -32,20 +38,21 @@ handoff-ir:
 	$(call ir_cells,fdec_lane)
 	$(call ir_cells,fdec)
 	$(PYTHON) scripts/handoff/ir_report.py --level fdec_lane $(call ir_inputs,fdec_lane) \
-	  --odb $(BUILD)/fdec_lane/final.odb --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_fdec_lane) \
-	  --run "signoff power and ir in $(SIGNOFF_OUT)/fdec_lane" --commit $(IR_COMMIT) --out $(HANDOFF)/fdec_lane
-	$(PYTHON) scripts/handoff/ir_report.py --level fdec $(call ir_inputs,fdec) --odb $(BUILD)/fdec/final.odb \
-	  --lane-signoff $(SIGNOFF_OUT)/fdec_lane --lane-cells $(IR_WORK)/fdec_lane_cells.tsv \
-	  --lane-pins $(IR_WORK)/fdec_lane_pins.tsv --lane-config $(IR_CONFIG)/fdec_lane.toml \
+	  --odb $(LAYOUT_fdec_lane)/final.odb --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_fdec_lane) \
+	  --run "signoff power and ir in $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane)" --commit $(IR_COMMIT) \
+	  --out $(HANDOFF)/fdec_lane
+	$(PYTHON) scripts/handoff/ir_report.py --level fdec $(call ir_inputs,fdec) --odb $(LAYOUT_fdec)/final.odb \
+	  --lane-signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane) --lane-cells $(IR_WORK)/fdec_lane_cells.tsv \
+	  --lane-pins $(IR_WORK)/fdec_lane_pins.tsv --lane-config $(IR_CONFIG)/$(SIGNOFF_NAME_fdec_lane).toml \
 	  --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_fdec) --flat-limit-pct $(IR_FLAT_SHARE) \
-	  --run "signoff power and ir in $(SIGNOFF_OUT)/fdec" --commit $(IR_COMMIT) --out $(HANDOFF)/fdec
+	  --run "signoff power and ir in $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec)" --commit $(IR_COMMIT) --out $(HANDOFF)/fdec
 
 # one revision's rows replace its earlier ones; other revisions stay in the list
 hotspots:
 	mkdir -p $(IR_WORK)
 	$(foreach level,$(IR_LEVELS),$(call ir_cells,$(level)) && $(PYTHON) scripts/handoff/ir_regions.py \
 	  --revision $(IR_REVISION) --commit $(IR_COMMIT) --level $(level) $(call ir_inputs,$(level)) \
-	  --odb $(BUILD)/$(level)/final.odb --supply $(IR_SUPPLY) --table $(HOTSPOTS_LIST) &&) true
+	  --odb $(LAYOUT_$(level))/final.odb --supply $(IR_SUPPLY) --table $(HOTSPOTS_LIST) &&) true
 
 # the report on a small case within the limit, then over it, then with a voltage that is not a number
 IR_CASES ?= $(HANDOFF)/cases/ir
