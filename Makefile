@@ -166,3 +166,5 @@ handoff-demo: $(HANDOFF)/fdec_lane/timing/func-slow.rpt $(if $(HANDOFF_IR),hando
 	  $(BUILD)/fdec_lane/views/fdec_lane_slow.lib --clock clk --clock reg_clk --run case | tee $(HANDOFF_CASES)/clock.log
 	grep -q "^clock tree paths: .* has no pin reg_clk" $(HANDOFF_CASES)/clock.log
 	@echo "hand-off scripts failed on their bad inputs, as they should"
+
+include eco/eco.mk
