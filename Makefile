@@ -9,7 +9,7 @@ include flow/flow.mk
 include scripts/checks/checks.mk
 include scripts/report/report.mk
 
-.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff handoff
+.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff signoff-1.0 handoff
 
 # vectors of the bench, from the bit-exact model
 cases:
@@ -44,13 +44,14 @@ check-floorplan-demo: $(BUILD)/fdec_lane/synth.v
 	grep -q "u_grad_orientation *R90 *MISS" $(BUILD)/floorplan_demo/check.log
 	@echo "floorplan check failed on the turned u_grad, as it should"
 
-# Every level from a clean checkout to GDS with its views, then the sign-off command, then the hand-off
-# reports, of which scan, BIST and IR read the sign-off's outputs, and the project's own checks.
+# Release 1.0: every level from a clean checkout to GDS with its views, then the sign-off command, then
+# the hand-off reports, of which scan, BIST and IR read the sign-off's outputs, and the project's own
+# checks. make signoff, the release 1.1 run, is in eco/eco.mk.
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv;
 # --record renews that file, in a run of its own.
 SIGNOFF_FLAGS ?=
 
-signoff: flow-layout handoff-views
+signoff-1.0: flow-layout handoff-views
 	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/fdec.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) handoff

@@ -1,8 +1,11 @@
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/eco/fdec
+ECO_SCRIPT := flow/eco/fdec.tcl
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_fdec))
+ECO_FINAL := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(CORNERS:%=$(ECO_BUILD)/final_%.spef) \
+  $(ECO_BUILD)/scan_chains.txt
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco
 
 # The patched copy is made of the tracked files as they stand in the working tree, and stamped by
 # their content, so that a patch can be tried before it is committed.
@@ -28,5 +31,94 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
 	DESIGN=fdec BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" BLACKBOXES="$(BLACKBOXES_fdec)" CLOCK_PERIOD_PS=7407 \
 	  TMPDIR=/tmp $(TIME) -o $(ECO_BUILD)/synth.time $(YOSYS) -q -l $(ECO_BUILD)/synth.log -c flow/synth.tcl
 
+# the top's scripts find the lane in the folder beside their own
+$(BUILD)/eco/fdec_lane:
+	mkdir -p $(@D)
+	ln -sfn ../fdec_lane $@
+
+# an ECO stage on the routed release 1.0 top: $(call eco_stage,STAGE,SCRIPT)
+eco_stage = BUILD_DIR=$(ECO_BUILD) STAGE=$(1) START_ODB=$(BUILD)/fdec/final.odb CONES=$(ECO_BUILD)/cones.json \
+  $(TIME) -o $(ECO_BUILD)/$(1).time $(PIN_CPUS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+  -log $(ECO_BUILD)/$(1).log $(2)
+
+# registers whose fan-in differs between the two netlists
+$(ECO_BUILD)/cones.hash: $(BUILD)/fdec/synth.v $(ECO_BUILD)/synth.v FORCE
+	@flow/stamp.sh $@ $(BUILD)/fdec/synth.v $(ECO_BUILD)/synth.v flow/eco/cones.py
+
+$(ECO_BUILD)/cones.json: $(ECO_BUILD)/cones.hash
+	$(PYTHON) flow/eco/cones.py --old $(BUILD)/fdec/synth.v --new $(ECO_BUILD)/synth.v --out $@
+
+# patch, route, extraction, repair, fill and the final database
+$(ECO_BUILD)/eco_patch.hash: $(BUILD)/fdec/final.odb $(ECO_BUILD)/cones.json FORCE
+	@flow/stamp.sh $@ $(BUILD)/fdec/final.hash $(ECO_BUILD)/cones.hash $(ECO_SCRIPT)
+
+$(ECO_BUILD)/eco_patch.odb: $(ECO_BUILD)/eco_patch.hash | $(BUILD)/eco/fdec_lane
+	$(call eco_stage,eco_patch,$(ECO_SCRIPT))
+
+$(ECO_BUILD)/eco_route.hash: $(ECO_BUILD)/eco_patch.odb FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/eco_patch.hash
+
+$(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/eco_route.hash
+	$(call eco_stage,eco_route,$(ECO_SCRIPT))
+
+$(ECO_BUILD)/eco_repair.hash: $(ECO_BUILD)/eco_route.odb FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/eco_route.hash
+
+$(ECO_BUILD)/eco_repair.odb: $(ECO_BUILD)/eco_repair.hash
+	$(call eco_stage,eco_parasitics,$(ECO_SCRIPT))
+	$(call eco_stage,eco_repair,$(ECO_SCRIPT))
+
+$(ECO_BUILD)/fill.hash: $(ECO_BUILD)/eco_repair.odb FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/eco_repair.hash
+
+$(ECO_BUILD)/fill.odb: $(ECO_BUILD)/fill.hash
+	$(call eco_stage,fill,$(ECO_SCRIPT))
+
+$(ECO_BUILD)/final.hash: $(ECO_BUILD)/fill.odb FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/fill.hash
+
+$(ECO_FINAL) &: $(ECO_BUILD)/final.hash
+	$(call eco_stage,final,$(ECO_SCRIPT))
+
+# stream with the lane's, picture and views
+$(ECO_BUILD)/gds.hash: $(ECO_BUILD)/final.odb $(BUILD)/fdec_lane/final.gds FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/final.hash flow/gds.py $(BUILD)/fdec_lane/gds.hash
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.hash | $(BUILD)/eco/fdec_lane
+	$(TIME) -o $(ECO_BUILD)/gds.time $(KLAYOUT) -zz -r flow/gds.py -rd design=fdec -rd build=$(ECO_BUILD) \
+	  -rd output=$(ECO_BUILD)/partial.gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/gds.log; exit 1; }
+	mv $(ECO_BUILD)/partial.gds $@
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb flow/image.py | $(BUILD)/eco/fdec_lane
+	$(KLAYOUT) -zz -r flow/image.py -rd design=fdec -rd build=$(ECO_BUILD) -rd stage=final -rd output=$@
+
+$(ECO_BUILD)/views.hash: $(ECO_BUILD)/final.odb $(BUILD)/fdec_lane/views/fdec_lane.lef FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/final.hash flow/fdec/views.tcl $(BUILD)/fdec_lane/views.hash
+
+$(ECO_BUILD)/views/fdec.lef: $(ECO_BUILD)/views.hash | $(BUILD)/eco/fdec_lane
+	mkdir -p $(ECO_BUILD)/views
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner $(call eco_stage,views_$$corner,flow/fdec/views.tcl) || exit 1; \
+	done
+
 eco-src: $(ECO_SRC) $(BUILD)/eco/design.json
 eco-synth: $(ECO_BUILD)/synth.v
+eco-layout: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
+eco-views: $(ECO_BUILD)/views/fdec.lef
+
+# Release 1.1: both release 1.0 levels, the ECO on the top, the lane's sign-off and the ECO's, then
+# the hand-off and the own checks with the top taken from the ECO.
+ECO_RUN = LAYOUT_fdec=$(ECO_BUILD) SIGNOFF_NAME_fdec=fdec_eco HANDOFF=$(BUILD)/handoff-1.1 \
+  CHECKS_WORK=$(BUILD)/eco/checks IR_WORK=$(BUILD)/eco/ir
+
+signoff: flow-layout lane-views eco-src eco-layout eco-views
+	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/fdec_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) handoff-eco
+	$(MAKE) checks-eco
+
+handoff-eco: eco-layout eco-views
+	$(MAKE) handoff $(ECO_RUN)
+
+checks-eco:
+	$(MAKE) checks $(ECO_RUN)
