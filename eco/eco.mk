@@ -5,7 +5,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_fdec))
 ECO_FINAL := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(CORNERS:%=$(ECO_BUILD)/final_%.spef) \
   $(ECO_BUILD)/scan_chains.txt
 
-.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco
+.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco check-ci-eco
 
 # The patched copy is made of the tracked files as they stand in the working tree, and stamped by
 # their content, so that a patch can be tried before it is committed.
@@ -122,3 +122,6 @@ handoff-eco: eco-layout eco-views
 
 checks-eco:
 	$(MAKE) checks $(ECO_RUN)
+
+check-ci-eco: eco-src
+	$(SIGNOFF) run signoff/fdec_eco.toml --only lock,design,bench,coverage,mutants -j 8
