@@ -176,6 +176,13 @@ operations between them are bit-exact as follows.
      - lane
      - W(c) = sat24(W(c) - (T18 << 7)).
 
+A block whose pair's ADAPT bit was 0 at its commit is frozen. The top then sends E18 = 0 in every UPDATE bin
+and T18 = 0 in every CORRECT bin of the block, so UPDATE gives dW = (0 + 2\ :sup:`6+s`) >>> (7+s) = 0 for every
+s and CORRECT subtracts 0, and W of all four segments is unchanged bit for bit. FILTER, the history write, T2,
+the residual, the ``u_grad`` copy, T4 and T5 run as for any block, and the lanes see the same commands at
+the same cycles, so the schedule and every latency are those of an adapting block. The freeze came with
+release 1.1. With ADAPT at 0xFF every block adapts, as in release 1.0.
+
 Y18 carries 8Y. The step from y18 to y16, a factor 2 in value and 4 in the weight of the LSB, removes that
 factor, so y16 is the circular convolution of the reference with the IDFT of W and its last 32 samples are
 the filter output. The step size is mu = 2\ :sup:`4-s` for s = 0 to 15, so s = 0 is the largest step. W(c)
@@ -575,6 +582,17 @@ the blocks in flight move on by one frame. The step size for the lanes is loaded
 the whole of the next frame. A clear counts as the pair's turn in the round-robin order. After ``rst_n`` the
 search starts at pair 0. If no pair qualifies, the frame's slots 0 and 3 stay idle, and the slots of blocks
 already started run as scheduled.
+
+Each block in flight carries a frozen flag beside its pair and segment. The flag is loaded at the commit
+with the inverse of ``adapt[pair]`` as the register bank holds it in cycle 318, and moves on with the
+block's other context at each later commit, so the three blocks in flight (counts up to cycle 959) each keep
+their own. A register write performed in cycle 318 itself takes effect at the end of that cycle and acts
+from the pair's next commit. In cycles 143, 207 and 271 the scheduler loads a select flop with the flag of
+the block whose UPDATE window (slot 1) or CORRECT window (slot 2) starts in the next cycle, and with 1 for
+the FILTER window and idle cycles. The select drives one AND gate a data bit on the core output ahead of the
+fan-out to the four lane buses, so only that gate enters the data path and no pipeline stage is added. READ
+commands in the CORRECT window may carry zero data, which the lanes do not use. A clear runs in slot 0 and is
+never zeroed. The frozen flag and the select came with release 1.1.
 
 A block's correction counts as written at cycle 912 of its count (cycle 272 of its third frame), when its
 last CORRECT bin reaches its lane. The pair can therefore be picked again in that frame, and its next block

@@ -36,49 +36,53 @@ $(BUILD)/eco/fdec_lane:
 	mkdir -p $(@D)
 	ln -sfn ../fdec_lane $@
 
-# an ECO stage on the routed release 1.0 top: $(call eco_stage,STAGE,SCRIPT)
-eco_stage = BUILD_DIR=$(ECO_BUILD) STAGE=$(1) START_ODB=$(BUILD)/fdec/final.odb CONES=$(ECO_BUILD)/cones.json \
+# an ECO stage: $(call eco_stage,STAGE,SCRIPT)
+eco_stage = BUILD_DIR=$(ECO_BUILD) STAGE=$(1) START_ODB=$(BUILD)/fdec/final.odb CONES=$(ECO_BUILD)/cones.tcl \
   $(TIME) -o $(ECO_BUILD)/$(1).time $(PIN_CPUS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
   -log $(ECO_BUILD)/$(1).log $(2)
 
-# registers whose fan-in differs between the two netlists
-$(ECO_BUILD)/cones.hash: $(BUILD)/fdec/synth.v $(ECO_BUILD)/synth.v FORCE
-	@flow/stamp.sh $@ $(BUILD)/fdec/synth.v $(ECO_BUILD)/synth.v flow/eco/cones.py
+# registers whose next state differs between the two netlists, and the cones that they take
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+  $(BUILD)/fdec_lane/views/fdec_lane_slow.lib
 
-$(ECO_BUILD)/cones.json: $(ECO_BUILD)/cones.hash
-	$(PYTHON) flow/eco/cones.py --old $(BUILD)/fdec/synth.v --new $(ECO_BUILD)/synth.v --out $@
+$(ECO_BUILD)/cones.hash: $(BUILD)/fdec/synth.v $(ECO_BUILD)/synth.v $(BUILD)/fdec_lane/views/fdec_lane.lef FORCE
+	@flow/stamp.sh $@ $(BUILD)/fdec/synth.v $(ECO_BUILD)/synth.v flow/eco/cones.py $(ECO_LIBERTY)
 
-# patch, route, extraction, repair, fill and the final database
-$(ECO_BUILD)/eco_patch.hash: $(BUILD)/fdec/final.odb $(ECO_BUILD)/cones.json FORCE
-	@flow/stamp.sh $@ $(BUILD)/fdec/final.hash $(ECO_BUILD)/cones.hash $(ECO_SCRIPT)
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.hash
+	$(PYTHON) flow/eco/cones.py --old $(BUILD)/fdec/synth.v --new $(ECO_BUILD)/synth.v \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --out $(ECO_BUILD)/cones.json --tcl $@ > $(ECO_BUILD)/cones.log
+	head -n 1 $(ECO_BUILD)/cones.log
 
-$(ECO_BUILD)/eco_patch.odb: $(ECO_BUILD)/eco_patch.hash | $(BUILD)/eco/fdec_lane
+# The patch on release 1.0's final database, routed, is this build's route.odb, and from there on
+# the release's own stages repair, fill and finish it: extraction and repair after routing, fill,
+# the final database with its netlist, SPEF and chain list.
+$(ECO_BUILD)/route.hash: $(BUILD)/fdec/final.odb $(ECO_BUILD)/cones.tcl FORCE
+	@flow/stamp.sh $@ $(BUILD)/fdec/final.hash $(ECO_BUILD)/cones.hash $(ECO_SCRIPT) $(FLOW_COMMON) \
+	  flow/lib/clock_tree.tcl flow/fdec/setup.tcl
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.hash | $(BUILD)/eco/fdec_lane
 	$(call eco_stage,eco_patch,$(ECO_SCRIPT))
 
-$(ECO_BUILD)/eco_route.hash: $(ECO_BUILD)/eco_patch.odb FORCE
-	@flow/stamp.sh $@ $(ECO_BUILD)/eco_patch.hash
+$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/route.odb FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/route.hash flow/lib/eco.tcl flow/fdec/eco.tcl
 
-$(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/eco_route.hash
-	$(call eco_stage,eco_route,$(ECO_SCRIPT))
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.hash
+	$(call eco_stage,eco_parasitics,flow/fdec/eco.tcl)
+	$(call eco_stage,eco,flow/fdec/eco.tcl)
 
-$(ECO_BUILD)/eco_repair.hash: $(ECO_BUILD)/eco_route.odb FORCE
-	@flow/stamp.sh $@ $(ECO_BUILD)/eco_route.hash
-
-$(ECO_BUILD)/eco_repair.odb: $(ECO_BUILD)/eco_repair.hash
-	$(call eco_stage,eco_parasitics,$(ECO_SCRIPT))
-	$(call eco_stage,eco_repair,$(ECO_SCRIPT))
-
-$(ECO_BUILD)/fill.hash: $(ECO_BUILD)/eco_repair.odb FORCE
-	@flow/stamp.sh $@ $(ECO_BUILD)/eco_repair.hash
+$(ECO_BUILD)/fill.hash: $(ECO_BUILD)/eco.odb FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/eco.hash flow/fdec/final.tcl
 
 $(ECO_BUILD)/fill.odb: $(ECO_BUILD)/fill.hash
-	$(call eco_stage,fill,$(ECO_SCRIPT))
+	$(call eco_stage,fill,flow/fdec/final.tcl)
 
 $(ECO_BUILD)/final.hash: $(ECO_BUILD)/fill.odb FORCE
 	@flow/stamp.sh $@ $(ECO_BUILD)/fill.hash
 
 $(ECO_FINAL) &: $(ECO_BUILD)/final.hash
-	$(call eco_stage,final,$(ECO_SCRIPT))
+	$(call eco_stage,final,flow/fdec/final.tcl)
 
 # stream with the lane's, picture and views
 $(ECO_BUILD)/gds.hash: $(ECO_BUILD)/final.odb $(BUILD)/fdec_lane/final.gds FORCE
