@@ -59,7 +59,7 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.hash
 # the release's own stages repair, fill and finish it: extraction and repair after routing, fill,
 # the final database with its netlist, SPEF and chain list.
 $(ECO_BUILD)/route.hash: $(BUILD)/fdec/final.odb $(ECO_BUILD)/cones.tcl FORCE
-	@flow/stamp.sh $@ $(BUILD)/fdec/final.hash $(ECO_BUILD)/cones.hash $(ECO_SCRIPT) $(FLOW_COMMON) \
+	@flow/stamp.sh $@ $(BUILD)/fdec/final.hash $(ECO_BUILD)/cones.tcl $(ECO_SCRIPT) $(FLOW_COMMON) \
 	  flow/lib/clock_tree.tcl flow/fdec/setup.tcl
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.hash | $(BUILD)/eco/fdec_lane

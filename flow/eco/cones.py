@@ -431,6 +431,9 @@ def main():
 
     endpoints = [{"inst": key[1], "pin": key[2], "source": source(net)} for key, net in changed if key[0] == "pin"]
     ports = [{"port": key[1], "source": source(net)} for key, net in changed if key[0] == "port"]
+    # every net that a copied cell or register touches, and each changed endpoint's old net
+    touched = {json.dumps(origin, sort_keys=True) for item in cells + registers for origin in item["inputs"].values()}
+    touched |= {json.dumps({"net": net}) for item in cells + registers for net in item["outputs"].values()}
     result = {
         "cells": cells,
         "registers": registers,
@@ -443,6 +446,8 @@ def main():
             "new_registers": len(registers),
             "changed_endpoints": len(changed),
             "synthesis_buffers_passed": len([name for name in copied if BUFFER.match(new.instances[name]["master"])]),
+            "cone_count": len(cells) + len(registers),
+            "patch_nets": len(touched) + len(endpoints) + len(ports),
         },
     }
     with open(args.out, "w") as handle:
@@ -464,7 +469,8 @@ def main():
         handle.write("}\n")
 
     print(f"cones: {len(changed)} changed endpoints, {len(registers)} new registers, "
-          f"{len(removed_registers)} removed registers, {len(cells)} cells to copy")
+          f"{len(removed_registers)} removed registers, {len(cells)} cells to copy, "
+          f"{result['counts']['patch_nets']} nets on their pins and the endpoints' old nets")
     for name, twin in sorted(merged.items()):
         print("same register", name, twin)
     for key, net in changed:
