@@ -145,3 +145,42 @@ named below passes on the RTL.
        both sources to restart each pair at the same sample index.
      - ``+test=reset_core``, which checks the residual from the restart, and ``+test=converge``, which resets
        the core in mid-traffic and checks the echo return loss enhancement after the restart
+
+Release 1.1
+-----------
+
+Findings E1 and E2 come from the review of the release 1.1 change, the per-pair adaptation freeze made as an
+engineering change on the routed release 1.0 top. The review found no fault in the bit-exact effect of the
+freeze, the unchanged schedule, the three in-flight flags, clears, enable, BIST, resets and test modes, or
+the size of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The top's 5,638 free registers fill 705 leaves of at most eight, and the second level has 7 free
+       inputs. About a dozen new flip-flops hung on existing leaves break the fanout limit of eight, and a
+       new leaf buffer fails a frozen clock tree that excepts only the new sinks.
+     - high
+     - The new flip-flops hang in groups of up to eight on new ``sg13g2_buf_2`` leaves at the sixth stage,
+       each driven from the nearest second-level buffer with a free output. The new leaves are excepted in
+       the frozen clock tree with the new sinks, and hold is repaired and checked again after the
+       incremental route.
+     - The ECO's sign-off (``frozen``, ``electrical``, ``clocks`` and ``slack`` at the fast corner) and
+       ``make checks-eco`` (flat clock insertion) on the ECO database
+   * - E2
+     - The plan named three moments for taking the adapt bit (enable judged at frame cycle 316, pair picked
+       at 317, commit at 318), so a write held from 317 to 319 had three outcomes, and a testbench written
+       from the interface would fail against whichever the RTL chose.
+     - medium
+     - One rule: a block takes ``adapt[pair]`` in its commit cycle, and a write acts on every block whose
+       commit comes after the register bank holds the new value. The interface specification gives the
+       commit edges, the write edge and the order of a write and a commit in the same cycle.
+     - ``+test=adapt``, whose writes are performed at edges C-3, C-1, C, C+1 and C+3 of a commit C and whose
+       residuals are checked against the bit-exact model

@@ -127,15 +127,37 @@ macro_mw.fdec_lane = 22.95
 [frozen]
 start = "$build/fdec/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+reason = "the ECO sweeps the logic that the patch leaves without loads (the old cones of the changed registers, listed by flow/eco/fdec.tcl in eco_removed.txt), its 14 new registers are new clock sinks, and their leaves are new sg13g2_buf_2 buffers on second-level buffers with a free output; fill is taken out and placed again around the new cells"
+except = [
+  # removed cells, written by flow/eco/except_list.py from the ECO's eco_removed.txt
+  "_34013_", "_34014_", "_34015_", "_34017_", "_34033_", "_34034_", "_34048_", "_34049_",
+  "_34147_", "_34150_", "_34151_", "_34152_", "_50816_", "_50817_", "_50818_", "_50820_",
+  "_50821_", "_50822_", "_50823_", "_50825_", "_50834_", "_51460_", "_51461_", "_51464_",
+  "_51465_", "_51466_", "_51467_", "_51468_", "_59747_", "_59748_", "_65130_", "_65131_",
+  "_65132_", "_65133_", "_65134_", "_65135_", "_65136_", "_65138_", "_65139_", "_65140_",
+  "_65142_", "_65143_", "_65144_", "_65145_", "_65146_", "_65147_", "_65148_", "_65149_",
+  "_65150_", "_65151_", "_65152_", "_65153_", "_65154_", "_65155_", "_65156_", "_65157_",
+  "_65158_", "_65159_", "_65160_", "_65161_", "_65162_", "_65163_", "_65164_", "_65165_",
+  "_65166_", "_65167_", "_65168_", "_65169_", "_65170_", "_65171_", "_65172_", "_65173_",
+  "_65174_", "_65175_", "_65177_", "_65178_", "_65179_", "_65180_", "_65181_", "load_slew13517",
+  "place6936", "place6942", "place6946", "place7038", "place9861", "place9862", "place9878", "place9880",
+  "place9881", "place9882", "wire13481", "wire13561", "wire13563", "wire13564", "wire13565",
+  # new clock sinks and their leaves
+  "adapt*_reg", "u_scheduler.context_frozen*_reg", "bin_data_pass_reg", "tail_write_data?17?_reg",
+  "tail_write_data?35?_reg", "clkbuf_eco_leaf_*",
+]
 
-# size of the ECO: bounds on cells_added and nets_rerouted come from the routed patch
+# Size of the ECO, fixed from the two netlists before it runs (flow/eco/cones.py): the cones hold
+# 510 cells and 14 registers, so at most 1,048 cells are added, and their pins and the old nets of
+# the 116 changed endpoints make 869 nets, so at most twice that, 1,738, are routed again.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
+max = 1048
 
 [[goal]]
 figure = "nets_rerouted"
+max = 1738

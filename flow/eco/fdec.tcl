@@ -350,55 +350,94 @@ set listing [open $build/eco_removed.txt w]
 puts $listing [join $removed \n]
 close $listing
 
-# Clock: the new registers in groups of up to eight, each on a new sg13g2_buf_2 leaf at the sixth
-# stage, fed from the nearest second-level buffer that has a free output, since the release tree has
-# almost no free leaf inputs.
-set items {}
+# Clock: the new registers in groups of up to eight within 100 um (half perimeter), each on a new
+# sg13g2_buf_2 leaf at the sixth stage. The release tree has no free leaf input and seven
+# second-level buffers with one free output each, so each leaf takes one of those, the nearest
+# pairs first. A group that spread over the spine left its leaf's pins at 0.58 ns of slew.
+proc half_perimeter {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc middle {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+
+set groups {}
 foreach inst $new_registers {
   lassign [dict get $place [$inst getName]] x y
-  lappend items [list $x $y [clock_pin_cap [$inst findITerm CLK]] [$inst findITerm CLK]]
+  lappend groups [list [list $x $y [clock_pin_cap [$inst findITerm CLK]] [$inst findITerm CLK]]]
 }
+set span_limit [ord::microns_to_dbu 100.0]
+while {1} {
+  set best {}
+  set best_span -1
+  for {set first 0} {$first < [llength $groups]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+      set merged [concat [lindex $groups $first] [lindex $groups $second]]
+      set span [half_perimeter $merged]
+      if {[llength $merged] <= $clock_fanout && $span <= $span_limit && ($best_span < 0 || $span < $best_span)} {
+        set best [list $first $second]
+        set best_span $span
+      }
+    }
+  }
+  if {![llength $best]} {
+    break
+  }
+  lassign $best first second
+  set merged [concat [lindex $groups $first] [lindex $groups $second]]
+  set groups [lreplace [lreplace $groups $second $second] $first $first $merged]
+}
+
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_l2_[0-9]+$} [$inst getName]]
+      && [llength [clock_sinks [[$inst findITerm X] getNet]]] < $clock_fanout} {
+    lappend drivers [$inst findITerm X]
+  }
+}
+set pairs {}
+foreach group $groups index [lsearch -all $groups *] {
+  foreach driver $drivers {
+    lappend pairs [list [distance [location $driver] [middle $group]] $index $driver]
+  }
+}
+set taken {}
+set chosen {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair gap index driver
+  if {[dict exists $chosen $index] || [dict exists $taken $driver]} {
+    continue
+  }
+  dict set chosen $index [list $driver $gap]
+  dict set taken $driver 1
+}
+if {[dict size $chosen] < [llength $groups]} {
+  error "eco: [llength $groups] clock groups, and only [llength $drivers] second-level buffers with a free output"
+}
+
 set new_leaves {}
-set index 0
-foreach group [clock_partition $items $clock_fanout] {
-  set xs [lmap item $group {lindex $item 0}]
-  set ys [lmap item $group {lindex $item 1}]
-  set point [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
-  set best ""
-  set best_distance -1
-  foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_l2_[0-9]+$} [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    if {[llength [clock_sinks [$output getNet]]] >= $clock_fanout} {
-      continue
-    }
-    set gap [distance [location $output] $point]
-    if {$best_distance < 0 || $gap < $best_distance} {
-      set best $output
-      set best_distance $gap
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no second-level clock buffer has a free output"
-  }
+foreach group $groups index [lsearch -all $groups *] {
+  lassign [dict get $chosen $index] driver gap
   set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] clkbuf_eco_leaf_$index]
   set leaf_net [odb::dbNet_create $block clknet_eco_leaf_$index]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect [$best getNet]
+  [$leaf findITerm A] connect [$driver getNet]
   [$leaf findITerm X] connect $leaf_net
   foreach item $group {
     [lindex $item 3] connect $leaf_net
   }
-  touch [$best getNet]
+  touch [$driver getNet]
   touch $leaf_net
-  dict set place [$leaf getName] $point
+  dict set place [$leaf getName] [middle $group]
   lappend new_leaves $leaf
-  puts [format "eco: clock leaf %s for %d registers from %s, %.1f um away" [$leaf getName] [llength $group] \
-    [[$best getInst] getName] [ord::dbu_to_microns $best_distance]]
-  incr index
+  puts [format "eco: clock leaf %s for %d registers within %.1f um, from %s %.1f um away" [$leaf getName] \
+    [llength $group] [ord::dbu_to_microns [half_perimeter $group]] [[$driver getInst] getName] [ord::dbu_to_microns $gap]]
 }
 
 # Scan: each new register takes the scan enable of the nearest scan flop, and the new registers
