@@ -7,6 +7,14 @@ three active-low resets, sample sources that follow the stream rules, the chip's
 five supply taps a rail. The block is 2,634.72 x 2,736.72 um and runs ``clk`` at 135 MHz at the slow corner
 (1.08 V, 125 C).
 
+Release 1.1 adds the ADAPT register at address 0x07, which holds a pair's coefficients while its bit is 0
+(interface specification, Registers). Its reset value 0xFF gives release 1.0's behaviour, so software that
+never writes it needs no change. The change was made on the routed release 1.0 top (specification,
+Engineering change of release 1.1). The pins, their order, the outline, the supply taps and the lanes are
+those of release 1.0. An integrator must take every view of the top again from ``build/handoff-1.1``: the
+layout, netlist, parasitics and timing models all change, and the timing figures move by a few tens of
+picoseconds. Chain 15 is 14 flops longer (1,199), so scan patterns for it must be generated again.
+
 Every figure below names the run that made it.
 
 .. list-table:: Runs

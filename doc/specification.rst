@@ -1159,6 +1159,79 @@ RTL the top wires ``scan_in[7:0]`` to the lanes and the lanes' ``scan_out`` to `
 shift uses the ``scan_shift`` clock. Macros, clock gates (``sg13g2_slgcp_1``), clock muxes and synchronizers
 are instantiated through wrappers.
 
+Engineering change of release 1.1
+=================================
+
+Release 1.1 adds the ADAPT register and the frozen blocks (Transforms of a block, Scheduler) as an
+engineering change on the routed release 1.0 top, since the lanes and the top's layout are signed off. The
+release 1.0 RTL, scripts and database stay as they are, and ``make`` still builds them. The RTL, model,
+testbench and vector changes are the patch ``eco/release-1.1.patch``, which ``make eco-src`` applies to a copy
+of the project in ``build/eco/src``. The patched top is synthesized with the release 1.0 settings. Release
+1.0 carries no spare cells, so the change is an all-layer ECO with the base placement frozen. The lanes, their
+ports and their layouts are unchanged.
+
+Finding the change
+------------------
+
+``flow/eco/cones.py`` compares the release 1.0 netlist of the top with the patched one. Registers, macros,
+lanes and the cells that the RTL instantiates keep their names through synthesis, while gates are named by
+synthesis, so gates are matched by function. Both netlists are simulated on 16,384 random vectors applied at
+the same register outputs and ports. An input of a register, macro or lane has changed when its value
+differs between the two netlists or when its cone reaches a new register. Synthesis merges equal registers,
+and not always the same ones, so a register found in one netlist alone whose next state equals that of a
+register of the other is taken as that register. The pairing is dropped where the patch changes the
+register's twin. In release 1.0 the tail buffer's input bits ``tail_write_data[17]`` and ``[35]`` were merged
+with bit 17 of the lane bus data registers, which now take the zeroed data, so they return as registers of
+their own and the tail words and error unit bits that read them take new cones. The equivalence check of
+the sign-off proves the result against the patched netlist.
+
+.. list-table:: The change, from the two netlists
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Item
+     - Count
+     - Registers
+   * - changed register inputs
+     - 116
+     - 36 lane bus data bits, 64 tail buffer word bits, 8 register read data bits, 8 error unit bits
+   * - new registers
+     - 14
+     - ADAPT (8), frozen flags (3), bin data select (1), tail input bits (2)
+   * - cells in their fan-in cones, copied
+     - 510
+     - synthesis buffers on the way (281) are passed through
+   * - nets on the copied cells' pins, with the old nets of the changed inputs
+     - 869
+     -
+
+The ECO's own sign-off bounds its size from these counts: at most twice the 524 cells and registers added,
+and at most twice the 869 nets routed again.
+
+Applying the change
+-------------------
+
+``flow/eco/fdec.tcl`` works on the final database of release 1.0. It takes out the fill, creates the new
+registers as scan flops and the cone cells, and connects each cone to the nets of the registers and ports
+that it reads. A signal that the layout buffers is taken from the buffered copy whose driver is nearest. The
+changed register inputs move to their new cones, and the logic left without loads is removed back to the
+registers, ports and clock tree (95 cells). Each new cell is placed at the centre of the drivers of its
+inputs and the loads of its outputs, a few rounds over, and legalized into free sites with every start cell
+locked. The new logic then gets the slew, capacitance and setup repair of placement (60 buffers), and a start
+cell that this repair resizes gets its own master back.
+
+The release tree has no free leaf input, and seven second-level buffers with one free output each. The new
+registers are grouped by distance, up to eight within 100 um, and each group gets a new ``sg13g2_buf_2``
+leaf at its centre, driven from the nearest second-level buffer with a free output. The registers are
+therefore six stages below the trunk, as all others. A first grouping by halving, as the tree stage does,
+put seven registers spread over 330 um on one leaf, with 0.58 ns of clock slew at the slow corner. Each new
+register takes the scan enable of the nearest scan flop, and the fourteen join chain 15 in one run between
+``clear_request[1]_reg`` and ``clear_pending[1]_reg``, which lengthens it from 1,185 to 1,199 flops.
+
+The touched nets lose their wires and are routed again incrementally, and the release's own stages then
+extract the layout, repair hold with a margin of 0.06 ns (2 cells), route again and fill. The final
+database, its netlist, parasitics, chain list and stream come from the release's final stage.
+
 Size
 ====
 

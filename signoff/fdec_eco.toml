@@ -143,8 +143,8 @@ except = [
   "place6936", "place6942", "place6946", "place7038", "place9861", "place9862", "place9878", "place9880",
   "place9881", "place9882", "wire13481", "wire13561", "wire13563", "wire13564", "wire13565",
   # new clock sinks and their leaves
-  "adapt*_reg", "u_scheduler.context_frozen*_reg", "bin_data_pass_reg", "tail_write_data?17?_reg",
-  "tail_write_data?35?_reg", "clkbuf_eco_leaf_*",
+  "adapt*_reg", "u_scheduler.context_frozen*_reg", "bin_data_pass_reg", "tail_write_data*17*_reg",
+  "tail_write_data*35*_reg", "clkbuf_eco_leaf_*",
 ]
 
 # Size of the ECO, fixed from the two netlists before it runs (flow/eco/cones.py): the cones hold
