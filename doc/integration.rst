@@ -15,7 +15,38 @@ those of release 1.0. An integrator must take every view of the top again from `
 layout, netlist, parasitics and timing models all change, and the timing figures move by a few tens of
 picoseconds. Chain 15 is 14 flops longer (1,199), so scan patterns for it must be generated again.
 
-Every figure below names the run that made it.
+Every figure below names the run that made it. The tables of the later sections give release 1.0's
+figures, and the 1.1 hand-off writes the same reports. The figures of release 1.1 that an integrator reads
+first are these (hand-off and checks, release 1.1; lane from its release sign-off).
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - worst setup, slow corner: lane, top (abstract), flat
+     - +0.149, +0.511, +0.149 ns
+     - +0.149, +0.486, +0.149 ns
+   * - worst hold, fast corner: lane, top (abstract), flat
+     - +0.061, +0.059, +0.059 ns
+     - +0.061, +0.061, +0.061 ns
+   * - flat clock insertion, every flop and SRAM clock pin, slow corner
+     - 1.132 to 3.011 ns
+     - 1.136 to 3.019 ns
+   * - power at the workload, each lane at 22.95 mW
+     - 169.55 mW
+     - 169.95 mW
+   * - static drop in the top's cells at the workload, worst rail
+     - 0.664%
+     - 0.667%
+   * - chain 15 (``scan_in[15]`` to ``scan_out[15]``)
+     - 1,185 flops
+     - 1,199 flops
+   * - pins, pin order, outline, supply taps, lanes
+     - as built
+     - unchanged (the ECO's frozen check)
 
 .. list-table:: Runs
    :header-rows: 1
@@ -36,6 +67,12 @@ Every figure below names the run that made it.
    * - sign-off, release 1.0
      - the release sign-off of both levels in the same run, which gives the power and the static drop that the
        hand-off's drop reports read
+   * - hand-off and checks, release 1.1
+     - ``make handoff-eco`` and ``make checks-eco`` within the release run of ``make signoff
+       SIGNOFF_FLAGS=--release`` on a clean checkout of commit d004dbc (run record *Release 1.1*), with the top
+       from the ECO database (``build/handoff-1.1``)
+   * - sign-off, release 1.1
+     - the release sign-off of the lane and of the ECO top (``signoff/fdec_eco.toml``) in the same run
 
 Figures marked *abstract* rest on the lanes' Liberty timing models in place of their netlists.
 
@@ -532,11 +569,14 @@ Shift runs ``clk`` at 40 ns, and the sixteen chains enter on ``scan_in[15:0]`` a
    * - 1, 3, 5, 7
      - lane chain 1 of ``u_lane0`` to ``u_lane3``
      - 894
-   * - 8 to 15
+   * - 8 to 14
      - flops of the top
      - 1,185 each
+   * - 15
+     - flops of the top, with the 14 registers of release 1.1
+     - 1,185 in release 1.0, 1,199 in release 1.1 (hand-off and checks, release 1.1)
 
-A full load of the longest chain takes 1,185 shifts, 47.4 us at 40 ns. The netlist simulation shifted a random
+A full load of the longest chain takes 1,199 shifts in release 1.1, 48.0 us at 40 ns. The netlist simulation shifted a random
 pattern through every chain and measured each length as listed. It did not simulate capture, so no fault
 coverage figure exists yet.
 

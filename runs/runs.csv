@@ -39,3 +39,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-25-release-attempt-1,both,signoff,836d931,,,,,,,"make signoff with --release --record on a clean checkout: both levels built, then SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own"
 2026-12-25-record,both,signoff,836d931,0.511,0.000,0.059,0,0,958328,"signoff run --record on that clean build: SIGNOFF PASS (lane 29, top 30 checks); runs/signoff.csv renewed and committed as f4a3fb0"
 2026-12-25-release-1.0,both,signoff,f4a3fb0,0.511,0.000,0.059,0,0,958328,"make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS at both levels with the release bars (lane 30, top 31 checks), hand-off and make checks pass; 48 minutes"
+2026-12-26-eco-1,fdec,eco,d4a2f77,0.501,0.000,0.061,0,0,962788,"release 1.1 ECO on the routed release 1.0 top: 510 cone cells and 14 registers copied, 95 cells swept; sign-off fails clocks (0.58 ns slew at the slow corner on a leaf whose seven registers spread over 330 um) and frozen (no exceptions yet)"
+2026-12-26-eco-2,fdec,eco,6b45b18,0.486,0.000,0.061,0,0,962806,"clock leaves grouped by distance, four leaves; signoff run --record gives SIGNOFF PASS (31 checks) after the frozen globs for the tail input bits; 592 cells added, 95 removed, none moved or resized, 1,272 nets rerouted"
+2026-12-26-release-1.1,both,signoff,d004dbc,0.486,0.000,0.061,0,0,962806,"make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS for the lane (30 checks) and the ECO top (32 checks) with the release bars, frozen and goals met, hand-off 1.1 and make checks-eco pass; 55 minutes"
