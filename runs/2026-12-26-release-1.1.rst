@@ -92,3 +92,12 @@ Release 1.0's own sign-off (``make signoff-1.0``) was not run again in this run;
 of the ECO, and the rebuilt top's final netlist equals that of the release 1.0 run byte for byte. Scan capture
 and ATPG were not simulated, and only one planted memory fault was simulated. The lanes' power at the top is
 their own workload figure given as ``macro_mw``, so the top's drop rests on it.
+
+Hot spots
+---------
+
+The drop regions of the release run's ECO database were added to ``runs/hotspots.csv`` as revision
+``fdec-eco-1.1`` (``make hotspots`` with the release run's build and sign-off folders, ``IR_LEVELS=fdec``,
+``LAYOUT_fdec`` at its ``eco/fdec`` and ``SIGNOFF_NAME_fdec=fdec_eco``). The worst window is the east end of
+the transform core's last stage, 0.667% on VDD, the same window as in release 1.0's clock-tree revision (0.664%), and the new cells add
+no region of their own to the list.

@@ -69,3 +69,11 @@ clock-tree,5e92bc4,fdec,VSS,clock buffers massed at the SRAM banks,44,300,1600,1
 clock-tree,5e92bc4,fdec,VSS,u_fft_core.u_stage6 (centre),1,1500,1600,100,6.265,0.5221,0.6526,0.110,0.949,FILLER_178_3145/VSS at 1540.08 1655.64,"u_fft_core.u_stage6 86% (156 cells, 130 sg13g2_sdfrbpq_1); clock tree 13% (16 cells, 15 sg13g2_buf_2); g_lane_bus 1% (2 cells, 1 sg13g2_sdfrbpq_2)","u_fft_core.u_stage6 draws 86% of the window's current, 552 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.155 mV, this one adding 0.110 mV; nearest source 345 um away on TopMetal2"
 clock-tree,5e92bc4,fdec,VSS,u_fft_core.u_stage5 (east),9,1800,1700,100,6.194,0.5162,0.6452,0.041,0.493,FILLER_199_3685/VSS at 1800.96 1731.24,"u_fft_core.u_stage5 66% (60 cells, 56 sg13g2_sdfrbpq_1); u_fft_core.u_stage6 18% (17 cells, 14 sg13g2_sdfrbpq_1); clock tree 10% (7 cells, 6 sg13g2_buf_2)","u_fft_core.u_stage5 draws 66% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.153 mV, this one adding 0.041 mV; nearest source 639 um away on TopMetal2"
 clock-tree,5e92bc4,fdec,VSS,u_fft_core.u_stage3 (centre),14,1100,900,100,6.112,0.5093,0.6367,0.012,0.240,FILLER_5_2377/VSS at 1171.68 997.92,"u_fft_core.u_stage3 50% (20 cells, 20 sg13g2_sdfrbpq_1); u_lane2 (fdec_lane) 39% (1 cells, 1 fdec_lane); clock tree 8% (3 cells, 3 sg13g2_buf_2)","u_fft_core.u_stage3 draws 50% of the window's current, 620 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.100 mV, this one adding 0.012 mV; nearest source 460 um away on TopMetal2"
+fdec-eco-1.1,d004dbc,fdec,VDD,clock buffers massed at the SRAM banks,55,2200,1100,100,6.974,0.5812,0.7265,0.153,0.135,clkbuf_leaf_536/VDD at 2200.39 1138.06,"fdec own 56% (49 cells, 15 sg13g2_sdfrbpq_1); clock tree 26% (5 cells, 3 sg13g2_buf_2); u_error_unit 10% (13 cells, 5 sg13g2_nor2_1)","clock buffers and dummy loads draw 26% of the cells' current, 6 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.821 mV, this one adding 0.153 mV; nearest source 951 um away on TopMetal2"
+fdec-eco-1.1,d004dbc,fdec,VDD,u_fft_core.u_stage6 (east),1,2100,1600,100,8.003,0.6669,0.8336,0.082,0.659,FILLER_185_4468/VDD at 2175.84 1682.10,"u_fft_core.u_stage6 33% (139 cells, 27 sg13g2_sdfrbpq_1); u_fft_core.u_stage5 28% (33 cells, 31 sg13g2_sdfrbpq_1); u_fft_core 18% (214 cells, 36 sg13g2_nor2_1)","u_fft_core.u_stage6 draws 33% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 7.921 mV, this one adding 0.082 mV; nearest source 874 um away on TopMetal2"
+fdec-eco-1.1,d004dbc,fdec,VDD,u_fft_core.u_stage5 (east),10,1800,1600,100,7.933,0.6611,0.8264,0.174,0.547,FILLER_189_3809/VDD at 1860.48 1697.22,"u_fft_core.u_stage5 55% (253 cells, 33 sg13g2_sdfrbpq_1); u_fft_core 26% (177 cells, 28 sg13g2_inv_1); clock tree 14% (7 cells, 6 sg13g2_buf_4)","u_fft_core.u_stage5 draws 55% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 7.759 mV, this one adding 0.174 mV; nearest source 597 um away on TopMetal2"
+fdec-eco-1.1,d004dbc,fdec,VDD,u_fft_core.u_stage6 (east),12,2400,1600,100,7.907,0.6589,0.8236,0.118,0.543,FILLER_188_4937/VDD at 2400.96 1689.66,"u_fft_core.u_stage6 85% (87 cells, 74 sg13g2_sdfrbpq_1); clock tree 15% (10 cells, 10 sg13g2_buf_2); fdec own 0% (7 cells, 7 sg13g2_tiehi)","u_fft_core.u_stage6 draws 85% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 7.789 mV, this one adding 0.118 mV; nearest source 1132 um away on TopMetal2"
+fdec-eco-1.1,d004dbc,fdec,VSS,clock buffers massed at the SRAM banks,45,300,1600,100,5.952,0.4960,0.6200,0.105,0.108,FILLER_165_582/VSS at 310.08 1602.72,"u_ref_buf.u_macro (RM_IHPSG13_1P_256x64_c2_bm_bist) 67% (1 cells, 1 RM_IHPSG13_1P_256x64_c2_bm_bist); fdec own 21% (26 cells, 8 sg13g2_buf_2); clock tree 9% (2 cells, 2 sg13g2_buf_2)","clock buffers and dummy loads draw 27% of the cells' current, 0 um from u_ref_buf; the drop is mostly shared with the windows around, which average 5.847 mV, this one adding 0.105 mV; nearest source 997 um away on TopMetal2"
+fdec-eco-1.1,d004dbc,fdec,VSS,u_fft_core.u_stage6 (centre),1,1500,1600,100,6.290,0.5242,0.6552,0.102,0.949,FILLER_178_3143/VSS at 1539.36 1655.64,"u_fft_core.u_stage6 86% (156 cells, 130 sg13g2_sdfrbpq_1); clock tree 13% (16 cells, 15 sg13g2_buf_2); g_lane_bus 1% (2 cells, 1 sg13g2_sdfrbpq_2)","u_fft_core.u_stage6 draws 86% of the window's current, 552 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.188 mV, this one adding 0.102 mV; nearest source 345 um away on TopMetal2"
+fdec-eco-1.1,d004dbc,fdec,VSS,u_fft_core.u_stage5 (east),9,1800,1700,100,6.218,0.5182,0.6477,0.041,0.493,FILLER_198_3686/VSS at 1801.44 1731.24,"u_fft_core.u_stage5 66% (60 cells, 56 sg13g2_sdfrbpq_1); u_fft_core.u_stage6 18% (17 cells, 14 sg13g2_sdfrbpq_1); clock tree 10% (7 cells, 6 sg13g2_buf_2)","u_fft_core.u_stage5 draws 66% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.177 mV, this one adding 0.041 mV; nearest source 639 um away on TopMetal2"
+fdec-eco-1.1,d004dbc,fdec,VSS,g_lane_bus (centre),14,1200,1700,100,6.139,0.5116,0.6395,0.045,0.256,load_slew13588/VSS at 1294.52 1754.22,"g_lane_bus 28% (30 cells, 10 sg13g2_buf_8); clock tree 28% (7 cells, 5 sg13g2_buf_2); u_bin_router 26% (68 cells, 14 sg13g2_inv_1)","g_lane_bus draws 28% of the window's current, 385 um from u_ref_buf; the drop is mostly shared with the windows around, which average 6.094 mV, this one adding 0.045 mV; nearest source 365 um away on TopMetal2"

@@ -39,7 +39,8 @@ Release 1.0 is commit f4a3fb0 (runs/2026-12-25-release-1.0.rst). Its layouts are
 `make signoff`, and `make signoff-1.0` keeps its own sign-off, hand-off and checks as a target, which was
 not run again for 1.1. The clock trees of both levels are built by the flow's own stage from the floorplan
 (specification, Clock tree; runs/2026-12-25-clock-tree.rst). The hot-spot list, tracked from the first routed
-grid to the final one, is [runs/hotspots.csv](runs/hotspots.csv) (runs/2026-12-25-ir-hotspots.rst).
+grid to the final one, is [runs/hotspots.csv](runs/hotspots.csv) (runs/2026-12-25-ir-hotspots.rst), with release 1.1's
+top as revision fdec-eco-1.1.
 
 RTL freeze is declared at commit a62ec3f for release 1.0, and the 1.1 RTL is that of a62ec3f with the patch.
 At 52% utilization, counted as standard cells and macros over the core, the lane's outline is 1272.00 x
