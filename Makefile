@@ -9,7 +9,8 @@ include flow/flow.mk
 include scripts/checks/checks.mk
 include scripts/report/report.mk
 
-.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff signoff-1.0 handoff
+.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff handoff \
+  release-1.0 release-1.1
 
 # vectors of the bench, from the bit-exact model
 cases:
@@ -20,7 +21,7 @@ model-check:
 	$(PYTHON) model/convergence.py
 
 # what CI runs on every landing
-ci: check-ci-function check-ci-eco lane-placed check-ci-floorplan check-floorplan-demo checks-demo-supply check-ci-early
+ci: check-ci-function lane-placed check-ci-floorplan check-floorplan-demo checks-demo-supply check-ci-early
 
 check-ci-function:
 	$(SIGNOFF) run signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 8
@@ -44,18 +45,28 @@ check-floorplan-demo: $(BUILD)/fdec_lane/synth.v
 	grep -q "u_grad_orientation *R90 *MISS" $(BUILD)/floorplan_demo/check.log
 	@echo "floorplan check failed on the turned u_grad, as it should"
 
-# Release 1.0: every level from a clean checkout to GDS with its views, then the sign-off command, then
-# the hand-off reports, of which scan, BIST and IR read the sign-off's outputs, and the project's own
-# checks. make signoff, the release 1.1 run, is in eco/eco.mk.
+# Every level from a clean checkout to GDS with its views, then the sign-off command, then the hand-off
+# reports, of which scan, BIST and IR read the sign-off's outputs, and the project's own checks.
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv;
 # --record renews that file, in a run of its own.
 SIGNOFF_FLAGS ?=
 
-signoff-1.0: flow-layout handoff-views
+signoff: flow-layout handoff-views
 	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/fdec.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 	$(MAKE) checks
+
+# Releases 1.0 and 1.1, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
+# beside the lock as it stood at that release (the commit's own limits files). RELEASE_FLAGS=--release
+# compares the figures with the commit's own record.
+RELEASE_COMMIT_1.0 := f4a3fb0
+RELEASE_COMMIT_1.1 := d004dbc
+RELEASE_THREADS ?= 8
+RELEASE_FLAGS ?= --release
+
+release-1.0 release-1.1: release-%:
+	scripts/release/rebuild.sh $* $(RELEASE_COMMIT_$*) $(BUILD)/release-$* $(RELEASE_THREADS) "$(RELEASE_FLAGS)"
 
 # hand-off of each level: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, chain
 # listing, timing reports, and the logs of the netlist simulations of scan and memory BIST
@@ -168,4 +179,4 @@ handoff-demo: $(HANDOFF)/fdec_lane/timing/func-slow.rpt $(if $(HANDOFF_IR),hando
 	grep -q "^clock tree paths: .* has no pin reg_clk" $(HANDOFF_CASES)/clock.log
 	@echo "hand-off scripts failed on their bad inputs, as they should"
 
-include eco/eco.mk
+include flow/eco/eco.mk

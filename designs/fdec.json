@@ -18,9 +18,9 @@
     "inc": [],
     "data": ["tests/cases/*.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=converge", "+test=ahead", "+test=interleave", "+test=bursts",
+    "plusargs": ["+test=workload", "+test=converge", "+test=ahead +then=interleave", "+test=bursts",
                  "+test=reset_core", "+test=reset_reg", "+test=reset_min", "+test=registers", "+test=clear",
-                 "+test=tdr", "+test=short_all"]
+                 "+test=tdr", "+test=short_all", "+test=adapt"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fdec_model.py",

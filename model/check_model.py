@@ -124,6 +124,35 @@ def check_constraint(rng, failures):
         failures.append("tail of the corrected segment not removed")
 
 
+def check_freeze(rng, failures):
+    # a frozen pair keeps W bit for bit, and the other pairs run as if nothing were frozen
+    reference, received, _ = signals.echo_case(rng, 2, 24 * model.BLOCK, 0.1, None, -18.0, -50.0)
+    adapt = np.ones((2, 24), dtype=bool)
+    adapt[1, 8:16] = False
+    free = model.CancellerBank(2, 0)
+    frozen = model.CancellerBank(2, 0)
+    held = None
+    moved = False
+    for block in range(24):
+        window = slice(32 * block, 32 * block + 32)
+        parts = (reference.real[:, window].astype(int), reference.imag[:, window].astype(int),
+                 received.real[:, window].astype(int), received.imag[:, window].astype(int))
+        free_out = free.step(*parts)
+        frozen_out = frozen.step(*parts, adapt=adapt[:, block])
+        if any(np.any(a[0] != b[0]) for a, b in zip(free_out, frozen_out)):
+            failures.append(f"pair 0 differs in block {block} while only pair 1 is frozen")
+        if block == 7:
+            held = (frozen.coef_real[1].copy(), frozen.coef_imag[1].copy())
+        if 8 <= block < 16 and (np.any(frozen.coef_real[1] != held[0]) or np.any(frozen.coef_imag[1] != held[1])):
+            failures.append(f"frozen pair's coefficients change in block {block}")
+        if block >= 16 and np.any(frozen.coef_real[1] != held[0]):
+            moved = True
+    print("freeze: pair 1 held over blocks 8 to 15, pair 0 unchanged, adaptation resumed: "
+          + ("yes" if moved else "no"))
+    if not moved:
+        failures.append("pair 1 does not adapt again after the freeze")
+
+
 def check_tracking(rng, failures):
     # a wrong step or scale shows as a different adaptation path long before convergence
     reference, received, echo = signals.echo_case(rng, 4, 64 * model.BLOCK, 0.0, -6.0, -18.0, -60.0)
@@ -144,6 +173,7 @@ def main():
     check_twiddle_margin(failures)
     check_constraint(rng, failures)
     check_tracking(rng, failures)
+    check_freeze(rng, failures)
     for failure in failures:
         print("FAIL:", failure)
     print("model check " + ("failed" if failures else "passed"))

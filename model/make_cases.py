@@ -13,6 +13,12 @@ NO_CLEAR = 0xF
 ERLE_FLOOR_DB = 30
 ERLE_BLOCKS = 16
 
+# ADAPT writes of a case, placed by the bench as the interface specification, When a block takes its
+# ADAPT bit, describes: IN_FLIGHT while the pair's block before the named one is in flight, AT_EDGE at
+# edge C + offset, C being the edge that ends the named block's commit cycle.
+IN_FLIGHT = 1
+AT_EDGE = 2
+
 
 def erle_db(received, residual):
     window = slice(-ERLE_BLOCKS * model.BLOCK, None)
@@ -23,7 +29,25 @@ def word(value):
     return int(value) & 0xFFFF
 
 
-def write_case(name, pairs, reference, received, residual, mu_shift, clear_pair=NO_CLEAR, clear_block=0, erle_floor=0):
+def adapt_word(kind, pair, block, value, offset=0):
+    return (kind << 28) | (pair << 24) | (block << 12) | (value << 8) | (offset & 0xFF)
+
+
+def first_block(kind, block, offset):
+    # a write at the commit edge itself, or after it, acts from the pair's next block
+    return block if kind == IN_FLIGHT or offset < 0 else block + 1
+
+
+def adapt_bits(pairs, blocks, writes):
+    """Each block's ADAPT bit, one row a pair of the case, from writes in time order."""
+    bits = np.ones((len(pairs), blocks), dtype=bool)
+    for kind, pair, block, value, offset in writes:
+        bits[pairs.index(pair), first_block(kind, block, offset):] = bool(value)
+    return bits
+
+
+def write_case(name, pairs, reference, received, residual, mu_shift, clear_pair=NO_CLEAR, clear_block=0, erle_floor=0,
+               writes=()):
     lines = [COMMENT]
     for row, pair in enumerate(pairs):
         for n in range(reference.shape[1]):
@@ -35,14 +59,17 @@ def write_case(name, pairs, reference, received, residual, mu_shift, clear_pair=
 
     mask = sum(1 << pair for pair in pairs)
     blocks = reference.shape[1] // model.BLOCK
-    meta = [COMMENT] + [f"{value:x}" for value in (mu_shift, blocks, mask, clear_pair, clear_block, erle_floor)]
+    words = [mu_shift, blocks, mask, clear_pair, clear_block, erle_floor]
+    if writes:
+        words += [len(writes)] + [adapt_word(*write) for write in writes]
+    meta = [COMMENT] + [f"{value:x}" for value in words]
     with open(os.path.join(CASES_FOLDER, name + ".meta.hex"), "w") as handle:
         handle.write("\n".join(meta) + "\n")
 
 
-def run(reference, received, mu_shift, clears=()):
+def run(reference, received, mu_shift, clears=(), adapt=None):
     bank = model.CancellerBank(reference.shape[0], mu_shift)
-    residual = model.run_bank(bank, reference, received, clears)
+    residual = model.run_bank(bank, reference, received, clears, adapt)
     clipped = ", ".join(f"{point} {count}" for point, count in bank.clipped.items() if count) or "none"
     return residual, clipped
 
@@ -102,6 +129,71 @@ def main():
         failures.append("cleared block does not return e = d")
     if np.any(residual[:, before] != uncleared[:, before]) or np.all(residual[:, window] == uncleared[:, window]):
         failures.append("clear has no effect or acts early")
+
+    # adapt: a freeze and a release in mid-traffic, and a clear of a frozen pair
+    # Pair 3 holds its coefficients over blocks 5 to 9. Pair 6 is frozen from block 4, cleared before block 7
+    # and adapts again from block 11. Every write comes while the pair's block before is in flight.
+    rng = np.random.default_rng(105)
+    pairs = list(range(model.PAIRS))
+    blocks = 14
+    frozen_pair, frozen_block, released_block = 3, 5, 10
+    cleared_pair, cleared_freeze, clear_block, cleared_release = 6, 4, 7, 11
+    writes = [(IN_FLIGHT, cleared_pair, cleared_freeze, 0, 0), (IN_FLIGHT, frozen_pair, frozen_block, 0, 0),
+              (IN_FLIGHT, frozen_pair, released_block, 1, 0), (IN_FLIGHT, cleared_pair, cleared_release, 1, 0)]
+    reference, received, _ = signals.echo_case(rng, len(pairs), blocks * model.BLOCK, 0.1, None, -18.0, -50.0)
+    bits = adapt_bits(pairs, blocks, writes)
+    clears = [(cleared_pair, clear_block)]
+    residual, clipped = run(reference, received, 0, clears, bits)
+    write_case("adapt", pairs, reference, received, residual, 0, clear_pair=cleared_pair, clear_block=clear_block,
+               writes=writes)
+    print(f"adapt: 8 pairs, {blocks} blocks, s = 0, pair {frozen_pair} frozen over blocks {frozen_block} to "
+          f"{released_block - 1}, pair {cleared_pair} frozen from block {cleared_freeze}, cleared before block "
+          f"{clear_block}, adapting from block {cleared_release}, clipping {clipped}")
+    release_10, _ = run(reference, received, 0, clears)
+    others = [pair for pair in pairs if pair not in (frozen_pair, cleared_pair)]
+    if np.any(residual[others] != release_10[others]):
+        failures.append("adapt: a pair that is not frozen differs from the release 1.0 model")
+    if np.any(residual[cleared_pair, :cleared_freeze * model.BLOCK] != release_10[cleared_pair, :cleared_freeze * model.BLOCK]):
+        failures.append("adapt: the cleared pair differs before its freeze")
+    # any one of the writes a block early or late must change the residuals
+    for index, (kind, pair, block, value, offset) in enumerate(writes):
+        for shift in (-1, 1):
+            moved = list(writes)
+            moved[index] = (kind, pair, block + shift, value, offset)
+            other, _ = run(reference, received, 0, clears, adapt_bits(pairs, blocks, moved))
+            if np.all(other == residual):
+                failures.append(f"adapt: pair {pair}'s write moved to block {block + shift} gives the same residuals")
+    held = adapt_bits(pairs, blocks, writes[:2])
+    never_released, _ = run(reference, received, 0, clears, held)
+    if np.all(never_released[frozen_pair] == residual[frozen_pair]):
+        failures.append("adapt: the release of the frozen pair has no effect")
+    span = slice(clear_block * model.BLOCK, cleared_release * model.BLOCK)
+    if np.any(residual[cleared_pair, span] != received[cleared_pair, span]):
+        failures.append("adapt: a frozen block after the clear does not return e = d")
+    if np.all(residual[cleared_pair, (cleared_release + 1) * model.BLOCK:]
+              == received[cleared_pair, (cleared_release + 1) * model.BLOCK:]):
+        failures.append("adapt: the cleared pair does not adapt again after its release")
+
+    # adapt_edges: ADAPT writes a few edges before, at and after the commit of a known block of pair 5
+    # The writes toggle the bit, so each block named takes the new bit only for a negative offset.
+    rng = np.random.default_rng(106)
+    pairs = [5]
+    blocks = 13
+    writes = [(AT_EDGE, 5, 2, 0, -3), (AT_EDGE, 5, 4, 1, -1), (AT_EDGE, 5, 6, 0, 0), (AT_EDGE, 5, 8, 1, 1),
+              (AT_EDGE, 5, 10, 0, 3)]
+    reference, received, _ = signals.echo_case(rng, len(pairs), blocks * model.BLOCK, 0.1, None, -18.0, -50.0)
+    bits = adapt_bits(pairs, blocks, writes)
+    residual, clipped = run(reference, received, 0, adapt=bits)
+    write_case("adapt_edges", pairs, reference, received, residual, 0, writes=writes)
+    print(f"adapt_edges: pair 5, {blocks} blocks, s = 0, ADAPT bits by block "
+          + "".join(str(int(bit)) for bit in bits[0]) + f", clipping {clipped}")
+    # the named block taking the other bit must change the residuals
+    for kind, pair, block, value, offset in writes:
+        flipped = bits.copy()
+        flipped[0, block] = not flipped[0, block]
+        other, _ = run(reference, received, 0, adapt=flipped)
+        if np.all(other == residual):
+            failures.append(f"adapt_edges: block {block} with the other ADAPT bit gives the same residuals")
 
     for failure in failures:
         print("FAIL:", failure)

@@ -99,6 +99,7 @@ module fdec (
   logic        control_enable;
   logic [3:0]  mu_shift;
   logic [7:0]  clear_request;
+  logic [7:0]  adapt;
   logic [7:0]  clear_pending;
   logic        block_started;
   logic        memory_ready;
@@ -136,6 +137,7 @@ module fdec (
     .control_enable(control_enable),
     .mu_shift(mu_shift),
     .clear_request(clear_request),
+    .adapt(adapt),
     .init_done(memory_ready),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
@@ -212,6 +214,7 @@ module fdec (
   logic [2:0]  grad_read_pair;
   logic [1:0]  grad_read_segment;
   logic        tail_start;
+  logic        bin_data_pass;
 
   fdec_scheduler #(
     .READ_BUFFER_WORDS(READ_BUFFER_WORDS)
@@ -222,6 +225,7 @@ module fdec (
     .control_enable(control_enable),
     .mu_shift(mu_shift),
     .clear_request(clear_request),
+    .adapt(adapt),
     .clear_pending(clear_pending),
     .block_started(block_started),
     .cfg_mu_shift(cfg_mu_shift),
@@ -248,7 +252,8 @@ module fdec (
     .grad_read_start(grad_read_start),
     .grad_read_pair(grad_read_pair),
     .grad_read_segment(grad_read_segment),
-    .tail_start(tail_start)
+    .tail_start(tail_start),
+    .bin_data_pass(bin_data_pass)
   );
 
   // reference input and ring
@@ -476,6 +481,13 @@ module fdec (
   );
 
   // bins to and from the lanes
+  // A frozen block's UPDATE and CORRECT bins go out as zero, ahead of the fan-out to the lane buses.
+  logic [17:0] command_re;
+  logic [17:0] command_im;
+
+  assign command_re = core_out_re & {18{bin_data_pass}};
+  assign command_im = core_out_im & {18{bin_data_pass}};
+
   logic [3:0]  command_valid;
   bin_kind_t   command_kind [4];
   logic [2:0]  command_pair [4];
@@ -661,8 +673,8 @@ module fdec (
       .command_pair(command_pair[lane]),
       .command_bin(command_bin[lane]),
       .command_segment(command_segment[lane]),
-      .command_re(core_out_re),
-      .command_im(core_out_im),
+      .command_re(command_re),
+      .command_im(command_im),
       .mu_shift(cfg_mu_shift),
       .bist_start(lane_bist_start),
       .result_valid(result_valid[lane]),

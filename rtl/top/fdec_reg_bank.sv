@@ -9,6 +9,7 @@ module fdec_reg_bank (
   output logic        control_enable,
   output logic [3:0]  mu_shift,
   output logic [7:0]  clear_request,
+  output logic [7:0]  adapt,
   input  logic        init_done,
   input  logic        bist_busy,
   input  logic        bist_done,
@@ -25,6 +26,7 @@ module fdec_reg_bank (
   localparam logic [7:0] ADDRESS_BIST_RESULT = 8'h04;
   localparam logic [7:0] ADDRESS_BLOCKS = 8'h05;
   localparam logic [7:0] ADDRESS_SCRATCH = 8'h06;
+  localparam logic [7:0] ADDRESS_ADAPT = 8'h07;
 
   localparam logic [31:0] ID_VALUE = 32'h4644_4543;
 
@@ -49,6 +51,15 @@ module fdec_reg_bank (
       if (access_address == ADDRESS_SCRATCH) begin
         scratch <= access_write_data;
       end
+    end
+  end
+
+  // adaptation enable, one bit a pair
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      adapt <= 8'hff;
+    end else if (write_strobe && access_address == ADDRESS_ADAPT) begin
+      adapt <= access_write_data[7:0];
     end
   end
 
@@ -83,6 +94,7 @@ module fdec_reg_bank (
       ADDRESS_BIST_RESULT: read_value[17:0] = bist_result;
       ADDRESS_BLOCKS: read_value = blocks;
       ADDRESS_SCRATCH: read_value = scratch;
+      ADDRESS_ADAPT: read_value[7:0] = adapt;
       default: read_value = '0;
     endcase
   end

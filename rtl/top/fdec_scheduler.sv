@@ -7,6 +7,7 @@ module fdec_scheduler #(
   input  logic                control_enable,
   input  logic [3:0]          mu_shift,
   input  logic [7:0]          clear_request,
+  input  logic [7:0]          adapt,
   output logic [7:0]          clear_pending,
   output logic                block_started,
   output logic [3:0]          cfg_mu_shift,
@@ -33,7 +34,8 @@ module fdec_scheduler #(
   output logic                grad_read_start,
   output logic [2:0]          grad_read_pair,
   output logic [1:0]          grad_read_segment,
-  output logic                tail_start
+  output logic                tail_start,
+  output logic                bin_data_pass
 );
 
   import fdec_pkg::*;
@@ -74,6 +76,7 @@ module fdec_scheduler #(
   logic       context_clear [3];
   logic [2:0] context_pair [3];
   logic [1:0] context_segment [3];
+  logic       context_frozen [3];
   logic       context_block [3];
 
   always_comb begin
@@ -158,17 +161,20 @@ module fdec_scheduler #(
         context_clear[index] <= 1'b0;
         context_pair[index] <= '0;
         context_segment[index] <= '0;
+        context_frozen[index] <= 1'b0;
       end
     end else if (commit) begin
       context_valid[0] <= commit_block || commit_clear;
       context_clear[0] <= commit_clear;
       context_pair[0] <= pick_pair;
       context_segment[0] <= segment[pick_pair];
+      context_frozen[0] <= !adapt[pick_pair];
       for (int index = 1; index < 3; index++) begin
         context_valid[index] <= context_valid[index - 1];
         context_clear[index] <= context_clear[index - 1];
         context_pair[index] <= context_pair[index - 1];
         context_segment[index] <= context_segment[index - 1];
+        context_frozen[index] <= context_frozen[index - 1];
       end
     end
   end
@@ -301,6 +307,21 @@ module fdec_scheduler #(
           traffic_kind <= KIND_CORRECT;
         end
       end
+    end
+  end
+
+  // bin data of a frozen block's UPDATE and CORRECT windows
+  // The select is a flop loaded one cycle ahead of each window, so the lane data path sees a
+  // single AND gate behind the core output.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_data_pass <= 1'b1;
+    end else if (frame_cycle == ahead(SLOT_CYCLES + OUTPUT_START)) begin
+      bin_data_pass <= !(context_block[1] && context_frozen[1]);
+    end else if (frame_cycle == ahead(2 * SLOT_CYCLES + OUTPUT_START)) begin
+      bin_data_pass <= !(context_block[2] && context_frozen[2]);
+    end else if (frame_cycle == ahead(3 * SLOT_CYCLES + OUTPUT_START)) begin
+      bin_data_pass <= 1'b1;
     end
   end
 

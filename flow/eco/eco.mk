@@ -1,3 +1,7 @@
+# Engineering change on a routed top: the patches in eco/ applied to a copy of the project, the
+# changed cones found from the two netlists, and flow/eco/fdec.tcl on the final database of the top,
+# followed by the flow's own repair, fill and final stages. Release 1.1 was made this way.
+
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/eco/fdec
 ECO_SCRIPT := flow/eco/fdec.tcl
@@ -5,7 +9,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_fdec))
 ECO_FINAL := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(CORNERS:%=$(ECO_BUILD)/final_%.spef) \
   $(ECO_BUILD)/scan_chains.txt
 
-.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco check-ci-eco
+.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco
 
 # The patched copy is made of the tracked files as they stand in the working tree, and stamped by
 # their content, so that a patch can be tried before it is committed.
@@ -17,11 +21,12 @@ $(ECO_SRC): $(BUILD)/eco/src.hash
 	rm -rf $@ $@.partial
 	mkdir -p $@.partial
 	git ls-files -z | tar -c --null -T - -f - | tar -x -f - -C $@.partial
+	cd $@.partial && ls eco/*.patch > /dev/null || { echo "eco-src: no patch in eco/"; exit 1; }
 	cd $@.partial && for patch in eco/*.patch; do patch -p1 --batch --fuzz=0 -i $$patch || exit 1; done
 	mv $@.partial $@
 
-$(BUILD)/eco/design.json: $(ECO_SRC) eco/design_json.py
-	$(PYTHON) eco/design_json.py --source $(ECO_SRC) --out $@
+$(BUILD)/eco/design.json: $(ECO_SRC) flow/eco/design_json.py
+	$(PYTHON) flow/eco/design_json.py --source $(ECO_SRC) --out $@
 
 # the patched top with release 1.0's synthesis settings
 $(ECO_BUILD)/synth.hash: $(ECO_SRC) FORCE
@@ -110,22 +115,13 @@ eco-synth: $(ECO_BUILD)/synth.v
 eco-layout: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
 eco-views: $(ECO_BUILD)/views/fdec.lef
 
-# Release 1.1: both release 1.0 levels, the ECO on the top, the lane's sign-off and the ECO's, then
-# the hand-off and the own checks with the top taken from the ECO.
-ECO_RUN = LAYOUT_fdec=$(ECO_BUILD) SIGNOFF_NAME_fdec=fdec_eco HANDOFF=$(BUILD)/handoff-1.1 \
+# The hand-off and the own checks with the top taken from the ECO, whose sign-off configuration is
+# signoff/fdec_eco.toml.
+ECO_RUN = LAYOUT_fdec=$(ECO_BUILD) SIGNOFF_NAME_fdec=fdec_eco HANDOFF=$(BUILD)/handoff-eco \
   CHECKS_WORK=$(BUILD)/eco/checks IR_WORK=$(BUILD)/eco/ir
-
-signoff: flow-layout lane-views eco-src eco-layout eco-views
-	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/fdec_eco.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) handoff-eco
-	$(MAKE) checks-eco
 
 handoff-eco: eco-layout eco-views
 	$(MAKE) handoff $(ECO_RUN)
 
 checks-eco:
 	$(MAKE) checks $(ECO_RUN)
-
-check-ci-eco: eco-src
-	$(SIGNOFF) run signoff/fdec_eco.toml --only lock,design,bench,coverage,mutants -j 8

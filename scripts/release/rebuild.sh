@@ -1,0 +1,34 @@
+#!/bin/bash
+# Rebuilds a release from its own commit: rebuild.sh VERSION COMMIT FOLDER THREADS FLAGS
+# The commit is checked out in FOLDER/src, and the lock as it stood at the release, the commit's own
+# copies of the locked limits files, is written to FOLDER/shared/lock, where the sign-off command of a
+# checkout in FOLDER/src looks for it. Then the commit's own make signoff runs there.
+set -euo pipefail
+version=$1
+commit=$2
+folder=$3
+threads=$4
+flags=$5
+root=$(git rev-parse --show-toplevel)
+
+git -C "$root" cat-file -e "$commit^{commit}" || { echo "release $version: commit $commit not found"; exit 1; }
+rm -rf "$folder"
+mkdir -p "$folder/shared/lock/signoff"
+git clone --quiet --no-checkout "$root" "$folder/src"
+git -C "$folder/src" checkout --quiet --detach "$commit"
+
+limits=$(git -C "$folder/src" ls-files 'signoff/*.limits.toml')
+if [ -z "$limits" ]; then
+  echo "release $version: commit $commit has no locked limits files"
+  exit 1
+fi
+for file in $limits; do
+  cp "$folder/src/$file" "$folder/shared/lock/signoff/"
+done
+echo "release $version: $(git -C "$folder/src" log -1 --format='%h %s' | cut -c1-100)"
+echo "release $version: lock written from $(echo $limits | tr '\n' ' ')"
+
+cd "$folder/src"
+start=$(date +%s)
+make signoff THREADS="$threads" SIGNOFF_FLAGS="$flags"
+echo "release $version: make signoff at $commit passed in $(( ($(date +%s) - start) / 60 )) minutes"
