@@ -8,6 +8,8 @@ LEVELS := fdec_lane fdec
 include flow/flow.mk
 include scripts/checks/checks.mk
 include scripts/report/report.mk
+include scripts/power/power.mk
+include scripts/power/enables.mk
 
 .PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff handoff \
   release-1.0 release-1.1

@@ -1,0 +1,3 @@
+module fdec_lane (clk);
+  input clk;
+endmodule
