@@ -23,7 +23,7 @@ model-check:
 	$(PYTHON) model/convergence.py
 
 # what CI runs on every landing
-ci: check-ci-function lane-placed check-ci-floorplan check-floorplan-demo checks-demo-supply check-ci-early
+ci: check-ci-function lane-placed check-ci-floorplan check-floorplan-demo checks-demo-supply checks-demo-tdr check-ci-early
 
 check-ci-function:
 	$(SIGNOFF) run signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 8

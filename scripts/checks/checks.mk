@@ -11,6 +11,7 @@ CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 CHECK_STA = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_MODES := func scan_shift scan_capture mbist
 CHECK_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+SLEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 # each level's layout folder and the name of its sign-off configuration, which names its output folder too
 LAYOUT_fdec_lane ?= $(BUILD)/fdec_lane
@@ -36,13 +37,14 @@ IR_RUN ?= $(shell git rev-parse --short HEAD)
 HOTSPOTS ?= $(CHECKS_WORK)/hotspots.csv
 
 .PHONY: checks checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
-  checks-ir checks-ir-flat checks-scan checks-four-state checks-four-state-synth checks-bist \
+  checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-four-state-synth checks-bist \
   checks-demo checks-demo-outline \
   checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion checks-demo-flat-timing \
-  checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist checks-demo-supply
+  checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-tdr checks-demo-four-state \
+  checks-demo-bist checks-demo-supply
 
-checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing checks-ir \
-  checks-ir-flat checks-scan checks-four-state checks-bist
+checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
+  checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-bist
 
 checks-outline:
 	LEVEL=fdec_lane ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/outline.tcl
@@ -78,6 +80,38 @@ checks-flat-timing:
 	done; \
 	grep -h -m 1 "^mode " $(CHECKS_WORK)/flat_timing/func-slow.log; \
 	grep -h -E "^(func|scan_shift|scan_capture|mbist) " $(CHECKS_WORK)/flat_timing/*.log; \
+	exit $$status
+
+# Clock slew of each level alone, the top flat with its lanes, in every mode and corner, one session each.
+# Only the typical corner is held to the limit. A session that ends without its rows fails too.
+checks-clock-slew:
+	@mkdir -p $(CHECKS_WORK)/clock_slew; \
+	status=0; \
+	for pair in $(SLEW_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  for mode in $(CHECK_MODES); do \
+	    LEVEL=fdec_lane MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST_fdec_lane) \
+	      SPEF=$(PARASITICS_fdec_lane)/$${pair#*:}.spef $(CHECK_STA) scripts/checks/clock_slew.tcl \
+	      > $(CHECKS_WORK)/clock_slew/fdec_lane-$$mode-$$corner.log 2>&1 || status=1; \
+	    LEVEL=fdec MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST_fdec) \
+	      SPEF=$(PARASITICS_fdec)/$${pair#*:}.spef LANE_NETLIST=$(FINAL_NETLIST_fdec_lane) \
+	      LANE_SPEF=$(PARASITICS_fdec_lane)/$${pair#*:}.spef $(CHECK_STA) scripts/checks/clock_slew.tcl \
+	      > $(CHECKS_WORK)/clock_slew/fdec-$$mode-$$corner.log 2>&1 || status=1; \
+	    tail -n 1 $(CHECKS_WORK)/clock_slew/fdec_lane-$$mode-$$corner.log; \
+	    tail -n 1 $(CHECKS_WORK)/clock_slew/fdec-$$mode-$$corner.log; \
+	  done; \
+	done; \
+	echo "clock slew summary, limit 150 ps at register and macro clock pins at the typical corner"; \
+	grep -h -m 1 "^level " $(CHECKS_WORK)/clock_slew/fdec_lane-func-typ.log; \
+	for level in fdec_lane fdec; do \
+	  for mode in $(CHECK_MODES); do \
+	    for pair in $(SLEW_CORNERS); do \
+	      log=$(CHECKS_WORK)/clock_slew/$$level-$$mode-$${pair%%:*}.log; \
+	      [ "$$(grep -c "^$$level " $$log)" = 2 ] || { echo "$$level $$mode $${pair%%:*}: no result, see $$log"; status=1; }; \
+	      grep -h "^$$level " $$log; \
+	    done; \
+	  done; \
+	done; \
 	exit $$status
 
 # drop regions of the signed-off databases, in a list of their own so that the tracked list in
@@ -138,8 +172,8 @@ DEMO_CASES = $(CHECKS_WORK)/cases
 LANE_VIEWS = slow $(BUILD)/fdec_lane/views/fdec_lane_slow.lib fast $(BUILD)/fdec_lane/views/fdec_lane_fast.lib
 
 checks-demo: checks-demo-outline checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion \
-  checks-demo-flat-timing checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-four-state checks-demo-bist \
-  checks-demo-supply
+  checks-demo-flat-timing checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-tdr \
+  checks-demo-four-state checks-demo-bist checks-demo-supply
 
 # the placement stage's supply stop must fail on a lane whose middle row lost its VDD rail
 checks-demo-supply: $(DEMO_LANE_ODB)
@@ -229,6 +263,33 @@ checks-demo-scan:
 	set -o pipefail; ! $(PYTHON) scripts/checks/scan_shift.py --top scan_pair --netlist $(DEMO_CASES)/scan_pair_cut.v \
 	  --chains tests/cases/checks/scan_pair.chains --work $(DEMO_CASES)/scan_pair_cut | tee $(DEMO_CASES)/scan.log
 	grep -q "^scan shift: 1 of 2 chains do not shift as listed" $(DEMO_CASES)/scan.log
+
+# The test data register alone, as designed and with its shift stage behind a clock gate whose test enable is
+# its own scan enable. The gated one takes one more shift at Exit1-DR while leaving scan shift.
+checks-demo-tdr:
+	mkdir -p $(DEMO_CASES)
+	TOP=fdec_tdr SOURCES="rtl/common/fdec_sync.sv rtl/top/fdec_tdr.sv" OUT=$(DEMO_CASES)/tdr.v \
+	  $(YOSYS) -q -c tests/cases/checks/tdr_synth.tcl
+	TOP=fdec_tdr_gated SOURCES="rtl/common/fdec_sync.sv tests/cases/checks/tdr_gated.sv" OUT=$(DEMO_CASES)/tdr_gated.v \
+	  $(YOSYS) -q -c tests/cases/checks/tdr_synth.tcl
+	$(PYTHON) scripts/checks/scan_shift.py --top fdec_tdr --netlist $(DEMO_CASES)/tdr.v --work $(DEMO_CASES)/tdr
+	set -o pipefail; ! $(PYTHON) scripts/checks/scan_shift.py --top fdec_tdr_gated --netlist $(DEMO_CASES)/tdr_gated.v \
+	  --work $(DEMO_CASES)/tdr_gated | tee $(DEMO_CASES)/tdr.log
+	grep -q "^scan shift: test data register read back 0x01 where 0x02 was written to leave scan shift" $(DEMO_CASES)/tdr.log
+
+# one leaf buffer of the signed-off lane made single strength, with the lane's own parasitics
+DEMO_WEAK_LEAF ?= clkbuf_leaf_0
+
+checks-demo-clock-slew:
+	mkdir -p $(DEMO_CASES)
+	$(PYTHON) tests/cases/checks/swap_master.py $(FINAL_NETLIST_fdec_lane) $(DEMO_CASES)/weak_leaf.v $(DEMO_WEAK_LEAF) \
+	  sg13g2_buf_1
+	LEVEL=fdec_lane MODE=func CORNER=typ NETLIST=$(FINAL_NETLIST_fdec_lane) SPEF=$(PARASITICS_fdec_lane)/typ_1p20V_25C.spef \
+	  $(CHECK_STA) scripts/checks/clock_slew.tcl
+	set -o pipefail; ! LEVEL=fdec_lane MODE=func CORNER=typ NETLIST=$(DEMO_CASES)/weak_leaf.v \
+	  SPEF=$(PARASITICS_fdec_lane)/typ_1p20V_25C.spef $(CHECK_STA) scripts/checks/clock_slew.tcl \
+	  | tee $(DEMO_CASES)/clock_slew.log
+	grep -q "^clock slew: [1-9][0-9]* register or macro clock pins of fdec_lane over 150.0 ps" $(DEMO_CASES)/clock_slew.log
 
 checks-demo-four-state:
 	mkdir -p $(DEMO_CASES)
