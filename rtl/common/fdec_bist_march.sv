@@ -195,12 +195,12 @@ module fdec_bist_march #(
     end
   end
 
-  // read check, two cycles after the read: macro output, then its register
+  // Read check, two cycles after the read: macro output, then its register. The registers are the
+  // caller's read data registers beside the macros, which follow the macro outputs.
   logic check_valid;
   logic check_compare;
   logic check_value;
   logic compare_value;
-  logic [MACROS*WIDTH-1:0] read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,16 +216,12 @@ module fdec_bist_march #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_data <= bist_read_data;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else if (check_compare) begin
       for (int macro = 0; macro < MACROS; macro++) begin
-        if (|((read_data[macro*WIDTH +: WIDTH] ^ {WIDTH{compare_value}}) & COMPARE_MASK[macro*WIDTH +: WIDTH])) begin
+        if (|((bist_read_data[macro*WIDTH +: WIDTH] ^ {WIDTH{compare_value}}) & COMPARE_MASK[macro*WIDTH +: WIDTH])) begin
           fail[macro] <= 1'b1;
         end
       end

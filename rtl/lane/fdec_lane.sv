@@ -132,6 +132,28 @@ module fdec_lane
   assign history_re = saturate_16(spectrum_re[18:2]);
   assign history_im = saturate_16(spectrum_im[18:2]);
 
+  // Gate enables of the bin fields and history write, registered one stage ahead of their bin_at and
+  // filter_at flags. They take the stage registers' reset, so that they equal those flags in every cycle.
+  logic early_load;
+  logic middle_load;
+  logic late_load;
+  logic hist_write_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_load <= 1'b0;
+      middle_load <= 1'b0;
+      late_load <= 1'b0;
+      hist_write_load <= 1'b0;
+    end else begin
+      early_load <= bin_in_valid && (bin_in_kind == KIND_FILTER || bin_in_kind == KIND_UPDATE
+                    || bin_in_kind == KIND_CORRECT || bin_in_kind == KIND_CLEAR);
+      middle_load <= bin_at[4];
+      late_load <= bin_at[8];
+      hist_write_load <= filter_at[2] || clear_at[2];
+    end
+  end
+
   // bin fields, each copy lives four cycles: stages 2-5, 6-9, 10-13
   logic [2:0] pair_early;
   logic [3:0] bin_early;
@@ -145,24 +167,49 @@ module fdec_lane
   logic [3:0] bin_late;
   logic [1:0] segment_late;
 
-  always_ff @(posedge clk) begin
-    if (bin_at[1]) begin
-      pair_early <= pin_pair;
-      bin_early <= pin_bin;
-      segment_early <= pin_segment;
-      value_re <= filter_now ? 18'(history_re) : $signed(pin_re);
-      value_im <= filter_now ? 18'(history_im) : $signed(pin_im);
-    end
-    if (bin_at[5]) begin
-      pair_middle <= pair_early;
-      bin_middle <= bin_early;
-      segment_middle <= segment_early;
-    end
-    if (bin_at[9]) begin
-      pair_late <= pair_middle;
-      bin_late <= bin_middle;
-      segment_late <= segment_middle;
-    end
+  logic early_clock;
+  logic middle_clock;
+  logic late_clock;
+
+  fdec_clock_gate u_gate_early (
+    .clk(clk),
+    .enable(early_load),
+    .test_enable(scan_en),
+    .gated_clk(early_clock)
+  );
+
+  fdec_clock_gate u_gate_middle (
+    .clk(clk),
+    .enable(middle_load),
+    .test_enable(scan_en),
+    .gated_clk(middle_clock)
+  );
+
+  fdec_clock_gate u_gate_late (
+    .clk(clk),
+    .enable(late_load),
+    .test_enable(scan_en),
+    .gated_clk(late_clock)
+  );
+
+  always_ff @(posedge early_clock) begin
+    pair_early <= pin_pair;
+    bin_early <= pin_bin;
+    segment_early <= pin_segment;
+    value_re <= filter_now ? 18'(history_re) : $signed(pin_re);
+    value_im <= filter_now ? 18'(history_im) : $signed(pin_im);
+  end
+
+  always_ff @(posedge middle_clock) begin
+    pair_middle <= pair_early;
+    bin_middle <= bin_early;
+    segment_middle <= segment_early;
+  end
+
+  always_ff @(posedge late_clock) begin
+    pair_late <= pair_middle;
+    bin_late <= bin_middle;
+    segment_late <= segment_middle;
   end
 
   // memory test and zero fill
@@ -325,11 +372,20 @@ module fdec_lane
   end
 
   // history write: the new slot of a filter bin, or zeros for a clear
-  always_ff @(posedge clk) begin
+  logic hist_write_clock;
+
+  fdec_clock_gate u_gate_hist_write (
+    .clk(clk),
+    .enable(hist_write_load),
+    .test_enable(scan_en),
+    .gated_clk(hist_write_clock)
+  );
+
+  always_ff @(posedge hist_write_clock) begin
     if (filter_at[3]) begin
       hist_write_data <= {value_im[15:0], value_re[15:0], value_im[15:0], value_re[15:0]};
       hist_write_mask <= segment_early[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
-    end else if (clear_at[3]) begin
+    end else begin
       hist_write_data <= '0;
       hist_write_mask <= '1;
     end
@@ -412,10 +468,70 @@ module fdec_lane
     .bist_write_data(bist_write_data[47:0])
   );
 
+  // Read registers. A macro output changes only after a read, functional or BIST, so each register
+  // loads in the cycle after one and holds the same word as an ungated one would. The strobes have no
+  // reset because a load they add is harmless and one they lost at a reset would not be.
+  logic coef0_read_load;
+  logic coef1_read_load;
+  logic hist_read_load;
+  logic grad_read_load;
+  logic bist_read_strobe;
+
+  assign bist_read_strobe = bist_memory_enable && bist_read;
+
   always_ff @(posedge clk) begin
+    coef0_read_load <= bist_enable ? bist_read_strobe : coef0_enable && !coef0_write;
+    coef1_read_load <= bist_enable ? bist_read_strobe : coef1_enable && !coef1_write;
+    hist_read_load <= bist_enable ? bist_read_strobe : hist_enable && !hist_write;
+    grad_read_load <= bist_enable ? bist_read_strobe : grad_enable && !grad_write;
+  end
+
+  logic coef0_read_clock;
+  logic coef1_read_clock;
+  logic hist_read_clock;
+  logic grad_read_clock;
+
+  fdec_clock_gate u_gate_coef0_read (
+    .clk(clk),
+    .enable(coef0_read_load),
+    .test_enable(scan_en),
+    .gated_clk(coef0_read_clock)
+  );
+
+  fdec_clock_gate u_gate_coef1_read (
+    .clk(clk),
+    .enable(coef1_read_load),
+    .test_enable(scan_en),
+    .gated_clk(coef1_read_clock)
+  );
+
+  fdec_clock_gate u_gate_hist_read (
+    .clk(clk),
+    .enable(hist_read_load),
+    .test_enable(scan_en),
+    .gated_clk(hist_read_clock)
+  );
+
+  fdec_clock_gate u_gate_grad_read (
+    .clk(clk),
+    .enable(grad_read_load),
+    .test_enable(scan_en),
+    .gated_clk(grad_read_clock)
+  );
+
+  always_ff @(posedge coef0_read_clock) begin
     coef0_read_data <= coef0_dout;
+  end
+
+  always_ff @(posedge coef1_read_clock) begin
     coef1_read_data <= coef1_dout;
+  end
+
+  always_ff @(posedge hist_read_clock) begin
     hist_read_data <= hist_dout;
+  end
+
+  always_ff @(posedge grad_read_clock) begin
     grad_read_data <= grad_dout;
   end
 
@@ -446,7 +562,7 @@ module fdec_lane
     .bist_read(bist_read),
     .bist_address(bist_address),
     .bist_write_data(bist_write_data),
-    .bist_read_data({16'h0, grad_dout, hist_dout, 16'h0, coef1_dout, 16'h0, coef0_dout})
+    .bist_read_data({16'h0, grad_read_data, hist_read_data, 16'h0, coef1_read_data, 16'h0, coef0_read_data})
   );
 
   // arithmetic
@@ -459,6 +575,8 @@ module fdec_lane
     .MULTIPLIERS(MULTIPLIERS)
   ) u_datapath (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .filter_at(filter_at),
     .update_at(update_at),
     .correct_at(correct_at),

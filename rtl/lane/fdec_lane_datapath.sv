@@ -4,6 +4,8 @@ module fdec_lane_datapath
   parameter int MULTIPLIERS = LANE_MULTIPLIERS
 ) (
   input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [14:1]        filter_at,
   input  logic [14:1]        update_at,
   input  logic [14:1]        correct_at,
@@ -65,17 +67,81 @@ module fdec_lane_datapath
   assign weight_at = filter_at | update_at | correct_at;
   assign modify_at = update_at | correct_at | clear_at;
 
+  // Gate enables, each registered from the stage flags one stage earlier. They share the stage
+  // registers' reset and so equal the flags they replace in every cycle, resets included.
+  logic slot_first_load;
+  logic slot_second_load;
+  logic weight_hold_load;
+  logic weight_load;
+  logic error_load;
+  logic correction_load;
+  logic accumulator_load;
+  logic step_load;
+  logic coef0_write_load;
+  logic coef1_write_load;
+  logic grad_capture_load;
+  logic grad_write_load;
+  logic read_load;
+  logic grad_capture_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_first_load <= 1'b0;
+      slot_second_load <= 1'b0;
+      weight_hold_load <= 1'b0;
+      weight_load <= 1'b0;
+      error_load <= 1'b0;
+      correction_load <= 1'b0;
+      accumulator_load <= 1'b0;
+      step_load <= 1'b0;
+      coef0_write_load <= 1'b0;
+      coef1_write_load <= 1'b0;
+      grad_capture_load <= 1'b0;
+      grad_write_load <= 1'b0;
+      read_load <= 1'b0;
+    end else begin
+      slot_first_load <= multiply_at[3];
+      slot_second_load <= multiply_at[4];
+      weight_hold_load <= weight_at[4];
+      weight_load <= |weight_at[6:3];
+      error_load <= update_at[3] || correct_at[3];
+      correction_load <= correct_at[5];
+      accumulator_load <= |filter_at[9:6];
+      step_load <= |correct_at[9:6] || |update_at[9:6];
+      coef0_write_load <= modify_at[7] || modify_at[10];
+      coef1_write_load <= modify_at[8] || modify_at[9];
+      grad_capture_load <= grad_capture_next;
+      grad_write_load <= update_at[11] || clear_at[11];
+      read_load <= read_at[3];
+    end
+  end
+
   // history slots not read at the issue cycle are held here
   logic [31:0] slot_hold_first;
   logic [31:0] slot_hold_second;
+  logic slot_first_clock;
+  logic slot_second_clock;
 
-  always_ff @(posedge clk) begin
-    if (multiply_at[4]) begin
-      slot_hold_first <= segment_early[0] ? hist_read_data[31:0] : hist_read_data[63:32];
-    end
-    if (multiply_at[5]) begin
-      slot_hold_second <= segment_early[0] ? hist_read_data[31:0] : hist_read_data[63:32];
-    end
+  fdec_clock_gate u_gate_slot_first (
+    .clk(clk),
+    .enable(slot_first_load),
+    .test_enable(scan_en),
+    .gated_clk(slot_first_clock)
+  );
+
+  fdec_clock_gate u_gate_slot_second (
+    .clk(clk),
+    .enable(slot_second_load),
+    .test_enable(scan_en),
+    .gated_clk(slot_second_clock)
+  );
+
+  always_ff @(posedge slot_first_clock) begin
+    slot_hold_first <= segment_early[0] ? hist_read_data[31:0] : hist_read_data[63:32];
+  end
+
+  always_ff @(posedge slot_second_clock) begin
+    slot_hold_second <= segment_early[0] ? hist_read_data[31:0] : hist_read_data[63:32];
   end
 
   // x operand: segment order 0, 2, 3, 1 takes slots c, c-2, c-3, c-1
@@ -123,11 +189,25 @@ module fdec_lane_datapath
   logic [47:0] weight_hold;
   logic [47:0] weight_next;
   logic [47:0] weight;
+  logic weight_hold_clock;
+  logic weight_clock;
 
-  always_ff @(posedge clk) begin
-    if (weight_at[5]) begin
-      weight_hold <= coef0_read_data;
-    end
+  fdec_clock_gate u_gate_weight_hold (
+    .clk(clk),
+    .enable(weight_hold_load),
+    .test_enable(scan_en),
+    .gated_clk(weight_hold_clock)
+  );
+
+  fdec_clock_gate u_gate_weight (
+    .clk(clk),
+    .enable(weight_load),
+    .test_enable(scan_en),
+    .gated_clk(weight_clock)
+  );
+
+  always_ff @(posedge weight_hold_clock) begin
+    weight_hold <= coef0_read_data;
   end
 
   always_comb begin
@@ -140,10 +220,8 @@ module fdec_lane_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (weight_at[4] || weight_at[5] || weight_at[6] || weight_at[7]) begin
-      weight <= weight_next;
-    end
+  always_ff @(posedge weight_clock) begin
+    weight <= weight_next;
   end
 
   // error operand for the gradient and correction operand
@@ -152,15 +230,31 @@ module fdec_lane_datapath
   logic signed [17:0] correction_re;
   logic signed [17:0] correction_im;
 
-  always_ff @(posedge clk) begin
-    if (update_at[4] || correct_at[4]) begin
-      error_re <= value_re;
-      error_im <= value_im;
-    end
-    if (correct_at[6]) begin
-      correction_re <= error_re;
-      correction_im <= error_im;
-    end
+  logic error_clock;
+  logic correction_clock;
+
+  fdec_clock_gate u_gate_error (
+    .clk(clk),
+    .enable(error_load),
+    .test_enable(scan_en),
+    .gated_clk(error_clock)
+  );
+
+  fdec_clock_gate u_gate_correction (
+    .clk(clk),
+    .enable(correction_load),
+    .test_enable(scan_en),
+    .gated_clk(correction_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
+    error_re <= value_re;
+    error_im <= value_im;
+  end
+
+  always_ff @(posedge correction_clock) begin
+    correction_re <= error_re;
+    correction_im <= error_im;
   end
 
   // complex multipliers
@@ -268,11 +362,30 @@ module fdec_lane_datapath
   assign accumulator_base_re = filter_at[7] ? 43'(ROUND_FILTER) : accumulator_re;
   assign accumulator_base_im = filter_at[7] ? 43'(ROUND_FILTER) : accumulator_im;
 
-  always_ff @(posedge clk) begin
-    if (filter_at[7] || filter_at[8] || filter_at[9] || filter_at[10]) begin
-      accumulator_re <= accumulator_base_re + 43'(filter_first) - 43'(filter_third);
-      accumulator_im <= accumulator_base_im + 43'(filter_first) + 43'(filter_second);
-    end
+  // one gate for each accumulator, to stay within 64 flops a gate
+  logic accumulator_re_clock;
+  logic accumulator_im_clock;
+
+  fdec_clock_gate u_gate_accumulator_re (
+    .clk(clk),
+    .enable(accumulator_load),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_re_clock)
+  );
+
+  fdec_clock_gate u_gate_accumulator_im (
+    .clk(clk),
+    .enable(accumulator_load),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_im_clock)
+  );
+
+  always_ff @(posedge accumulator_re_clock) begin
+    accumulator_re <= accumulator_base_re + 43'(filter_first) - 43'(filter_third);
+  end
+
+  always_ff @(posedge accumulator_im_clock) begin
+    accumulator_im <= accumulator_base_im + 43'(filter_first) + 43'(filter_second);
   end
 
   assign filter_re = saturate_18(accumulator_re[42:16]);
@@ -294,13 +407,22 @@ module fdec_lane_datapath
   assign shifted_im = gradient_im >>> mu_shift;
 
   // the correction subtracts t << 7 as its complement plus one
-  always_ff @(posedge clk) begin
+  logic step_clock;
+
+  fdec_clock_gate u_gate_step (
+    .clk(clk),
+    .enable(step_load),
+    .test_enable(scan_en),
+    .gated_clk(step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
     if (correct_at[7] || correct_at[8] || correct_at[9] || correct_at[10]) begin
       step_re <= ~(29'(correction_re) <<< 7);
       step_im <= ~(29'(correction_im) <<< 7);
       step_carry_re <= 1'b1;
       step_carry_im <= 1'b1;
-    end else if (update_at[7] || update_at[8] || update_at[9] || update_at[10]) begin
+    end else begin
       step_re <= shifted_re[35:7];
       step_im <= shifted_im[35:7];
       step_carry_re <= shifted_re[6];
@@ -308,58 +430,120 @@ module fdec_lane_datapath
     end
   end
 
-  // weight delay to the update adder
-  logic [47:0] weight_delay [1:3];
+  // Weight delay to the update adder. Each word loads only in the cycle after the one before it
+  // changed, and so always holds what an ungated delay line would. The enables have no reset, so
+  // that a reset between two loads cannot drop the second.
+  logic [47:0] weight_delay_first;
+  logic [47:0] weight_delay_second;
+  logic [47:0] weight_delay_third;
+  logic [3:1] delay_load;
+  logic [3:1] delay_clock;
 
   always_ff @(posedge clk) begin
-    weight_delay[1] <= weight;
-    weight_delay[2] <= weight_delay[1];
-    weight_delay[3] <= weight_delay[2];
+    delay_load <= {delay_load[2:1], weight_load};
+  end
+
+  for (genvar index = 1; index <= 3; index++) begin : g_delay
+    fdec_clock_gate u_gate_weight_delay (
+      .clk(clk),
+      .enable(delay_load[index]),
+      .test_enable(scan_en),
+      .gated_clk(delay_clock[index])
+    );
+  end
+
+  always_ff @(posedge delay_clock[1]) begin
+    weight_delay_first <= weight;
+  end
+
+  always_ff @(posedge delay_clock[2]) begin
+    weight_delay_second <= weight_delay_first;
+  end
+
+  always_ff @(posedge delay_clock[3]) begin
+    weight_delay_third <= weight_delay_second;
   end
 
   // update adder, segment order 0, 2, 3, 1 at stages 8 to 11
   logic [47:0] updated;
 
   always_comb begin
-    updated[23:0] = saturate_24(30'($signed(weight_delay[3][23:0])) + 30'(step_re) + 30'(step_carry_re));
-    updated[47:24] = saturate_24(30'($signed(weight_delay[3][47:24])) + 30'(step_im) + 30'(step_carry_im));
+    updated[23:0] = saturate_24(30'($signed(weight_delay_third[23:0])) + 30'(step_re) + 30'(step_carry_re));
+    updated[47:24] = saturate_24(30'($signed(weight_delay_third[47:24])) + 30'(step_im) + 30'(step_carry_im));
     if (clear_at[8] || clear_at[9] || clear_at[10] || clear_at[11]) begin
       updated = '0;
     end
   end
 
-  logic updated_segment_is_current;
+  // Capture enable, a cycle ahead. It reads each segment copy as it will stand in the next cycle, so it
+  // stays exact where a copy reloads in between.
+  logic [1:0] segment_middle_next;
+  logic [1:0] segment_late_next;
+
+  assign segment_middle_next = (weight_at[5] || modify_at[5]) ? segment_early : segment_middle;
+  assign segment_late_next = (weight_at[9] || modify_at[9]) ? segment_middle : segment_late;
 
   always_comb begin
-    updated_segment_is_current = 1'b0;
-    if (update_at[8]) begin
-      updated_segment_is_current = segment_middle == 2'd0;
+    grad_capture_next = 1'b0;
+    if (update_at[7]) begin
+      grad_capture_next = segment_middle_next == 2'd0;
+    end else if (update_at[8]) begin
+      grad_capture_next = segment_middle_next == 2'd2;
     end else if (update_at[9]) begin
-      updated_segment_is_current = segment_middle == 2'd2;
+      grad_capture_next = segment_late_next == 2'd3;
     end else if (update_at[10]) begin
-      updated_segment_is_current = segment_late == 2'd3;
-    end else if (update_at[11]) begin
-      updated_segment_is_current = segment_late == 2'd1;
+      grad_capture_next = segment_late_next == 2'd1;
     end
   end
 
   logic [47:0] grad_capture;
+  logic coef0_write_clock;
+  logic coef1_write_clock;
+  logic grad_capture_clock;
+  logic grad_write_clock;
 
-  always_ff @(posedge clk) begin
-    if (modify_at[8] || modify_at[11]) begin
-      coef0_write_data <= updated;
-    end
-    if (modify_at[9] || modify_at[10]) begin
-      coef1_write_data <= updated;
-    end
-    if (updated_segment_is_current) begin
-      grad_capture <= updated;
-    end
-    if (update_at[12]) begin
-      grad_write_data <= grad_capture;
-    end else if (clear_at[12]) begin
-      grad_write_data <= '0;
-    end
+  fdec_clock_gate u_gate_coef0_write (
+    .clk(clk),
+    .enable(coef0_write_load),
+    .test_enable(scan_en),
+    .gated_clk(coef0_write_clock)
+  );
+
+  fdec_clock_gate u_gate_coef1_write (
+    .clk(clk),
+    .enable(coef1_write_load),
+    .test_enable(scan_en),
+    .gated_clk(coef1_write_clock)
+  );
+
+  fdec_clock_gate u_gate_grad_capture (
+    .clk(clk),
+    .enable(grad_capture_load),
+    .test_enable(scan_en),
+    .gated_clk(grad_capture_clock)
+  );
+
+  fdec_clock_gate u_gate_grad_write (
+    .clk(clk),
+    .enable(grad_write_load),
+    .test_enable(scan_en),
+    .gated_clk(grad_write_clock)
+  );
+
+  always_ff @(posedge coef0_write_clock) begin
+    coef0_write_data <= updated;
+  end
+
+  always_ff @(posedge coef1_write_clock) begin
+    coef1_write_data <= updated;
+  end
+
+  always_ff @(posedge grad_capture_clock) begin
+    grad_capture <= updated;
+  end
+
+  always_ff @(posedge grad_write_clock) begin
+    grad_write_data <= update_at[12] ? grad_capture : '0;
   end
 
   // accumulator read: sat18((w + 8) >>> 4)
@@ -369,11 +553,18 @@ module fdec_lane_datapath
   assign read_rounded_re = 25'($signed(grad_read_data[23:0])) + 25'sd8;
   assign read_rounded_im = 25'($signed(grad_read_data[47:24])) + 25'sd8;
 
-  always_ff @(posedge clk) begin
-    if (read_at[4]) begin
-      read_re <= saturate_18(27'($signed(read_rounded_re[24:4])));
-      read_im <= saturate_18(27'($signed(read_rounded_im[24:4])));
-    end
+  logic read_clock;
+
+  fdec_clock_gate u_gate_read (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(scan_en),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_re <= saturate_18(27'($signed(read_rounded_re[24:4])));
+    read_im <= saturate_18(27'($signed(read_rounded_im[24:4])));
   end
 
 endmodule

@@ -184,8 +184,8 @@ module fdec (
     .bist_read(bist_read),
     .bist_address(bist_address),
     .bist_write_data(bist_write_data),
-    .bist_read_data_ref(reference_macro_data),
-    .bist_read_data_rcv(received_macro_data)
+    .bist_read_data_ref(reference_read_data),
+    .bist_read_data_rcv(received_read_data)
   );
 
   // scheduler
