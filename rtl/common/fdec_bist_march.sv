@@ -5,6 +5,7 @@ module fdec_bist_march #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     start_fill,
   input  logic                     start_march,
   output logic                     busy,
@@ -87,8 +88,28 @@ module fdec_bist_march #(
     end
   end
 
-  // sequencer
+  // Sequencer, idle in functional mode. It can change state only out of idle, on a start or with a
+  // start pending. Its gate also opens in reset and in the cycle after it, because a simulator
+  // applies an asynchronous reset only on an edge, and the reset may be low from time zero.
+  logic reset_load;
+  logic sequencer_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_load <= 1'b1;
+    end else begin
+      reset_load <= 1'b0;
+    end
+  end
+
+  fdec_clock_gate u_gate_sequencer (
+    .clk(clk),
+    .enable(phase != PHASE_IDLE || start_fill || fill_pending || start_march || march_pending || reset_load),
+    .test_enable(test_enable),
+    .gated_clk(sequencer_clock)
+  );
+
+  always_ff @(posedge sequencer_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       busy <= 1'b0;

@@ -550,6 +550,7 @@ module fdec_lane
   ) u_bist (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .start_fill(fill_request),
     .start_march(pin_bist_start),
     .busy(bist_busy),

@@ -129,6 +129,7 @@ module fdec (
   fdec_reg_bank u_reg_bank (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .test_enable(scan_enable),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),
@@ -167,6 +168,7 @@ module fdec (
   fdec_mem_ctrl u_mem_ctrl (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .test_enable(scan_enable),
     .bist_start_tck(bist_start_tck),
     .lane_init_done(lane_init_done),
     .lane_bist_done(lane_bist_done),
@@ -221,6 +223,7 @@ module fdec (
   ) u_scheduler (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_enable),
     .memory_ready(memory_ready),
     .control_enable(control_enable),
     .mu_shift(mu_shift),
@@ -261,6 +264,7 @@ module fdec (
   logic [2:0]  reference_head_pair;
   logic [15:0] reference_head_i;
   logic [15:0] reference_head_q;
+  logic        reference_head_loaded;
   logic        reference_head_pop;
   logic        reference_enable;
   logic        reference_write;
@@ -281,17 +285,20 @@ module fdec (
     .head_pair(reference_head_pair),
     .head_i(reference_head_i),
     .head_q(reference_head_q),
+    .head_loaded(reference_head_loaded),
     .head_pop(reference_head_pop)
   );
 
   fdec_ref_control u_ref_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_enable),
     .hold(functional_hold),
     .head_valid(reference_head_valid),
     .head_pair(reference_head_pair),
     .head_i(reference_head_i),
     .head_q(reference_head_q),
+    .head_loaded(reference_head_loaded),
     .head_pop(reference_head_pop),
     .pair_parity(pair_parity),
     .block_start(block_start),
@@ -303,6 +310,9 @@ module fdec (
     .memory_write_data(reference_write_data),
     .memory_write_mask(reference_write_mask),
     .memory_read_data(reference_macro_data),
+    .bist_enable(bist_enable),
+    .bist_memory_enable(bist_memory_enable),
+    .bist_read(bist_read),
     .read_data(reference_read_data)
   );
 
@@ -363,12 +373,14 @@ module fdec (
     .head_pair(received_head_pair),
     .head_i(received_head_i),
     .head_q(received_head_q),
+    .head_loaded(),
     .head_pop(received_head_pop)
   );
 
   fdec_rcv_control u_rcv_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_enable),
     .hold(functional_hold),
     .head_valid(received_head_valid),
     .head_pair(received_head_pair),
@@ -403,6 +415,9 @@ module fdec (
     .memory_write_data(received_write_data),
     .memory_write_mask(received_write_mask),
     .memory_read_data(received_macro_data),
+    .bist_enable(bist_enable),
+    .bist_memory_enable(bist_memory_enable),
+    .bist_read(bist_read),
     .read_data(received_read_data)
   );
 
@@ -511,6 +526,7 @@ module fdec (
   ) u_bin_router (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_enable),
     .hold(functional_hold),
     .traffic_start(traffic_start),
     .traffic_kind(traffic_kind),
@@ -605,6 +621,7 @@ module fdec (
   fdec_error_unit u_error_unit (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_enable),
     .start(error_start),
     .start_pair(error_start_pair),
     .start_half(error_start_half),
@@ -624,6 +641,7 @@ module fdec (
   fdec_egress u_egress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_enable),
     .hold(functional_hold),
     .push(error_done),
     .push_pair(error_pair),
@@ -668,6 +686,7 @@ module fdec (
     fdec_lane_bus u_lane_bus (
       .clk(clk),
       .rst_n(core_rst_n),
+      .test_enable(scan_enable),
       .command_valid(command_valid[lane]),
       .command_kind(command_kind[lane]),
       .command_pair(command_pair[lane]),

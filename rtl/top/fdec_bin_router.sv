@@ -3,6 +3,7 @@ module fdec_bin_router #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic                hold,
   input  logic                traffic_start,
   input  fdec_pkg::bin_kind_t traffic_kind,
@@ -205,9 +206,25 @@ module fdec_bin_router #(
     end
   end
 
+  // Result word. result_data is zero in every cycle without a return, so the register loads only
+  // with a return and in the cycle after one. The history flop has no reset, so that a reset in
+  // the cycle after a return still loads the zero word.
   logic [35:0] result_word;
+  logic        result_valid_last;
+  logic        result_clock;
 
   always_ff @(posedge clk) begin
+    result_valid_last <= result_valid;
+  end
+
+  fdec_clock_gate u_gate_result (
+    .clk(clk),
+    .enable(result_valid || result_valid_last),
+    .test_enable(test_enable),
+    .gated_clk(result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     result_word <= result_data;
   end
 

@@ -1,6 +1,7 @@
 module fdec_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        hold,
   input  logic        push,
   input  logic [2:0]  push_pair,
@@ -37,10 +38,19 @@ module fdec_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_write[3:0]] <= {push_pair, push_half};
-    end
+  // The queue is written once a block, so one gate opened by push stops its clock in the other
+  // cycles. The entry select stays a load multiplexer.
+  logic queue_clock;
+
+  fdec_clock_gate u_gate_queue (
+    .clk(clk),
+    .enable(push),
+    .test_enable(test_enable),
+    .gated_clk(queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    queue[queue_write[3:0]] <= {push_pair, push_half};
   end
 
   // word reads
@@ -96,10 +106,37 @@ module fdec_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_delay[2]) begin
-      buffer_word[buffer_write] <= received_data;
+  // word enables a cycle ahead, from the return delay and the write toggle
+  logic [1:0] buffer_load;
+  logic [1:0] buffer_clock;
+  logic       buffer_write_next;
+
+  assign buffer_write_next = return_delay[2] ? !buffer_write : buffer_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_load <= '0;
+    end else begin
+      buffer_load[0] <= return_delay[1] && !buffer_write_next;
+      buffer_load[1] <= return_delay[1] && buffer_write_next;
     end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_buffer
+    fdec_clock_gate u_gate_buffer (
+      .clk(clk),
+      .enable(buffer_load[index]),
+      .test_enable(test_enable),
+      .gated_clk(buffer_clock[index])
+    );
+
+    logic [63:0] value;
+
+    always_ff @(posedge buffer_clock[index]) begin
+      value <= received_data;
+    end
+
+    assign buffer_word[index] = value;
   end
 
   // residual output

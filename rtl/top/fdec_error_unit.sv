@@ -1,6 +1,7 @@
 module fdec_error_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               start,
   input  logic [2:0]         start_pair,
   input  logic               start_half,
@@ -130,8 +131,21 @@ module fdec_error_unit (
       error_even <= error;
     end else begin
       error <= {saturate(difference_even_q), saturate(difference_even_i)};
-      error_odd <= error;
     end
+  end
+
+  // step stays odd between blocks, which closes this gate while the unit is idle
+  logic odd_clock;
+
+  fdec_clock_gate u_gate_error_odd (
+    .clk(clk),
+    .enable(!step[0]),
+    .test_enable(test_enable),
+    .gated_clk(odd_clock)
+  );
+
+  always_ff @(posedge odd_clock) begin
+    error_odd <= error;
   end
 
   assign write_data = {error_odd, error_even};

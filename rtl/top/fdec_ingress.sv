@@ -11,6 +11,7 @@ module fdec_ingress (
   output logic [2:0]  head_pair,
   output logic [15:0] head_i,
   output logic [15:0] head_q,
+  output logic        head_loaded,
   input  logic        head_pop
 );
 
@@ -52,13 +53,23 @@ module fdec_ingress (
     end
   end
 
+  // A flop beside the head that says it took a new word at the last edge, for a reader that copies
+  // the head in every cycle. It has no reset, so that a reset just after a load still reports it.
+  logic head_load;
+
+  assign head_load = (pop && spare_valid) || (accept && (pop || !head_valid));
+
+  always_ff @(posedge clk) begin
+    head_loaded <= head_load;
+  end
+
   // word storage
   always_ff @(posedge clk) begin
     if (pop && spare_valid) begin
       head_pair <= spare_pair;
       head_i <= spare_i;
       head_q <= spare_q;
-    end else if (accept && (pop || !head_valid)) begin
+    end else if (head_load) begin
       head_pair <= in_pair;
       head_i <= in_i;
       head_q <= in_q;

@@ -1,6 +1,7 @@
 module fdec_lane_bus (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic                command_valid,
   input  fdec_pkg::bin_kind_t command_kind,
   input  logic [2:0]          command_pair,
@@ -71,7 +72,27 @@ module fdec_lane_bus (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lane changes its result pins only together with bin_out_valid, or when a reset clears them,
+  // so the result registers load with bin_out_valid and in the cycles of a reset and the one after.
+  logic reset_load;
+  logic result_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_load <= 1'b1;
+    end else begin
+      reset_load <= 1'b0;
+    end
+  end
+
+  fdec_clock_gate u_gate_result (
+    .clk(clk),
+    .enable(bin_out_valid || reset_load),
+    .test_enable(test_enable),
+    .gated_clk(result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     result_re <= bin_out_re;
     result_im <= bin_out_im;
   end

@@ -1,6 +1,7 @@
 module fdec_mem_ctrl (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic        bist_start_tck,
   input  logic [3:0]  lane_init_done,
   input  logic [3:0]  lane_bist_done,
@@ -93,6 +94,7 @@ module fdec_mem_ctrl (
   ) u_march (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(test_enable),
     .start_fill(fill_pending),
     .start_march(launch),
     .busy(engine_busy),

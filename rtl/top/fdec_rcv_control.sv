@@ -1,6 +1,7 @@
 module fdec_rcv_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        hold,
   input  logic        head_valid,
   input  logic [2:0]  head_pair,
@@ -35,6 +36,9 @@ module fdec_rcv_control (
   output logic [63:0] memory_write_data,
   output logic [63:0] memory_write_mask,
   input  logic [63:0] memory_read_data,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_read,
   output logic [63:0] read_data
 );
 
@@ -122,7 +126,29 @@ module fdec_rcv_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gates also open in reset and in the cycle after it. A simulator applies an asynchronous reset
+  // only on an edge of the clock or the reset, and the reset may be low from time zero.
+  logic reset_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_load <= 1'b1;
+    end else begin
+      reset_load <= 1'b0;
+    end
+  end
+
+  // the write stage and the fill pointers load only on a move, behind one gate
+  logic stage_clock;
+
+  fdec_clock_gate u_gate_stage (
+    .clk(clk),
+    .enable(stage_load || reset_load),
+    .test_enable(test_enable),
+    .gated_clk(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     if (stage_load) begin
       stage_address <= {head_index, fill[head_pair][4:1]};
       stage_sample <= {head_q, head_i};
@@ -202,20 +228,24 @@ module fdec_rcv_control (
       half_full <= '0;
       half_active <= '0;
       pair_room <= '0;
-      for (int pair = 0; pair < 8; pair++) begin
-        fill[pair] <= '0;
-      end
     end else begin
       fill_half <= fill_half_next;
       half_full <= half_full_next;
       half_active <= half_active_next;
-      if (stage_load) begin
-        fill[head_pair] <= fill[head_pair] + 5'd1;
-      end
       // a pair whose half has just filled waits one cycle, until its state has settled
       for (int pair = 0; pair < 8; pair++) begin
         pair_room[pair] <= !half_taken[{3'(pair), fill_half[pair]}] && !(head_last && head_pair == 3'(pair));
       end
+    end
+  end
+
+  always_ff @(posedge stage_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        fill[pair] <= '0;
+      end
+    end else if (stage_load) begin
+      fill[head_pair] <= fill[head_pair] + 5'd1;
     end
   end
 
@@ -284,7 +314,27 @@ module fdec_rcv_control (
     end
   end
 
+  // Write data follows data_next in every cycle in which it can have changed: while the error unit
+  // writes, the cycle after, and the cycle after a move into the write stage. In the other cycles
+  // data_next equals the register. The history flops have no reset, so that a reset that ends an
+  // error write still loads the stage word.
+  logic error_write_last;
+  logic stage_load_last;
+  logic write_data_clock;
+
   always_ff @(posedge clk) begin
+    error_write_last <= error_write;
+    stage_load_last <= stage_load;
+  end
+
+  fdec_clock_gate u_gate_write_data (
+    .clk(clk),
+    .enable(error_write || error_write_last || stage_load_last),
+    .test_enable(test_enable),
+    .gated_clk(write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
     memory_write_data <= data_next;
     write_high <= high_next;
     write_low <= low_next;
@@ -292,8 +342,24 @@ module fdec_rcv_control (
 
   assign memory_write_mask = {{32{write_high}}, {32{write_low}}};
 
-  // read data register beside the macro
+  // Read data register beside the macro. The macro output changes only after a read, functional or
+  // BIST, so the register loads in the cycle after one and holds what an ungated register would. The
+  // strobe has no reset, because a load it adds is harmless and one lost at a reset would not be.
+  logic read_load;
+  logic read_clock;
+
   always_ff @(posedge clk) begin
+    read_load <= bist_enable ? bist_memory_enable && bist_read : memory_enable && !memory_write;
+  end
+
+  fdec_clock_gate u_gate_read (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(test_enable),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_data <= memory_read_data;
   end
 

@@ -1,11 +1,13 @@
 module fdec_ref_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        hold,
   input  logic        head_valid,
   input  logic [2:0]  head_pair,
   input  logic [15:0] head_i,
   input  logic [15:0] head_q,
+  input  logic        head_loaded,
   output logic        head_pop,
   input  logic [7:0]  pair_parity,
   input  logic        block_start,
@@ -17,6 +19,9 @@ module fdec_ref_control (
   output logic [63:0] memory_write_data,
   output logic [63:0] memory_write_mask,
   input  logic [63:0] memory_read_data,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_read,
   output logic [63:0] read_data
 );
 
@@ -65,7 +70,30 @@ module fdec_ref_control (
 
   // The ring of a pair takes the next block only after its t1 read has finished, because the new
   // block overwrites the half that t1 reads as the old half.
+  // A pointer moves only with a waiting head word or in a t1 read, so the gate opens on either and the
+  // pair select stays a load multiplexer.
+  logic fill_clock;
+
+  // The gate also opens in reset and in the cycle after it. A simulator applies an asynchronous reset
+  // only on an edge of the clock or the reset, and the reset may be low from time zero.
+  logic reset_load;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_load <= 1'b1;
+    end else begin
+      reset_load <= 1'b0;
+    end
+  end
+
+  fdec_clock_gate u_gate_fill (
+    .clk(clk),
+    .enable(head_valid || read_active || reset_load),
+    .test_enable(test_enable),
+    .gated_clk(fill_clock)
+  );
+
+  always_ff @(posedge fill_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int pair = 0; pair < 8; pair++) begin
         fill[pair] <= '0;
@@ -105,8 +133,21 @@ module fdec_ref_control (
   logic        write_high;
   logic        write_low;
 
-  always_ff @(posedge clk) begin
+  // the head word changes only at a load, which head_loaded reports a cycle later
+  logic sample_clock;
+
+  fdec_clock_gate u_gate_sample (
+    .clk(clk),
+    .enable(head_loaded),
+    .test_enable(test_enable),
+    .gated_clk(sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     write_sample <= {head_q, head_i};
+  end
+
+  always_ff @(posedge clk) begin
     write_high <= pair_parity[head_pair];
     write_low <= !pair_parity[head_pair];
   end
@@ -114,8 +155,24 @@ module fdec_ref_control (
   assign memory_write_data = {write_sample, write_sample};
   assign memory_write_mask = {{32{write_high}}, {32{write_low}}};
 
-  // read data register beside the macro
+  // Read data register beside the macro. The macro output changes only after a read, functional or
+  // BIST, so the register loads in the cycle after one and holds what an ungated register would. The
+  // strobe has no reset, because a load it adds is harmless and one lost at a reset would not be.
+  logic read_load;
+  logic read_clock;
+
   always_ff @(posedge clk) begin
+    read_load <= bist_enable ? bist_memory_enable && bist_read : memory_enable && !memory_write;
+  end
+
+  fdec_clock_gate u_gate_read (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(test_enable),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_data <= memory_read_data;
   end
 

@@ -1,6 +1,7 @@
 module fdec_reg_bank (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic        access_valid,
   input  logic        access_write,
   input  logic [7:0]  access_address,
@@ -37,8 +38,38 @@ module fdec_reg_bank (
 
   assign write_strobe = access_valid && access_write;
 
-  // writable registers
+  // The gates also open in reset and in the cycle after it. A simulator applies an asynchronous reset
+  // only on an edge of the clock or the reset, and the reset may be low from time zero.
+  logic reset_load;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_load <= 1'b1;
+    end else begin
+      reset_load <= 1'b0;
+    end
+  end
+
+  // every register written or read through the port loads only with access_valid
+  logic access_clock;
+  logic blocks_clock;
+
+  fdec_clock_gate u_gate_access (
+    .clk(clk),
+    .enable(access_valid || reset_load),
+    .test_enable(test_enable),
+    .gated_clk(access_clock)
+  );
+
+  fdec_clock_gate u_gate_blocks (
+    .clk(clk),
+    .enable(block_started || reset_load),
+    .test_enable(test_enable),
+    .gated_clk(blocks_clock)
+  );
+
+  // writable registers
+  always_ff @(posedge access_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       control_enable <= 1'b1;
       mu_shift <= 4'd4;
@@ -55,7 +86,7 @@ module fdec_reg_bank (
   end
 
   // adaptation enable, one bit a pair
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge access_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       adapt <= 8'hff;
     end else if (write_strobe && access_address == ADDRESS_ADAPT) begin
@@ -75,7 +106,7 @@ module fdec_reg_bank (
   end
 
   // block counter
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge blocks_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       blocks <= '0;
     end else if (block_started) begin
@@ -100,7 +131,7 @@ module fdec_reg_bank (
   end
 
   // writes return zero
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge access_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       access_read_data <= '0;
     end else if (access_valid) begin

@@ -73,8 +73,39 @@ module fdec_reorder_buffer #(
     always_ff @(posedge clk) begin
       for (int group = 0; group < GROUPS; group++) begin
         select_group[group] <= |select_word[group * GROUP_WORDS +: GROUP_WORDS];
-        group_data[group] <= group_word[group];
       end
+    end
+
+    // A group word changes only while the read address is in the group, in the cycle it leaves, or
+    // after one of the group's words is written. Each group register loads in the cycle after any of
+    // these and so holds what an ungated register would. The enables have no reset, since a load they
+    // add only repeats the value.
+    logic [GROUPS-1:0] group_load;
+
+    always_ff @(posedge clk) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_load[group] <= read_address_ahead[ADDRESS_WIDTH-1:LOW_WIDTH] == HIGH_WIDTH'(group)
+                             || |select_word[group * GROUP_WORDS +: GROUP_WORDS]
+                             || (write_enable && write_address[ADDRESS_WIDTH-1:LOW_WIDTH] == HIGH_WIDTH'(group));
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic             group_clock;
+      logic [WIDTH-1:0] value;
+
+      fdec_clock_gate u_gate_group (
+        .clk(clk),
+        .enable(group_load[group]),
+        .test_enable(test_enable),
+        .gated_clk(group_clock)
+      );
+
+      always_ff @(posedge group_clock) begin
+        value <= group_word[group];
+      end
+
+      assign group_data[group] = value;
     end
 
     always_comb begin

@@ -3,6 +3,7 @@ module fdec_scheduler #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic                memory_ready,
   input  logic                control_enable,
   input  logic [3:0]          mu_shift,
@@ -134,7 +135,42 @@ module fdec_scheduler #(
   assign commit_block = commit && pick_valid && !pick_clear && memory_ready;
   assign commit_clear = commit && pick_valid && pick_clear && memory_ready;
 
+  // Gate enables of the frame's end, a cycle ahead of their frame_cycle compares. The gates also open
+  // in reset and in the cycle after it, because a simulator applies an asynchronous reset only on an
+  // edge, and the reset may be low from time zero.
+  logic reset_load;
+  logic pick_load;
+  logic commit_load;
+  logic pick_clock;
+  logic commit_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_load <= 1'b1;
+      pick_load <= 1'b0;
+      commit_load <= 1'b0;
+    end else begin
+      reset_load <= 1'b0;
+      pick_load <= frame_cycle == 9'(CANDIDATE_TIME - 1) || frame_cycle == 9'(PICK_TIME - 1);
+      commit_load <= frame_cycle == 9'(COMMIT_TIME - 1);
+    end
+  end
+
+  fdec_clock_gate u_gate_pick (
+    .clk(clk),
+    .enable(pick_load || reset_load),
+    .test_enable(test_enable),
+    .gated_clk(pick_clock)
+  );
+
+  fdec_clock_gate u_gate_commit (
+    .clk(clk),
+    .enable(commit_load || reset_load),
+    .test_enable(test_enable),
+    .gated_clk(commit_clock)
+  );
+
+  always_ff @(posedge pick_clock or negedge rst_n) begin
     if (!rst_n) begin
       candidate <= '0;
       candidate_clear <= '0;
@@ -154,7 +190,7 @@ module fdec_scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge commit_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 3; index++) begin
         context_valid[index] <= 1'b0;
@@ -183,23 +219,29 @@ module fdec_scheduler #(
 
   assign correct_done = frame_cycle == 9'(CORRECT_DONE_TIME) && context_block[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge commit_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_pair <= 3'd7;
-      correction_pending <= '0;
-      clear_pending <= '0;
-      block_started <= 1'b0;
       for (int pair = 0; pair < 8; pair++) begin
         segment[pair] <= '0;
       end
     end else begin
-      block_started <= commit_block;
       if (commit_block || commit_clear) begin
         last_pair <= pick_pair;
       end
       if (commit_block) begin
         segment[pick_pair] <= segment[pick_pair] + 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_pending <= '0;
+      clear_pending <= '0;
+      block_started <= 1'b0;
+    end else begin
+      block_started <= commit_block;
       for (int pair = 0; pair < 8; pair++) begin
         if (commit_block && pick_pair == 3'(pair)) begin
           correction_pending[pair] <= 1'b1;
