@@ -70,30 +70,7 @@ module fdec_ref_control (
 
   // The ring of a pair takes the next block only after its t1 read has finished, because the new
   // block overwrites the half that t1 reads as the old half.
-  // A pointer moves only with a waiting head word or in a t1 read, so the gate opens on either and the
-  // pair select stays a load multiplexer.
-  logic fill_clock;
-
-  // The gate also opens in reset and in the cycle after it. A simulator applies an asynchronous reset
-  // only on an edge of the clock or the reset, and the reset may be low from time zero.
-  logic reset_load;
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_load <= 1'b1;
-    end else begin
-      reset_load <= 1'b0;
-    end
-  end
-
-  fdec_clock_gate u_gate_fill (
-    .clk(clk),
-    .enable(head_valid || read_active || reset_load),
-    .test_enable(test_enable),
-    .gated_clk(fill_clock)
-  );
-
-  always_ff @(posedge fill_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int pair = 0; pair < 8; pair++) begin
         fill[pair] <= '0;
