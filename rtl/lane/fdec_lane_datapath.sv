@@ -71,7 +71,6 @@ module fdec_lane_datapath
   // registers' reset and so equal the flags they replace in every cycle, resets included.
   logic slot_first_load;
   logic slot_second_load;
-  logic multiply_load;
   logic weight_hold_load;
   logic weight_load;
   logic error_load;
@@ -89,7 +88,6 @@ module fdec_lane_datapath
     if (!rst_n) begin
       slot_first_load <= 1'b0;
       slot_second_load <= 1'b0;
-      multiply_load <= 1'b0;
       weight_hold_load <= 1'b0;
       weight_load <= 1'b0;
       error_load <= 1'b0;
@@ -104,7 +102,6 @@ module fdec_lane_datapath
     end else begin
       slot_first_load <= multiply_at[3];
       slot_second_load <= multiply_at[4];
-      multiply_load <= |multiply_at[6:3];
       weight_hold_load <= weight_at[4];
       weight_load <= |weight_at[6:3];
       error_load <= update_at[3] || correct_at[3];
@@ -174,23 +171,17 @@ module fdec_lane_datapath
   logic signed [15:0] x_re;
   logic signed [16:0] x_sum;
   logic signed [16:0] x_difference;
-  logic               x_clock;
 
-  fdec_clock_gate u_gate_x (
-    .clk(clk),
-    .enable(multiply_load),
-    .test_enable(scan_en),
-    .gated_clk(x_clock)
-  );
-
-  always_ff @(posedge x_clock) begin
-    x_re <= x_re_next;
-    if (conjugate_next) begin
-      x_sum <= 17'(x_re_next) - 17'(x_im_next);
-      x_difference <= 17'(x_re_next) + 17'(x_im_next);
-    end else begin
-      x_sum <= 17'(x_re_next) + 17'(x_im_next);
-      x_difference <= 17'(x_im_next) - 17'(x_re_next);
+  always_ff @(posedge clk) begin
+    if (multiply_at[4] || multiply_at[5] || multiply_at[6] || multiply_at[7]) begin
+      x_re <= x_re_next;
+      if (conjugate_next) begin
+        x_sum <= 17'(x_re_next) - 17'(x_im_next);
+        x_difference <= 17'(x_re_next) + 17'(x_im_next);
+      end else begin
+        x_sum <= 17'(x_re_next) + 17'(x_im_next);
+        x_difference <= 17'(x_im_next) - 17'(x_re_next);
+      end
     end
   end
 
