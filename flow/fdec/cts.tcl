@@ -1,4 +1,7 @@
 source flow/fdec/setup.tcl
+
+# the typical corner too, where the clock slew limit binds
+set timing_corners {slow fast typ}
 load_stage placed
 source flow/lib/clock_tree.tcl
 
@@ -22,32 +25,47 @@ foreach iterm [clock_sinks $root] {
     lappend registers [clock_item $iterm]
   }
 }
-puts "clock sinks: [llength $registers] registers, [llength $gates] word gates, [llength $lanes] lanes,\
+puts "clock sinks: [llength $registers] registers, [llength $gates] clock gates, [llength $lanes] lanes,\
   [dict size $sample_buffers] sample buffers"
 
-# Gated reorder-buffer words
-# A word's registers spread over up to 360 um beside their readers, and the gate is a single-strength
-# cell, so it drives one buffer beside it, which drives the word's leaves. Gate and driver then stand
-# where a third- and a second-level buffer stand on a free branch, and both kinds of register sit
-# five stages below the hub.
-set gate_inputs {}
+# Gated groups
+# The gate is a single-strength cell, so it drives one buffer beside it, which drives the group's
+# leaves. A group of up to eight leaves (the reorder-buffer words among them) then has its gate where
+# a third-level buffer stands on a free branch, and a larger one, with a level of its own under the
+# driver, has its gate where a fourth-level buffer stands, so that every register sits five stages
+# below the hub.
+set small_gate_inputs {}
+set large_gate_inputs {}
+set large_gates {}
 set index 0
 foreach gate_pin $gates {
   set gated [[[$gate_pin getInst] findITerm GCLK] getNet]
-  set words [lmap iterm [clock_sinks $gated] {clock_item $iterm}]
-  set leaves [clock_level $words clkbuf_word${index}_leaf]
-  set driver [clock_drive $leaves clkbuf_word$index]
+  lassign [[[$gate_pin getInst] findITerm GCLK] getAvgXY] found gate_x gate_y
+  set members [lmap iterm [clock_sinks $gated] {clock_item $iterm}]
+  set leaves [clock_level $members clkbuf_word${index}_leaf]
+  if {[llength $leaves] <= $clock_fanout} {
+    set driver [clock_drive $leaves clkbuf_word$index [list $gate_x $gate_y]]
+    lappend small_gate_inputs [clock_item $gate_pin]
+  } else {
+    set branches [clock_level $leaves clkbuf_word${index}_l2]
+    if {[llength $branches] > $clock_fanout} {
+      error "gate [[$gate_pin getInst] getName] has [llength $members] registers, more than two levels take"
+    }
+    set driver [clock_drive $branches clkbuf_word${index}_driver [list $gate_x $gate_y]]
+    lappend large_gate_inputs [clock_item $gate_pin]
+    lappend large_gates [[$gate_pin getInst] getName]
+  }
   [lindex $driver 3] connect $gated
-  lappend gate_inputs [clock_item $gate_pin]
   incr index
 }
+puts "gated groups: [llength $small_gate_inputs] under third-level places, [llength $large_gate_inputs] under fourth-level places"
 
-# free registers: leaves, two levels above them, then the gates join for two more
+# free registers: leaves, two levels above them, then the gates join at their levels
 set level [clock_level $registers clkbuf_leaf]
 set level [clock_level $level clkbuf_l2]
 set level [clock_level $level clkbuf_l3]
-set level [clock_level [concat $level $gate_inputs] clkbuf_l4]
-set level [clock_level $level clkbuf_l5]
+set level [clock_level [concat $level $small_gate_inputs] clkbuf_l4]
+set level [clock_level [concat $level $large_gate_inputs] clkbuf_l5]
 
 # Lanes, a branch for each pair facing the spine, taken from the trunk. A lane has five stages from
 # its pin to its registers, so that with the branch they sit six stages below the trunk, as the top's
@@ -85,11 +103,14 @@ set trunk [clock_drive [concat [list $hub] $lane_branches] clkbuf_trunk [list $c
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+clock_slew_repair {^clkbuf_}
 clock_balance {^clkbuf_l5_[0-9]+$}
-clock_balance {^clkbuf_l4_[0-9]+$}
-clock_balance {^clkbuf_l3_[0-9]+$|\.u_gate\.}
-clock_balance {^clkbuf_(l2_|word)[0-9]+$} sg13g2_buf_8
+clock_balance {^clkbuf_l4_[0-9]+$} sg13g2_buf_16 0.03 $large_gates
+clock_balance {^clkbuf_(l3_[0-9]+|word[0-9]+_driver)$|\.u_gate[^.]*\.u_cell$}
+clock_balance {^clkbuf_(l2_|word)[0-9]+$|^clkbuf_word[0-9]+_l2_[0-9]+$} sg13g2_buf_8
 clock_balance {^clkbuf_(leaf_|word[0-9]+_leaf_)[0-9]+$} sg13g2_buf_4
+clock_align_gated
+clock_slew_repair {^clkbuf_} 2
 clock_cells_summary
 detailed_placement
 estimate_parasitics -placement
@@ -154,22 +175,13 @@ puts [format "register port clock taken from %s, target %.3f ns, core %.3f ns, m
   [[$best getInst] getName] $target $core $behind]
 
 
-# arrival at each group of clock pins at the slow corner
-set gated_pins {}
-foreach gate_pin $gates {
-  foreach iterm [clock_sinks [[[$gate_pin getInst] findITerm GCLK] getNet]] {
-    foreach leaf_pin [clock_sinks [[[$iterm getInst] findITerm X] getNet]] {
-      foreach word_pin [clock_sinks [[[$leaf_pin getInst] findITerm X] getNet]] {
-        lappend gated_pins [get_pins [[$word_pin getInst] getName]/[[$word_pin getMTerm] getName]]
-      }
-    }
-  }
-}
+# arrival at each group of clock pins at the slow corner, and of each gated group against the free
+# registers at the slow and fast corners
 clock_report [list \
   "all registers" [all_registers -clock clk -clock_pins -edge_triggered] \
-  "gated words" $gated_pins \
   "lane pins" [get_pins u_lane*/clk] \
   "sample buffers" [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "name =~ A*CLK"]]
+clock_gated_table $build/cts_gated.rpt
 
 detailed_placement
 check_placement -verbose

@@ -36,6 +36,16 @@ puts "rebuffer chains taken out: [remove_rebuffer_chains] cells"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# arrival of each gated group against the free registers, before sizing recovery
+clock_gated_table $build/repair_gated.rpt
+
+# Sizing recovery down to 0.42 ns of setup slack with placement parasitics, which is 0.10 ns on the
+# extracted layout, since extraction read the routed lane 0.32 ns slower. Hold is repaired again with
+# the stage's margin, because a smaller cell can speed a path up.
+sizing_recovery 0.42
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 

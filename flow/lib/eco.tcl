@@ -159,6 +159,9 @@ if {$::env(STAGE) eq "eco_parasitics"} {
   } elseif {$setup_wns < 0.0} {
     puts [format "setup WNS %.3f ns at the slow corner, left to the stages before routing" $setup_wns]
   }
+
+  # arrival of each gated group against the free registers on the extracted layout
+  clock_gated_table $build/eco_gated.rpt
   set_case_analysis 0 $scan_enable
 
   # legalization

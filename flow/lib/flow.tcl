@@ -14,20 +14,26 @@ proc read_layouts {macros {extra_lefs {}}} {
   }
 }
 
-# slow and fast corners; a hardened block adds its own view of each
+# Slow and fast corners, and the typical one where a stage sets timing_corners to take it too; a
+# hardened block adds its own view of each.
 proc read_timing {macros {extra_libs {}} {macro_libs ""}} {
   if {$macro_libs eq ""} {
     set macro_libs $::sram_dir/lib
   }
-  define_corners slow fast
-  read_liberty -corner slow $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  foreach macro $macros {
-    read_liberty -corner slow $macro_libs/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $macro_libs/${macro}_fast_1p32V_m55C.lib
+  set corners [expr {[info exists ::timing_corners] ? $::timing_corners : {slow fast}}]
+  set cell_libs {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+  set macro_views {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_[dict get $cell_libs $corner].lib
+    foreach macro $macros {
+      read_liberty -corner $corner $macro_libs/${macro}_[dict get $macro_views $corner].lib
+    }
   }
   foreach {corner lib} $extra_libs {
-    read_liberty -corner $corner $lib
+    if {$corner in $corners} {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -479,4 +485,169 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$chained
   }
   return [llength $chained]
+}
+
+# Late clock arrival at a pin at one corner, in ns, from the timer's report, since the pin properties
+# give the worst over the loaded corners.
+proc clock_pin_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "clock_pin_arrival: no rising arrival at $pin for $corner"
+  }
+  return $late
+}
+
+# register clock pins behind a gate, through the buffers under it
+proc clock_gated_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[string match sg13g2_*df* $master]} {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_arrival_range {pins corner} {
+  set arrivals [lmap pin $pins {clock_pin_arrival $pin $corner}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Arrival of each gated group against the level's free registers on clk, at the slow and fast
+# corners, to the log and to a file. A group outside the free range is marked.
+proc clock_gated_table {file} {
+  set gated {}
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set pins [clock_gated_registers $inst]
+      if {[llength $pins]} {
+        set pins [lmap pin $pins {get_pins $pin}]
+        lappend rows [$inst getName] $pins
+        foreach pin $pins {
+          dict set gated [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {![dict exists $gated [get_full_name $pin]] && [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend free $pin
+    }
+  }
+  set report [open $file w]
+  set ranges {}
+  set line [format "%-48s %6d" "free registers" [llength $free]]
+  foreach corner {slow fast} {
+    dict set ranges $corner [clock_arrival_range $free $corner]
+    append line [format "  %s %.3f %.3f" $corner {*}[dict get $ranges $corner]]
+  }
+  puts $report $line
+  puts $line
+  set outside 0
+  foreach {gate pins} $rows {
+    set line [format "%-48s %6d" [string map {\\ ""} $gate] [llength $pins]]
+    set within 1
+    foreach corner {slow fast} {
+      lassign [clock_arrival_range $pins $corner] earliest latest
+      lassign [dict get $ranges $corner] free_earliest free_latest
+      if {$earliest < $free_earliest || $latest > $free_latest} {
+        set within 0
+      }
+      append line [format "  %s %.3f %.3f" $corner $earliest $latest]
+    }
+    if {!$within} {
+      append line "  outside"
+      incr outside
+    }
+    puts $report $line
+  }
+  close $report
+  puts "gated groups: [expr {[llength $rows] / 2}], [dict size $gated] registers, $outside outside the free range, listed in $file"
+}
+
+# Sizing recovery once timing is met: cells on paths with slack are downsized for power until the
+# slow corner's setup slack reaches the margin, which the stage sets. Where recovery leaves less, the
+# last paths are sized up again to the margin. Repair buffers then left without need go.
+proc sizing_recovery {margin} {
+  set scene [sta::find_scene slow]
+  set before [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  if {$before < $margin} {
+    puts [format "sizing recovery skipped: setup WNS %.3f ns at the slow corner, under the %.2f ns margin" $before $margin]
+    return
+  }
+  repair_timing -recover_power 100 -setup_margin $margin -verbose
+  set after [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  if {$after < $margin} {
+    repair_timing -setup -setup_margin $margin -sequence "sizeup,swap" -verbose
+  }
+  remove_unneeded_buffers
+  puts [format "sizing recovery: setup WNS %.3f ns before, %.3f ns after recovery, %.3f ns at the end" $before $after \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+}
+
+# cells of the clock tree, by the names the tree stage gives them
+proc clock_tree_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Buffers that sizing recovery leaves without need: those from placement and setup repair whose pins
+# keep 0.5 ns of setup slack and 0.2 ns of hold slack, and whose driver stays within the fanout limit
+# of eight with the buffer's loads. They are removed by name, and only when there are any, because
+# remove_buffers with no name strips every buffer, the clock tree's too. The tree's cell count must
+# not change.
+proc remove_unneeded_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(place|rebuffer|split)[0-9]+$} $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$input getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [llength [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    set siblings [llength [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {[llength [[$output getNet] getBTerms]] || $loads + $siblings - 1 > 8} {
+      continue
+    }
+    set pin [get_pins $name/X]
+    if {[get_property $pin slack_max] >= 0.5 && [get_property $pin slack_min] >= 0.2} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] == 0} {
+    puts "buffer removal: no buffer without need, step skipped"
+    return 0
+  }
+  set tree_before [clock_tree_cells]
+  remove_buffers {*}$names
+  set tree_after [clock_tree_cells]
+  if {$tree_after != $tree_before} {
+    error "buffer removal: clock tree cells went from $tree_before to $tree_after"
+  }
+  puts "buffer removal: [llength $names] buffers removed, clock tree cells $tree_after before and after"
+  return [llength $names]
 }
