@@ -42,3 +42,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-eco-1,fdec,eco,d4a2f77,0.501,0.000,0.061,0,0,962788,"release 1.1 ECO on the routed release 1.0 top: 510 cone cells and 14 registers copied, 95 cells swept; sign-off fails clocks (0.58 ns slew at the slow corner on a leaf whose seven registers spread over 330 um) and frozen (no exceptions yet)"
 2026-12-26-eco-2,fdec,eco,6b45b18,0.486,0.000,0.061,0,0,962806,"clock leaves grouped by distance, four leaves; signoff run --record gives SIGNOFF PASS (31 checks) after the frozen globs for the tail input bits; 592 cells added, 95 removed, none moved or resized, 1,272 nets rerouted"
 2026-12-26-release-1.1,both,signoff,d004dbc,0.486,0.000,0.061,0,0,962806,"make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS for the lane (30 checks) and the ECO top (32 checks) with the release bars, frozen and goals met, hand-off 1.1 and make checks-eco pass; 55 minutes"
+2026-12-26-release-1.1-rebuild,both,signoff,d004dbc,0.486,0.000,0.061,0,0,962806,"make release-1.1 from a6c28cf: d004dbc checked out beside the lock written from its own limits files, its make signoff with --release gave SIGNOFF PASS for the lane (30) and the ECO top (32), every figure equal to its record; 59 minutes"
