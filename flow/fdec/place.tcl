@@ -61,7 +61,7 @@ if {$::env(STAGE) eq "gpl"} {
   set scan_enable_register [get_cells -filter "ref_name =~ sg13g2_*df*" \
     [get_fanin -to [get_pins u_lane0/scan_en] -flat -only_cells -trace_arcs all]]
   set_dft_config -max_chains 8 -clock_mixing clock_mix \
-    -scan_enable_name_pattern "[get_full_name $scan_enable_register]/Q" \
+    -scan_enable_name_pattern "[[sta::sta_to_db_inst $scan_enable_register] getName]/Q" \
     -scan_in_name_pattern "chain_in_{}/X" -scan_out_name_pattern "chain_out_{}/A"
   execute_dft_plan
   check_supplies global

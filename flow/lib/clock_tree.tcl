@@ -10,12 +10,13 @@ set clock_fanout 8
 set clock_buffers {sg13g2_buf_2 0.066 sg13g2_buf_4 0.132 sg13g2_buf_8 0.264 sg13g2_buf_16 0.528}
 
 # Wire capacitance in pF per um, and the share of a star's length that a Steiner tree of up to eight
-# pins takes. The platform's signal values are used for the tree's nets too: the later stages, which
-# estimate them before the clocks are defined, take those, and so did the extraction of the routed
-# lane within 10%, where the platform's clock values gave the tree half its delay.
-set clock_wire_cap 0.000173
+# pins takes. The tree's nets are estimated with Metal4's values. With the platform's signal values the
+# gated lane's leaves read 0.27 ns later than extracted, and the error ranged over 0.37 ns, since the
+# long nets from the pin buffer to the roots, routed high, carried most of it; with Metal4's the mean
+# error was 0.01 ns and its deviation 0.035 ns.
+set clock_wire_cap 0.000166
 set clock_steiner_share 0.6
-set_wire_rc -clock -resistance 2.07259E-03 -capacitance 1.73072E-04
+set_wire_rc -clock -layer Metal4
 
 proc clock_pin_cap {iterm} {
   set inst [$iterm getInst]
@@ -186,9 +187,6 @@ proc clock_slew_over {pin} {
 # again, until none moves. A swapped master drops the estimate of the nets at its pins, so each pass
 # estimates them again. Cells that are not buffers, such as clock gates, count for the median alone;
 # they are matched by the pattern or named in the list of extra cells.
-proc clock_resize {name master} {
-  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
-}
 
 proc clock_balance {pattern {largest sg13g2_buf_16} {tolerance 0.03} {extra {}}} {
   set sizes [lmap {name limit} $::clock_buffers {set name}]

@@ -599,6 +599,10 @@ proc sizing_recovery {margin} {
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
 }
 
+proc clock_resize {name master} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
 # cells of the clock tree, by the names the tree stage gives them
 proc clock_tree_cells {} {
   set count 0
