@@ -9,14 +9,12 @@ set clock_fanout 8
 # slow-corner load in pF that each buffer drives at 0.22 ns output slew from a 0.1 ns input
 set clock_buffers {sg13g2_buf_2 0.066 sg13g2_buf_4 0.132 sg13g2_buf_8 0.264 sg13g2_buf_16 0.528}
 
-# Wire capacitance in pF per um, and the share of a star's length that a Steiner tree of up to eight
-# pins takes. The tree's nets are estimated with Metal4's values. With the platform's signal values the
+# Wire capacitance in pF per um, Metal4's, with which the stages estimate clock nets, and the share of
+# a star's length that a Steiner tree of up to eight pins takes. With the platform's signal values the
 # gated lane's leaves read 0.27 ns later than extracted, and the error ranged over 0.37 ns, since the
-# long nets from the pin buffer to the roots, routed high, carried most of it; with Metal4's the mean
-# error was 0.01 ns and its deviation 0.035 ns.
+# long nets from the pin buffer to the roots, routed high, carried most of it.
 set clock_wire_cap 0.000166
 set clock_steiner_share 0.6
-set_wire_rc -clock -layer Metal4
 
 proc clock_pin_cap {iterm} {
   set inst [$iterm getInst]
