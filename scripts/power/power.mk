@@ -18,7 +18,7 @@ POWER_CONFIG_fdec_lane ?= signoff/fdec_lane.toml
 POWER_CASES := tests/cases/power
 POWER_DEMO := $(POWER_OUT)/demo
 
-.PHONY: power-breakdown power-loads power-demo
+.PHONY: power-breakdown power-loads power-gates power-demo
 
 power-breakdown:
 	$(POWER_PYTHON) scripts/power/breakdown.py --signoff $(POWER_SIGNOFF_fdec_lane) --netlist $(POWER_NETLIST_fdec_lane) \
@@ -30,6 +30,21 @@ power-breakdown:
 power-loads:
 	$(POWER_PYTHON) scripts/power/loads.py --out $(POWER_OUT)/loads --loads $(POWER_LOADS) -j $(POWER_CORES) \
 	  $(POWER_CONFIG_fdec_lane) $(POWER_CONFIG_fdec)
+
+# Clock gates of each level with their enable's share of the workload cycles and their registers'
+# arrival before sizing recovery, from the repair stage's table
+POWER_ARRIVALS_fdec ?= $(POWER_BUILD)/fdec/repair_gated.rpt
+POWER_ARRIVALS_fdec_lane ?= $(POWER_BUILD)/fdec_lane/repair_gated.rpt
+
+power-gates:
+	mkdir -p $(POWER_OUT)
+	for level in fdec_lane fdec; do \
+	  arrivals=$(POWER_ARRIVALS_fdec_lane) signoff=$(POWER_SIGNOFF_fdec_lane); \
+	  [ $$level = fdec ] && arrivals=$(POWER_ARRIVALS_fdec) signoff=$(POWER_SIGNOFF_fdec); \
+	  $(POWER_PYTHON) scripts/power/gates.py --arrivals $$arrivals --activity $$signoff/activity/activity.tcl \
+	    --level $$level > $(POWER_OUT)/gates_$$level.txt || exit 1; \
+	  tail -n 1 $(POWER_OUT)/gates_$$level.txt; \
+	done
 
 # each script must fail on a bad input, for the reason it prints
 power-demo:
@@ -46,4 +61,8 @@ power-demo:
 	  $(POWER_CONFIG_fdec_lane) 2> $(POWER_DEMO)/no_power_mw.log
 	cat $(POWER_DEMO)/no_power_mw.log
 	grep -q "the report of fdec_lane-workload has no power_mw" $(POWER_DEMO)/no_power_mw.log
-	@echo "breakdown.py and loads.py failed on each bad input, as they should"
+	! $(POWER_PYTHON) scripts/power/gates.py --arrivals $(POWER_CASES)/gates_bad_row/arrivals.rpt \
+	  --activity $(POWER_CASES)/gates_bad_row/arrivals.rpt --level fdec_lane 2> $(POWER_DEMO)/gates_bad_row.log
+	cat $(POWER_DEMO)/gates_bad_row.log
+	grep -q "line 2 is not an arrival row" $(POWER_DEMO)/gates_bad_row.log
+	@echo "breakdown.py, loads.py and gates.py failed on each bad input, as they should"
