@@ -81,7 +81,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash
 	$(call openroad_stage,$*,cts,cts)
 
 $(BUILD)/%/repair.hash: $(BUILD)/%/cts.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/cts.hash flow/$*/repair.tcl
+	@flow/stamp.sh $@ $(BUILD)/$*/cts.hash flow/$*/repair.tcl flow/lib/recovery.tcl
 
 $(BUILD)/%/repair.odb: $(BUILD)/%/repair.hash
 	$(call openroad_stage,$*,repair,repair)

@@ -43,6 +43,7 @@ clock_gated_table $build/repair_gated.rpt
 # Sizing recovery down to 0.42 ns of setup slack with placement parasitics, which is 0.10 ns on the
 # extracted layout, since extraction read the routed lane 0.32 ns slower. Hold is repaired again with
 # the stage's margin, because a smaller cell can speed a path up.
+source flow/lib/recovery.tcl
 sizing_recovery 0.42
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.05 -verbose
