@@ -20,8 +20,8 @@ set_dont_touch $test_data_register
 scan_replace
 unset_dont_touch $test_data_register
 
-# outline: the lanes 2 x 2 around a spine that holds the top's own cells at 55%, after repair
-# has grown them by about 8%, and its two macros
+# outline: the lanes 2 x 2 around a spine, whose height of release 1.1 held the top's own cells at 55%
+# once repair had grown them by about 8%, and its two macros; later releases keep it
 set lane_master [[ord::get_db] findMaster fdec_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
@@ -30,22 +30,8 @@ set channel 30.24
 set margin_x 30.24
 set margin_y 45.36
 set halo 20.0
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master getName] eq "fdec_lane"} {
-    continue
-  } elseif {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
 set core_width [expr {2 * $lane_width + $channel}]
-set spine [expr {(1.08 * $cell_area + $macro_area) / (0.55 * $core_width) + 2 * $halo}]
-set spine [expr {ceil($spine / 3.78) * 3.78}]
+set spine 824.04
 set core_height [expr {2 * $lane_height + $spine}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

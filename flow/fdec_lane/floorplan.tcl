@@ -16,23 +16,11 @@ remove_buffers
 # scan flops, before the grid
 scan_replace
 
-# outline from the content at 52% once repair has grown the cells by about 8%, 1.4 wide to 1 high,
-# never narrower than the coefficient row: two 596.48 um macros with a 40 um channel between them
-set macro_area 0.0
-set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {(1.08 * $cell_area + $macro_area) / 0.52}]
-set core_width [expr {max(sqrt($core_area * 1.4), 2 * 596.48 + 40.0)}]
-set core_width [expr {ceil($core_width / 0.48) * 0.48}]
-set core_height [expr {ceil($core_area / $core_width / 3.78) * 3.78}]
+# Outline of release 1.1, which was the content at 52% once repair had grown the cells by about 8%, 1.4
+# wide to 1 high, never narrower than the coefficient row (two 596.48 um macros with a 40 um channel
+# between them). Later releases keep it, so that the top, its pins and its supply taps stay as they are.
+set core_width 1262.40
+set core_height 903.42
 set margin_x 4.80
 set margin_y 3.78
 initialize_floorplan -site CoreSite \
