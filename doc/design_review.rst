@@ -184,3 +184,62 @@ the size of the change.
        commit edges, the write edge and the order of a write and a commit in the same cycle.
      - ``+test=adapt``, whose writes are performed at edges C-3, C-1, C, C+1 and C+3 of a commit C and whose
        residuals are checked against the bit-exact model
+
+Release 1.2
+-----------
+
+Findings P1 to P5 come from the review of the power recovery of release 1.2 (clock gating and sizing
+recovery) against the release 1.1 design, constraints, clock tree stage and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The test data register's eight-flop shift stage meets the group rule, so it would get a gate whose
+       test enable is the scan enable that the register itself drives. Leaving scan shift by Capture-DR,
+       eight Shift-DR, Exit1-DR and Update-DR then loads the stage on the Exit1-DR edge, 0x02 becomes
+       0x01, and the block enters scan shift without test mode.
+     - high
+     - Only registers on ``clk`` are gated. The test data register, on ``tck``, never is.
+     - ``make checks-scan`` leaves scan shift by that sequence on the final top netlist and reads the
+       register back; ``make checks-demo-tdr`` shows the case failing on a gated test data register
+   * - P2
+     - The targets that rebuild releases 1.0 and 1.1 run ``signoff run``, whose lock check looks for the
+       lock beside the checkout. In the build folder there is none, and the current lock holds a bench
+       that neither release commit has, so the lock check would fail at every level.
+     - medium
+     - ``scripts/release/rebuild.sh`` writes the lock as it stood at the release, from the commit's own
+       limits files, beside the checkout.
+     - ``make release-1.1`` from a clean checkout, compared with the release 1.1 record
+   * - P3
+     - The gate comes in one size. Gating the lane multiplier's operand registers would add up to 0.33 ns
+       to the launch of the lane's worst path (+0.149 ns), and gated port registers would lie up to 0.57
+       ns from the free registers, over the 300 ps port skew.
+     - medium
+     - Each gated group's arrival is measured against its level's range for free registers at the slow
+       and fast corners before sizing recovery. Port registers and the launch and capture registers of
+       each level's worst paths stay ungated.
+     - The release record's table of gates with their measured arrival; the sign-off's ``clocks`` and
+       ``slack`` checks
+   * - P4
+     - The tree stage downsized a buffer to balance a level until its slow-corner slew reached 0.3 ns,
+       while the sign-off's limit binds at 150 ps at the typical corner. With most registers behind gates
+       the free branches are the ones left to slow, and the slew check fails.
+     - medium
+     - The tree stage loads the typical corner and holds every cell that drives register, memory or block
+       clock pins to 140 ps there, the sign-off's limit less 10 ps, and to the kit's limit less 10 ps at
+       the slow and fast corners.
+     - The sign-off's ``clocks`` check and ``make checks-clock-slew`` at every corner and mode
+   * - P5
+     - Sizing recovery may leave no repair buffer free, and ``remove_buffers`` with an empty or unmatched
+       argument strips every buffer, the clock tree's too.
+     - low
+     - Buffers are removed by name, the step is skipped on an empty list, and the tree's cell count is
+       compared before and after.
+     - The repair stage stops with an error when the tree's cell count changes

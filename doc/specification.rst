@@ -753,6 +753,97 @@ register-port domain on ``clk``, and the reset synchronizers are bypassed so tha
 from its pin. The mux is not glitch-free, so ``rst_n`` and ``reg_rst_n`` are held asserted whenever test
 mode changes.
 
+Clock gating
+============
+
+Registers on ``clk`` that load in only some cycles are clocked through ``fdec_clock_gate``, a wrapper of the
+latch-based ``sg13g2_slgcp_1``, one gate for each group of at least eight flops that share a load enable.
+The gate's test enable is the scan enable (the lane's ``scan_en`` pin, and in the top the test data
+register's output), so scan shift clocks every flop. A gate carries at most 64 flops in a lane and 512 in
+the top, so that one driver and one or two levels of leaves fit under it in the tree.
+
+A gated register loads in exactly the cycles in which it loaded through its hold multiplexer before the
+gate was added. The gate's enable is the old load select, computed one cycle ahead and held in a flop, so
+that the ``GATE`` pin is driven by a flop or one gate and settles early, since the gate is clocked ahead of
+its registers by its own branch of the tree. A register that loaded in every cycle is gated where its
+source can change only in known cycles: a memory's read-data register loads in the cycle after the read
+strobe, and a delay line loads in the cycles after its input loads. Gates of registers with an
+asynchronous reset also open while the reset is asserted and in the cycle after it, so that the registers
+take their reset value in simulation, where a reset that is low from time zero brings no edge.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 16 44 12 28
+
+   * - Level
+     - Registers
+     - Flops
+     - Enable
+   * - lane
+     - ``value``, ``bin_early``, ``pair_early``, ``segment_early``; ``*_middle``; ``*_late``
+     - 45, 9, 9
+     - bin accepted at stages 1, 5, 9
+   * - lane
+     - ``hist_read_data``, ``coef0_read_data``, ``coef1_read_data``, ``grad_read_data``
+     - 64, 48, 48, 48
+     - macro read, functional or BIST, one cycle before
+   * - lane
+     - ``hist_write_data``, ``coef0_write_data``, ``coef1_write_data``, ``grad_write_data``
+     - 34, 48, 48, 48
+     - the write window's stage
+   * - lane
+     - ``weight``, ``weight_delay`` (three words), ``weight_hold``
+     - 48, 3 x 48, 48
+     - ``weight_at`` stages, delayed along the line
+   * - lane
+     - ``slot_hold_first``, ``slot_hold_second``, ``error``, ``correction``, ``read``, ``step``,
+       ``accumulator_re``, ``accumulator_im``, ``grad_capture``
+     - 32, 32, 36, 36, 36, 60, 43, 43, 48
+     - the window stage that loads each
+   * - lane
+     - BIST sequencer
+     - 26
+     - BIST running or starting
+   * - top
+     - reorder-buffer and tail-buffer words
+     - 3,760 in 108 words
+     - word write (unchanged from release 1.0)
+   * - top
+     - spectrum buffer group registers
+     - 8 x 36
+     - read or write of the group
+   * - top
+     - lane bus results, bin router result
+     - 4 x 36, 36
+     - result valid
+   * - top
+     - egress buffer words and queue
+     - 2 x 64, 64
+     - word write, push
+   * - top
+     - received and reference read data, received write data and stage, reference sample
+     - 64, 64, 66, 81, 32
+     - macro read one cycle before, error write, stage load, head load
+   * - top
+     - register bank access and ``BLOCKS``, scheduler commit and pick contexts, error unit odd error
+     - 77, 32, 43, 21, 32
+     - access, block start, frame cycles 315 to 317, step
+   * - top
+     - BIST sequencer
+     - 26
+     - BIST running or starting
+
+A lane gates 1,081 of its 1,811 flops behind 26 gates, and the top 4,958 of its 9,527 behind 135.
+
+Some registers stay on free branches. Only registers on ``clk`` are gated, and never the test data register,
+which drives the scan enable and must hold on the TAP's Exit1-DR edge while the scan enable is high.
+Registers at the ports stay free, since the port budgets count from the free registers' mean arrival. So do
+the launch and capture registers of each level's worst paths: the lane multiplier's operands (``shared_*``
+and the x operands with the multiplier's ``b_*``) and its pipeline stages, and the top's third twiddle
+multiplier and ``lead_index``. A gate comes in one size, and behind it the x operands launched 0.26 ns after
+the registers that capture their products. The transform core's delay lines shift in every cycle of a
+transform, and the core has a transform in flight nearly all the time, so they are not gated.
+
 Resets
 ======
 
@@ -963,6 +1054,47 @@ The ports are placed by group.
    * - scan
      - south, through the south channel
 
+Power
+=====
+
+Power is measured by the sign-off's power check: the bench's workload run is simulated on the final
+netlist, and the power of every instance follows from that activity with extracted parasitics at the
+typical corner (1.2 V, 25 C). The top counts each lane at the lane's own figure, 18.69 mW, since the lanes'
+timing views carry no power. Release 1.2 recovers power by gating the clocks of registers that load in
+only some cycles (section Clock gating) and by sizing recovery. The function, schedule, pins and outline
+are release 1.1's.
+
+.. list-table:: Power at the workload (mW)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - a lane
+     - 22.95
+     - 18.69
+     - -4.26
+   * - the top's own logic
+     - 78.15
+     - 71.60
+     - -6.55
+   * - the block, with four lanes
+     - 169.95
+     - 146.36
+     - -23.59 (-13.9%)
+
+In a lane the flops went from 10.16 to 6.95 mW and the clock network from 3.31 to 2.34 mW, and in the top
+from 48.67 to 43.73 mW and from 10.71 to 9.58 mW. The SRAMs draw what they drew, since their chip enables
+already held them in unused cycles. The light-load and idle figures are measured the same way on the
+bench's ``bursts`` run and on an idle run with the clock running and no stream traffic after the workload's
+start-up. They have no target, and the release record gives them with release 1.1's.
+
+Sizing recovery runs in the repair stage once timing is met. It downsizes cells on paths with slack, and
+the last paths are sized up again to 0.42 ns of setup slack with placement parasitics, which is 0.10 ns on
+the extracted layout. The lane's slack is under that margin, so recovery changes only the top.
+
 Power grid
 ==========
 
@@ -1059,8 +1191,10 @@ their bounding box at the share of leaves on each side, so that leaves hold seve
 leaves' inputs are grouped the same way for the level above, and so on. Each buffer stands at the centre
 of the pins that it drives, unless its place is given, and is the smallest that drives its load within
 0.22 ns of output slew at the slow corner from a 0.1 ns input slew. The load is the pins' capacitance and
-the wire at 0.173 fF/um, taken as 0.6 of the star from the buffer to its pins and never less than their
-half perimeter.
+the wire at 0.166 fF/um, taken as 0.6 of the star from the buffer to its pins and never less than their
+half perimeter. Clock wires are estimated with Metal4's resistance and capacitance in every stage, which
+put the gated lane's leaves within 0.01 ns of their extracted arrival (standard deviation 0.035 ns). The
+platform's values read them 0.27 ns late with 0.37 ns of scatter, most of it on the long nets to the roots.
 
 .. list-table:: Buffer limits at the slow corner
    :header-rows: 1
@@ -1077,36 +1211,45 @@ half perimeter.
      - leaves of spread registers, second and third levels
    * - ``sg13g2_buf_8``
      - 0.264
-     - upper levels, word drivers, a lane's pin buffer
+     - upper levels, gate drivers, a lane's roots
    * - ``sg13g2_buf_16``
      - 0.528
-     - root, trunk, hub and branches to the lanes
+     - a lane's pin buffer, trunk, hub and branches to the lanes
 
 Sizing by load leaves each buffer between half and all of its cell's limit, so the stage delays differ by
 up to 0.25 ns at the slow corner. The levels are therefore balanced from the root down. At each level, a
 buffer whose output is more than 0.03 ns later than the level's median is upsized a step, and one as much
-earlier is downsized unless its slew would pass 0.3 ns. Leaves stop at ``sg13g2_buf_4`` and the second level
-at ``sg13g2_buf_8``, since a larger leaf loads its parent and slows its siblings.
+earlier is downsized unless its slew would then pass its limit. A cell that drives register, SRAM or block
+clock pins is held to 140 ps at the typical corner, the sign-off's 150 ps less 10 ps, and to the kit's
+2.507 ns less 10 ps at the slow and fast corners. A cell that drives only other cells of the tree is held
+to 0.3 ns at the slow corner. The tree stage loads the typical corner for this. Leaves stop at
+``sg13g2_buf_4`` and the second level at ``sg13g2_buf_8``, since a larger leaf loads its parent and slows
+its siblings.
 
-A lane's 1,789 registers form 224 leaves, 28 second-level and 4 third-level buffers. The root buffer at the
-middle of the lane drives the four third-level buffers and a branch buffer beside each SRAM for its two
-clock pins. One buffer beside the ``clk`` pin drives the root, so that the top sees a light clock pin. The
-registers are five stages below the pin and the SRAMs three, so the SRAMs' clock leads by two stages, about
-0.7 ns, because their read paths bind.
+A clock gate is a single-strength cell, so it drives one buffer beside it, which drives the group's
+leaves. A gate stands where a third-level buffer stands on a free branch, and in the top a gate of more
+than eight leaves stands where a fourth-level buffer stands, with a level of its own between its driver
+and its leaves, so that gated and free registers sit the same number of stages below the root. The gate's
+delay grows less from the fast to the slow corner than a buffer's. After the levels are balanced, a gated
+group whose registers arrive outside the free registers' range at the slow or fast corner has its driver
+resized, then its leaves, and an early group whose driver is at its smallest gets a buffer before its
+gate. At the slow corner a group counts as late from a quarter of the free range below its end.
+
+A lane's free registers form leaves, second-level and third-level buffers. The third-level buffers, the
+gates and a branch buffer beside each SRAM for its two clock pins are grouped under roots of at most
+eight, and one buffer beside the ``clk`` pin drives the roots, so that the top sees a light clock pin. The
+registers are five stages below the pin and the SRAMs three, so the SRAMs' clock leads by two stages,
+because their read paths bind.
 
 The top's clock enters at the north end of the channel between the north lanes. Its wire runs down the
 channel, which holds no cells, to the trunk buffer where the channel opens into the spine. The trunk
 drives the hub at the middle of the spine and a branch buffer for each pair of lanes, placed between the
-pair's ``clk`` pins. The hub drives two fifth-level buffers, one for each half of the spine, and a branch
-buffer beside each sample buffer. The 5,638 free registers form 705 leaves, 89 second-level and 12
-third-level buffers. Each of the 108 gated reorder-buffer words (32 or 36 registers spread over up to 360
-um) has its leaves under a driver buffer beside its clock gate, which is a single-strength cell. The gates
-join the third-level buffers under the 15 fourth-level buffers. Every register of the top, gated or free,
-is six stages below the trunk, and so is every register of a lane, behind its branch, its pin buffer and
-its own four levels. The sample buffers' clock leads the registers by four stages. The register port's
-clock behind its mux and the test clock ``tck`` get levels of their own in the same way. In test mode the
-mux takes ``clk`` from the tree buffer whose arrival lets the port's flops meet the core's registers,
-through a buffer of its own.
+pair's ``clk`` pins. The hub drives the fifth-level buffers, one for each part of the spine, and a branch
+buffer beside each sample buffer. Every register of the top, gated or free, is six stages below the trunk,
+and so is every register of a lane, behind its branch, its pin buffer and its own levels. The sample
+buffers' clock leads the registers by four stages. The register port's clock behind its mux and the test
+clock ``tck`` get levels of their own in the same way. In test mode the mux takes ``clk`` from the tree
+buffer whose arrival lets the port's flops meet the core's registers, through a buffer of its own.
 
 The routed levels give these arrivals at the slow corner with extracted parasitics (run record *Clock trees
 built from the floorplan*). The lanes' registers meet the top's within 0.1 ns on average, and the whole

@@ -98,16 +98,17 @@ platform files from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels and on the release 1.1 copy, the lane's flow through legal placement, which stops on an unconnected supply, the floorplan check and its bad case, the supply stop's bad case, and `signoff run --early` at both levels |
-| `make signoff` | release 1.1: both levels as in `make signoff-1.0`, the ECO on the routed top, the lane's sign-off and `signoff run signoff/fdec_eco.toml`, then `make handoff-eco` and `make checks-eco`; `SIGNOFF_FLAGS` goes to both runs |
-| `make signoff-1.0` | every level from synthesis to GDS with its views, the full `signoff run` of the lane and of the top, the hand-off and `make checks`; `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through legal placement, which stops on an unconnected supply, the floorplan check and its bad case, the supply stop's bad case, the test data register's bad case, and `signoff run --early` at both levels |
+| `make signoff` | every level from synthesis to GDS with its views, the full `signoff run` of the lane and of the top, the hand-off and `make checks`; `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own |
+| `make release-1.0`, `make release-1.1` | rebuild release 1.0 (f4a3fb0) or 1.1 (d004dbc) from its own commit in `build/release-VERSION/src`, beside the lock written from that commit's limits files, by that commit's own `make signoff` with `--release` (`RELEASE_FLAGS`, `RELEASE_THREADS`) |
 | `make layout-fdec_lane`, `make layout-fdec` | a level through every stage of the flow to its final database, GDS and picture (`THREADS`, `BUILD`) |
-| `make eco-src`, `make eco-synth` | `build/eco/src`, the tracked files with the patches in `eco/` applied, with `build/eco/design.json` that points the sign-off at its RTL and bench; the patched top synthesized as in release 1.0 |
-| `make eco-layout` | the ECO on the routed release 1.0 top, to `build/eco/fdec/final.odb`, GDS and picture |
-| `make handoff-eco`, `make checks-eco` | `make handoff` into `build/handoff-1.1` and `make checks`, with the top from `build/eco/fdec` and `build/signoff/fdec_eco` |
 | `make handoff` | in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, chain list, timing reports of each level and flat in every mode and corner, the static drop reports, and the scan and BIST simulation logs; it reads the sign-off's outputs |
-| `make checks` | the project's own checks on the signed-off levels: outline, channels, TopMetal2 spacing, hold cells, flat clock insertion, flat timing in every mode and corner, drop regions, flat drop, scan shift, four-state and memory BIST simulations |
-| `make checks-demo`, `make handoff-demo` | each own check and hand-off script on a bad input, where it must fail |
+| `make checks` | the project's own checks on the signed-off levels: outline, channels, TopMetal2 spacing, hold cells, flat clock insertion, flat timing and clock slew in every mode and corner, drop regions, flat drop, scan shift with the test data register case, four-state and memory BIST simulations |
+| `make checks-demo`, `make handoff-demo`, `make power-demo`, `make power-enables-demo` | each own check, hand-off and power script on a bad input, where it must fail |
+| `make power-breakdown` | power by unit and kind (flop clock pins, flop data, hold multiplexers, clock tree, SRAM, combinational) and by register, from the sign-off's instance power |
+| `make power-loads` | the sign-off's power check at the workload, at light load (the bench's `bursts` run) and idle (`tests/cases/power/fdec_idle_tb.sv`), lane first |
+| `make power-enables` | the load fraction of every register group of the RTL on the workload run |
+| `make eco-src`, `make eco-layout` | an engineering change: the patches in `eco/` applied to a copy, and `flow/eco/fdec.tcl` on the routed top; release 1.1 was made this way |
 | `make hotspots` | the drop regions of one grid revision into runs/hotspots.csv (`IR_REVISION`, `BUILD`, `SIGNOFF_OUT`) |
 | `make report-tables` | the specification's size and power tables from the builds and the sign-off reports |
 | `make cases` | writes the bench's vectors in `tests/cases/` from the bit-exact model |
