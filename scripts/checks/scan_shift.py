@@ -300,12 +300,17 @@ def testbench(top, ports, clock, cycles, gated, scan_enables, test_modes):
     connections = ",\n".join(f"    .{name}({name})" for name in ports)
     resets = [name for name in inputs if name.endswith("rst_n")]
 
+    # Verilator takes at most 40,000 tokens on a line, so the concatenations put eight items on each.
+    def concatenation(items):
+        items = list(items)
+        return ",\n    ".join(", ".join(items[first:first + 8]) for first in range(0, len(items), 8))
+
     probes = []
     if gated:
-        probes.append(f"  wire [{len(gated) - 1}:0] gated_flops = {{{', '.join(gated)}}};")
+        probes.append(f"  wire [{len(gated) - 1}:0] gated_flops = {{{concatenation(gated)}}};")
     if uses_tap:
         for name, nets in (("scan_enables", scan_enables), ("test_modes", test_modes)):
-            probes.append(f"  wire [{len(nets) - 1}:0] {name} = {{{', '.join(text for _, text in nets)}}};")
+            probes.append(f"  wire [{len(nets) - 1}:0] {name} = {{{concatenation(text for _, text in nets)}}};")
 
     clocks = []
     if scan:
@@ -352,7 +357,10 @@ def testbench(top, ports, clock, cycles, gated, scan_enables, test_modes):
     else:
         steps += ["    scan_en = 1'b1;", "    test_mode = 1'b1;"]
     if scan:
-        gated_line = "      $fwrite(gated_trace, \"%b\\n\", gated_flops);\n" if gated else ""
+        # Verilator prints at most 8,192 bits an argument, so the line is written in parts, high bits first.
+        gated_line = "".join(f"      $fwrite(gated_trace, \"%b\", gated_flops[{high}:{max(high - 4095, 0)}]);\n"
+                             for high in range(len(gated) - 1, -1, -4096))
+        gated_line += "      $fwrite(gated_trace, \"\\n\");\n" if gated else ""
         steps += [f"""    $readmemb("pattern.txt", pattern);
     trace = $fopen("scan_out.txt", "w");
     gated_trace = $fopen("gated.txt", "w");
