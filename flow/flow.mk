@@ -61,7 +61,7 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.hash
 	$(call openroad_stage,$*,pdn,pdn)
 
 $(BUILD)/%/gpl.hash: $(BUILD)/%/pdn.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/pdn.hash flow/$*/place.tcl
+	@flow/stamp.sh $@ $(BUILD)/$*/pdn.hash flow/$*/place.tcl flow/$*/pins.tcl
 
 $(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.hash
 	$(call openroad_stage,$*,gpl,place)

@@ -3,27 +3,12 @@ source flow/fdec/setup.tcl
 if {$::env(STAGE) eq "gpl"} {
   load_stage pdn
   set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set die_width [ord::dbu_to_microns [$die xMax]]
-  set centre [expr {$die_width / 2}]
 
-  # pins: streams in at the west end of the spine and out at its east end, register port, test
-  # access, clock and reset north, scan south, the last two groups around the channels
-  set lane_bottom [ord::dbu_to_microns [[[find_macro fdec_lane u_lane0] getBBox] yMin]]
-  set lane_top [ord::dbu_to_microns [[[find_macro fdec_lane u_lane2] getBBox] yMax]]
-  set spine "[expr {$lane_top + 30.0}]-[expr {$lane_bottom - 30.0}]"
-  set_io_pin_constraint -region left:$spine -pin_names [get_ports {ref_* rcv_*}]
-  set_io_pin_constraint -region right:$spine -pin_names [get_ports res_*]
-  set_io_pin_constraint -region top:[expr {$centre - 400.0}]-[expr {$centre + 400.0}] \
-    -pin_names [get_ports {reg_* tap_* tck rst_n}]
-
-  # the clock enters at the north end of the channel between the north lanes, above the tree's trunk
-  set channel [expr {([[[find_macro fdec_lane u_lane0] getBBox] xMax] + [[[find_macro fdec_lane u_lane1] getBBox] xMin]) / 2}]
-  place_pin -pin_name clk -layer Metal4 -location [list [ord::dbu_to_microns $channel] [ord::dbu_to_microns [$die yMax]]] \
-    -pin_size {0.2 0.8} -force_to_die_boundary
-  set_io_pin_constraint -region bottom:[expr {$centre - 300.0}]-[expr {$centre + 300.0}] \
-    -pin_names [get_ports scan_*]
-  place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+  # Pins where release 1.1 has them, so that an integrator changes nothing but the views. That release
+  # placed them with streams in at the west end of the spine and out at its east end, register port,
+  # test access, clock and reset north, the clock at the channel between the north lanes, and scan
+  # south, and flow/write_pin_table.tcl took the table from its final database.
+  source flow/fdec/pins.tcl
 
   global_placement -density 0.65 -timing_driven -routability_driven
 

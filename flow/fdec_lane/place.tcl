@@ -43,11 +43,9 @@ proc free_spot {row x width taken blockages} {
 if {$::env(STAGE) eq "gpl"} {
   load_stage pdn
 
-  # pins on the south edge east of the history macro, facing the transform core of the top
-  set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
-  set hist_east [ord::dbu_to_microns [[[find_macro RM_IHPSG13_1P_256x64_* *u_hist*] getBBox] xMax]]
-  set_io_pin_constraint -region bottom:[expr {$hist_east + 40.0}]-[expr {$die_width - 10.0}] -pin_names [get_ports *]
-  place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+  # Pins where release 1.1 has them, on the south edge east of the history macro, facing the transform
+  # core of the top. flow/write_pin_table.tcl took the table from that release's final database.
+  source flow/fdec_lane/pins.tcl
 
   # Read data registers beside their macro pins
   # Every SRAM output pin drives 64 fF at most, and the placer pulled these registers up to 280 um
