@@ -17,6 +17,7 @@ if {$::env(STAGE) eq "gpl"} {
   # repair would take out buffers that drive nothing yet; their nets are named apart from them, since
   # a netlist reader refuses a wire and a cell of one name
   set buffer [[ord::get_db] findMaster sg13g2_buf_2]
+  set lane_top [ord::dbu_to_microns [[[find_macro fdec_lane u_lane2] getBBox] yMax]]
   for {set chain 0} {$chain < 8} {incr chain} {
     set port_in [$block findBTerm "scan_in\[[expr {$chain + 8}]\]"]
     set head [odb::dbInst_create $block $buffer chain_in_$chain]
