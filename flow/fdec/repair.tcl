@@ -40,11 +40,12 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # arrival of each gated group against the free registers, before sizing recovery
 clock_gated_table $build/repair_gated.rpt
 
-# Sizing recovery down to 0.42 ns of setup slack with placement parasitics, which is 0.10 ns on the
-# extracted layout, since extraction read the routed lane 0.32 ns slower. Hold is repaired again with
-# the stage's margin, because a smaller cell can speed a path up.
+# Sizing recovery down to 0.47 ns of setup slack with placement parasitics, which is 0.10 ns on the
+# extracted layout: a build that recovered to 0.42 ns here signed off at +0.053 ns, its worst paths in the
+# third twiddle multiplier. Hold is repaired again with the stage's margin, because a smaller cell can
+# speed a path up.
 source flow/lib/recovery.tcl
-sizing_recovery 0.42
+sizing_recovery 0.47
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
