@@ -1,18 +1,18 @@
 name,figure,value
 fdec,bench_pair_block_cycles,320
-fdec,cell_area_um2,953005
+fdec,cell_area_um2,959028
 fdec,core_area_um2,6.81144e+06
 fdec,die_area_um2,7.21049e+06
-fdec,excepted_endpoints,4304
+fdec,excepted_endpoints,4275
 fdec,exceptions,14
-fdec,hold_slack_ns,0.058472
+fdec,hold_slack_ns,0.056801
 fdec,max_delays_ns,27
 fdec,period_ns,7.407
-fdec,power_mw,146.777
-fdec,setup_slack_ns,0.219077
+fdec,power_mw,147.032
+fdec,setup_slack_ns,0.143548
 fdec,synth_cells,44412
-fdec,timed_endpoints,83508
-fdec,wire_length_um,2.90542e+06
+fdec,timed_endpoints,83487
+fdec,wire_length_um,2.89391e+06
 fdec_eco,bench_pair_block_cycles,320
 fdec_eco,cell_area_um2,962806
 fdec_eco,core_area_um2,6.81144e+06
@@ -28,15 +28,15 @@ fdec_eco,synth_cells,44604
 fdec_eco,timed_endpoints,83219
 fdec_eco,wire_length_um,2.93299e+06
 fdec_lane,bench_pair_block_cycles,320
-fdec_lane,cell_area_um2,289232
+fdec_lane,cell_area_um2,290819
 fdec_lane,core_area_um2,1.14048e+06
 fdec_lane,die_area_um2,1.15877e+06
 fdec_lane,excepted_endpoints,0
 fdec_lane,exceptions,2
-fdec_lane,hold_slack_ns,0.092145
+fdec_lane,hold_slack_ns,0.041417
 fdec_lane,period_ns,7.407
-fdec_lane,power_mw,18.7727
-fdec_lane,setup_slack_ns,0.201272
+fdec_lane,power_mw,18.7695
+fdec_lane,setup_slack_ns,0.168016
 fdec_lane,synth_cells,17809
 fdec_lane,timed_endpoints,17980
-fdec_lane,wire_length_um,932680
+fdec_lane,wire_length_um,931599
