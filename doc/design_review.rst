@@ -216,7 +216,8 @@ recovery) against the release 1.1 design, constraints, clock tree stage and reco
      - medium
      - ``scripts/release/rebuild.sh`` writes the lock as it stood at the release, from the commit's own
        limits files, beside the checkout.
-     - ``make release-1.1`` from a clean checkout, compared with the release 1.1 record
+     - ``make release-1.1`` from a clean checkout, whose figures all equal the release 1.1 record (run
+       record *Release 1.1 rebuilt from its commit*)
    * - P3
      - The gate comes in one size. Gating the lane multiplier's operand registers would add up to 0.33 ns
        to the launch of the lane's worst path (+0.149 ns), and gated port registers would lie up to 0.57
@@ -225,7 +226,8 @@ recovery) against the release 1.1 design, constraints, clock tree stage and reco
      - Each gated group's arrival is measured against its level's range for free registers at the slow
        and fast corners before sizing recovery. Port registers and the launch and capture registers of
        each level's worst paths stay ungated.
-     - The release record's table of gates with their measured arrival; the sign-off's ``clocks`` and
+     - The release record's table of gates with their measured arrival (the top's 135 groups lie within
+       the range, 12 of the lane's 26 do not and are listed there as a miss); the sign-off's ``clocks`` and
        ``slack`` checks
    * - P4
      - The tree stage downsized a buffer to balance a level until its slow-corner slew reached 0.3 ns,
@@ -242,4 +244,5 @@ recovery) against the release 1.1 design, constraints, clock tree stage and reco
      - low
      - Buffers are removed by name, the step is skipped on an empty list, and the tree's cell count is
        compared before and after.
-     - The repair stage stops with an error when the tree's cell count changes
+     - The repair stage stops with an error when the tree's cell count changes; a build of acbeb2d removed
+       2 buffers by name with 1,490 tree cells before and after (run record *Release 1.2*)

@@ -7,46 +7,51 @@ three active-low resets, sample sources that follow the stream rules, the chip's
 five supply taps a rail. The block is 2,634.72 x 2,736.72 um and runs ``clk`` at 135 MHz at the slow corner
 (1.08 V, 125 C).
 
-Release 1.1 adds the ADAPT register at address 0x07, which holds a pair's coefficients while its bit is 0
-(interface specification, Registers). Its reset value 0xFF gives release 1.0's behaviour, so software that
-never writes it needs no change. The change was made on the routed release 1.0 top (specification,
-Engineering change of release 1.1). The pins, their order, the outline, the supply taps and the lanes are
-those of release 1.0. An integrator must take every view of the top again from ``build/handoff-1.1``: the
-layout, netlist, parasitics and timing models all change, and the timing figures move by a few tens of
-picoseconds. Chain 15 is 14 flops longer (1,199), so scan patterns for it must be generated again.
+Release 1.2 recovers power by clock gating and keeps release 1.1's function, schedule, pins, pin order,
+outline and supply taps, so an integrator changes nothing but the views. It draws 147.03 mW at the workload,
+against 169.95 mW for release 1.1. Every view of both levels must be taken again from ``build/handoff``
+of the release 1.2 run: the layouts, netlists, parasitics and timing models all change. The netlists now
+hold ``sg13g2_slgcp_1`` clock gates, 26 in each lane and 135 in the top, whose test enable is the scan
+enable, so scan shift clocks every flop and the chains still take every flop but the test data register's.
+The chains changed length (906 and 905 in a lane, 1,189 in each top chain), so scan patterns must be
+generated again. The ADAPT register at 0x07 of release 1.1 stays as it was (interface specification,
+Registers).
 
 Every figure below names the run that made it. The tables of the later sections give release 1.0's
-figures, and the 1.1 hand-off writes the same reports. The figures of release 1.1 that an integrator reads
-first are these (hand-off and checks, release 1.1; lane from its release sign-off).
+figures where they say so, and the 1.2 hand-off writes the same reports. The figures of release 1.2 that an
+integrator reads first are these (hand-off and checks, release 1.2).
 
-.. list-table:: Release 1.1 against release 1.0
+.. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
    :widths: 46 27 27
 
    * - Figure
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - worst setup, slow corner: lane, top (abstract), flat
-     - +0.149, +0.511, +0.149 ns
      - +0.149, +0.486, +0.149 ns
+     - +0.168, +0.144, +0.144 ns
    * - worst hold, fast corner: lane, top (abstract), flat
-     - +0.061, +0.059, +0.059 ns
      - +0.061, +0.061, +0.061 ns
+     - +0.041, +0.057, +0.041 ns
    * - flat clock insertion, every flop and SRAM clock pin, slow corner
-     - 1.132 to 3.011 ns
      - 1.136 to 3.019 ns
-   * - power at the workload, each lane at 22.95 mW
-     - 169.55 mW
-     - 169.95 mW
+     - 1.290 to 2.549 ns
+   * - power at the workload: block, a lane
+     - 169.95, 22.95 mW
+     - 147.03, 18.77 mW
    * - static drop in the top's cells at the workload, worst rail
-     - 0.664%
      - 0.667%
-   * - chain 15 (``scan_in[15]`` to ``scan_out[15]``)
-     - 1,185 flops
-     - 1,199 flops
-   * - pins, pin order, outline, supply taps, lanes
-     - as built
-     - unchanged (the ECO's frozen check)
+     - 0.592%
+   * - clock slew at the typical corner, worst register pin: top, lane
+     - 149.6, 116.1 ps
+     - 139.2, 121.2 ps
+   * - scan chains: lane chains, top chains 8 to 15
+     - 895 and 894; 1,185 (1,199 in chain 15)
+     - 906 and 905; 1,189 each
+   * - pins, pin order, outline, supply taps
+     - as release 1.0
+     - unchanged
 
 .. list-table:: Runs
    :header-rows: 1
@@ -73,6 +78,11 @@ first are these (hand-off and checks, release 1.1; lane from its release sign-of
        from the ECO database (``build/handoff-1.1``)
    * - sign-off, release 1.1
      - the release sign-off of the lane and of the ECO top (``signoff/fdec_eco.toml``) in the same run
+   * - hand-off and checks, release 1.2
+     - ``make handoff`` and ``make checks`` within the release run of ``make signoff SIGNOFF_FLAGS=--release``
+       on a clean checkout of commit 7aa8a12 (run record *Release 1.2*), in ``build/handoff``
+   * - sign-off, release 1.2
+     - the release sign-off of both levels in the same run
 
 Figures marked *abstract* rest on the lanes' Liberty timing models in place of their netlists.
 
@@ -556,7 +566,7 @@ from their pins and must be released before the first shift. Capture uses 0000_0
 Shift runs ``clk`` at 40 ns, and the sixteen chains enter on ``scan_in[15:0]`` and leave on
 ``scan_out[15:0]`` at the south edge. Leaving test mode needs ``rst_n`` and ``reg_rst_n`` asserted again.
 
-.. list-table:: Scan chains (netlist simulations, release 1.0)
+.. list-table:: Scan chains (hand-off and checks, release 1.2)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -565,19 +575,18 @@ Shift runs ``clk`` at 40 ns, and the sixteen chains enter on ``scan_in[15:0]`` a
      - Length
    * - 0, 2, 4, 6
      - lane chain 0 of ``u_lane0`` to ``u_lane3``
-     - 895
+     - 906
    * - 1, 3, 5, 7
      - lane chain 1 of ``u_lane0`` to ``u_lane3``
-     - 894
-   * - 8 to 14
+     - 905
+   * - 8 to 15
      - flops of the top
-     - 1,185 each
-   * - 15
-     - flops of the top, with the 14 registers of release 1.1
-     - 1,185 in release 1.0, 1,199 in release 1.1 (hand-off and checks, release 1.1)
+     - 1,189 each
 
-A full load of the longest chain takes 1,199 shifts in release 1.1, 48.0 us at 40 ns. The netlist simulation shifted a random
-pattern through every chain and measured each length as listed. It did not simulate capture, so no fault
+A full load of the longest chain takes 1,189 shifts, 47.6 us at 40 ns. The netlist simulation shifted a
+random pattern through every chain, measured each length as listed, and saw every one of the 9,282 flops
+behind a clock gate shift in its chain. It then left scan shift by Capture-DR, eight Shift-DR, Exit1-DR and
+Update-DR and read the test data register back as written. It did not simulate capture, so no fault
 coverage figure exists yet.
 
 Known limits

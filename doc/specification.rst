@@ -1059,41 +1059,51 @@ Power
 
 Power is measured by the sign-off's power check: the bench's workload run is simulated on the final
 netlist, and the power of every instance follows from that activity with extracted parasitics at the
-typical corner (1.2 V, 25 C). The top counts each lane at the lane's own figure, 18.69 mW, since the lanes'
+typical corner (1.2 V, 25 C). The top counts each lane at the lane's own figure, 18.77 mW, since the lanes'
 timing views carry no power. Release 1.2 recovers power by gating the clocks of registers that load in
-only some cycles (section Clock gating) and by sizing recovery. The function, schedule, pins and outline
-are release 1.1's.
+only some cycles (section Clock gating). The function, schedule, pins and outline are release 1.1's. The
+figures come from the release run of release 1.2 (run record *Release 1.2*) and from the release 1.1 run.
 
-.. list-table:: Power at the workload (mW)
+.. list-table:: Power (mW)
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Group
+   * - Group and load
      - Release 1.1
      - Release 1.2
      - Change
-   * - a lane
+   * - a lane, workload
      - 22.95
-     - 18.69
-     - -4.26
-   * - the top's own logic
+     - 18.77
+     - -4.18
+   * - the top's own logic, workload
      - 78.15
-     - 71.60
-     - -6.55
-   * - the block, with four lanes
+     - 71.95
+     - -6.20
+   * - the block with four lanes, workload
      - 169.95
-     - 146.36
-     - -23.59 (-13.9%)
+     - 147.03
+     - -22.92 (-13.5%)
+   * - the block, light load (bench ``bursts``)
+     - 130.56
+     - 103.19
+     - -27.37 (-21.0%)
+   * - the block, idle
+     - 99.32
+     - 61.79
+     - -37.53 (-37.8%)
 
-In a lane the flops went from 10.16 to 6.95 mW and the clock network from 3.31 to 2.34 mW, and in the top
-from 48.67 to 43.73 mW and from 10.71 to 9.58 mW. The SRAMs draw what they drew, since their chip enables
-already held them in unused cycles. The light-load and idle figures are measured the same way on the
-bench's ``bursts`` run and on an idle run with the clock running and no stream traffic after the workload's
-start-up. They have no target, and the release record gives them with release 1.1's.
+In a lane the flops went from 10.16 to 6.95 mW and the clock network from 3.31 to 2.32 mW, and in the top
+from 48.67 to 43.77 mW and from 10.71 to 9.57 mW. Of the flops' share, the clock pins fell from 7.96 to
+4.36 mW in a lane and from 26.28 to 21.29 mW in the top. The SRAMs draw what they drew, since their chip
+enables already held them in unused cycles, and the transform core, busy nearly all the time, is unchanged.
+The light load is the bench's ``bursts`` run, and the idle load an idle run with the clock running and no
+stream traffic after the workload's start-up. They have no target.
 
-Sizing recovery runs in the repair stage once timing is met. It downsizes cells on paths with slack, and
-the last paths are sized up again to 0.42 ns of setup slack with placement parasitics, which is 0.10 ns on
-the extracted layout. The lane's slack is under that margin, so recovery changes only the top.
+Sizing recovery runs in the repair stage once timing is met. It downsizes cells on paths with slack, sizes
+the last paths up again to the stage's margin, and removes repair buffers left without need by name. The
+margins, 0.42 ns in a lane and 0.47 ns in the top with placement parasitics, leave 0.10 ns on the extracted
+layout. Neither level had that much slack in release 1.2, so recovery was skipped at both.
 
 Power grid
 ==========
@@ -1115,11 +1125,10 @@ centre. These taps are the sources of the IR analysis.
 
 The static drop limit is 2% per rail at 1.25 times the power-virus power, which is 1.6% at the power-virus
 power itself. The power-virus load is that of the workload run, in which all eight pairs adapt at the
-largest step size on full-scale uncorrelated noise. The figures below come from the sign-off of both levels
-on a clean build of commit 836d931, the run that renewed the sign-off record (run record *Release 1.0*),
-and the release run gives the same. The sign-off measured the power of the routed top at the typical corner
-with the workload run's activity and counted each lane as a macro of 22.95 mW, the power that the lane's
-sign-off of the same build measured. The top's own logic is the top less its four lanes.
+largest step size on full-scale uncorrelated noise. The figures below come from the release run of
+release 1.2. The sign-off measured the power of the routed top at the typical corner with the workload
+run's activity and counted each lane as a macro of 18.77 mW, the power that the lane's sign-off of the same
+build measured. The top's own logic is the top less its four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -1129,20 +1138,20 @@ sign-off of the same build measured. The top's own logic is the top less its fou
      - Top's own logic
      - Lane
    * - clock network
-     - 10.64
-     - 3.31
+     - 9.57
+     - 2.32
    * - sequential
-     - 48.56
-     - 10.16
+     - 43.77
+     - 6.95
    * - combinational
-     - 14.70
-     - 3.86
+     - 14.76
+     - 3.89
    * - SRAM macros
-     - 3.85
+     - 3.86
      - 5.61
    * - total
-     - 77.75
-     - 22.95
+     - 71.95
+     - 18.77
    * - of which leakage
      - 0.012
      - 0.004
@@ -1153,10 +1162,10 @@ sign-off of the same build measured. The top's own logic is the top less its fou
 
    * - Load
      - Power (mW)
-   * - workload, top's own logic and four lanes at 22.95 mW
-     - 169.55
+   * - workload, top's own logic and four lanes at 18.77 mW
+     - 147.03
    * - 1.25 times the workload, the load of the drop limit
-     - 211.93
+     - 183.79
 
 Each total agrees within 0.5% with the sum over the sign-off's table of instances. ``make report-tables``
 prints both tables from the sign-off reports, and it prints them only from reports that pass. The drop
@@ -1251,9 +1260,9 @@ buffers' clock leads the registers by four stages. The register port's clock beh
 clock ``tck`` get levels of their own in the same way. In test mode the mux takes ``clk`` from the tree
 buffer whose arrival lets the port's flops meet the core's registers, through a buffer of its own.
 
-The routed levels give these arrivals at the slow corner with extracted parasitics (run record *Clock trees
-built from the floorplan*). The lanes' registers meet the top's within 0.1 ns on average, and the whole
-insertion stays under 3.1 ns.
+The routed levels of release 1.2 give these arrivals at the slow corner with extracted parasitics
+(``scripts/report/clock_tree.tcl`` on a build of the release commit, run record *Release 1.2*). The
+lanes' registers meet the top's within 0.1 ns on average, and the whole insertion stays under 2.7 ns.
 
 .. list-table:: Clock arrival at the slow corner
    :header-rows: 1
@@ -1264,33 +1273,37 @@ insertion stays under 3.1 ns.
      - Arrival (ns)
      - Spread (ns)
    * - top's free registers
-     - 5,638
-     - 2.21 to 2.68
-     - 0.47
-   * - gated reorder-buffer words
-     - 3,760
-     - 2.29 to 3.01
-     - 0.72
+     - 4,472
+     - 2.22 to 2.55
+     - 0.33
+   * - top's gated registers, reorder-buffer words included
+     - 4,958
+     - 2.18 to 2.46
+     - 0.28
    * - sample buffers
      - 4 pins
-     - 1.13 to 1.15
-     - 0.02
+     - 1.29 to 1.35
+     - 0.06
    * - lane ``clk`` pins
      - 4
-     - 0.90 to 0.94
-     - 0.05
-   * - a lane's registers, from its pin
-     - 1,789
-     - 1.28 to 1.57
-     - 0.29
+     - 1.08 to 1.10
+     - 0.02
+   * - a lane's free registers, from its pin
+     - 730
+     - 1.13 to 1.24
+     - 0.11
+   * - a lane's gated registers, from its pin
+     - 1,081
+     - 1.13 to 1.40
+     - 0.27
    * - a lane's SRAMs, from its pin
      - 8 pins
-     - 0.66 to 0.69
-     - 0.03
+     - 0.69 to 0.74
+     - 0.05
    * - flat, every flop and SRAM clock pin from ``clk``
-     - 16,590
-     - 1.13 to 3.01
-     - 1.88
+     - 16,710
+     - 1.29 to 2.55
+     - 1.26
 
 Scan
 ====

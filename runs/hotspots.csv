@@ -77,3 +77,21 @@ fdec-eco-1.1,d004dbc,fdec,VSS,clock buffers massed at the SRAM banks,45,300,1600
 fdec-eco-1.1,d004dbc,fdec,VSS,u_fft_core.u_stage6 (centre),1,1500,1600,100,6.290,0.5242,0.6552,0.102,0.949,FILLER_178_3143/VSS at 1539.36 1655.64,"u_fft_core.u_stage6 86% (156 cells, 130 sg13g2_sdfrbpq_1); clock tree 13% (16 cells, 15 sg13g2_buf_2); g_lane_bus 1% (2 cells, 1 sg13g2_sdfrbpq_2)","u_fft_core.u_stage6 draws 86% of the window's current, 552 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.188 mV, this one adding 0.102 mV; nearest source 345 um away on TopMetal2"
 fdec-eco-1.1,d004dbc,fdec,VSS,u_fft_core.u_stage5 (east),9,1800,1700,100,6.218,0.5182,0.6477,0.041,0.493,FILLER_198_3686/VSS at 1801.44 1731.24,"u_fft_core.u_stage5 66% (60 cells, 56 sg13g2_sdfrbpq_1); u_fft_core.u_stage6 18% (17 cells, 14 sg13g2_sdfrbpq_1); clock tree 10% (7 cells, 6 sg13g2_buf_2)","u_fft_core.u_stage5 draws 66% of the window's current, 606 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.177 mV, this one adding 0.041 mV; nearest source 639 um away on TopMetal2"
 fdec-eco-1.1,d004dbc,fdec,VSS,g_lane_bus (centre),14,1200,1700,100,6.139,0.5116,0.6395,0.045,0.256,load_slew13588/VSS at 1294.52 1754.22,"g_lane_bus 28% (30 cells, 10 sg13g2_buf_8); clock tree 28% (7 cells, 5 sg13g2_buf_2); u_bin_router 26% (68 cells, 14 sg13g2_inv_1)","g_lane_bus draws 28% of the window's current, 385 um from u_ref_buf; the drop is mostly shared with the windows around, which average 6.094 mV, this one adding 0.045 mV; nearest source 365 um away on TopMetal2"
+fdec-1.2,7aa8a12,fdec_lane,VDD,lane multipliers beside the SRAM strips,4,400,400,100,0.334,0.0278,0.0348,0.131,0.320,FILLER_106_938/VDD at 456.00 408.24,"u_datapath.g_one.u_multiplier 49% (181 cells, 28 sg13g2_buf_1); u_datapath.g_one 24% (255 cells, 50 sg13g2_buf_1); clock tree 22% (4 cells, 2 sg13g2_buf_2)","u_datapath.g_one.u_multiplier draws 49% of the window's current, 277 um from u_hist; the drop is mostly local, 0.131 mV above the windows around; nearest source 12 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VDD,clock buffers massed at the SRAM banks,22,700,100,100,0.246,0.0205,0.0256,-0.025,0.267,_29125_/VDD at 799.31 174.21,"fdec_lane own 49% (127 cells, 36 sg13g2_sdfrbpq_1); clock tree 25% (15 cells, 7 sg13g2_buf_2); u_hist.u_macro (RM_IHPSG13_1P_256x64_c2_bm_bist) 11% (1 cells, 1 RM_IHPSG13_1P_256x64_c2_bm_bist)","clock buffers and dummy loads draw 28% of the cells' current, 0 um from u_hist; the drop is mostly shared with the windows around, which average 0.271 mV, this one adding -0.025 mV; nearest source 10 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VDD,clock tree (south-east),1,1000,0,100,0.500,0.0417,0.0521,0.282,0.144,hold6717/VDD at 1064.84 7.88,"clock tree 48% (2 cells, 1 sg13g2_buf_2); fdec_lane own 41% (45 cells, 36 sg13g2_buf_1); hold buffers 11% (17 cells, 17 sg13g2_dlygate4sd3_1)","clock tree draws 48% of the window's current, 70 um from u_grad; the drop is mostly local, 0.282 mV above the windows around; nearest source 0 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VDD,clock tree (east),11,1000,500,100,0.298,0.0248,0.0310,0.140,0.034,FILLER_148_2083/VDD at 1006.56 567.00,"clock tree 96% (1 cells, 1 sg13g2_buf_8); fdec_lane own 3% (6 cells, 2 sg13g2_inv_1); unattributed logic 0% (1 cells, 1 sg13g2_buf_2)","clock tree draws 96% of the window's current, 48 um from u_grad; the drop is mostly local, 0.140 mV above the windows around; nearest source 0 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VDD,u_datapath (north),16,700,600,100,0.270,0.0225,0.0281,0.065,0.448,FILLER_181_1451/VDD at 701.52 687.96,"u_datapath 59% (96 cells, 81 sg13g2_sdfrbpq_1); clock tree 22% (17 cells, 8 sg13g2_buf_4); u_datapath.g_one.u_multiplier 13% (49 cells, 12 sg13g2_sdfrbpq_1)","u_datapath draws 59% of the window's current, 86 um from u_coef1; the drop is mostly shared with the windows around, which average 0.205 mV, this one adding 0.065 mV; nearest source 10 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VSS,lane multipliers beside the SRAM strips,2,400,400,100,0.371,0.0309,0.0386,0.156,0.320,FILLER_108_951/VSS at 461.52 412.02,"u_datapath.g_one.u_multiplier 49% (181 cells, 28 sg13g2_buf_1); u_datapath.g_one 24% (255 cells, 50 sg13g2_buf_1); clock tree 22% (4 cells, 2 sg13g2_buf_2)","u_datapath.g_one.u_multiplier draws 49% of the window's current, 277 um from u_hist; the drop is mostly local, 0.156 mV above the windows around; nearest source 4 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VSS,clock buffers massed at the SRAM banks,23,700,100,100,0.238,0.0198,0.0248,-0.002,0.267,FILLER_44_1650/VSS at 798.72 170.10,"fdec_lane own 49% (127 cells, 36 sg13g2_sdfrbpq_1); clock tree 25% (15 cells, 7 sg13g2_buf_2); u_hist.u_macro (RM_IHPSG13_1P_256x64_c2_bm_bist) 11% (1 cells, 1 RM_IHPSG13_1P_256x64_c2_bm_bist)","clock buffers and dummy loads draw 28% of the cells' current, 0 um from u_hist; the drop is mostly shared with the windows around, which average 0.240 mV, this one adding -0.002 mV; nearest source 6 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VSS,clock tree (south-east),1,1000,0,100,0.387,0.0323,0.0403,0.222,0.144,clkbuf_pin/VSS at 1070.16 4.17,"clock tree 48% (2 cells, 1 sg13g2_buf_2); fdec_lane own 41% (45 cells, 36 sg13g2_buf_1); hold buffers 11% (17 cells, 17 sg13g2_dlygate4sd3_1)","clock tree draws 48% of the window's current, 70 um from u_grad; the drop is mostly local, 0.222 mV above the windows around; nearest source 16 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VSS,clock tree (east),12,1000,500,100,0.273,0.0228,0.0284,0.108,0.034,FILLER_150_2084/VSS at 1007.04 570.78,"clock tree 96% (1 cells, 1 sg13g2_buf_8); fdec_lane own 3% (6 cells, 2 sg13g2_inv_1); unattributed logic 0% (1 cells, 1 sg13g2_buf_2)","clock tree draws 96% of the window's current, 48 um from u_grad; the drop is mostly local, 0.108 mV above the windows around; nearest source 16 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec_lane,VSS,u_datapath (north),19,700,600,100,0.252,0.0210,0.0263,0.048,0.448,clkbuf_word22/VSS at 763.08 654.32,"u_datapath 59% (96 cells, 81 sg13g2_sdfrbpq_1); clock tree 22% (17 cells, 8 sg13g2_buf_4); u_datapath.g_one.u_multiplier 13% (49 cells, 12 sg13g2_sdfrbpq_1)","u_datapath draws 59% of the window's current, 86 um from u_coef1; the drop is mostly shared with the windows around, which average 0.204 mV, this one adding 0.048 mV; nearest source 6 um away on TopMetal1"
+fdec-1.2,7aa8a12,fdec,VDD,clock buffers massed at the SRAM banks,32,1900,1100,100,6.684,0.5570,0.6962,0.096,0.448,u_fft_core.u_stage5.delay_im[1][97]_reg/VDD at 1993.49 1197.77,"u_fft_core.u_stage5 37% (28 cells, 26 sg13g2_sdfrbpq_1); fdec own 28% (94 cells, 38 sg13g2_sdfrbpq_1); clock tree 17% (13 cells, 7 sg13g2_buf_2)","clock buffers and dummy loads draw 17% of the cells' current, 6 um from u_rcv_buf; no window reaches 25%, so the one with the most of that current is listed; the drop is mostly shared with the windows around, which average 6.588 mV, this one adding 0.096 mV; nearest source 662 um away on TopMetal2"
+fdec-1.2,7aa8a12,fdec,VDD,u_fft_core.u_stage6 (east),1,2200,1600,100,7.109,0.5924,0.7405,0.071,0.947,FILLER_166_4687/VDD at 2281.92 1606.50,"u_fft_core.u_stage6 86% (148 cells, 132 sg13g2_sdfrbpq_1); clock tree 14% (17 cells, 15 sg13g2_buf_2); fdec own 0% (14 cells, 14 sg13g2_tiehi)","u_fft_core.u_stage6 draws 86% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 7.038 mV, this one adding 0.071 mV; nearest source 969 um away on TopMetal2"
+fdec-1.2,7aa8a12,fdec,VDD,u_tail_buffer.g_word (east),18,1900,1600,100,6.860,0.5717,0.7146,0.110,0.242,FILLER_187_4092/VDD at 1994.64 1689.66,"u_tail_buffer.g_word 86% (300 cells, 91 sg13g2_sdfrbpq_1); clock tree 10% (21 cells, 21 sg13g2_buf_8); fdec own 3% (13 cells, 10 sg13g2_tiehi)","u_tail_buffer.g_word draws 86% of the window's current, 506 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.750 mV, this one adding 0.110 mV; nearest source 687 um away on TopMetal2"
+fdec-1.2,7aa8a12,fdec,VDD,no cell current (east),21,2500,1500,100,6.749,0.5624,0.7030,0.038,0.000,FILLER_138_5143/VDD at 2500.80 1500.66,,"no cell current draws 0% of the window's current, 406 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 6.710 mV, this one adding 0.038 mV; nearest source 1241 um away on TopMetal2"
+fdec-1.2,7aa8a12,fdec,VSS,clock buffers massed at the SRAM banks,36,1900,1100,100,5.242,0.4368,0.5460,0.063,0.448,FILLER_54_3895/VSS at 1900.80 1186.92,"u_fft_core.u_stage5 37% (28 cells, 26 sg13g2_sdfrbpq_1); fdec own 28% (94 cells, 38 sg13g2_sdfrbpq_1); clock tree 17% (13 cells, 7 sg13g2_buf_2)","clock buffers and dummy loads draw 17% of the cells' current, 6 um from u_rcv_buf; no window reaches 25%, so the one with the most of that current is listed; the drop is mostly shared with the windows around, which average 5.179 mV, this one adding 0.063 mV; nearest source 669 um away on TopMetal2"
+fdec-1.2,7aa8a12,fdec,VSS,u_fft_core.u_stage3 (centre),1,1200,1000,100,5.560,0.4633,0.5792,0.137,0.581,FILLER_8_2617/VSS at 1288.32 1013.04,"u_fft_core.u_stage3 58% (207 cells, 45 sg13g2_sdfrbpq_1); u_fft_core 23% (184 cells, 33 sg13g2_nand2_1); clock tree 14% (10 cells, 7 sg13g2_buf_2)","u_fft_core.u_stage3 draws 58% of the window's current, 520 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 5.423 mV, this one adding 0.137 mV; nearest source 336 um away on TopMetal2"
+fdec-1.2,7aa8a12,fdec,VSS,u_fft_core.u_stage4 (centre),5,1500,1000,100,5.475,0.4562,0.5703,0.155,0.537,FILLER_10_3060/VSS at 1500.00 1020.60,"u_fft_core.u_stage4 54% (120 cells, 44 sg13g2_sdfrbpq_1); u_fft_core 21% (165 cells, 40 sg13g2_xnor2_1); u_fft_core.u_twiddle3 11% (32 cells, 10 sg13g2_sdfrbpq_1)","u_fft_core.u_stage4 draws 54% of the window's current, 220 um from u_rcv_buf; the drop is mostly shared with the windows around, which average 5.320 mV, this one adding 0.155 mV; nearest source 401 um away on TopMetal2"
+fdec-1.2,7aa8a12,fdec,VSS,u_fft_core.u_twiddle2 (centre),7,900,1000,100,5.453,0.4544,0.5680,0.166,0.492,u_fft_core.u_twiddle2.real_high_sum[0]_reg/VSS at 944.58 1073.22,"u_fft_core.u_twiddle2 63% (135 cells, 46 sg13g2_sdfrbpq_1); clock tree 14% (11 cells, 8 sg13g2_buf_2); u_fft_core 10% (127 cells, 30 sg13g2_nand2_1)","u_fft_core.u_twiddle2 draws 63% of the window's current, 547 um from u_ref_buf; the drop is mostly shared with the windows around, which average 5.287 mV, this one adding 0.166 mV; nearest source 490 um away on TopMetal2"

@@ -43,3 +43,8 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-eco-2,fdec,eco,6b45b18,0.486,0.000,0.061,0,0,962806,"clock leaves grouped by distance, four leaves; signoff run --record gives SIGNOFF PASS (31 checks) after the frozen globs for the tail input bits; 592 cells added, 95 removed, none moved or resized, 1,272 nets rerouted"
 2026-12-26-release-1.1,both,signoff,d004dbc,0.486,0.000,0.061,0,0,962806,"make signoff SIGNOFF_FLAGS=--release on a clean checkout: SIGNOFF PASS for the lane (30 checks) and the ECO top (32 checks) with the release bars, frozen and goals met, hand-off 1.1 and make checks-eco pass; 55 minutes"
 2026-12-26-release-1.1-rebuild,both,signoff,d004dbc,0.486,0.000,0.061,0,0,962806,"make release-1.1 from a6c28cf: d004dbc checked out beside the lock written from its own limits files, its make signoff with --release gave SIGNOFF PASS for the lane (30) and the ECO top (32), every figure equal to its record; 59 minutes"
+2026-12-26-trial-1.2,both,signoff,fc52c86,0.378,0.000,0.062,0,,954097,"gated RTL in a worktree build, outline sized from the content: lane 18.69 mW (--only power,clocks,slack), top SIGNOFF PASS at 146.36 mW; die 7.12 mm2 against 7.21, so the outline was fixed after"
+2026-12-26-record-1.2-a,both,signoff,acbeb2d,0.219,0.000,0.058,0,0,953005,"make signoff --record on a clean clone: SIGNOFF PASS lane 29, top 30 checks, 146.78 mW; scan-shift check failed on Verilator limits at 9,282 gated flops, fixed in bf3b150; pins not yet release 1.1's"
+2026-12-26-release-1.2-attempt,both,signoff,8ade3f6,0.053,0.000,0.061,0,,955190,"make signoff --release with release 1.1's pins: lane PASS, top FAIL on the record check (setup +0.053 against +0.219 ns recorded, excepted endpoints 4,301 against 4,304); the top's recovery margin went from 0.42 to 0.47 ns"
+2026-12-26-record-1.2,both,signoff,ba43b52,0.144,0.000,0.057,0,0,959028,"signoff run --record of both levels on the 8ade3f6 build with the top rebuilt from repair (recovery skipped at 0.47 ns): SIGNOFF PASS lane 29, top 30 checks; lane 18.77 mW, top 147.03 mW"
+2026-12-26-release-1.2,both,signoff,7aa8a12,0.144,0.000,0.041,0,0,959028,"make signoff SIGNOFF_FLAGS=--release on a clean clone: SIGNOFF PASS lane 30 and top 31 checks with the record and the 152.9 mW goal, 147.03 mW, hand-off and make checks pass; 65 minutes"

@@ -7,10 +7,10 @@ every pair. Four hardened lane partitions (`fdec_lane`, `u_lane0` to `u_lane3`) 
 gradient and update, each on every fourth bin. The block runs at 135 MHz at the slow corner of IHP SG13G2 and
 processes one pair-block of 32 samples every 320 cycles (13.5 Msps in all).
 
-![Routed top level of release 1.1 with its four lanes](doc/fdec_1.1_routed.png)
+![Routed top level of release 1.2 with its four lanes](doc/fdec_1.2_routed.png)
 
-The routed lane is [doc/fdec_lane_routed.png](doc/fdec_lane_routed.png), and release 1.0's top is
-[doc/fdec_routed.png](doc/fdec_routed.png).
+The routed lane of release 1.0 is [doc/fdec_lane_routed.png](doc/fdec_lane_routed.png), and the tops of
+releases 1.0 and 1.1 are [doc/fdec_routed.png](doc/fdec_routed.png) and [doc/fdec_1.1_routed.png](doc/fdec_1.1_routed.png).
 The static-drop hot spots, tracked from the first routed grid to the last, are in [runs/hotspots.csv](runs/hotspots.csv).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
@@ -19,75 +19,82 @@ findings with the runs that cover them.
 
 ## Status
 
-Release 1.1 is commit d004dbc. It adds a per-pair adaptation freeze: the register ADAPT at 0x07 (reset 0xFF)
-holds a pair's coefficients bit for bit while the pair keeps filtering and sending residuals (interface
-specification, Registers). The schedule, the latencies and the 320 cycles a pair-block are release 1.0's, and
-with ADAPT at 0xFF the block behaves as release 1.0. The change was made as an engineering change on the
-routed release 1.0 top (specification, Engineering change of release 1.1): the RTL, model and bench changes
-are the patch `eco/release-1.1.patch`, and `flow/eco/fdec.tcl` copied 510 cells and 14 registers into the
-routed top, removed 95 cells that the patch left without loads and routed 1,272 nets again, with no start cell
-moved or resized. The lanes, the pins and the outline are release 1.0's. One `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit and an empty build folder rebuilt release 1.0,
-applied the ECO, ran the sign-off of the lane and of the ECO top (`signoff/fdec_eco.toml`, with its frozen
-table and goals), wrote the 1.1 hand-off and ran the own checks on the ECO database
-(runs/2026-12-26-release-1.1.rst, 55 minutes). Both levels gave SIGNOFF PASS with the release bars, in all
-four modes at the slow, typical and fast corners, the frozen table and the ECO's size goals were met, and the
-own checks passed. The figures below come from that run unless the last column names another. What an
-integrator must change is in [doc/integration.rst](doc/integration.rst).
+Release 1.2 is commit 7aa8a12. It recovers power by clock gating, with the function, the schedule, the pins,
+the outline and the supply taps of release 1.1: at the workload the block draws 147.03 mW, 13.5% less than
+release 1.1's 169.95 mW and under the goal of 152.9 mW. Registers on `clk` that share a load enable are
+clocked through `fdec_clock_gate` (`sg13g2_slgcp_1`, test enable on scan enable), 1,081 of a lane's 1,811
+flops behind 26 gates and 4,958 of the top's 9,527 behind 135, the reorder-buffer words of release 1.0
+among them (specification, Clock gating). The clock stage builds a branch for each gate, holds clock-pin
+drivers to 140 ps at the typical corner and estimates clock wires with Metal4's values, and the repair
+stage has a sizing recovery that stops at 0.10 ns of setup margin on the extracted layout, which this
+release's slack did not allow (specification, Clock tree and Power). The release
+1.1 function, bench and cases are folded into the sources, and the bench is release 1.1's, unchanged.
 
-Release 1.0 is commit f4a3fb0 (runs/2026-12-25-release-1.0.rst). Its layouts are rebuilt by every
-`make signoff`, and `make signoff-1.0` keeps its own sign-off, hand-off and checks as a target, which was
-not run again for 1.1. The clock trees of both levels are built by the flow's own stage from the floorplan
-(specification, Clock tree; runs/2026-12-25-clock-tree.rst). The hot-spot list, tracked from the first routed
-grid to the final one, is [runs/hotspots.csv](runs/hotspots.csv) (runs/2026-12-25-ir-hotspots.rst), with release 1.1's
-top as revision fdec-eco-1.1.
+One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit and an empty build folder
+built both levels from synthesis to GDS, ran the sign-off of both with the release bars, wrote the hand-off
+and ran the own checks (runs/2026-12-26-release-1.2.rst). Both levels gave SIGNOFF PASS in all four modes at
+the slow, typical and fast corners, with the power goal met, and the own checks passed. The figures below
+come from that run unless the last column names another. What an integrator must change is in
+[doc/integration.rst](doc/integration.rst).
 
-RTL freeze is declared at commit a62ec3f for release 1.0, and the 1.1 RTL is that of a62ec3f with the patch.
-At 52% utilization, counted as standard cells and macros over the core, the lane's outline is 1272.00 x
-910.98 um (1,158,765 um2, core 1,140,477 um2, 1.40:1), and the four lanes around an 824.04 um spine give a die
-of 2634.72 x 2736.72 um (7,210,479 um2, core 6,811,439 um2), within the outline goals of the limits.
+Releases 1.0 (commit f4a3fb0, runs/2026-12-25-release-1.0.rst) and 1.1 (commit d004dbc,
+runs/2026-12-26-release-1.1.rst) stay buildable: `make release-1.0` and `make release-1.1` rebuild each from
+its own commit beside the lock of its time. `make release-1.1` was run once and gave release 1.1's recorded
+figures exactly (runs/2026-12-26-release-1.1-rebuild.rst); `make release-1.0` was not run. The power of
+release 1.1 by unit, kind and register group, with its light-load and idle figures, is in
+runs/2026-12-26-power-analysis.rst. The hot-spot list, tracked from the first routed grid to the final one, is
+[runs/hotspots.csv](runs/hotspots.csv) (runs/2026-12-25-ir-hotspots.rst), with release 1.2's levels as
+revision fdec-1.2.
+
+The outline, the pins and the supply taps are release 1.1's: the lane is 1272.00 x 910.98 um (52.3% placed
+with the gated RTL), and the four lanes around an 824.04 um spine give a die of 2634.72 x 2736.72 um
+(7,210,479 um2). The placement stage sets every signal pin from a table taken from release 1.1's databases.
 
 | target | required | measured | where from |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.407 ns, setup and hold met in every mode | top: setup +0.486 ns, hold +0.061 ns over four modes and three corners (1.0: +0.511 and +0.059 ns); lane: setup +0.149 ns, hold +0.061 ns; flat across both levels: setup +0.149 ns, hold +0.061 ns | sign-off of the lane and the ECO top, `make checks-eco`, hand-off 1.1 timing reports |
-| throughput | at most 320 cycles a pair-block | 320 (block-ordered and sample-interleaved sources) | ECO sign-off bench |
-| adaptation freeze (release 1.1) | frozen pair's W unchanged bit for bit, other pairs as release 1.0, ADAPT writes before, at and after a commit as the interface specification gives | `+test=adapt` passes against the bit-exact model; the release 1.0 bench passes on the 1.1 RTL but for `registers` at 0x07 | ECO sign-off bench, runs/2026-12-26-eco-1.1.rst |
-| ECO size (release 1.1) | no start cell moved; cells added at most 1,048 and nets rerouted at most 1,738, fixed from the two netlists | 0 moved, 0 resized, 592 added, 95 removed, 1,272 nets rerouted | ECO sign-off `frozen` and `goals` |
+| core clock, slow corner (1.08 V, 125 C) | 7.407 ns, setup and hold met in every mode | top: setup +0.144 ns, hold +0.057 ns over four modes and three corners (1.1: +0.486 and +0.061 ns); lane: setup +0.168 ns, hold +0.041 ns (1.1: +0.149 and +0.061 ns); flat: setup +0.144 ns, hold +0.041 ns | sign-off of both levels, hand-off timing reports, `make checks` |
+| power at the workload (release 1.2 goal) | at most 152.9 mW, each lane at its own figure | 147.03 mW: the top's own logic 71.95 mW, each lane 18.77 mW (1.1: 169.95, 78.15 and 22.95 mW) | sign-off `power` and `goals` of the top, lane sign-off |
+| light load and idle (no target) | measured as for release 1.1 | light load (bench `bursts`) 103.19 mW, idle 61.79 mW (1.1: 130.56 and 99.32 mW) | `make power-loads` on a build of the release commit, runs/2026-12-26-release-1.2.rst |
+| throughput | at most 320 cycles a pair-block | 320 (block-ordered and sample-interleaved sources) | sign-off bench |
+| adaptation freeze (release 1.1) | frozen pair's W unchanged bit for bit | `+test=adapt` passes against the bit-exact model | sign-off bench |
+| clock gating | groups of at least eight flops on `clk`, never the test data register, port and worst-path registers free | 26 gates in a lane, 135 in the top; the test data register's Exit1-DR case passes, and fails on a gated one | specification, Clock gating; `make checks-scan`, `make checks-demo-tdr` |
+| gated groups' clock arrival (P3) | within the level's range for free registers, slow and fast corners, before sizing recovery | top: 135 of 135; lane: 14 of 26, twelve lie up to 0.15 ns late at the slow corner or 0.03 ns early or late at the fast one (listed as a miss) | repair-stage tables, runs/2026-12-26-release-1.2.rst |
+| clock slew | 150 ps at the typical corner, every clock pin | top 139.2 ps, lane 121.2 ps (1.1: 149.6 and 116.1 ps), every mode | sign-off `clocks`, `make checks-clock-slew` |
+| clock spread of each level | no wider than release 1.1's | top 0.348 ns (1.1: 0.772 ns); lane 0.259 ns (1.1: 0.278 ns) | sign-off `clocks` figure clock_skew_ns |
+| core insertion delay | at most 5.1 ns | flat, every flop and SRAM clock pin: 1.290 to 2.549 ns at the slow corner (1.1: 1.136 to 3.019 ns) | `make checks` |
+| sizing recovery | stops at 0.10 ns of setup margin | skipped at both levels, whose slack with placement parasitics (top +0.460, lane +0.321 ns) was under 0.47 and 0.42 ns, the margins that leave 0.10 ns once extracted; at 0.42 ns in the top, an earlier build recovered from +0.489 to +0.250 ns, sized back to +0.422, removed 2 buffers by name with the tree's 1,490 cells before and after, and signed off at +0.053 ns | repair stage logs, runs/2026-12-26-release-1.2.rst |
 | residual against the fully constrained floating-point filter (R1) | within 2 dB | 0.6 dB above | `model/convergence.py`, runs/2026-12-25-r1-rounding.rst |
-| size | plan, corrected: 133,136 placed cells at `LANE_MULTIPLIERS` = 1, its smallest setting (specification, Size); Statement of Work estimate: about 82,000 | release 1.1: 133,634 placed (4 x 21,454 + 47,818); release 1.0: 133,136 placed (4 x 21,454 + 47,320); 123,064 at the final synthesis (4 x 19,592 + 44,696, RTL of a62ec3f); 111,080 at the first synthesis (4 x 20,196 + 30,296, RTL of e2e7324) | release sign-off, runs/2026-12-25-first-synthesis.rst, `make report-tables` |
-| lane outline | about 1.4:1 at 52% | 1272.00 x 910.98 um (1.396:1), 51.7% placed, 52.6% routed | `flow/check_floorplan.tcl`, `make checks-outline` |
+| size | plan, corrected: 133,136 placed cells (specification, Size); Statement of Work estimate: about 82,000 | 128,673 placed (4 x 20,404 + 47,057); 115,648 at synthesis (4 x 17,809 + 44,412); release 1.1: 133,634 placed | release sign-off |
+| lane outline | about 1.4:1 at 52% | 1272.00 x 910.98 um (1.396:1), 52.3% | `make checks-outline` |
 | top outline | nearly square, lanes 2 x 2 around a spine | 2634.72 x 2736.72 um (0.963:1), spine 824.04 um | `make checks-outline`, `make checks-channels` |
 | channels between lanes | at most 40 um | 30.24 um | `make checks-channels` |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs closer; nearest 10.00 um | `make checks-topmetal2` |
-| supply taps | five a rail on TopMetal2 | 5 VDD, 5 VSS, the top's power sources in the IR run | `flow/check_floorplan.tcl`, top sign-off ir |
-| scan chains | sixteen, two a lane, eight in the top; shift through each on the final netlist at 25 MHz | 16 (895 and 894 in a lane, 1,185 in top chains 8 to 14, 1,199 in chain 15 with the 14 new registers), each shifts its pattern through, lane alone and top with lanes | `make checks-eco` |
-| memory BIST on the final netlist | all 18 macros pass; a planted fault shows in its own bit | 18 of 18 pass; bit 29 of `u_lane2/u_coef1` stuck at 1 sets bit 11 alone | `make checks-eco` |
-| control outputs after reset (four-state) | none unknown | none | `make checks-eco` |
-| bench and mutants | every run passes; 26 of 30 and 14 of 20 caught, from the top bench alone at a release | 12 of 12 runs pass; top (patched RTL) 29 of 30 and 17 of 20, lane 28 of 30 and 18 of 20; the survivors are those of release 1.0, which no port shows | release sign-off, runs/2026-12-25-mutants.rst |
-| coverage | 90% of lines and branches | from the top bench alone: top (patched RTL) 96.9% lines, 93.5% branches; lane 96.8% lines, 97.1% branches | release sign-off |
-| core insertion delay | at most 5.1 ns | flat, every flop and SRAM clock pin: 1.136 to 3.019 ns at the slow corner (1.0: 1.132 to 3.011 ns) | `make checks-eco` |
-| hold buffers | under 10% of cell area | top 0.62% (364 cells), lane 1.34% (241 cells) | `make checks-eco` |
-| static IR drop | 2% per rail at 1.25 times the power-virus (workload) power, of which the top takes 1.0% and a lane 0.6% at the workload | at the workload and at 1.25 times it: top 0.667% and 0.834% (VDD) at 169.95 mW (1.0: 0.664% and 0.830%), each lane counted at 22.95 mW; lane 0.041% and 0.051% (VSS); flat, the top's drop at a lane's pins plus the lane's own, 0.244% and 0.305%, and 0.667% and 0.834% in the top's own cells | ECO top and lane sign-off ir, hand-off 1.1 IR reports, `make checks-eco` |
-| power at the workload | (no limit) | 169.95 mW: the top's own logic 78.15 mW, each lane 22.95 mW | sign-off power of both levels |
-| DRC, LVS, antennas | clean | both levels clean | ECO top and lane sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no pair closer | `make checks-topmetal2` |
+| supply taps | five a rail on TopMetal2 | 5 VDD, 5 VSS, as release 1.1 | top sign-off ir, hand-off supply taps |
+| scan chains | sixteen, shift through each on the final netlist at 25 MHz | 16 (906 and 905 in a lane, 1,189 in each top chain), every one of the 9,282 gated flops shifts in a chain | `make checks-scan` |
+| memory BIST on the final netlist | all 18 macros pass; a planted fault shows in its own bit | see the release record | `make checks-bist` |
+| bench and mutants | every run passes; 26 of 30 and 14 of 20 caught, from the top bench alone at a release | 12 of 12 runs pass; top 29 of 30 and 18 of 20, lane 27 of 30 and 19 of 20; survivors argued in runs/2026-12-26-mutants-1.2.rst | release sign-off |
+| coverage | 90% of lines and branches | from the top bench alone: top 97.1% lines, 93.4% branches; lane 97.1%, 96.2% | release sign-off |
+| hold buffers | under 10% of cell area | top 127 cells, lane 396 cells | `make checks` |
+| static IR drop | 2% per rail at 1.25 times the power-virus (workload) power, of which the top takes 1.0% and a lane 0.6% | top 0.592% at the workload (1.1: 0.667%), lane 0.042%; flat 0.592% against 1.6% | sign-off ir, `make checks` |
+| DRC, LVS, antennas | clean | both levels clean | release sign-off |
 
-Open at release 1.1, with their figures:
+Open at release 1.2, with their figures:
 
-- Eight mutants survive that no input at the ports can show; each is argued in runs/2026-12-25-mutants.rst.
-- Scan capture and ATPG were not simulated, so there is no fault coverage figure, and only one planted
-  memory fault was simulated.
-- The top counts each lane as 22.95 mW of its own workload run (`macro_mw`), spread over the lane's supply
-  pins, so the top's drop is an estimate. The flat drop adds the top's drop at a lane's pins to the lane's
-  own worst, which lie apart, so it overstates.
-- The clock slew at the typical corner is 149.6 ps against the limit of 150 ps, at a gated tail-buffer word
-  (147.3 ps in release 1.0), and two of the four new clock leaves hang over 300 um from their second-level
-  buffers, the only ones with a free output.
-- Thinnest margins: setup +0.149 ns in the lane's multiplier, whose launch and capture registers sit on
-  different third-level clock branches; fast-corner hold +0.059 ns flat and +0.061 ns in a lane. The top's
-  gated reorder-buffer words spread over 0.72 ns of clock arrival, since their single-strength gates can only
-  be balanced through the buffer beside each.
-- The hot-spot list could not rebuild commits 2dbb26a and daedcbb, which hold the flow only through
-  placement, nor finish 4542490; the record says so and starts the lane at 9506406.
+- Twelve of the lane's 26 gated groups lie outside the free registers' arrival range before sizing
+  recovery, by up to 0.15 ns at the slow corner and 0.03 ns at the fast one. The free range is narrow (1.11
+  to 1.22 ns slow, 0.52 to 0.57 ns fast), and the gate's delay grows less from the fast to the slow corner
+  than a buffer's, so the tree stage's alignment trades one corner against the other. Timing, clocks and
+  port skew pass at sign-off, and the lane's clock spread (0.259 ns) is narrower than release 1.1's.
+- Hold at the fast corner is +0.057 ns in the top and +0.041 ns in a lane, under the 0.06 ns that hold
+  repair keeps, lost in the route after the last repair.
+- Sizing recovery did nothing in this release: its margin left no path to downsize.
+- Clock nets that drive only other tree cells are held to 0.3 ns at the slow corner, not to the typical
+  corner's 150 ps; every register and macro clock pin stays under 150 ps at the typical corner.
+- Seven mutants survive that no port can show; each is argued in runs/2026-12-26-mutants-1.2.rst and
+  runs/2026-12-25-mutants.rst.
+- Scan capture and ATPG were not simulated, so there is no fault coverage figure.
+- The transform core's delay lines are not gated: the core has a transform in flight nearly all the time at
+  the workload, so the saving would be at light load and idle only.
 
 ## Use
 
