@@ -25,6 +25,11 @@ package fdec_pkg;
   parameter int CORE_LATENCY = 76;
   parameter int LANE_READ_LATENCY = 6;
 
+  // spare groups, one on each point of the 200 um grid over a level's standard-cell area that lies
+  // clear of macros, channels and keep-outs; the placement stage checks the count
+  parameter int SPARE_GROUPS_LANE = 21;
+  parameter int SPARE_GROUPS_TOP = 52;
+
   // lane bin kinds
   typedef enum logic [2:0] {
     KIND_NONE = 3'd0,

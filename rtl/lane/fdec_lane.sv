@@ -656,4 +656,12 @@ module fdec_lane
     end
   end
 
+  // spare cells for changes by metal, placed on a grid by the placement stage
+  for (genvar g = 0; g < SPARE_GROUPS_LANE; g++) begin : g_spare
+    (* keep *) fdec_spare_group u_spare (
+      .clk(clk),
+      .rst_n(rst_n)
+    );
+  end
+
 endmodule

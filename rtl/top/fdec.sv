@@ -823,4 +823,12 @@ module fdec (
   // the top's own chains are stitched at synthesis
   assign scan_out[15:8] = '0;
 
+  // spare cells for changes by metal, placed on a grid by the placement stage
+  for (genvar g = 0; g < SPARE_GROUPS_TOP; g++) begin : g_spare
+    (* keep *) fdec_spare_group u_spare (
+      .clk(clk),
+      .rst_n(core_rst_n)
+    );
+  end
+
 endmodule

@@ -28,6 +28,7 @@ module fdec_reg_bank (
   localparam logic [7:0] ADDRESS_BLOCKS = 8'h05;
   localparam logic [7:0] ADDRESS_SCRATCH = 8'h06;
   localparam logic [7:0] ADDRESS_ADAPT = 8'h07;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h08;
 
   localparam logic [31:0] ID_VALUE = 32'h4644_4543;
 
@@ -35,6 +36,19 @@ module fdec_reg_bank (
   logic [31:0] blocks;
   logic [31:0] scratch;
   logic [31:0] read_value;
+
+  // Bits that a metal change sets, each from a tie cell of its own: the metal revision, and the
+  // reserved STATUS bits 7 to 4, through which a later status flag reaches the read path. All read 0.
+  logic [3:0] revision;
+  logic [7:4] status_reserved;
+
+  for (genvar i = 0; i < 4; i++) begin : g_revision
+    fdec_revision_bit u_bit (.value(revision[i]));
+  end
+
+  for (genvar i = 4; i < 8; i++) begin : g_status_reserved
+    fdec_revision_bit u_bit (.value(status_reserved[i]));
+  end
 
   assign write_strobe = access_valid && access_write;
 
@@ -120,12 +134,13 @@ module fdec_reg_bank (
     case (access_address)
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_CONTROL: read_value[7:0] = {mu_shift, 3'b000, control_enable};
-      ADDRESS_STATUS: read_value[15:0] = {clear_pending, 4'b0000, bist_fail_any, bist_done, bist_busy, init_done};
+      ADDRESS_STATUS: read_value[15:0] = {clear_pending, status_reserved, bist_fail_any, bist_done, bist_busy, init_done};
       ADDRESS_CLEAR: read_value[7:0] = clear_pending;
       ADDRESS_BIST_RESULT: read_value[17:0] = bist_result;
       ADDRESS_BLOCKS: read_value = blocks;
       ADDRESS_SCRATCH: read_value = scratch;
       ADDRESS_ADAPT: read_value[7:0] = adapt;
+      ADDRESS_REVISION: read_value[3:0] = revision;
       default: read_value = '0;
     endcase
   end
