@@ -27,6 +27,36 @@ endmodule
 module sg13g2_mux2_2 (output wire X, input wire A0, input wire A1, input wire S);
   assign X = S ? A1 : A0;
 endmodule
+module sg13g2_mux2_1 (output wire X, input wire A0, input wire A1, input wire S);
+  assign X = S ? A1 : A0;
+endmodule
+module sg13g2_tiehi (output wire L_HI);
+  assign L_HI = 1'b1;
+endmodule
+module sg13g2_tielo (output wire L_LO);
+  assign L_LO = 1'b0;
+endmodule
+module sg13g2_inv_1 (output wire Y, input wire A);
+  assign Y = ~A;
+endmodule
+module sg13g2_buf_8 (output wire X, input wire A);
+  assign X = A;
+endmodule
+module sg13g2_nand2_1 (output wire Y, input wire A, input wire B);
+  assign Y = ~(A & B);
+endmodule
+module sg13g2_nor2_1 (output wire Y, input wire A, input wire B);
+  assign Y = ~(A | B);
+endmodule
+module sg13g2_a21oi_1 (output wire Y, input wire A1, input wire A2, input wire B1);
+  assign Y = ~((A1 & A2) | B1);
+endmodule
+module sg13g2_o21ai_1 (output wire Y, input wire A1, input wire A2, input wire B1);
+  assign Y = ~((A1 | A2) & B1);
+endmodule
+module sg13g2_dfrbpq_1 (output reg Q, input wire CLK, input wire D, input wire RESET_B);
+  always @(posedge CLK or negedge RESET_B) Q <= !RESET_B ? 1'b0 : D;
+endmodule
 """
 
 # as the sign-off builds and runs its bench
@@ -39,6 +69,7 @@ VERILATOR_FLAGS = [
 BENCH_ARGUMENTS = ["+verilator+seed+1", "+cases=tests/cases/", "+period_ns=7.407"]
 
 STORAGE = re.compile(r"\$_?(s?dff|adff|aldff|dlatch|adlatch|dffsr|sr_|sr$|ff_|ff$)", re.IGNORECASE)
+KIT_STORAGE = re.compile(r"sg13g2_(s?df|dl[hl])")
 BINARY = {"and": "&", "or": "|", "xor": "^", "xnor": "~^", "logic_and": "&&", "logic_or": "||", "eq": "==",
           "ne": "!=", "eqx": "===", "nex": "!==", "lt": "<", "le": "<=", "gt": ">", "ge": ">=", "add": "+",
           "sub": "-", "shl": "<<", "shr": ">>", "_AND_": "&", "_OR_": "|", "_XOR_": "^"}
@@ -222,12 +253,19 @@ class Netlist:
 def collect_groups(netlist):
     clock_port = netlist.ports["clk"][0]
     groups = {}
+    # kit flops (the spare groups) are counted apart, since they have no register name or enable
+    kit_flops = collections.Counter()
     for name, cell in netlist.cells.items():
         kind = cell["type"]
         pins = flop_pins(kind)
         if pins is None:
             if STORAGE.match(kind):
                 fail(f"flop or latch {name} of type {kind} is not one the grouping knows")
+            if KIT_STORAGE.match(kind):
+                data = cell["connections"].get("D", [None])[0]
+                driver = netlist.driver.get(data)
+                tied = data == "0" or (driver and netlist.cells[driver[0]]["type"] == "sg13g2_tielo")
+                kit_flops[(partition_of(name) != "top", kind, "data tied low" if tied else "data not tied")] += 1
             continue
         connections = cell["connections"]
         clock, q = connections["C"][0], connections["Q"][0]
@@ -268,21 +306,17 @@ def collect_groups(netlist):
         group["other_clock"] = root != clock_port or group["clock_edge"] != "P"
         group["gated"] = gate_enable is not None
 
-        enable = gate_enable if group["enable_bit"] is None else group["enable_bit"]
-        group["derived"] = False
-        if enable is None:
-            group["enable"] = "-"
-        elif netlist.public(enable):
-            group["enable"] = local_name(netlist.text(enable, prefix))
+        # A gated register can also have an enable of its own (a word select behind the gate of the
+        # whole array). The gate's share of cycles sets its clock-pin power, the own enable its loads.
+        group["gate"] = local_name(driver[0]) if gate_enable is not None else None
+        group["gate_enable"] = "-" if gate_enable is None else enable_text(netlist, gate_enable, "P", prefix)[0]
+        group["own"] = gate_enable is not None and group["enable_bit"] is not None
+        if group["enable_bit"] is not None:
+            group["enable"], group["derived"] = enable_text(netlist, group["enable_bit"], group["enable_level"], prefix)
+        elif gate_enable is not None:
+            group["enable"], group["derived"] = enable_text(netlist, gate_enable, "P", prefix)
         else:
-            group["enable"] = netlist.render([enable]).replace(prefix, "")
-            if group["enable"].startswith("(") and group["enable"].endswith(")"):
-                group["enable"] = group["enable"][1:-1]
-            group["derived"] = True
-        if group["enable_bit"] is not None and group["enable_level"] == "N":
-            group["enable"] = f"!({group['enable']})" if group["derived"] else "!" + group["enable"]
-        if group["enable_bit"] is not None and gate_enable is not None:
-            fail(f"flops of {sorted(group['registers'])[0]} have an enable on a gated clock")
+            group["enable"], group["derived"] = "-", False
         group["flops"] = len(group["outputs"])
         group["local"] = {local_name(name): frozenset(indices) for name, indices in group["registers"].items()}
         group["units"] = collections.Counter()
@@ -297,7 +331,20 @@ def collect_groups(netlist):
                                    min(min(indices) for indices in group["local"].values())))
     for index, group in enumerate(result):
         group["index"] = index
-    return result, root_list
+    return result, root_list, kit_flops
+
+
+def enable_text(netlist, bit, level, prefix):
+    derived = not netlist.public(bit)
+    if derived:
+        text = netlist.render([bit]).replace(prefix, "")
+        if text.startswith("(") and text.endswith(")"):
+            text = text[1:-1]
+    else:
+        text = local_name(netlist.text(bit, prefix))
+    if level == "N":
+        text = f"!({text})" if derived else "!" + text
+    return text, derived
 
 
 def write_probe(netlist, groups, roots, path):
@@ -312,6 +359,7 @@ def write_probe(netlist, groups, roots, path):
              ");", "",
              f"  longint unsigned cycles [{len(roots)}];",
              f"  longint unsigned loads [{len(groups)}];",
+             f"  longint unsigned edges [{len(groups)}];",
              f"  longint unsigned faults [{len(groups)}];",
              f"  logic [{max(state_width, 1) - 1}:0] last_state;",
              f"  logic [{len(groups) - 1}:0] last_enable;",
@@ -319,7 +367,7 @@ def write_probe(netlist, groups, roots, path):
              "  initial begin",
              f"    for (int index = 0; index < {len(roots)}; index++) cycles[index] = 0;",
              f"    for (int index = 0; index < {len(groups)}; index++) begin",
-             "      loads[index] = 0;", "      faults[index] = 0;", "    end",
+             "      loads[index] = 0;", "      edges[index] = 0;", "      faults[index] = 0;", "    end",
              "    last_window = '0;", "  end", ""]
     for index, (root, edge) in enumerate(roots):
         trigger = "posedge" if edge == "P" else "negedge"
@@ -337,6 +385,7 @@ def write_probe(netlist, groups, roots, path):
         for group in members:
             index = group["index"]
             lines.append(f"    if (rst_n && enable[{index}]) loads[{index}] <= loads[{index}] + 1;")
+            lines.append(f"    if (rst_n) edges[{index}] <= edges[{index}] + 1;")
             if group["enable_bit"] is None:
                 continue
             part = f"[{offset + group['flops'] - 1}:{offset}]"
@@ -352,6 +401,8 @@ def write_probe(netlist, groups, roots, path):
               "      $display(\"ENABLES clock %0d %0d\", index, cycles[index]);",
               f"    for (int index = 0; index < {len(groups)}; index++)",
               "      $display(\"ENABLES group %0d %0d %0d\", index, loads[index], faults[index]);",
+              f"    for (int index = 0; index < {len(groups)}; index++)",
+              "      $display(\"ENABLES edges %0d %0d\", index, edges[index]);",
               f"    $display(\"ENABLES end {len(roots)} {len(groups)}\");",
               "  end", "", "endmodule", ""]
 
@@ -414,16 +465,18 @@ def read_counts(log, groups, roots):
     failure = next((line for line in lines if line.startswith("BENCH FAIL")), None)
     if failure or "BENCH PASS" not in lines:
         fail(f"the bench run did not pass ({failure or 'no BENCH PASS line'}), see {log}")
-    cycles, loads, faults, end = {}, {}, {}, None
+    cycles, loads, edges, faults, end = {}, {}, {}, {}, None
     for line in lines:
         if not line.startswith("ENABLES"):
             continue
-        match = re.fullmatch(r"ENABLES (clock|group|end) (\d+) (\d+)(?: (\d+))?", line)
+        match = re.fullmatch(r"ENABLES (clock|group|edges|end) (\d+) (\d+)(?: (\d+))?", line)
         if not match or (match[1] == "group") != (match[4] is not None):
             fail(f"unparsed line in {log}: {line}")
         kind, first, second = match[1], int(match[2]), int(match[3])
         if kind == "clock":
             cycles[first] = second
+        elif kind == "edges":
+            edges[first] = second
         elif kind == "group":
             loads[first] = second
             faults[first] = int(match[4])
@@ -433,21 +486,30 @@ def read_counts(log, groups, roots):
         fail(f"{log} lacks the line 'ENABLES end {len(roots)} {len(groups)}'")
     missing = [f"clock {index}" for index in range(len(roots)) if index not in cycles]
     missing += [f"group {group['index']}" for group in groups if group["index"] not in loads]
+    missing += [f"edges of group {group['index']}" for group in groups if group["index"] not in edges]
     if missing:
         fail(f"{log} has no count for {', '.join(missing[:5])}")
     for group in groups:
         index = group["index"]
         group["loads"] = loads[index]
+        group["edges"] = edges[index]
         group["cycles"] = cycles[group["root"]]
         if group["cycles"] == 0:
             fail(f"the clock of group {index} ({group['clock']}) never rose with rst_n high")
         if group["loads"] > group["cycles"]:
             fail(f"group {index} loads {group['loads']} times in {group['cycles']} cycles")
+        if group["edges"] > group["cycles"] or (not group["gated"] and group["edges"] != group["cycles"]):
+            fail(f"the clock of group {index} ({group['clock']}) has {group['edges']} edges in "
+                 f"{group['cycles']} cycles of its root")
+        if group["loads"] > group["edges"]:
+            fail(f"group {index} ({sorted(group['local'])[0]}) loads {group['loads']} times on {group['edges']} "
+                 f"edges of its clock")
         if faults[index]:
             fail(f"flops of group {index} ({sorted(group['local'])[0]}) changed {faults[index]} times after an "
                  f"edge at which the counted enable {group['enable']} was low")
         group["fraction"] = group["loads"] / group["cycles"]
-        group["saved"] = group["flops"] * (1 - group["fraction"])
+        group["clocked"] = group["edges"] / group["cycles"]
+        group["saved"] = group["flops"] * (1 - (group["clocked"] if group["gated"] else group["fraction"]))
 
 
 def marks(group):
@@ -456,6 +518,8 @@ def marks(group):
         result.append("small")
     if group["gated"]:
         result.append("gated")
+        if group["own"]:
+            result.append("own")
     elif group["other_clock"]:
         result.append("clock")
     if group["enable"] == "-":
@@ -491,29 +555,41 @@ def unit_text(units):
     return names[0] if len(names) == 1 else "+".join(names[:2]) + ("+..." if len(names) > 2 else "")
 
 
+def weighted(members, key):
+    return sum(group["flops"] * group[key] for group in members) / sum(group["flops"] for group in members)
+
+
 def top_rows(groups, widths):
-    # the word clock gates of one buffer as one row
+    # the groups behind the word gates of one array as one row, and every other gate a row
     rows, gated = [], collections.defaultdict(list)
     for group in groups:
         if group["partition"] != "top":
             continue
         if group["gated"]:
-            gated[(unit_text(group["units"]), group["clock"])].append(group)
+            gated[(unit_text(group["units"]), base_name(group["gate"]), group["clock"])].append(group)
             continue
         rows.append(dict(group, unit=unit_text(group["units"]), registers_text=registers_text(group["local"], widths),
                          low=group["fraction"], high=group["fraction"], marks=marks(group)))
-    for (unit, clock), members in gated.items():
+    for (unit, _, clock), members in gated.items():
         local = {}
         for group in members:
             local.update(group["local"])
-        loads = sum(group["loads"] for group in members)
-        cycles = sum(group["cycles"] for group in members)
-        enable = base_name(members[0]["enable"]) + (f" ({len(members)} gates)" if len(members) > 1 else "")
-        rows.append({"unit": unit, "registers_text": registers_text(local, widths), "flops": sum(group["flops"] for group in members),
-                     "clock": clock, "enable": enable, "loads": loads, "cycles": cycles, "fraction": loads / cycles,
+        gates = len({group["clock_bit"] for group in members})
+        enables = len({group["enable"] for group in members})
+        enable = base_name(members[0]["enable"])
+        if gates > 1:
+            enable += f" ({gates} gates)"
+        elif enables > 1:
+            enable += f" ({enables} enables)"
+        row_marks = ["gated"] + (["own"] if any(group["own"] for group in members) else [])
+        rows.append({"unit": unit, "registers_text": registers_text(local, widths),
+                     "flops": sum(group["flops"] for group in members), "clock": clock, "enable": enable,
+                     "loads": sum(group["loads"] for group in members),
+                     "cycles": sum(group["cycles"] for group in members),
+                     "fraction": weighted(members, "fraction"), "clocked": weighted(members, "clocked"),
                      "low": min(group["fraction"] for group in members),
                      "high": max(group["fraction"] for group in members),
-                     "saved": sum(group["saved"] for group in members), "marks": ["gated"]})
+                     "saved": sum(group["saved"] for group in members), "marks": row_marks})
     rows.sort(key=lambda row: (-row["saved"], -row["flops"], row["registers_text"]))
     return rows
 
@@ -531,6 +607,7 @@ def lane_rows(groups, widths):
         loads = sum(group["loads"] for group in members)
         cycles = sum(group["cycles"] for group in members)
         fraction = loads / cycles
+        clocked = sum(group["edges"] for group in members) / cycles
         row_marks = marks(first)
         if len(members) != len(LANES) or sorted(group["partition"] for group in members) != LANES:
             row_marks.append(f"lanes={len(members)}")
@@ -538,8 +615,10 @@ def lane_rows(groups, widths):
             row_marks.append("enables-differ")
         result.append({"unit": unit_text(first["units"]), "registers_text": registers_text(first["local"], widths),
                        "flops": first["flops"], "clock": first["clock"], "enable": first["enable"], "loads": loads,
-                       "cycles": cycles, "fraction": fraction, "low": min(group["fraction"] for group in members),
-                       "high": max(group["fraction"] for group in members), "saved": first["flops"] * (1 - fraction),
+                       "cycles": cycles, "fraction": fraction, "clocked": clocked,
+                       "low": min(group["fraction"] for group in members),
+                       "high": max(group["fraction"] for group in members),
+                       "saved": first["flops"] * (1 - (clocked if first["gated"] else fraction)),
                        "marks": row_marks, "lanes": len(members)})
     result.sort(key=lambda row: (-row["saved"], -row["flops"], row["registers_text"]))
     return result
@@ -562,7 +641,8 @@ def totals(groups):
     add("  groups of 8 or more", large)
     for limit in (0.5, 0.25, 0.1):
         add(f"    fraction below {limit}", [group for group in large if group["fraction"] < limit])
-    add("on word clock gates", [group for group in groups if group["gated"]])
+    add("behind clock gates", [group for group in groups if group["gated"]])
+    add("  with an enable of their own", [group for group in groups if group["own"]])
     add("on reg_clk or tck", [group for group in groups if group["other_clock"]])
     return result
 
@@ -594,16 +674,16 @@ def shorten(text, width):
     return text if len(text) <= width else text[:width - 3] + "..."
 
 
-def write_tables(groups, widths, work, header):
+def write_tables(groups, kit_flops, widths, work, header):
     top = top_rows(groups, widths)
     lanes = lane_rows(groups, widths)
-    columns = ["unit", "registers", "flops", "clock", "enable", "loads", "cycles", "fraction", "min", "max", "saved",
-               "marks"]
+    columns = ["unit", "registers", "flops", "clock", "enable", "loads", "cycles", "fraction", "clocked", "min", "max",
+               "saved", "marks"]
 
     def csv_row(row):
         return [row["unit"], row["registers_text"], row["flops"], row["clock"], row["enable"], row["loads"],
-                row["cycles"], f"{row['fraction']:.4f}", f"{row['low']:.4f}", f"{row['high']:.4f}",
-                f"{row['saved']:.1f}", " ".join(row["marks"])]
+                row["cycles"], f"{row['fraction']:.4f}", f"{row['clocked']:.4f}", f"{row['low']:.4f}",
+                f"{row['high']:.4f}", f"{row['saved']:.1f}", " ".join(row["marks"])]
 
     for name, rows in (("enables_top.csv", top), ("enables_lane.csv", lanes)):
         with open(work / name, "w", newline="") as output:
@@ -613,21 +693,22 @@ def write_tables(groups, widths, work, header):
     with open(work / "enables_groups.csv", "w", newline="") as output:
         writer = csv.writer(output)
         writer.writerow(["group", "partition", "unit", "registers", "flops", "clock", "enable", "loads", "cycles",
-                         "fraction", "saved", "marks", "merged with"])
+                         "fraction", "gate", "gate enable", "edges", "clocked", "saved", "marks", "merged with"])
         for group in groups:
             writer.writerow([group["index"], group["partition"], unit_text(group["units"]),
                              registers_text(group["local"], widths), group["flops"], group["clock"], group["enable"],
-                             group["loads"], group["cycles"], f"{group['fraction']:.4f}", f"{group['saved']:.1f}",
-                             " ".join(marks(group)), " ".join(sorted(group["merged"]))])
+                             group["loads"], group["cycles"], f"{group['fraction']:.4f}", group["gate"] or "-",
+                             group["gate_enable"], group["edges"], f"{group['clocked']:.4f}",
+                             f"{group['saved']:.1f}", " ".join(marks(group)), " ".join(sorted(group["merged"]))])
 
     def table(title, rows, unit_width):
         out = [title, f"{'unit':{unit_width}} {'registers':56} {'flops':>5} {'clock':10} {'enable':44} "
-                      f"{'loads/cycles':>15} {'fraction':>8} {'min':>6} {'max':>6} {'saved':>7}  marks"]
+                      f"{'loads/cycles':>15} {'fraction':>8} {'clocked':>7} {'min':>6} {'max':>6} {'saved':>7}  marks"]
         for row in rows:
             out.append(f"{shorten(row['unit'], unit_width):{unit_width}} {shorten(row['registers_text'], 56):56} "
                        f"{row['flops']:5d} {shorten(row['clock'], 10):10} {shorten(row['enable'], 44):44} "
-                       f"{row['loads']:>7}/{row['cycles']:<7} {row['fraction']:8.4f} {row['low']:6.4f} "
-                       f"{row['high']:6.4f} {row['saved']:7.1f}  {' '.join(row['marks'])}")
+                       f"{row['loads']:>7}/{row['cycles']:<7} {row['fraction']:8.4f} {row['clocked']:7.4f} "
+                       f"{row['low']:6.4f} {row['high']:6.4f} {row['saved']:7.1f}  {' '.join(row['marks'])}")
         return out + [""]
 
     out = [header, ""]
@@ -641,10 +722,18 @@ def write_tables(groups, widths, work, header):
         for label, count, flops, saved in totals(selected):
             out.append(f"  {label:34} {count:6d} {flops:6d} {saved:8.1f}")
     out += [""] + notes(groups)
-    out += ["saved = flops x (1 - fraction), the clock-pin cycles a gate would save for each cycle of its clock.",
-            "marks: small = fewer than 8 flops, clock = on reg_clk or tck, gated = already on a word clock gate, "
-            "free = no enable, derived = enable built by yosys from several conditions, merged = flops shared with "
-            "another register of the same inputs, lanes=N = group found in N lanes only.", ""]
+    kit = [f"{count} in {'the four lanes' if lane else 'the top'} ({kind}, {tied})"
+           for (lane, kind, tied), count in sorted(kit_flops.items())]
+    out += ["Kit flops outside the groups: " + (", ".join(kit) or "none"), ""]
+    out += ["fraction = loads / cycles, the share of clk cycles in which the flops load (data power).",
+            "clocked = edges of the group's clock / cycles, the share in which its gate is open (clock power), "
+            "1 on a free clock.",
+            "saved = flops x (1 - clocked) for a gated group, the clock-pin cycles that its gate saves for each cycle "
+            "of its root clock, and flops x (1 - fraction) for any other, what a gate on its enable would save.",
+            "marks: small = fewer than 8 flops, clock = on reg_clk or tck, gated = behind a clock gate, own = behind "
+            "a gate and with an enable of its own, which the enable column shows, free = no enable, derived = enable "
+            "built by yosys from several conditions, merged = flops shared with another register of the same inputs, "
+            "lanes=N = group found in N lanes only.", ""]
     (work / "enables.txt").write_text("\n".join(out))
     return top, lanes
 
@@ -684,7 +773,7 @@ def main():
     if not registers:
         fail(f"no register names in {work / 'registers.txt'}")
     netlist = Netlist(work / "flat.json", registers)
-    groups, roots = collect_groups(netlist)
+    groups, roots, kit_flops = collect_groups(netlist)
     write_probe(netlist, groups, roots, work / "probe.sv")
     print(f"enables: {sum(group['flops'] for group in groups)} flops in {len(groups)} groups on {len(roots)} clocks")
 
@@ -702,7 +791,7 @@ def main():
     header = (f"Load enables of fdec at {commit} ({arguments.revision}), bench +test={arguments.test}, "
               f"{clk_cycles} clk cycles with rst_n high")
     widths = {local_name(name): width for name, width in netlist.widths.items()}
-    top, lanes = write_tables(groups, widths, work, header)
+    top, lanes = write_tables(groups, kit_flops, widths, work, header)
     print(f"enables: {len(top)} top rows, {len(lanes)} lane rows in {work / 'enables.txt'}, "
           f"{time.time() - start:.0f} s")
     print("enables: PASS")
