@@ -12,7 +12,7 @@ include scripts/power/power.mk
 include scripts/power/enables.mk
 
 .PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff handoff \
-  release-1.0 release-1.1
+  release-1.0 release-1.1 release-1.2
 
 # vectors of the bench, from the bit-exact model
 cases:
@@ -59,16 +59,21 @@ signoff: flow-layout handoff-views
 	$(MAKE) handoff
 	$(MAKE) checks
 
-# Releases 1.0 and 1.1, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
-# beside the lock as it stood at that release (the commit's own limits files). RELEASE_FLAGS=--release
-# compares the figures with the commit's own record.
+# Releases 1.0, 1.1 and 1.2, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
+# beside the lock as it stood at that release: the commit's own limits files, and for release 1.2 also its
+# two benches and a bench pending list with the row *. RELEASE_FLAGS=--release compares the figures with
+# the commit's own record. RELEASE_OPTIONS=--setup writes the checkout and the lock, runs signoff lock
+# there and stops before make signoff.
 RELEASE_COMMIT_1.0 := f4a3fb0
 RELEASE_COMMIT_1.1 := d004dbc
+RELEASE_COMMIT_1.2 := 7aa8a12
 RELEASE_THREADS ?= 8
 RELEASE_FLAGS ?= --release
+RELEASE_OPTIONS ?=
 
-release-1.0 release-1.1: release-%:
-	scripts/release/rebuild.sh $* $(RELEASE_COMMIT_$*) $(BUILD)/release-$* $(RELEASE_THREADS) "$(RELEASE_FLAGS)"
+release-1.0 release-1.1 release-1.2: release-%:
+	scripts/release/rebuild.sh $(RELEASE_OPTIONS) $* $(RELEASE_COMMIT_$*) $(BUILD)/release-$* $(RELEASE_THREADS) \
+	  "$(RELEASE_FLAGS)"
 
 # hand-off of each level: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, chain
 # listing, timing reports, and the logs of the netlist simulations of scan and memory BIST

@@ -37,10 +37,13 @@ the slow, typical and fast corners, with the power goal met, and the own checks 
 come from that run unless the last column names another. What an integrator must change is in
 [doc/integration.rst](doc/integration.rst).
 
-Releases 1.0 (commit f4a3fb0, runs/2026-12-25-release-1.0.rst) and 1.1 (commit d004dbc,
-runs/2026-12-26-release-1.1.rst) stay buildable: `make release-1.0` and `make release-1.1` rebuild each from
-its own commit beside the lock of its time. `make release-1.1` was run once and gave release 1.1's recorded
-figures exactly (runs/2026-12-26-release-1.1-rebuild.rst); `make release-1.0` was not run. The power of
+Releases 1.0 (commit f4a3fb0, runs/2026-12-25-release-1.0.rst), 1.1 (commit d004dbc,
+runs/2026-12-26-release-1.1.rst) and 1.2 (commit 7aa8a12) stay buildable: `make release-1.0`, `make release-1.1`
+and `make release-1.2` rebuild each from its own commit beside the lock of its time, which for release 1.2
+also holds both benches and a bench pending list with the row `*`. `make release-1.1` was run once and gave
+release 1.1's recorded figures exactly (runs/2026-12-26-release-1.1-rebuild.rst); `make release-1.0` was not
+run, and `make release-1.2` was run only with `RELEASE_OPTIONS=--setup`, which stops before `make signoff`
+and whose `signoff lock` passed. The power of
 release 1.1 by unit, kind and register group, with its light-load and idle figures, is in
 runs/2026-12-26-power-analysis.rst. The hot-spot list, tracked from the first routed grid to the final one, is
 [runs/hotspots.csv](runs/hotspots.csv) (runs/2026-12-25-ir-hotspots.rst), with release 1.2's levels as
@@ -107,7 +110,7 @@ platform files from `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through legal placement, which stops on an unconnected supply, the floorplan check and its bad case, the supply stop's bad case, the test data register's bad case, and `signoff run --early` at both levels |
 | `make signoff` | every level from synthesis to GDS with its views, the full `signoff run` of the lane and of the top, the hand-off and `make checks`; `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own |
-| `make release-1.0`, `make release-1.1` | rebuild release 1.0 (f4a3fb0) or 1.1 (d004dbc) from its own commit in `build/release-VERSION/src`, beside the lock written from that commit's limits files, by that commit's own `make signoff` with `--release` (`RELEASE_FLAGS`, `RELEASE_THREADS`) |
+| `make release-1.0`, `make release-1.1`, `make release-1.2` | rebuild release 1.0 (f4a3fb0), 1.1 (d004dbc) or 1.2 (7aa8a12) from its own commit in `build/release-VERSION/src`, beside the lock written from that commit's limits files (and for 1.2 its benches and a pending list with the row `*`), by that commit's own `make signoff` with `--release` (`RELEASE_FLAGS`, `RELEASE_THREADS`); `RELEASE_OPTIONS=--setup` writes the checkout and the lock, runs `signoff lock` and stops |
 | `make layout-fdec_lane`, `make layout-fdec` | a level through every stage of the flow to its final database, GDS and picture (`THREADS`, `BUILD`) |
 | `make handoff` | in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, chain list, timing reports of each level and flat in every mode and corner, the static drop reports, and the scan and BIST simulation logs; it reads the sign-off's outputs |
 | `make checks` | the project's own checks on the signed-off levels: outline, channels, TopMetal2 spacing, hold cells, flat clock insertion, flat timing and clock slew in every mode and corner, drop regions, flat drop, scan shift with the test data register case, four-state and memory BIST simulations |
