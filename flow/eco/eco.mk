@@ -9,7 +9,9 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_fdec))
 ECO_FINAL := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(CORNERS:%=$(ECO_BUILD)/final_%.spef) \
   $(ECO_BUILD)/scan_chains.txt
 
-.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco
+ECO_METHOD ?= cones
+
+.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco eco-metal eco-metal-goal eco-metal-trial
 
 # The patched copy is made of the tracked files as they stand in the working tree, and stamped by
 # their content, so that a patch can be tried before it is committed.
@@ -60,6 +62,53 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.hash
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --out $(ECO_BUILD)/cones.json --tcl $@ > $(ECO_BUILD)/cones.log
 	head -n 1 $(ECO_BUILD)/cones.log
 
+ifeq ($(ECO_METHOD),metal)
+
+# Metal-only change (ECO_METHOD=metal, which make eco-metal sets): spare cells of the routed top
+# reconnected by flow/eco/metal.tcl, the changed nets routed on Metal1 to Metal4 in a session where
+# every other net is special wiring, and the result spliced into the patched DEF. No stage repairs,
+# fills or places, since each would add or move cells. METAL_SCRIPT=flow/eco/metal_trial.tcl gives
+# the trial on a release without spares.
+METAL_SCRIPT ?= flow/eco/metal.tcl
+METAL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+METAL_CHECK_FLAGS ?= --every-listed
+metal_stage = mkdir -p $(ECO_BUILD) && ln -sfn ../fdec_lane $(ECO_BUILD)/../fdec_lane && \
+  BUILD_DIR=$(ECO_BUILD) STAGE=$(1) START_ODB=$(BUILD)/fdec/final.odb \
+  $(TIME) -o $(ECO_BUILD)/$(1).time $(PIN_CPUS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+  -log $(ECO_BUILD)/$(1).log $(2)
+
+$(ECO_BUILD)/metal.hash: $(BUILD)/fdec/final.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/fdec/final.hash $(METAL_SCRIPT) flow/eco/metal_lib.tcl flow/eco/metal_route.tcl \
+	  flow/eco/metal_def.py $(FLOW_COMMON) flow/fdec/setup.tcl
+
+$(ECO_BUILD)/metal_patch.def: $(ECO_BUILD)/metal.hash
+	$(call metal_stage,metal_patch,$(METAL_SCRIPT))
+
+$(ECO_BUILD)/metal_hold.def: $(ECO_BUILD)/metal_patch.def
+	$(PYTHON) flow/eco/metal_def.py hold --lef $(METAL_LEF) --nets $(ECO_BUILD)/eco_nets.txt --patched $< --out $@
+
+$(ECO_BUILD)/metal_routed.def: $(ECO_BUILD)/metal_hold.def
+	$(call metal_stage,metal_route,flow/eco/metal_route.tcl)
+
+$(ECO_BUILD)/metal_final.def: $(ECO_BUILD)/metal_routed.def
+	$(PYTHON) flow/eco/metal_def.py splice --nets $(ECO_BUILD)/eco_nets.txt --patched $(ECO_BUILD)/metal_patch.def \
+	  --routed $< --out $@
+
+$(ECO_BUILD)/final.hash: $(ECO_BUILD)/metal_final.def FORCE
+	@flow/stamp.sh $@ $(ECO_BUILD)/metal.hash
+
+$(ECO_FINAL) $(ECO_BUILD)/final.def &: $(ECO_BUILD)/final.hash
+	$(call metal_stage,metal_final,flow/eco/metal_route.tcl)
+
+# every cell, every other net and the held masks as they were
+$(ECO_BUILD)/metal_check.rpt: $(ECO_BUILD)/final.def
+	$(PYTHON) flow/eco/metal_def.py check $(METAL_CHECK_FLAGS) --lef $(METAL_LEF) --nets $(ECO_BUILD)/eco_nets.txt \
+	  --start $(ECO_BUILD)/metal_start.def --final $< --start-outline $(ECO_BUILD)/metal_start.outline \
+	  --final-outline $(ECO_BUILD)/final.outline --report $@.partial
+	mv $@.partial $@
+
+else
+
 # The patch on release 1.0's final database, routed, is this build's route.odb, and from there on
 # the release's own stages repair, fill and finish it: extraction and repair after routing, fill,
 # the final database with its netlist, SPEF and chain list.
@@ -88,6 +137,8 @@ $(ECO_BUILD)/final.hash: $(ECO_BUILD)/fill.odb FORCE
 
 $(ECO_FINAL) &: $(ECO_BUILD)/final.hash
 	$(call eco_stage,final,flow/fdec/final.tcl)
+
+endif
 
 # stream with the lane's, picture and views
 $(ECO_BUILD)/gds.hash: $(ECO_BUILD)/final.odb $(BUILD)/fdec_lane/final.gds FORCE
@@ -125,3 +176,18 @@ handoff-eco: eco-layout eco-views
 
 checks-eco:
 	$(MAKE) checks $(ECO_RUN)
+
+# The metal-only ECO to its stream, with its own check and the sign-off goal on its net list. The
+# goal is written into signoff/fdec_eco.toml by eco-metal-goal, and checked here.
+eco-metal:
+	$(MAKE) ECO_METHOD=metal $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/metal_check.rpt
+	$(PYTHON) flow/eco/metal_goal.py $(ECO_BUILD)/eco_nets.txt signoff/fdec_eco.toml --check
+
+eco-metal-goal:
+	$(PYTHON) flow/eco/metal_goal.py $(ECO_BUILD)/eco_nets.txt signoff/fdec_eco.toml
+
+# the method on a release without spares: short nets at the east edge and one long tie net routed
+# again, in a folder of its own; the top is taken as it stands
+eco-metal-trial:
+	$(MAKE) -o $(BUILD)/fdec/final.odb ECO_METHOD=metal ECO_BUILD=$(BUILD)/trial/fdec METAL_SCRIPT=flow/eco/metal_trial.tcl METAL_CHECK_FLAGS= \
+	  $(BUILD)/trial/fdec/metal_check.rpt

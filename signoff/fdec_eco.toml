@@ -1,0 +1,162 @@
+include = "signoff/fdec.limits.toml"
+design = "$build/eco/design.json"
+patience = 8
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/eco/fdec/synth.v"
+odb = "$build/eco/fdec/final.odb"
+gds = "$build/eco/fdec/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "fdec_lane"
+lef = "$build/fdec_lane/views/fdec_lane.lef"
+gds = "$build/fdec_lane/final.gds"
+lib = { slow = "$build/fdec_lane/views/fdec_lane_slow.lib", typical = "$build/fdec_lane/views/fdec_lane_typ.lib", fast = "$build/fdec_lane/views/fdec_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdec/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/fdec/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/fdec/scan_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fdec/mbist.sdc"]
+
+# scan ports: the tester's 16 ns each way in shift; in the other modes the tester neither drives nor
+# samples them, and the SDC bounds them by a 20 ns set_max_delay, which the sign-off takes in place of
+# the stream budgets below
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "scan_capture", "mbist"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.7]
+
+# streams in scan shift keep their functional budgets on the 40 ns clock
+[[timing.port]]
+name = ["ref_*", "rcv_*", "res_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.7]
+
+# in test mode the register port runs on clk through its clock mux, with the stream budgets
+[[timing.port]]
+name = "reg_*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.7]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds the scan flops' scan enable low, which the test data register drives from its own flop and not from a port"
+
+# register port: level request and acknowledge, with address, write data and read data held while they
+# cross
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_reg", "u_reg_port.acknowledge_reg"]
+reason = "request and acknowledge are levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write_reg", "u_reg_port.held_address[*]_reg", "u_reg_port.held_write_data[*]_reg"]
+reason = "held in reg_clk flops from the request until the acknowledge; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data[*]_reg"]
+reason = "held in the core from the acknowledge until the next request; reg_rdata loads it on the synchronized acknowledge"
+
+# memory BIST start from the test data register, done and fail back to it
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start_tck_reg", "bist_done_reg", "bist_fail_any_reg"]
+reason = "levels, each held until the BIST run or the next reset ends"
+
+# resets: asserted at once, released through two-stage synchronizers in each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "scan_shift", "mbist"]
+reason = "asynchronous reset inputs"
+
+# In scan capture test mode bypasses every reset synchronizer, so that the tester drives the flops'
+# resets from the pins. It changes them only while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["scan_capture"]
+reason = "reset synchronizers bypassed in test mode; the tester changes the resets with the clocks stopped"
+
+# the lanes' first scan flops take the scan inputs only with scan enable high, in shift mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "scan_capture", "mbist"]
+reason = "scan inputs are only shifted in, in scan shift mode, where they are timed on clk"
+
+# The lanes' timing views carry no power, so each lane adds the power of its own sign-off run at its
+# workload (18.77 mW), which the drop analysis draws through the lane's pins.
+[power]
+workload = "test=workload"
+macro_mw.fdec_lane = 18.77
+
+# power at the workload at most 152.9 mW, 10% below release 1.1's 169.95 mW
+[[goal]]
+figure = "power_mw"
+max = 152.9
+
+# Release 1.3.1 changes function by metal and via masks alone: spare cells of the top are
+# reconnected and the changed nets are routed on Metal1 to Metal4 (flow/eco/metal.tcl), so every cell,
+# fill included, stays where it was, and Via4 and every mask above it stay as they are.
+[frozen]
+start = "$build/fdec/final.odb"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on the routed release 1.3 top: no cell is added, removed, moved or resized, and the held masks are those from Via4 up"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# nets routed again: exactly those in the ECO's own list, build/eco/fdec/eco_nets.txt, whose count
+# flow/eco/metal_goal.py writes here (make eco-metal-goal)
+[[goal]]
+figure = "nets_rerouted"
+min = 13
+max = 13
