@@ -154,8 +154,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# nets routed again: exactly those in the ECO's own list, build/eco/fdec/eco_nets.txt, whose count
-# flow/eco/metal_goal.py writes here (make eco-metal-goal)
+# Nets routed again: exactly those in the ECO's own list, build/eco/fdec/eco_nets.txt, whose count
+# flow/eco/metal_goal.py writes here (make eco-metal-goal) and make eco-metal compares. The 13 are the
+# stand-in's list, with two spare buffers to STATUS bit 4, until the release 1.3 top is patched.
 [[goal]]
 figure = "nets_rerouted"
 min = 13

@@ -11,7 +11,8 @@ ECO_FINAL := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(CORNERS:%=$(ECO_BUILD
 
 ECO_METHOD ?= cones
 
-.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco eco-metal eco-metal-goal eco-metal-trial
+.PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco eco-metal eco-metal-goal eco-metal-trial \
+  eco-metal-standin
 
 # The patched copy is made of the tracked files as they stand in the working tree, and stamped by
 # their content, so that a patch can be tried before it is committed.
@@ -189,5 +190,15 @@ eco-metal-goal:
 # the method on a release without spares: short nets at the east edge and one long tie net routed
 # again, in a folder of its own; the top is taken as it stands
 eco-metal-trial:
-	$(MAKE) -o $(BUILD)/fdec/final.odb ECO_METHOD=metal ECO_BUILD=$(BUILD)/trial/fdec METAL_SCRIPT=flow/eco/metal_trial.tcl METAL_CHECK_FLAGS= \
-	  $(BUILD)/trial/fdec/metal_check.rpt
+	$(MAKE) -o $(BUILD)/fdec/final.odb -o $(BUILD)/fdec_lane/final.gds ECO_METHOD=metal ECO_BUILD=$(BUILD)/trial/fdec \
+	  METAL_SCRIPT=flow/eco/metal_trial.tcl METAL_CHECK_FLAGS= $(BUILD)/trial/fdec/metal_check.rpt $(BUILD)/trial/fdec/final.gds
+
+# flow/eco/metal.tcl's search and reconnection on a stand-in with spare groups, patched only
+STANDIN := $(BUILD)/standin/fdec
+eco-metal-standin:
+	mkdir -p $(STANDIN) && ln -sfn ../fdec_lane $(STANDIN)/../fdec_lane
+	BUILD_DIR=$(STANDIN) START_ODB=$(BUILD)/fdec/final.odb $(OPENROAD) -no_init -no_splash -exit \
+	  -log $(STANDIN)/standin.log flow/eco/metal_standin.tcl
+	BUILD_DIR=$(STANDIN) STAGE=metal_patch START_ODB=$(STANDIN)/standin.odb $(OPENROAD) -no_init -no_splash -exit \
+	  -log $(STANDIN)/metal_patch.log flow/eco/metal.tcl
+	cat $(STANDIN)/eco_spares.txt $(STANDIN)/eco_nets.txt

@@ -4,7 +4,8 @@ if {$::env(STAGE) eq "metal_route"} {
   # The session is read from DEF, in which every net but the changed ones is special wiring
   # (flow/eco/metal_def.py hold). The router neither moves nor rips up special wiring, and routes
   # around it; regular nets near a change, clock trunks included, it would move, whatever their wire
-  # type. Read from the database, the same session crashes.
+  # type. Such a session read from the database is known to crash (the sign-off tool's notes on
+  # closing, ECOs).
   read_layouts $macros $block_lefs
   read_def $build/metal_hold.def
   set block [ord::get_db_block]
