@@ -8,6 +8,8 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+keep_spare_cells
+
 # buffers of synthesis; repair rebuilds the trees it needs
 # Every flop has a reset pin, and one tie cell holds those of the flops without a reset: repair
 # buffers that net like any other, where a tie for each flop would add thousands of cells.
@@ -75,6 +77,10 @@ set east_lanes [[find_macro fdec_lane u_lane1] getBBox]
 set south_lanes [[find_macro fdec_lane u_lane2] getBBox]
 odb::dbBlockage_create $block [$west_lanes xMax] [$west_lanes yMin] [$east_lanes xMin] [$west_lanes yMax]
 odb::dbBlockage_create $block [$west_lanes xMax] [$south_lanes yMin] [$east_lanes xMin] [$south_lanes yMax]
+
+# spare groups on a 200 um grid, each row within 150 um of one; the footprint is the two-row
+# cluster with room to spare
+place_spare_groups [spare_grid_points 200.0 150.0 50.0 12.0]
 
 report_design_area
 save_stage floorplan

@@ -8,6 +8,8 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+keep_spare_cells
+
 # buffers of synthesis; repair rebuilds the trees it needs
 # Every flop has a reset pin, and one tie cell holds those of the flops without a reset: repair
 # buffers that net like any other, where a tie for each flop would add thousands of cells.
@@ -66,6 +68,10 @@ set coef1_box [$coef1 getBBox]
 set grad_box [$grad getBBox]
 odb::dbBlockage_create [ord::get_db_block] [$coef0_box xMax] [$coef0_box yMin] [$coef1_box xMin] [$coef0_box yMax]
 odb::dbBlockage_create [ord::get_db_block] [$grad_box xMin] [$grad_box yMax] [$grad_box xMax] [$coef1_box yMin]
+
+# spare groups on a 200 um grid, each row within 150 um of one; the footprint is the two-row
+# cluster with room to spare
+place_spare_groups [spare_grid_points 200.0 150.0 50.0 12.0]
 
 report_design_area
 save_stage floorplan

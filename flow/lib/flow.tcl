@@ -255,13 +255,14 @@ proc release_port {name} {
 # One tie cell holds the reset pin of every flop without a reset, and neither repair nor the placer
 # splits a tie net. Each such net is split into ties of eight loads, placed among their loads. A new
 # net is named apart from its tie, since a parasitics file can't tell a net's node from an instance pin
-# of the same name.
+# of the same name. The ties of the spare groups and of the metal-settable bits are dont_touch and
+# stay whole, since a metal change reconnects them as drawn.
 proc split_tie_nets {} {
   set block [ord::get_db_block]
   set group_size 8
   foreach tie [$block getInsts] {
     set master [$tie getMaster]
-    if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo} || [$tie isDoNotTouch]} {
       continue
     }
     set output [$tie findITerm [expr {[$master getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
@@ -296,6 +297,241 @@ proc split_tie_nets {} {
       $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $copy setPlacementStatus PLACED
     }
+  }
+}
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# spare cells by group number, each a list of {cell instance}
+proc spare_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^g_spare\[([0-9]+)\]\.u_spare\.(u_[a-z0-9]+)$} [plain_name $inst] -> group cell]} {
+      dict lappend groups $group [list $cell $inst]
+    }
+  }
+  return $groups
+}
+
+# Every spare cell but the flop, and both ties of each metal-settable bit, are made dont_touch before
+# the first remove_buffers, which would take the spare buffer. The spare flop stays free, because the
+# tree builder stops on a dont_touch flop (ODB-0370). Global connection skips a dont_touch cell
+# (ODB-0383), so these cells are put on VDD and VSS here, ahead of the supply grid.
+proc keep_spare_cells {} {
+  set block [ord::get_db_block]
+  set supplies {}
+  foreach {name type} {VDD POWER VSS GROUND} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $net setSpecial
+      $net setSigType $type
+    }
+    dict set supplies $type $net
+  }
+
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {([regexp {^g_spare\[[0-9]+\]\.u_spare\.u_} $name] && ![string match *.u_flop $name])
+        || [regexp {^u_reg_bank\.g_[a-z_]+\[[0-9]+\]\.u_bit\.u_tie(hi|lo)$} $name]} {
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[dict exists $supplies $type]} {
+          $iterm connect [dict get $supplies $type]
+          $iterm setSpecial
+        }
+      }
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "spare cells and ties kept: $kept"
+}
+
+# a footprint inside the core and clear of every obstacle box
+proc footprint_free {obstacles half_width half_height x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  if {$x - $half_width < [$core xMin] || $x + $half_width > [$core xMax]
+      || $y - $half_height < [$core yMin] || $y + $half_height > [$core yMax]} {
+    return 0
+  }
+  foreach obstacle $obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$x + $half_width > $x0 && $x - $half_width < $x1 && $y + $half_height > $y0 && $y - $half_height < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Points of the spare grid, in dbu. A square grid of the given pitch is centred on the core, and a
+# point is kept where a group's footprint lies in the core clear of every macro's halo and every
+# blockage. While some row lies further than the reach from every point, the blocked point that was
+# moved along its column to the nearest free place within half a pitch, and lies nearest the worst
+# row site, is added. Rows are sampled every 10 um.
+proc spare_grid_points {pitch reach footprint_width footprint_height} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pitch [ord::microns_to_dbu $pitch]
+  set reach [ord::microns_to_dbu $reach]
+  set half_width [ord::microns_to_dbu [expr {$footprint_width / 2.0}]]
+  set half_height [ord::microns_to_dbu [expr {$footprint_height / 2.0}]]
+
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set halo [$inst getHalo]
+      if {$halo eq "NULL"} {
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend obstacles [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+  set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+  set x_origin [expr {([$core xMin] + [$core xMax]) / 2 - ($columns - 1) * $pitch / 2}]
+  set y_origin [expr {([$core yMin] + [$core yMax]) / 2 - ($rows - 1) * $pitch / 2}]
+  set points {}
+  set moved {}
+  set step [ord::microns_to_dbu 2.0]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {$x_origin + $column * $pitch}]
+      set y [expr {$y_origin + $row * $pitch}]
+      if {[footprint_free $obstacles $half_width $half_height $x $y]} {
+        lappend points [list $x $y]
+        continue
+      }
+      for {set offset $step} {$offset <= $pitch / 2} {incr offset $step} {
+        if {[footprint_free $obstacles $half_width $half_height $x [expr {$y + $offset}]]} {
+          lappend moved [list $x [expr {$y + $offset}]]
+          break
+        }
+        if {[footprint_free $obstacles $half_width $half_height $x [expr {$y - $offset}]]} {
+          lappend moved [list $x [expr {$y - $offset}]]
+          break
+        }
+      }
+    }
+  }
+  set on_grid [llength $points]
+
+  # distance of each sampled row site to its nearest point
+  set sample [ord::microns_to_dbu 10.0]
+  set sites {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $sample} {
+      set nearest Inf
+      foreach point $points {
+        set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+      }
+      lappend sites [list $x $y $nearest]
+    }
+  }
+
+  while {1} {
+    set worst [lindex [lsort -real -decreasing -index 2 $sites] 0]
+    lassign $worst worst_x worst_y worst_distance
+    if {$worst_distance <= $reach || [llength $moved] == 0} {
+      break
+    }
+    set best 0
+    set best_distance Inf
+    for {set index 0} {$index < [llength $moved]} {incr index} {
+      lassign [lindex $moved $index] x y
+      set distance [expr {hypot($x - $worst_x, $y - $worst_y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $moved $best] x y
+    lappend points [list $x $y]
+    set moved [lreplace $moved $best $best]
+    set sites [lmap site $sites {
+      lassign $site site_x site_y nearest
+      list $site_x $site_y [expr {min($nearest, hypot($site_x - $x, $site_y - $y))}]
+    }]
+  }
+
+  puts [format "spare grid: %d x %d at %.0f um, %d points on the grid, %d moved, worst row site %.1f um from a point" \
+    $columns $rows [ord::dbu_to_microns $pitch] $on_grid [expr {[llength $points] - $on_grid}] \
+    [ord::dbu_to_microns [expr {int($worst_distance)}]]]
+  return [lsort -integer -index 1 [lsort -integer -index 0 $points]]
+}
+
+# Each group is placed as a cluster of two rows centred on its point, the flop and the buffer below
+# and the other cells above, legal on the rows' sites and orientation, and FIRM (DEF's FIXED), so
+# that placement, repair and the tree leave it. Group i goes on point i, the points south to north
+# and west to east.
+proc place_spare_groups {points} {
+  set block [ord::get_db_block]
+  set groups [spare_groups]
+  if {[dict size $groups] != [llength $points]} {
+    error "place_spare_groups: [dict size $groups] spare groups in the netlist, [llength $points] grid points"
+  }
+  set row_height [ord::microns_to_dbu 3.78]
+  puts "spare group       x um       y um"
+  for {set group 0} {$group < [llength $points]} {incr group} {
+    if {![dict exists $groups $group]} {
+      error "place_spare_groups: no spare group $group in the netlist"
+    }
+    set cells [dict get $groups $group]
+    if {[llength $cells] != 13} {
+      error "place_spare_groups: group $group has [llength $cells] cells, not 13"
+    }
+    set lower {}
+    set upper {}
+    foreach cell [lsort -index 0 $cells] {
+      lassign $cell name inst
+      if {$name in {u_flop u_buf}} {
+        lappend lower $inst
+      } else {
+        lappend upper $inst
+      }
+    }
+    lassign [lindex $points $group] x y
+    set core_bottom [[$block getCoreArea] yMin]
+    set bottom [expr {$core_bottom + $row_height * int(floor(double($y - $row_height - $core_bottom) / $row_height + 0.5))}]
+    foreach line [list $lower $upper] level {0 1} {
+      set width 0
+      foreach inst $line {
+        incr width [[$inst getMaster] getWidth]
+      }
+      set target [expr {$bottom + $level * $row_height}]
+      set found ""
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $target && [$box xMin] <= $x - $width / 2 && [$box xMax] >= $x + $width / 2} {
+          set found $row
+        }
+      }
+      if {$found eq ""} {
+        error "place_spare_groups: no row for group $group at [ord::dbu_to_microns $x] [ord::dbu_to_microns $target] um"
+      }
+      set site [$found getSpacing]
+      set origin [lindex [$found getOrigin] 0]
+      set left [expr {$origin + $site * int(round(double($x - $width / 2 - $origin) / $site))}]
+      foreach inst $line {
+        $inst setOrient [$found getOrient]
+        $inst setLocation $left [[$found getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        incr left [[$inst getMaster] getWidth]
+      }
+    }
+    puts [format "%11d %10.2f %10.2f" $group [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
 
