@@ -11,7 +11,7 @@ include scripts/report/report.mk
 include scripts/power/power.mk
 include scripts/power/enables.mk
 
-.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff handoff \
+.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan check-ci-spare-grid signoff handoff \
   release-1.0 release-1.1
 
 # vectors of the bench, from the bit-exact model
@@ -23,7 +23,8 @@ model-check:
 	$(PYTHON) model/convergence.py
 
 # what CI runs on every landing
-ci: check-ci-function lane-placed check-ci-floorplan check-floorplan-demo checks-demo-supply checks-demo-tdr check-ci-early
+ci: check-ci-function lane-placed check-ci-floorplan check-ci-spare-grid check-floorplan-demo checks-demo-supply \
+  checks-demo-spare-grid checks-demo-tdr check-ci-early
 
 check-ci-function:
 	$(SIGNOFF) run signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 8
@@ -31,6 +32,10 @@ check-ci-function:
 
 check-ci-floorplan: lane-placed
 	$(FLOORPLAN_CHECK)
+
+check-ci-spare-grid: lane-placed
+	LEVEL=fdec_lane NETLIST=$(BUILD)/fdec_lane/synth.v ODB=$(BUILD)/fdec_lane/placed.odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/checks/spare_grid.tcl
 
 check-ci-early: lane-placed synth-fdec
 	$(SIGNOFF) run signoff/fdec_lane.toml --early build/fdec_lane/placed.odb -j 8

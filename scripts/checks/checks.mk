@@ -41,10 +41,10 @@ HOTSPOTS ?= $(CHECKS_WORK)/hotspots.csv
   checks-demo checks-demo-outline \
   checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion checks-demo-flat-timing \
   checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-tdr checks-demo-four-state \
-  checks-demo-bist checks-demo-supply
+  checks-demo-bist checks-demo-supply checks-spare-cells checks-spare-grid checks-demo-spare-cells checks-demo-spare-grid
 
 checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
-  checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-bist
+  checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-bist checks-spare-cells checks-spare-grid
 
 checks-outline:
 	LEVEL=fdec_lane ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/outline.tcl
@@ -160,6 +160,21 @@ checks-bist:
 	$(PYTHON) scripts/checks/bist_sim.py $(BIST_NETLISTS) --stuck $(BIST_STUCK) --expect-fail $(BIST_STUCK_MACRO) \
 	  --work $(CHECKS_WORK)/bist_stuck
 
+# Spare groups: every cell by name and master in the synthesized netlist and the final database, the
+# ties and inputs as drawn, every spare flop on a listed chain; then each row's reach to a group.
+SPARE_NETLIST_fdec_lane ?= $(BUILD)/fdec_lane/synth.v
+SPARE_NETLIST_fdec ?= $(BUILD)/fdec/synth.v
+
+checks-spare-cells:
+	LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) CHAINS=$(SCAN_CHAINS_fdec_lane) \
+	  $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl
+	LEVEL=fdec NETLIST=$(SPARE_NETLIST_fdec) ODB=$(CHECK_ODB_fdec) CHAINS=$(SCAN_CHAINS_fdec) \
+	  $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl
+
+checks-spare-grid:
+	LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl
+	LEVEL=fdec NETLIST=$(SPARE_NETLIST_fdec) ODB=$(CHECK_ODB_fdec) $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl
+
 checks-four-state-synth:
 	$(PYTHON) scripts/checks/four_state.py --netlist $(BUILD)/fdec/synth.v --netlist $(BUILD)/fdec_lane/synth.v \
 	  --work $(CHECKS_WORK)/four_state_synth
@@ -173,7 +188,7 @@ LANE_VIEWS = slow $(BUILD)/fdec_lane/views/fdec_lane_slow.lib fast $(BUILD)/fdec
 
 checks-demo: checks-demo-outline checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion \
   checks-demo-flat-timing checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-tdr \
-  checks-demo-four-state checks-demo-bist checks-demo-supply
+  checks-demo-four-state checks-demo-bist checks-demo-supply checks-demo-spare-cells checks-demo-spare-grid
 
 # the placement stage's supply stop must fail on a lane whose middle row lost its VDD rail
 checks-demo-supply: $(DEMO_LANE_ODB)
@@ -307,3 +322,22 @@ checks-demo-bist:
 	set -o pipefail; ! $(PYTHON) scripts/checks/bist_sim.py $(BIST_NETLISTS) --expect-fail $(BIST_STUCK_MACRO) \
 	  --work $(DEMO_CASES)/bist_unplanted | tee $(DEMO_CASES)/bist_unplanted.log
 	grep -q "^bist: 1 of 18 macros differ from the expectation: $(BIST_STUCK_MACRO)$$" $(DEMO_CASES)/bist_unplanted.log
+
+# a NOR of one lane spare group left out of the netlist, against the lane's final database and chains
+checks-demo-spare-cells:
+	mkdir -p $(DEMO_CASES)
+	$(PYTHON) tests/cases/checks/drop_instance.py $(SPARE_NETLIST_fdec_lane) $(DEMO_CASES)/spare_dropped.v \
+	  'g_spare[7].u_spare.u_nor1'
+	set -o pipefail; ! LEVEL=fdec_lane NETLIST=$(DEMO_CASES)/spare_dropped.v ODB=$(CHECK_ODB_fdec_lane) \
+	  CHAINS=$(SCAN_CHAINS_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl | tee $(DEMO_CASES)/spare_cells.log
+	grep -q "^netlist $(DEMO_CASES)/spare_dropped.v: .* 1 missing, 0 changed, 0 not expected" $(DEMO_CASES)/spare_cells.log
+	@echo "spare cell check failed on the missing NOR, as it should"
+
+# the placed lane with its first spare group moved onto the history macro
+checks-demo-spare-grid: $(DEMO_LANE_ODB)
+	mkdir -p $(DEMO_CASES)
+	IN=$(DEMO_LANE_ODB) OUT=$(DEMO_CASES)/spare_moved.odb $(CHECK_OPENROAD) tests/cases/checks/move_spare_group.tcl
+	set -o pipefail; ! LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(DEMO_CASES)/spare_moved.odb \
+	  $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl | tee $(DEMO_CASES)/spare_grid.log
+	grep -q "^spare grid: fdec_lane .* 13 cells over a macro, halo or blockage" $(DEMO_CASES)/spare_grid.log
+	@echo "spare grid check failed on the moved group, as it should"
