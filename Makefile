@@ -11,8 +11,8 @@ include scripts/report/report.mk
 include scripts/power/power.mk
 include scripts/power/enables.mk
 
-.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan signoff handoff \
-  release-1.0 release-1.1
+.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-eco check-ci-early check-ci-floorplan signoff \
+  handoff release-1.0 release-1.1
 
 # vectors of the bench, from the bit-exact model
 cases:
@@ -23,11 +23,18 @@ model-check:
 	$(PYTHON) model/convergence.py
 
 # what CI runs on every landing
-ci: check-ci-function lane-placed check-ci-floorplan check-floorplan-demo checks-demo-supply checks-demo-tdr check-ci-early
+ci: check-ci-function check-ci-eco lane-placed check-ci-floorplan check-floorplan-demo checks-demo-supply checks-demo-tdr \
+  check-ci-early
 
 check-ci-function:
 	$(SIGNOFF) run signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 8
 	$(SIGNOFF) run signoff/fdec.toml --only lock,design,bench,coverage,mutants -j 8
+
+# The patched copy of eco/ is checked in its own folder. Its bench is the locked one with the patch
+# applied, so the lock is compared at the project's root by check-ci-function and not in the copy.
+check-ci-eco: eco-src
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/fdec.toml --only design,bench,coverage,mutants -j 4 \
+	  --out $(abspath $(BUILD))/eco/signoff-function
 
 check-ci-floorplan: lane-placed
 	$(FLOORPLAN_CHECK)
