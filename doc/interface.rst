@@ -294,8 +294,8 @@ register bank is in the ``clk`` domain and is reset by ``rst_n`` only.
    * - 0x02
      - STATUS
      - RO
-     - [0] init_done. [1] bist_busy. [2] bist_done. [3] bist_fail, any macro. [15:8] clear_pending, as
-       CLEAR.
+     - [0] init_done. [1] bist_busy. [2] bist_done. [3] bist_fail, any macro. [4] res_held, from
+       release 1.3.1 (0 before). [15:8] clear_pending, as CLEAR.
    * - 0x03
      - CLEAR
      - W1S
@@ -318,12 +318,25 @@ register bank is in the ``clk`` domain and is reset by ``rst_n`` only.
      - ADAPT
      - RW
      - [7:0] one bit a pair, reset 0xFF. 1 lets the pair's coefficients adapt, 0 holds them.
+   * - 0x08
+     - REVISION
+     - RO
+     - [3:0] metal revision: 0 in release 1.3, 1 in release 1.3.1. Writes are ignored.
 
 ADAPT came with release 1.1. A pair whose bit is 0 keeps filtering and sending residuals, computed with
 its coefficients as they were, while its coefficients stay exactly as they are. Its history is still
 written, so adaptation resumes from the held coefficients as soon as the bit is 1 again. A clear of the pair
 zeroes its coefficients whatever the bit. With ADAPT at 0xFF the block behaves as release 1.0, and release
 1.0 reads 0 at address 0x07 and ignores writes to it.
+
+REVISION came with release 1.3 and reads 0 there, as the unlisted address did before. Its bits, and
+STATUS bits 7:4, are set by metal alone (Spare cells and metal revision in the specification), so a
+metal-only release changes them without new base layers. Release 1.3.1 sets REVISION to 1 and adds
+res_held in STATUS bit 4. res_held is 1 once a rising edge of ``clk`` has found ``res_valid`` at 1 and
+``res_ready`` at 0, and it stays 1 until ``rst_n``. ``reg_rst_n`` does not clear it. It tells from the
+register port alone that the residual sink has held off at least one residual word since reset. It says
+nothing of throughput, because a short stall of the sink is absorbed: a received half is needed again only
+two blocks later.
 
 enable stops new blocks from starting. Blocks that have started run to completion and send their residuals,
 and the input buffers keep accepting words while there is room. init_done is 1 once the zero fill after

@@ -1388,6 +1388,124 @@ The touched nets lose their wires and are routed again incrementally, and the re
 extract the layout, repair hold with a margin of 0.06 ns (2 cells), route again and fill. The final
 database, its netlist, parasitics, chain list and stream come from the release's final stage.
 
+Spare cells and metal revision
+==============================
+
+Release 1.3 carries spare cells at both levels and a revision field that a metal change can set, so that
+a later change of function needs new metal and via masks only. The function, pins, outline and supply taps
+are those of release 1.2.
+
+Spare groups
+------------
+
+Each level instances ``fdec_spare_group`` once for every point of its spare grid, as ``g_spare[i].u_spare``
+(``SPARE_GROUPS_LANE`` = 21 and ``SPARE_GROUPS_TOP`` = 52 in ``fdec_pkg``). A group holds the following
+kit cells, each instanced with ``keep``, since nothing that they drive reaches a port and synthesis would
+otherwise delete them.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Instance
+     - Cell
+     - Connection
+   * - ``u_inv0``, ``u_inv1``
+     - ``sg13g2_inv_1``
+     - input tied low, output open
+   * - ``u_nand0``, ``u_nand1``
+     - ``sg13g2_nand2_1``
+     - inputs tied low, output open
+   * - ``u_nor0``, ``u_nor1``
+     - ``sg13g2_nor2_1``
+     - inputs tied low, output open
+   * - ``u_aoi``
+     - ``sg13g2_a21oi_1``
+     - inputs tied low, output open
+   * - ``u_oai``
+     - ``sg13g2_o21ai_1``
+     - inputs tied low, output open
+   * - ``u_mux``
+     - ``sg13g2_mux2_1``
+     - inputs tied low, output open
+   * - ``u_buf``
+     - ``sg13g2_buf_8``
+     - input tied low, output open; drives a millimetre of Metal3 and Metal4
+   * - ``u_flop``
+     - ``sg13g2_dfrbpq_1``, ``sg13g2_sdfrbpq_1`` after scan insertion
+     - clock ``clk`` from the free tree, reset by the level's core reset (``rst_n`` in a lane,
+       ``core_rst_n`` in the top), data tied low, on a scan chain
+   * - ``u_tiehi``, ``u_tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - the group's own constants
+
+The flop is a kit instance rather than an RTL register, because a register whose data input is tied to its
+reset value would become a constant in synthesis. The floorplan stage marks every spare cell but the flop,
+and both ties of each metal-settable bit, as dont_touch before its ``remove_buffers``, which would
+otherwise take the spare buffers. The flop stays free, since a dont_touch flop stops the tree builder. The
+flop is therefore clocked, reset, on a chain and in every timing mode like any other flop, and a change can
+use it as a register without touching the tree.
+
+Spare grid
+----------
+
+The floorplan stage finds the grid by query once the macros, halos, cut rows and channel blockages exist.
+A square grid of 200 um pitch is centred on the core, and a point is kept where a group's footprint lies
+inside the core and clear of every macro with its halo and every placement blockage. While a row site
+lies more than 150 um from every kept point, a blocked point moved along its column to the nearest free
+place within half a pitch is added, the one nearest that site first. Group i goes on point i, the points
+sorted south to north and then west to east. Each group is placed as a cluster of two rows centred on its
+point (the flop and buffer below, the other cells above), legal on the rows and fixed, so that placement,
+repair and the tree leave it. The stage stops when the number of groups in the netlist differs from the
+number of points.
+
+.. list-table:: Spare grid
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Lane
+     - Top
+   * - grid
+     - 7 x 5
+     - 13 x 14
+   * - points on the grid
+     - 21
+     - 44
+   * - points moved along their column
+     - 0
+     - 8
+   * - worst distance from a row site to a point
+     - 147.8 um
+     - 138.3 um
+
+``make checks-spare-cells`` counts the cells of every group, and the ties of the metal-settable bits, in
+the synthesized netlist and in the final database, and every spare flop on a chain.
+``make checks-spare-grid`` holds the grid on a database: every row site within 150 um of a group's centre,
+no spare cell over a macro, its halo or a blockage, and one group for each point. CI runs the grid check on
+the lane's placed database.
+
+Metal-settable bits
+-------------------
+
+``fdec_revision_bit`` holds a tie-high and a tie-low cell, both kept, and takes its output from one of them
+(parameter ``VALUE``). Synthesis sees kit instances rather than a constant, so the read logic behind the bit
+stays in the netlist, and moving the bit's loads from one tie to the other changes metal alone. REVISION
+(0x08) reads the metal revision in bits 3:0 from four such bits, ``u_reg_bank.g_revision[3:0]``, and 0 in
+bits 31:4. The reserved STATUS bits 7:4 read from four more, ``u_reg_bank.g_status_reserved[7:4]``, so that
+a later status flag can reach the read path by metal. Release 1.3 reads 0 in all of them, which is what
+release 1.2 returned for STATUS bits 7:4 and for the unlisted address 0x08.
+
+Using the spares
+----------------
+
+A change by metal connects spare inputs to the nets that it needs in place of the group's tie, takes spare
+outputs to the loads that it changes, and leaves every cell where it is. A new register is the spare flop
+of the group nearest its inputs, whose data input moves from the tie to the new logic. Its clock, reset and
+chain stay as built, so its clock arrival is that of the free tree at its group. A signal that must cross
+the die goes through the spare buffers of the groups on the way, one every 200 um at most. The changed nets
+are routed on Metal1 to Metal4 with every other wire held (Engineering change of release 1.3.1).
+
 Size
 ====
 

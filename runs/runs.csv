@@ -48,3 +48,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-release-1.2-attempt,both,signoff,8ade3f6,0.053,0.000,0.061,0,,955190,"make signoff --release with release 1.1's pins: lane PASS, top FAIL on the record check (setup +0.053 against +0.219 ns recorded, excepted endpoints 4,301 against 4,304); the top's recovery margin went from 0.42 to 0.47 ns"
 2026-12-26-record-1.2,both,signoff,ba43b52,0.144,0.000,0.057,0,0,959028,"signoff run --record of both levels on the 8ade3f6 build with the top rebuilt from repair (recovery skipped at 0.47 ns): SIGNOFF PASS lane 29, top 30 checks; lane 18.77 mW, top 147.03 mW"
 2026-12-26-release-1.2,both,signoff,7aa8a12,0.144,0.000,0.041,0,0,959028,"make signoff SIGNOFF_FLAGS=--release on a clean clone: SIGNOFF PASS lane 30 and top 31 checks with the record and the 152.9 mW goal, 147.03 mW, hand-off and make checks pass; 65 minutes"
+2026-12-26-release-1.0-rebuild,both,signoff,f4a3fb0,0.511,0.000,0.059,0,0,958328,"make release-1.0 from main at b01fadd (clean folder, 8 threads): the commit's own make signoff --release gave SIGNOFF PASS lane 30 and top 31 checks, every recorded figure equal to the record, hand-off and own checks pass; 57 minutes"

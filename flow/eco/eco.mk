@@ -74,12 +74,15 @@ METAL_SCRIPT ?= flow/eco/metal.tcl
 METAL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 METAL_CHECK_FLAGS ?= --every-listed
 metal_stage = mkdir -p $(ECO_BUILD) && ln -sfn ../fdec_lane $(ECO_BUILD)/../fdec_lane && \
-  BUILD_DIR=$(ECO_BUILD) STAGE=$(1) START_ODB=$(BUILD)/fdec/final.odb \
+  BUILD_DIR=$(ECO_BUILD) STAGE=$(1) START_ODB=$(BUILD)/fdec/final.odb FLAG_GROUP=$(METAL_FLAG_GROUP) \
   $(TIME) -o $(ECO_BUILD)/$(1).time $(PIN_CPUS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
   -log $(ECO_BUILD)/$(1).log $(2)
 
-$(ECO_BUILD)/metal.hash: $(BUILD)/fdec/final.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/fdec/final.hash $(METAL_SCRIPT) flow/eco/metal_lib.tcl flow/eco/metal_route.tcl \
+# the flag's spare group as the patched RTL names it, which the layout must confirm
+METAL_FLAG_GROUP = $(shell sed -n 's/.*RESIDUAL_HELD_GROUP = \([0-9]*\);.*/\1/p' $(ECO_SRC)/rtl/top/fdec.sv 2>/dev/null)
+
+$(ECO_BUILD)/metal.hash: $(BUILD)/fdec/final.odb $(ECO_SRC) FORCE
+	@flow/stamp.sh $@ $(BUILD)/fdec/final.hash $(ECO_SRC)/rtl/top/fdec.sv $(METAL_SCRIPT) flow/eco/metal_lib.tcl flow/eco/metal_route.tcl \
 	  flow/eco/metal_def.py $(FLOW_COMMON) flow/fdec/setup.tcl
 
 $(ECO_BUILD)/metal_patch.def: $(ECO_BUILD)/metal.hash

@@ -143,6 +143,10 @@ dict for {index point} $groups {
     set group $index
   }
 }
+# the patched RTL names the flag's group, and the layout must agree
+if {![info exists ::env(FLAG_GROUP)] || $::env(FLAG_GROUP) ne $group} {
+  error "metal: the nearest spare group is $group, the patched RTL's flag group is [expr {[info exists ::env(FLAG_GROUP)] ? $::env(FLAG_GROUP) : {not given}}]"
+}
 set flop [check_spare $group u_flop sg13g2_sdfrbpq_*]
 set inv0 [check_spare $group u_inv0 sg13g2_inv_1]
 set aoi [check_spare $group u_aoi sg13g2_a21oi_1]
@@ -232,6 +236,13 @@ proc new_net {iterm name} {
   return $net
 }
 
+# The floorplan made the combinational spares dont_touch, which forbids any reconnection. It is
+# lifted on the cells used here and set again once they are connected.
+set used_cells [list $inv0 $aoi $inv1 {*}$buffers]
+foreach inst $used_cells {
+  $inst setDoNotTouch 0
+}
+
 reconnect [$inv0 findITerm A] $ready_net
 set ready_low [new_net [$inv0 findITerm Y] eco_res_ready_n]
 reconnect [$aoi findITerm A1] $valid_net
@@ -252,6 +263,10 @@ foreach iterm $read_inputs {
 }
 foreach iterm $revision_loads {
   reconnect $iterm $revision_high
+}
+
+foreach inst $used_cells {
+  $inst setDoNotTouch 1
 }
 
 # which spare serves as which gate, and why

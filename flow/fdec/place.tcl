@@ -60,6 +60,18 @@ if {$::env(STAGE) eq "gpl"} {
 
   # ties among their loads, a buffer at every port, then slew, capacitance and fanout
   split_tie_nets
+
+  # A metal-settable bit's tie-high has no load, so the placer leaves it anywhere. It goes beside its
+  # tie-low, so that a metal change moves the read input by a short wire.
+  set block [ord::get_db_block]
+  foreach tie_high [$block getInsts] {
+    if {![regexp {^(u_reg_bank\.g_[a-z_]+\\?\[[0-9]+\\?\]\.u_bit\.)u_tiehi$} [$tie_high getName] -> prefix]} {
+      continue
+    }
+    set tie_low [$block findInst ${prefix}u_tielo]
+    lassign [$tie_low getLocation] x y
+    $tie_high setLocation [expr {$x + [[$tie_low getMaster] getWidth]}] $y
+  }
   buffer_ports -inputs -outputs
   estimate_parasitics -placement
 
