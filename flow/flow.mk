@@ -99,7 +99,9 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 	$(call openroad_stage,$*,route,route)
 
 # Repair after detailed routing, at the levels listed, whose fill starts from it. Its first session
-# extracts the routed layout, and the second repairs and routes again.
+# extracts the routed layout, and the second repairs and routes again. The reroute can lose some of
+# the hold that the repair won, so up to two more rounds repair it, each in a session of its own on
+# the last round's database and extracted files. They stop once no endpoint is under the margin.
 ECO_LEVELS := fdec_lane fdec
 fill_source = $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
 
@@ -108,7 +110,13 @@ $(BUILD)/%/eco.hash: $(BUILD)/%/route.odb FORCE
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
 	$(call openroad_stage,$*,eco_parasitics,eco)
-	$(call openroad_stage,$*,eco,eco)
+	$(call openroad_stage,$*,eco,eco) || { rm -f $@; exit 1; }
+	for round in 2 3; do \
+	  left=$$(sed -n 's/.* under_after \([0-9][0-9]*\) .*/\1/p' $(BUILD)/$*/eco_hold.rpt | tail -1); \
+	  [ -n "$$left" ] || { echo "no under_after count in $(BUILD)/$*/eco_hold.rpt"; rm -f $@; exit 1; }; \
+	  [ $$left -gt 0 ] || break; \
+	  $(call openroad_stage,$*,eco_round$$round,eco) || { rm -f $@; exit 1; }; \
+	done
 
 $(BUILD)/%/fill.hash: $(BUILD)/%/route.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/$*/$(call fill_source,$*).hash flow/$*/final.tcl

@@ -1,7 +1,8 @@
 source flow/fdec_lane/setup.tcl
 
 # the lane has no test-mode clock path of its own
-proc eco_hold_passes {} {
+proc test_mode_pins {} {
+  return {}
 }
 
 source flow/lib/eco.tcl
