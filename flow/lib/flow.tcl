@@ -50,10 +50,31 @@ proc make_cell_tracks {} {
 # technology LEF's sheet resistance and capacitance at its 1.64 um width. Clock nets take Metal4's
 # values, which the extracted gated lane matched within 0.01 ns at its leaves (the platform's clock
 # values read them 0.27 ns late, with 0.37 ns of scatter).
+# The extraction scales its capacitance by 1.12 at the slow corner and by 0.88 at the fast one, as the
+# sign-off does, and the placement estimate's signal and clock wires are scaled alike. Without the scale
+# the repair stage read the top's setup WNS 0.27 ns higher and the lane's 0.21 ns higher. The layer
+# values stay nominal, because the global route's estimate made from them already reads more wire
+# capacitance than the extraction (178 against 155 pF in the lane).
+set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
 proc set_rc {} {
   source $::platform/setRC.tcl
   set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
-  set_wire_rc -clock -layer Metal4
+
+  set ohms [sta::resistance_ui_sta 1.0]
+  set farads [sta::capacitance_ui_sta 1.0]
+  set meters [sta::distance_ui_sta 1.0]
+  set clock_layer [[ord::get_db_tech] findLayer Metal4]
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set scale [dict get $::capacitance_scale $corner]
+    set_wire_rc -signal -corner $corner \
+      -resistance [expr {[est::wire_signal_resistance $scene] * $meters / $ohms}] \
+      -capacitance [expr {[est::wire_signal_capacitance $scene] * $meters / $farads * $scale}]
+    set_wire_rc -clock -corner $corner \
+      -resistance [expr {[est::layer_resistance $clock_layer $scene] * $meters / $ohms}] \
+      -capacitance [expr {[est::layer_capacitance $clock_layer $scene] * $meters / $farads * $scale}]
+  }
 }
 
 # Once the tree is built, the SDC measures the mean clock arrival at the registers and counts the
@@ -412,7 +433,7 @@ proc extract_and_read_parasitics {} {
   if {![regexp {\*C_UNIT 1 PF} $text]} {
     error "extract_and_read_parasitics: $::build/final.spef has no '*C_UNIT 1 PF' line to scale"
   }
-  foreach {corner scale} {slow 1.12 fast 0.88 typ 1.0} {
+  dict for {corner scale} $::capacitance_scale {
     set spef [open $::build/final_$corner.spef w]
     puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $spef
@@ -424,9 +445,9 @@ proc extract_and_read_parasitics {} {
 
 # Detailed routing starts only from a nearly met setup at the slow corner, since repair on a routed
 # database is slow. The slack is read with placement parasitics: the global route's estimate reads
-# about 0.55 ns worse than the extracted layout, and the placement estimate about 0.25 ns better, which
-# the repair after the tree leaves as margin. ROUTE_WNS_LIMIT in the environment moves the floor for
-# a trial run.
+# about 0.55 ns worse than the extracted layout in the lane, and the placement estimate, its wires
+# scaled to the corner, about 0.1 ns better in the top. ROUTE_WNS_LIMIT in the environment moves the
+# floor for a trial run.
 proc check_route_start {} {
   set limit [expr {[info exists ::env(ROUTE_WNS_LIMIT)] ? $::env(ROUTE_WNS_LIMIT) : -0.1}]
   estimate_parasitics -placement
