@@ -45,3 +45,51 @@ report-tables:
 	  echo "size of $$level"; cat $(REPORT_WORK)/$$level/size.rst $(REPORT_WORK)/$$level/rules.txt; echo; \
 	done
 	@echo "power at the workload"; cat $(REPORT_WORK)/power.rst
+
+# Setup of the sign-off's worst paths in each stage's database of a signed-off build, its estimates
+# made by this flow and by the flow at SETUP_BEFORE, whose copy is taken from git
+SETUP_BUILD ?= $(BUILD)
+SETUP_SIGNOFF ?= $(REPORT_SIGNOFF)
+SETUP_BEFORE ?= 7aa8a12
+SETUP_WORK := $(REPORT_WORK)/setup
+setup_spef = $(abspath $(SETUP_SIGNOFF))/$(1)/parasitics/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef
+
+# $(call setup_session,LEVEL,LABEL,ODB,PARASITICS[,FAST_SPEF[,ROOT]]), in LABEL/LEVEL, beside a link to the
+# build's lane views, which a top's setup finds there
+setup_session = mkdir -p $(SETUP_WORK)/$(2)/$(1) $(SETUP_WORK)/$(2)/fdec_lane && \
+  ln -sfn $(abspath $(SETUP_BUILD))/fdec_lane/views $(SETUP_WORK)/$(2)/fdec_lane/views && \
+  cd $(or $(6),$(CURDIR)) && LEVEL=$(1) ODB=$(3) PARASITICS=$(4) FAST_SPEF=$(5) \
+  PATHS=$(abspath $(SETUP_WORK))/$(1)/pairs.txt OUTPUT=$(abspath $(SETUP_WORK))/$(1)/$(2).paths \
+  BUILD_DIR=$(abspath $(SETUP_WORK))/$(2)/$(1) $(PIN_CPUS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+  $(CURDIR)/scripts/report/setup_paths.tcl > $(abspath $(SETUP_WORK))/$(1)/$(2).log 2>&1
+
+define report_setup
+	rm -rf $(SETUP_WORK)/$(1) $(SETUP_WORK)/*/$(1)
+	mkdir -p $(SETUP_WORK)/$(1)
+	$(PYTHON) scripts/report/setup_table.py pairs --count 3 \
+	  $(SETUP_SIGNOFF)/$(1)/timing/func/slow_1p08V_125C/setup.rpt > $(SETUP_WORK)/$(1)/pairs.txt
+	$(call setup_session,$(1),repair_before,$(abspath $(SETUP_BUILD))/$(1)/repair.odb,placement,,$(abspath $(SETUP_WORK))/before)
+	$(call setup_session,$(1),grt_before,$(abspath $(SETUP_BUILD))/$(1)/grt.odb,global_routing,,$(abspath $(SETUP_WORK))/before)
+	$(call setup_session,$(1),repair,$(abspath $(SETUP_BUILD))/$(1)/repair.odb,placement)
+	$(call setup_session,$(1),grt,$(abspath $(SETUP_BUILD))/$(1)/grt.odb,global_routing)
+	$(call setup_session,$(1),route_estimate,$(abspath $(SETUP_BUILD))/$(1)/route.odb,placement)
+	$(call setup_session,$(1),route,$(abspath $(SETUP_BUILD))/$(1)/route.odb,extracted)
+	$(call setup_session,$(1),eco,$(abspath $(SETUP_BUILD))/$(1)/eco.odb,extracted)
+	$(call setup_session,$(1),signoff,$(abspath $(SETUP_SIGNOFF))/$(1)/layout/final.odb,$(call setup_spef,$(1),slow),$(call setup_spef,$(1),fast))
+	$(PYTHON) scripts/report/setup_table.py table --level $(1) --build $(SETUP_BUILD)/$(1) --count 3 \
+	  --signoff-json $(SETUP_SIGNOFF)/$(1)/report.json \
+	  --signoff-report $(SETUP_SIGNOFF)/$(1)/timing/func/slow_1p08V_125C/setup.rpt \
+	  "repair, $(SETUP_BEFORE)=$(SETUP_WORK)/$(1)/repair_before.paths" "repair=$(SETUP_WORK)/$(1)/repair.paths" \
+	  "global route, $(SETUP_BEFORE)=$(SETUP_WORK)/$(1)/grt_before.paths" "global route=$(SETUP_WORK)/$(1)/grt.paths" \
+	  "detailed route, estimate=$(SETUP_WORK)/$(1)/route_estimate.paths" "detailed route=$(SETUP_WORK)/$(1)/route.paths" "eco=$(SETUP_WORK)/$(1)/eco.paths" \
+	  "sign-off=$(SETUP_WORK)/$(1)/signoff.paths" > $(SETUP_WORK)/$(1).rst
+endef
+
+.PHONY: report-setup-estimate
+report-setup-estimate:
+	rm -rf $(SETUP_WORK)/before
+	mkdir -p $(SETUP_WORK)/before
+	git archive $(SETUP_BEFORE) flow constraints | tar -x -C $(SETUP_WORK)/before
+	$(call report_setup,fdec_lane)
+	$(call report_setup,fdec)
+	@for level in fdec_lane fdec; do cat $(SETUP_WORK)/$$level.rst; echo; done
