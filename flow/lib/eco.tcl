@@ -233,11 +233,30 @@ proc hold_misses {} {
   return [list [dict size $names] $worst]
 }
 
+# The SDC counts the port budgets from the mean clock arrival at the registers as it is read, so it is
+# read after the extracted parasitics, as the sign-off reads it. After the placement estimate the
+# reference pin followed the estimate, and hold at the top's input ports moved by 0.02 ns with it.
+proc load_routed {stage} {
+  read_timing $::macros $::block_libs
+  read_db $::build/$stage.odb
+  set_rc
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  if {$::env(STAGE) eq "eco_parasitics"} {
+    extract_and_read_parasitics
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::build/final_$corner.spef
+    }
+  }
+  read_sdc $::sdc
+  set_dont_use $::dont_use
+}
+
 if {$::env(STAGE) eq "eco_parasitics"} {
   # Extraction rewrites every wire and drops the router's patches, so the routed layout is extracted
   # in a session of its own, and the repair reads the files that it leaves.
-  load_stage route
-  extract_and_read_parasitics
+  load_routed route
   report_limits route
 } else {
   # The first round (eco) repairs the routed layout. A later one (eco_round2, eco_round3) repairs the
@@ -245,10 +264,7 @@ if {$::env(STAGE) eq "eco_parasitics"} {
   # its extraction left.
   set round 1
   regexp {^eco_round([0-9]+)$} $::env(STAGE) -> round
-  load_stage [expr {$round == 1 ? "route" : "eco"}]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/final_$corner.spef
-  }
+  load_routed [expr {$round == 1 ? "route" : "eco"}]
 
   set block [ord::get_db_block]
   set cells_before [cell_states]
