@@ -259,5 +259,10 @@ Not run or not checked
   top, 0.42 ns in the lane) were chosen against the uncorrected estimate. With the correction they
   would keep about 0.2 to 0.27 ns more slack on the extracted layout, at a cost in area and power, and
   they were not changed here.
+* Every stage reads its SDC after the estimate, so the reference pin of the top's port budgets follows
+  the estimate. On the release 1.2 routes, rebuilt from the ECO with the corrected estimate, the top's
+  input ports took another reference pin, and the final stage's report read hold at 0.041 ns where the
+  sign-off's timing read 0.062 ns. The ECO stage now reads its SDC after the extracted parasitics and
+  read 0.061 ns there; the other stages were not changed.
 * Only setup in func mode at the slow corner was compared. The fast corner's scale of 0.88 lowers the
   estimated hold delay before routing, and its effect on hold repair was not measured.
