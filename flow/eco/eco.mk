@@ -173,7 +173,8 @@ eco-views: $(ECO_BUILD)/views/fdec.lef
 # The hand-off and the own checks with the top taken from the ECO, whose sign-off configuration is
 # signoff/fdec_eco.toml.
 ECO_RUN = LAYOUT_fdec=$(ECO_BUILD) SIGNOFF_NAME_fdec=fdec_eco HANDOFF=$(BUILD)/handoff-eco \
-  CHECKS_WORK=$(BUILD)/eco/checks IR_WORK=$(BUILD)/eco/ir
+  CHECKS_WORK=$(BUILD)/eco/checks IR_WORK=$(BUILD)/eco/ir \
+  $(if $(filter metal,$(ECO_METHOD)),SPARE_NETLIST_fdec=$(ECO_BUILD)/synth.v SPARES_IN_USE=$(ECO_BUILD)/eco_spares.txt)
 
 handoff-eco: eco-layout eco-views
 	$(MAKE) handoff $(ECO_RUN)
@@ -202,6 +203,6 @@ eco-metal-standin:
 	mkdir -p $(STANDIN) && ln -sfn ../fdec_lane $(STANDIN)/../fdec_lane
 	BUILD_DIR=$(STANDIN) START_ODB=$(BUILD)/fdec/final.odb $(OPENROAD) -no_init -no_splash -exit \
 	  -log $(STANDIN)/standin.log flow/eco/metal_standin.tcl
-	BUILD_DIR=$(STANDIN) STAGE=metal_patch START_ODB=$(STANDIN)/standin.odb $(OPENROAD) -no_init -no_splash -exit \
+	BUILD_DIR=$(STANDIN) STAGE=metal_patch START_ODB=$(STANDIN)/standin.odb FLAG_GROUP=0 $(OPENROAD) -no_init -no_splash -exit \
 	  -log $(STANDIN)/metal_patch.log flow/eco/metal.tcl
 	cat $(STANDIN)/eco_spares.txt $(STANDIN)/eco_nets.txt

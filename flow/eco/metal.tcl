@@ -289,6 +289,8 @@ foreach buffer $buffers stage [lsearch -all $buffers *] {
       [ord::dbu_to_microns [distance $from $point]] [ord::dbu_to_microns [distance $point $target]]]]
   set from $point
 }
+puts $table [format "%-40s %-16s %-34s %s" [plain [$status_tie getName]] sg13g2_tielo \
+  "STATUS bit 4 off" "[llength $read_inputs] read inputs moved to the last status 4 buffer"]
 puts $table [format "%-40s %-16s %-34s %s" [plain [[[$revision_high getFirstOutput] getInst] getName]] sg13g2_tiehi \
   "REVISION bit 0 = 1" "[llength $revision_loads] read inputs moved from the bit's tie-low cell"]
 close $table

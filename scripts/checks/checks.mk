@@ -164,12 +164,13 @@ checks-bist:
 # ties and inputs as drawn, every spare flop on a listed chain; then each row's reach to a group.
 SPARE_NETLIST_fdec_lane ?= $(BUILD)/fdec_lane/synth.v
 SPARE_NETLIST_fdec ?= $(BUILD)/fdec/synth.v
+SPARES_IN_USE ?=
 
 checks-spare-cells:
 	LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) CHAINS=$(SCAN_CHAINS_fdec_lane) \
 	  $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl
 	LEVEL=fdec NETLIST=$(SPARE_NETLIST_fdec) ODB=$(CHECK_ODB_fdec) CHAINS=$(SCAN_CHAINS_fdec) \
-	  $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl
+	  $(if $(SPARES_IN_USE),IN_USE=$(SPARES_IN_USE)) $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl
 
 checks-spare-grid:
 	LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl

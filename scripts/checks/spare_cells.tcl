@@ -93,6 +93,18 @@ foreach inst [$block getInsts] {
 }
 incr failures [compare "database $::env(ODB)" $found $expected]
 
+# A metal change lists the spares that it uses, as its table's first column, and their inputs and the
+# bits' ties may leave the drawing.
+set in_use {}
+if {[info exists ::env(IN_USE)]} {
+  set listing [open $::env(IN_USE)]
+  foreach line [lrange [split [string trim [read $listing]] \n] 1 end] {
+    dict set in_use [lindex $line 0] 1
+  }
+  close $listing
+  puts "in use by the change: [dict size $in_use] cells, listed in $::env(IN_USE)"
+}
+
 # Every kept cell must still be dont_touch and each spare input on its group's tie-low net, so that a
 # metal change finds the group as drawn. The tie-low cell of each bit must still drive its read logic.
 set rewired 0
@@ -100,6 +112,9 @@ dict for {name inst} $instances {
   if {![string match *.u_flop $name] && ![$inst isDoNotTouch]} {
     puts "  database: $name is not dont_touch"
     incr rewired
+  }
+  if {[dict exists $in_use $name]} {
+    continue
   }
   if {[regexp {^(g_spare\[[0-9]+\]\.u_spare)\.u_(inv|nand|nor|aoi|oai|mux|buf|flop)} $name -> group]} {
     set tie_low ""
@@ -114,7 +129,7 @@ dict for {name inst} $instances {
       }
     }
   }
-  if {[string match u_reg_bank.*.u_tielo $name]} {
+  if {[string match u_reg_bank.*.u_tielo $name] && ![dict exists $in_use [string range $name 0 end-2]hi]} {
     set net [[$inst findITerm L_LO] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
       puts "  database: $name drives no read logic"
