@@ -250,6 +250,7 @@ def check(args):
 
     # nets: every net outside the list as it was; the listed ones on Metal1 to Metal4 alone
     rerouted, reconnected, held_changed, outside_layers = [], [], [], []
+    masks = set()
     for name in sorted(before_nets.keys() | after_nets.keys()):
         if name not in before_nets or name not in after_nets:
             if name not in eco:
@@ -266,6 +267,9 @@ def check(args):
             new_shapes = shapes(new_paths, widths, wrong, vias)
             if Counter(s for s in old_shapes if held(s, vias)) != Counter(s for s in new_shapes if held(s, vias)):
                 held_changed.append(name)
+            difference = (Counter(old_shapes) - Counter(new_shapes)) + (Counter(new_shapes) - Counter(old_shapes))
+            for shape in difference:
+                masks |= via_layers(shape[1], vias) if shape[0] == "via" else {shape[1]}
             for shape in new_shapes:
                 layers = via_layers(shape[1], vias) if shape[0] == "via" else {shape[1]}
                 if layers - ECO_METALS - {"Via1", "Via2", "Via3"}:
@@ -292,6 +296,7 @@ def check(args):
         f"nets {len(after_nets)}: ECO list {len(eco)}, rerouted {len(rerouted)}, reconnected {len(reconnected)},"
         f" listed but routed as before {len(unchanged)}",
         f"held layers ({', '.join(sorted(HELD_CUTS | HELD_METALS))}): ECO nets changed there {len(held_changed)}",
+        f"layers changed by the ECO nets: {', '.join(sorted(masks)) if masks else 'none'}",
         f"outline, special nets, pins, vias, scan chains, rows and tracks: "
         f"{'differ' if any('section' in f or 'lines' in f or 'area' in f for f in failures) else 'same'}",
     ]
