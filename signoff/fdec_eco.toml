@@ -119,10 +119,10 @@ modes = ["func", "scan_capture", "mbist"]
 reason = "scan inputs are only shifted in, in scan shift mode, where they are timed on clk"
 
 # The lanes' timing views carry no power, so each lane adds the power of its own sign-off run at its
-# workload (18.77 mW), which the drop analysis draws through the lane's pins.
+# workload (19.21 mW), which the drop analysis draws through the lane's pins.
 [power]
 workload = "test=workload"
-macro_mw.fdec_lane = 18.77
+macro_mw.fdec_lane = 19.21
 
 # power at the workload at most 152.9 mW, 10% below release 1.1's 169.95 mW
 [[goal]]
