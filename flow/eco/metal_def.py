@@ -255,8 +255,11 @@ def check(args):
         if name not in before_nets or name not in after_nets:
             if name not in eco:
                 failures.append(f"net {name} {'added' if name in after_nets else 'removed'} outside the ECO list")
-            continue
-        old_head, old_paths = routing(before_nets[name])
+                continue
+            if name not in after_nets:
+                continue
+        # a net that the change adds starts with no connection and no wire
+        old_head, old_paths = routing(before_nets[name]) if name in before_nets else ("", [])
         new_head, new_paths = routing(after_nets[name])
         if connections(old_head) != connections(new_head):
             reconnected.append(name)
