@@ -1,18 +1,18 @@
 name,figure,value
 fdec,bench_pair_block_cycles,320
-fdec,cell_area_um2,959028
+fdec,cell_area_um2,977406
 fdec,core_area_um2,6.81144e+06
 fdec,die_area_um2,7.21049e+06
-fdec,excepted_endpoints,4275
+fdec,excepted_endpoints,4472
 fdec,exceptions,14
-fdec,hold_slack_ns,0.056801
+fdec,hold_slack_ns,0.060505
 fdec,max_delays_ns,27
 fdec,period_ns,7.407
-fdec,power_mw,147.032
-fdec,setup_slack_ns,0.143548
-fdec,synth_cells,44412
-fdec,timed_endpoints,83487
-fdec,wire_length_um,2.89391e+06
+fdec,power_mw,149.774
+fdec,setup_slack_ns,0.133115
+fdec,synth_cells,45062
+fdec,timed_endpoints,83876
+fdec,wire_length_um,2.92601e+06
 fdec_eco,bench_pair_block_cycles,320
 fdec_eco,cell_area_um2,962806
 fdec_eco,core_area_um2,6.81144e+06
@@ -28,15 +28,15 @@ fdec_eco,synth_cells,44604
 fdec_eco,timed_endpoints,83219
 fdec_eco,wire_length_um,2.93299e+06
 fdec_lane,bench_pair_block_cycles,320
-fdec_lane,cell_area_um2,290819
+fdec_lane,cell_area_um2,298866
 fdec_lane,core_area_um2,1.14048e+06
 fdec_lane,die_area_um2,1.15877e+06
 fdec_lane,excepted_endpoints,0
 fdec_lane,exceptions,2
-fdec_lane,hold_slack_ns,0.041417
+fdec_lane,hold_slack_ns,0.086325
 fdec_lane,period_ns,7.407
-fdec_lane,power_mw,18.7695
-fdec_lane,setup_slack_ns,0.168016
-fdec_lane,synth_cells,17809
-fdec_lane,timed_endpoints,17980
-fdec_lane,wire_length_um,931599
+fdec_lane,power_mw,19.212
+fdec_lane,setup_slack_ns,0.069782
+fdec_lane,synth_cells,18149
+fdec_lane,timed_endpoints,18148
+fdec_lane,wire_length_um,945962
