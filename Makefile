@@ -58,31 +58,33 @@ check-floorplan-demo: $(BUILD)/fdec_lane/synth.v
 	grep -q "u_grad_orientation *R90 *MISS" $(BUILD)/floorplan_demo/check.log
 	@echo "floorplan check failed on the turned u_grad, as it should"
 
-# Every level from a clean checkout to GDS with its views, then the sign-off command, then the hand-off
-# reports, of which scan, BIST and IR read the sign-off's outputs, and the project's own checks.
+# Release 1.3.1: every level of release 1.3 from a clean checkout to GDS with its views, the metal-only
+# change of eco/ on the routed top, then the sign-off of the lane and of the changed top, the hand-off and
+# the project's own checks on the changed top, of which scan, BIST and IR read the sign-off's outputs.
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv;
-# --record renews that file, in a run of its own.
+# --record renews that file, in a run of its own. make release-1.3 rebuilds the base release alone.
 SIGNOFF_FLAGS ?=
 
-signoff: flow-layout handoff-views
+signoff: flow-layout handoff-views eco-src eco-synth eco-metal eco-views
 	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/fdec.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) handoff
-	$(MAKE) checks
+	$(SIGNOFF) run signoff/fdec_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) handoff-eco
+	$(MAKE) checks-eco
 
-# Releases 1.0, 1.1 and 1.2, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
-# beside the lock as it stood at that release: the commit's own limits files, and for release 1.2 also its
-# two benches and a bench pending list with the row *. RELEASE_FLAGS=--release compares the figures with
+# Releases 1.0 to 1.3, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
+# beside the lock as it stood at that release: the commit's own limits files, and from release 1.2 on also
+# its two benches and a bench pending list with the row *. RELEASE_FLAGS=--release compares the figures with
 # the commit's own record. RELEASE_OPTIONS=--setup writes the checkout and the lock, runs signoff lock
 # there and stops before make signoff.
 RELEASE_COMMIT_1.0 := f4a3fb0
 RELEASE_COMMIT_1.1 := d004dbc
 RELEASE_COMMIT_1.2 := 7aa8a12
+RELEASE_COMMIT_1.3 := cb7e799
 RELEASE_THREADS ?= 8
 RELEASE_FLAGS ?= --release
 RELEASE_OPTIONS ?=
 
-release-1.0 release-1.1 release-1.2: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3: release-%:
 	scripts/release/rebuild.sh $(RELEASE_OPTIONS) $* $(RELEASE_COMMIT_$*) $(BUILD)/release-$* $(RELEASE_THREADS) \
 	  "$(RELEASE_FLAGS)"
 

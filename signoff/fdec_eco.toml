@@ -155,8 +155,8 @@ figure = "cells_resized"
 max = 0
 
 # Nets routed again: exactly those in the ECO's own list, build/eco/fdec/eco_nets.txt, whose count
-# flow/eco/metal_goal.py writes here (make eco-metal-goal) and make eco-metal compares. The 13 are the
-# stand-in's list, with two spare buffers to STATUS bit 4, until the release 1.3 top is patched.
+# flow/eco/metal_goal.py writes here (make eco-metal-goal) and make eco-metal compares: on the release 1.3
+# top, 8 nets reconnected and 5 added (the set logic, two spare buffers to STATUS bit 4).
 [[goal]]
 figure = "nets_rerouted"
 min = 13

@@ -9,7 +9,8 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_fdec))
 ECO_FINAL := $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(CORNERS:%=$(ECO_BUILD)/final_%.spef) \
   $(ECO_BUILD)/scan_chains.txt
 
-ECO_METHOD ?= cones
+# Release 1.1 was made by cones, release 1.3.1 by metal alone.
+ECO_METHOD ?= metal
 
 .PHONY: eco-src eco-synth eco-layout eco-views handoff-eco checks-eco eco-metal eco-metal-goal eco-metal-trial \
   eco-metal-standin

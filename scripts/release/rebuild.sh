@@ -35,7 +35,7 @@ done
 # From release 1.2 on the lock also held both benches, equal to the commit's own, and an open bench
 # pending list, which a checkout without tb/pending satisfies.
 case $version in
-  1.2)
+  1.2|1.3)
     benches="tb/fdec_tb.sv tb/fdec_lane_tb.sv"
     mkdir -p "$folder/shared/lock/tb"
     for file in $benches; do
