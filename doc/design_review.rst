@@ -246,3 +246,63 @@ recovery) against the release 1.1 design, constraints, clock tree stage and reco
        compared before and after.
      - The repair stage stops with an error when the tree's cell count changes; a build of acbeb2d removed
        2 buffers by name with 1,490 tree cells before and after (run record *Release 1.2*)
+
+Release 1.3
+-----------
+
+Findings M1 to M4 come from the review of release 1.3 (spare cells and a metal revision field) and of the
+metal-only change of release 1.3.1 against the release 1.2 design, flow, sign-off configurations, records
+and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The spare cells drive nothing that reaches a port, and synthesis runs ``opt -purge`` and
+       ``opt_clean -purge``, so every spare cell would be deleted, and a spare flop written as an RTL
+       register with its data tied to its reset value would become a constant. The floorplan stage's
+       ``remove_buffers`` would also take the spare buffers. Release 1.3 would carry no spares, and the
+       release 1.3.1 goal of no cell added would fail at its first step.
+     - high
+     - Every cell of ``fdec_spare_group`` and ``fdec_revision_bit`` is a kit instance with ``keep``, the
+       spare flop included. The floorplan stage makes every spare cell but the flop, and both ties of each
+       metal-settable bit, dont_touch before its ``remove_buffers``.
+     - ``make checks-spare-cells`` counts every group's cells and the bits' ties in the synthesized netlist
+       and the final database (273 in a lane, 692 in the top) and every spare flop on a chain (21 and 52),
+       and fails on a netlist with one spare cell left out (``make checks-demo-spare-cells``); run records
+       *Release 1.3* and *Release 1.3.1*
+   * - M2
+     - Hold repair after routing keeps 0.06 ns, but the route that follows it cost 0.003 ns in the top and
+       0.019 ns in a lane, and release 1.2 signed off at +0.057 and +0.041 ns.
+     - medium
+     - After that route the ECO stage extracts again and repairs the endpoints still under 0.06 ns, for
+       up to two more rounds, each in a session of its own. A repair that leaves an endpoint's path as it
+       was, because its estimate of the routed net reads high, is tried again with the margin raised by the
+       gap.
+     - The stage's log of each round (``eco_hold.rpt``); release 1.3 sign-off hold of +0.0605 ns in the top
+       and +0.086 ns in a lane; on the release 1.2 layouts the rounds gave +0.062 and +0.071 ns (run
+       record *Release 1.3*)
+   * - M3
+     - At full load a sink that drops ``res_ready`` for one cycle while a word is offered sets the flag,
+       yet the received half is needed again only two blocks (2,560 cycles) later, so the pair-block time
+       stays 320 cycles. A flag that claims a loss of throughput would be false whenever the sink is not
+       always ready.
+     - low
+     - The bit is defined as "the sink has held off at least one residual word since reset", with no
+       claim on throughput (interface specification, Registers).
+     - The release 1.3.1 bench run ``held``: 0 with a sink that never stalls, set by one cycle of stall,
+       held through later traffic and through ``reg_rst_n``, cleared by ``rst_n`` (run record *Function
+       checks of release 1.3.1*)
+   * - M4
+     - The spare wrapper holds only kit-cell instances, so a coverage exclusion for it would match no point,
+       and the sign-off's coverage check fails on an exclusion that matches nothing.
+     - low
+     - No coverage exclusion and no mutation entry for the wrapper.
+     - Release 1.3 sign-off coverage (top 97.1% lines, 93.4% branches; lane 98.2% and 96.9%) and mutants
+       (top 29 of 30 and 18 of 20, lane 27 of 30 and 19 of 20)

@@ -93,3 +93,16 @@ report-setup-estimate:
 	$(call report_setup,fdec_lane)
 	$(call report_setup,fdec)
 	@for level in fdec_lane fdec; do cat $(SETUP_WORK)/$$level.rst; echo; done
+
+# clock arrival of release 1.3.1's flag against the residual port registers, slow and fast corners each
+# in a session of its own, on the changed top
+FLAG_INSTANCE ?= g_spare[$(METAL_FLAG_GROUP)].u_spare.u_flop
+.PHONY: report-flag-arrival
+report-flag-arrival:
+	mkdir -p $(REPORT_WORK)
+	for corner in slow fast; do \
+	  BUILD_DIR=$(ECO_BUILD) CORNER=$$corner FLAG='$(FLAG_INSTANCE)' OUTPUT=$(REPORT_WORK)/flag_$$corner.txt \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/report/flag_arrival.tcl \
+	    > $(REPORT_WORK)/flag_$$corner.log 2>&1 || { tail -3 $(REPORT_WORK)/flag_$$corner.log; exit 1; }; \
+	done
+	cat $(REPORT_WORK)/flag_slow.txt $(REPORT_WORK)/flag_fast.txt
