@@ -48,7 +48,7 @@ proc compare {where found expected} {
     if {![dict exists $found $name]} {
       puts "  $where: $name missing"
       incr missing
-    } elseif {[dict get $found $name] ne $master} {
+    } elseif {![string match $master [dict get $found $name]]} {
       puts "  $where: $name is [dict get $found $name], not $master"
       incr changed
     }
@@ -74,12 +74,13 @@ foreach {line master name} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s+\\?(\S
 close $netlist
 incr failures [compare "netlist $::env(NETLIST)" $found $expected]
 
-# final database, the flop a scan flop
+# final database, the flop a scan flop of any drive, since repair may size it up for the chain's next
+# flop like any other
 read_db $::env(ODB)
 set block [ord::get_db_block]
 foreach name [dict keys $expected] {
   if {[string match *.u_flop $name]} {
-    dict set expected $name sg13g2_sdfrbpq_1
+    dict set expected $name sg13g2_sdfrbpq_*
   }
 }
 set found {}
@@ -92,6 +93,10 @@ foreach inst [$block getInsts] {
   }
 }
 incr failures [compare "database $::env(ODB)" $found $expected]
+set resized [llength [lmap {name master} $found {
+  expr {[string match *.u_flop $name] && $master ne "sg13g2_sdfrbpq_1" ? $name : [continue]}
+}]]
+puts "database: $resized spare flops sized up by repair"
 
 # A metal change lists the spares that it uses, as its table's first column, and their inputs and the
 # bits' ties may leave the drawing.

@@ -42,7 +42,8 @@ if {[dict size $boxes] != [dict size $netlist_groups] || [dict size $boxes] == 0
   incr failures
 }
 
-# compact clusters, placed and fixed
+# Compact clusters, placed and fixed. The flop is not dont_touch, and a repair that sizes it may leave
+# it placed rather than fixed: it is listed, and the cluster's span holds it to its group.
 set centres {}
 set spread 0
 set loose 0
@@ -56,7 +57,9 @@ dict for {group box} $boxes {
   foreach inst [dict get $cells $group] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       puts "  group $group: [string map {\\ ""} [$inst getName]] is [$inst getPlacementStatus]"
-      incr loose
+      if {![string match *.u_flop [string map {\\ ""} [$inst getName]]]} {
+        incr loose
+      }
     }
   }
 }
@@ -124,7 +127,7 @@ set worst_um [expr {$worst / [$block getDbUnitsPerMicron]}]
 if {$worst_um > $reach} {
   incr failures
 }
-puts [format "spare grid: %s %d groups (netlist %d), worst row point %.1f um from a group centre at %.1f %.1f um, %d cells over a macro, halo or blockage, %d groups wider than %.0f x %.0f um, %d cells not fixed" \
+puts [format "spare grid: %s %d groups (netlist %d), worst row point %.1f um from a group centre at %.1f %.1f um, %d cells over a macro, halo or blockage, %d groups wider than %.0f x %.0f um, %d cells but flops not fixed" \
   $level [dict size $boxes] [dict size $netlist_groups] $worst_um \
   [expr {[lindex $worst_point 0] / [$block getDbUnitsPerMicron]}] [expr {[lindex $worst_point 1] / [$block getDbUnitsPerMicron]}] \
   $covered $spread $cluster_width $cluster_height $loose]
