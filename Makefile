@@ -79,7 +79,7 @@ signoff: flow-layout handoff-views eco-src eco-synth eco-metal eco-views
 RELEASE_COMMIT_1.0 := f4a3fb0
 RELEASE_COMMIT_1.1 := d004dbc
 RELEASE_COMMIT_1.2 := 7aa8a12
-RELEASE_COMMIT_1.3 := cb7e799
+RELEASE_COMMIT_1.3 := bfb5fad
 RELEASE_THREADS ?= 8
 RELEASE_FLAGS ?= --release
 RELEASE_OPTIONS ?=
