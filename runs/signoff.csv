@@ -14,19 +14,19 @@ fdec,synth_cells,45062
 fdec,timed_endpoints,83876
 fdec,wire_length_um,2.92601e+06
 fdec_eco,bench_pair_block_cycles,320
-fdec_eco,cell_area_um2,962806
+fdec_eco,cell_area_um2,977406
 fdec_eco,core_area_um2,6.81144e+06
 fdec_eco,die_area_um2,7.21049e+06
-fdec_eco,excepted_endpoints,4259
+fdec_eco,excepted_endpoints,4472
 fdec_eco,exceptions,14
-fdec_eco,hold_slack_ns,0.061064
+fdec_eco,hold_slack_ns,0.060524
 fdec_eco,max_delays_ns,27
 fdec_eco,period_ns,7.407
-fdec_eco,power_mw,169.954
-fdec_eco,setup_slack_ns,0.485961
-fdec_eco,synth_cells,44604
-fdec_eco,timed_endpoints,83219
-fdec_eco,wire_length_um,2.93299e+06
+fdec_eco,power_mw,149.776
+fdec_eco,setup_slack_ns,0.133115
+fdec_eco,synth_cells,44969
+fdec_eco,timed_endpoints,83880
+fdec_eco,wire_length_um,2.92763e+06
 fdec_lane,bench_pair_block_cycles,320
 fdec_lane,cell_area_um2,298866
 fdec_lane,core_area_um2,1.14048e+06
