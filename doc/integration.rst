@@ -7,50 +7,66 @@ three active-low resets, sample sources that follow the stream rules, the chip's
 five supply taps a rail. The block is 2,634.72 x 2,736.72 um and runs ``clk`` at 135 MHz at the slow corner
 (1.08 V, 125 C).
 
-Release 1.2 recovers power by clock gating and keeps release 1.1's function, schedule, pins, pin order,
-outline and supply taps, so an integrator changes nothing but the views. It draws 147.03 mW at the workload,
-against 169.95 mW for release 1.1. Every view of both levels must be taken again from ``build/handoff``
-of the release 1.2 run: the layouts, netlists, parasitics and timing models all change. The netlists now
-hold ``sg13g2_slgcp_1`` clock gates, 26 in each lane and 135 in the top, whose test enable is the scan
-enable, so scan shift clocks every flop and the chains still take every flop but the test data register's.
-The chains changed length (906 and 905 in a lane, 1,189 in each top chain), so scan patterns must be
-generated again. The ADAPT register at 0x07 of release 1.1 stays as it was (interface specification,
-Registers).
+Release 1.3.1 adds STATUS bit 4, ``res_held``, and sets REVISION (0x08) to 1 by a change of metal and via
+masks on the routed release 1.3 top (interface specification, Registers). The pins, pin order, outline,
+supply taps, cells and their places, and every mask from Via4 up are release 1.3's, so an integrator who
+has placed release 1.3 changes nothing in the floorplan or the supply. The block's GDS, netlist,
+parasitics and timing model must be taken again from ``build/handoff-eco`` of the release 1.3.1 run,
+because Metal1 to Metal4 and Via1 to Via3 change on 13 nets. The lanes' views are release 1.3's. The flag is
+a scan flop that was already on a chain, so the chains and scan patterns are release 1.3's. Software can
+read REVISION to tell the two releases apart.
+
+Release 1.3 is a new base with spare cells and the revision field, with release 1.2's function, schedule,
+pins, pin order, outline and supply taps. Every view of both levels must be taken again from
+``build/handoff`` of the release 1.3 run. The netlists hold the spare groups (21 in each lane and 52 in the
+top, 13 kit cells each) and the top the tie cells of the metal-settable bits. The spare flops sit on the
+chains, which changed length (916 in each lane chain, 1,196 in top chains 8 to 14 and 1,192 in chain 15),
+so scan patterns must be generated again. The block draws 149.77 mW at the workload, against 147.03 mW for
+release 1.2. REVISION reads 0, as the unlisted address 0x08 did before.
 
 Every figure below names the run that made it. The tables of the later sections give release 1.0's
-figures where they say so, and the 1.2 hand-off writes the same reports. The figures of release 1.2 that an
-integrator reads first are these (hand-off and checks, release 1.2).
+figures where they say so, and the later hand-offs write the same reports. The figures that an integrator
+reads first are these.
 
-.. list-table:: Release 1.2 against release 1.1
+.. list-table:: Releases 1.3 and 1.3.1 against release 1.2
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
-     - Release 1.1
      - Release 1.2
+     - Release 1.3
+     - Release 1.3.1
    * - worst setup, slow corner: lane, top (abstract), flat
-     - +0.149, +0.486, +0.149 ns
      - +0.168, +0.144, +0.144 ns
+     - +0.070, +0.133, +0.070 ns
+     - +0.070, +0.133, +0.070 ns
    * - worst hold, fast corner: lane, top (abstract), flat
-     - +0.061, +0.061, +0.061 ns
      - +0.041, +0.057, +0.041 ns
+     - +0.086, +0.061, +0.061 ns
+     - +0.086, +0.061, +0.061 ns
    * - flat clock insertion, every flop and SRAM clock pin, slow corner
-     - 1.136 to 3.019 ns
      - 1.290 to 2.549 ns
+     - 1.200 to 2.379 ns
+     - 1.200 to 2.379 ns
    * - power at the workload: block, a lane
-     - 169.95, 22.95 mW
      - 147.03, 18.77 mW
+     - 149.77, 19.21 mW
+     - 149.78, 19.21 mW
    * - static drop in the top's cells at the workload, worst rail
-     - 0.667%
      - 0.592%
+     - 0.601%
+     - 0.601%
    * - clock slew at the typical corner, worst register pin: top, lane
-     - 149.6, 116.1 ps
      - 139.2, 121.2 ps
+     - 148.9, 128.6 ps
+     - 148.9, 128.6 ps
    * - scan chains: lane chains, top chains 8 to 15
-     - 895 and 894; 1,185 (1,199 in chain 15)
      - 906 and 905; 1,189 each
+     - 916 each; 1,196 (1,192 in chain 15)
+     - as release 1.3
    * - pins, pin order, outline, supply taps
-     - as release 1.0
+     - as release 1.1
+     - unchanged
      - unchanged
 
 .. list-table:: Runs
@@ -83,6 +99,17 @@ integrator reads first are these (hand-off and checks, release 1.2).
        on a clean checkout of commit 7aa8a12 (run record *Release 1.2*), in ``build/handoff``
    * - sign-off, release 1.2
      - the release sign-off of both levels in the same run
+   * - hand-off and checks, release 1.3
+     - ``make handoff`` and ``make checks`` within the release run of ``make signoff SIGNOFF_FLAGS=--release``
+       on a clean checkout of commit bfb5fad (run record *Release 1.3*), in ``build/handoff``
+   * - sign-off, release 1.3
+     - the release sign-off of both levels in the same run
+   * - hand-off and checks, release 1.3.1
+     - ``make handoff-eco`` and ``make checks-eco`` within the release run of ``make signoff
+       SIGNOFF_FLAGS=--release`` on a clean checkout of commit b7f11f8 (run record *Release 1.3.1*), with the
+       top from the changed database (``build/handoff-eco``)
+   * - sign-off, release 1.3.1
+     - the release sign-off of the lane and of the changed top (``signoff/fdec_eco.toml``) in the same run
 
 Figures marked *abstract* rest on the lanes' Liberty timing models in place of their netlists.
 

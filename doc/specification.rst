@@ -1506,6 +1506,79 @@ chain stay as built, so its clock arrival is that of the free tree at its group.
 the die goes through the spare buffers of the groups on the way, one every 200 um at most. The changed nets
 are routed on Metal1 to Metal4 with every other wire held (Engineering change of release 1.3.1).
 
+Engineering change of release 1.3.1
+===================================
+
+Release 1.3.1 adds STATUS bit 4, ``res_held``, and sets REVISION to 1 (interface specification,
+Registers) by changing metal and via masks on the routed release 1.3 top. The release 1.3 RTL, scripts and
+database stay as they are. The RTL, testbench and design description changes are the patch
+``eco/release-1.3.1.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``. In the patched
+RTL the flag is the spare flop of group ``RESIDUAL_HELD_GROUP`` (24), whose data input is
+``res_held | (res_valid & ~res_ready)``, and STATUS bit 4 reads its output in place of the reserved bit. The
+lanes are release 1.3's.
+
+Applying the change
+-------------------
+
+``flow/eco/metal.tcl`` works on the final database of release 1.3 and finds every object by query. The
+residual port registers are the flops behind the ``res_*`` outputs that ``res_ready`` reaches. The flag is
+the flop of the group nearest them, and the stage stops unless that is the group that the patched RTL
+names. Its own group gives the inverter of ``res_ready``, the AOI21 and the inverter to the flop's data
+input. The flop's output goes through the spare buffers of its own group and of the group that lies
+nearest the register bank within 0.8 mm, to the read input that the reserved bit's tie-low drove. REVISION
+bit 0's read input moves from its tie-low to its tie-high. A signal is taken from the copy whose driver is
+nearest and whose wires stay below Via4. The spare table of the release 1.3.1 build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Spare
+     - Cell
+     - Serves as
+   * - ``g_spare[24].u_spare.u_flop``
+     - ``sg13g2_sdfrbpq_1``
+     - ``res_held``, 160 um from the residual port registers
+   * - ``g_spare[24].u_spare.u_inv0``
+     - ``sg13g2_inv_1``
+     - ``~res_ready``
+   * - ``g_spare[24].u_spare.u_aoi``
+     - ``sg13g2_a21oi_1``
+     - ``~((res_valid & ~res_ready) | res_held)``
+   * - ``g_spare[24].u_spare.u_inv1``
+     - ``sg13g2_inv_1``
+     - the flop's data input
+   * - ``g_spare[24].u_spare.u_buf``, ``g_spare[48].u_spare.u_buf``
+     - ``sg13g2_buf_8``
+     - ``res_held`` to the register bank, 797 um and 599 um spans
+   * - ``u_reg_bank.g_revision[0].u_bit.u_tiehi``
+     - ``sg13g2_tiehi``
+     - REVISION bit 0
+
+The stage lifts dont_touch from the spares that it uses, reconnects their pins and takes the wires off every
+net whose pins changed (13 nets, 5 of them new). The changed nets are then routed in a session of their own,
+read from a DEF in which every other net is special wiring, on Metal1 to Metal4 alone, so that the router
+can neither move another wire nor use Via4 or a layer above it. Antennas would be repaired by a jump to
+another layer within Metal4, never by a diode. The routed nets are spliced into the patched layout, and
+the final stage writes the database, netlist, chain list and parasitics of the three corners. No stage
+repairs, fills or places, so every cell, fill included, stays where it was. ``flow/eco/metal_def.py check``
+compares the start and the final layout and stops on any change outside the listed nets or on a held
+layer.
+
+The flag joins the residual port registers in timing. Its clock arrives within their range at both corners
+(``make report-flag-arrival``), its input from ``res_ready`` has 2.74 ns of setup slack and 0.19 ns of hold
+slack, and its output reaches the register bank's read register with 5.19 ns of setup slack.
+
+Sign-off of the change
+----------------------
+
+``signoff/fdec_eco.toml`` signs off the changed top with the locked limits, the power goal of 152.9 mW and a
+frozen table: the start is the routed release 1.3 top, base layers, pins, outline and clock tree are kept,
+and the held layers are Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. Its goals allow no cell
+added, removed, moved or resized, and exactly the 13 rerouted nets of the change's own list. ``make
+signoff`` at the release 1.3.1 commit builds release 1.3, applies the change and signs off the lane and the
+changed top, and ``make release-1.3`` rebuilds the base release from its own commit.
+
 Size
 ====
 
