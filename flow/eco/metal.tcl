@@ -9,6 +9,15 @@ read_db $::env(START_ODB)
 set block [ord::get_db_block]
 write_def $build/metal_start.def
 
+# DEF carries no dont_touch, so the kept cells are listed for the final database
+set listing [open $build/metal_dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $listing [$inst getName]
+  }
+}
+close $listing
+
 proc plain {name} {
   return [string map {\\ ""} $name]
 }

@@ -64,6 +64,20 @@ if {$::env(STAGE) eq "metal_route"} {
   }
   close $outline
   write_outline $build/final.outline
+
+  # the spares and ties that the start held dont_touch, as it held them
+  set listing [open $build/metal_dont_touch.txt]
+  set kept 0
+  foreach name [split [string trim [read $listing]] \n] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "metal final: dont_touch cell $name is not in the final layout"
+    }
+    $inst setDoNotTouch 1
+    incr kept
+  }
+  close $listing
+  puts "metal final: $kept cells dont_touch as at the start"
   set_rc
   set ::clock_tree_built 1
   read_sdc $sdc
