@@ -106,7 +106,7 @@ reads first are these.
      - the release sign-off of both levels in the same run
    * - hand-off and checks, release 1.3.1
      - ``make handoff-eco`` and ``make checks-eco`` within the release run of ``make signoff
-       SIGNOFF_FLAGS=--release`` on a clean checkout of commit b7f11f8 (run record *Release 1.3.1*), with the
+       SIGNOFF_FLAGS=--release`` on a clean checkout of commit 1dfb0ac (run record *Release 1.3.1*), with the
        top from the changed database (``build/handoff-eco``)
    * - sign-off, release 1.3.1
      - the release sign-off of the lane and of the changed top (``signoff/fdec_eco.toml``) in the same run

@@ -57,3 +57,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-record-1.3,both,signoff,4c327f2,0.070,0.000,0.0605,0,0,977406,"signoff run --record of both levels on a clean build at eight threads: SIGNOFF PASS lane 29 and top 30 checks; lane 19.21 mW, top 149.77 mW; written in cb7e799"
 2026-12-26-checks-1.3,both,checks,cb7e799,0.070,0.000,0.061,0,0,,"make handoff and make checks on the record build: hand-off passed, checks-spare-cells failed on 6 top spare flops sized up to sg13g2_sdfrbpq_2 and checks-spare-grid on one lane spare flop left placed; both checks now accept a resized or placed flop (bfb5fad); the release run started at cb7e799 was stopped"
 2026-12-26-record-1.3.1,fdec,signoff,a6403d2,0.133,0.000,0.0605,0,0,977406,"signoff run --record of signoff/fdec_eco.toml on the metal-only change: SIGNOFF PASS 31 checks, goals 9 of 9, 0 cells added, removed, moved or resized, 13 nets rerouted, 149.78 mW; written in b7f11f8"
+2026-12-26-release-1.3,both,signoff,bfb5fad,0.070,0.000,0.0605,0,0,977406,"make signoff SIGNOFF_FLAGS=--release on a clean clone: SIGNOFF PASS lane 30 and top 31 checks with the record and the 152.9 mW goal (149.77 mW), hand-off and make checks pass with the spare checks; 59 minutes"
+2026-12-26-checks-1.3.1,fdec,checks,b7f11f8,0.133,0.000,0.061,0,0,,"make handoff-eco and checks-eco on the record build of the change: hand-off passed, checks-spare-cells failed on 640 spare cells and bit ties without dont_touch, lost in the DEF round trip; the change now sets them again (1dfb0ac); the release run started at b7f11f8 was stopped"
+2026-12-26-release-1.3.1,both,signoff,1dfb0ac,0.070,0.000,0.0605,0,0,977406,"make signoff SIGNOFF_FLAGS=--release on a clean clone: release 1.3's levels, the metal-only change, SIGNOFF PASS lane 30 and changed top 32 checks with the record, the frozen table and its goals (0 cells added, removed, moved, resized; 13 nets rerouted) and the 152.9 mW goal (149.78 mW), hand-off and checks-eco pass; 61 minutes"
+2026-12-26-ci-1.3.1,both,ci,1dfb0ac,,,,,,,".ci/run on a clean clone with an empty HOME, beside the two release runs: make ci passed in 12 minutes (function checks of both levels and of the patched copy, lane placement, floorplan and spare grid checks with their bad cases)"
