@@ -71,7 +71,7 @@ signoff: flow-layout handoff-views eco-src eco-synth eco-metal eco-views
 	$(MAKE) handoff-eco
 	$(MAKE) checks-eco
 
-# Releases 1.0 to 1.3, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
+# Releases 1.0 to 1.3.1, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
 # beside the lock as it stood at that release: the commit's own limits files, and from release 1.2 on also
 # its two benches and a bench pending list with the row *. RELEASE_FLAGS=--release compares the figures with
 # the commit's own record. RELEASE_OPTIONS=--setup writes the checkout and the lock, runs signoff lock
@@ -80,11 +80,12 @@ RELEASE_COMMIT_1.0 := f4a3fb0
 RELEASE_COMMIT_1.1 := d004dbc
 RELEASE_COMMIT_1.2 := 7aa8a12
 RELEASE_COMMIT_1.3 := bfb5fad
+RELEASE_COMMIT_1.3.1 := 1dfb0ac
 RELEASE_THREADS ?= 8
 RELEASE_FLAGS ?= --release
 RELEASE_OPTIONS ?=
 
-release-1.0 release-1.1 release-1.2 release-1.3: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1: release-%:
 	scripts/release/rebuild.sh $(RELEASE_OPTIONS) $* $(RELEASE_COMMIT_$*) $(BUILD)/release-$* $(RELEASE_THREADS) \
 	  "$(RELEASE_FLAGS)"
 
