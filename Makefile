@@ -11,7 +11,7 @@ include scripts/report/report.mk
 include scripts/power/power.mk
 include scripts/power/enables.mk
 
-.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-eco check-ci-early check-ci-floorplan \
+.PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan \
   check-ci-spare-grid signoff handoff release-1.0 release-1.1 release-1.2
 
 # vectors of the bench, from the bit-exact model
@@ -23,18 +23,12 @@ model-check:
 	$(PYTHON) model/convergence.py
 
 # what CI runs on every landing
-ci: check-ci-function check-ci-eco lane-placed check-ci-floorplan check-ci-spare-grid check-floorplan-demo \
+ci: check-ci-function lane-placed check-ci-floorplan check-ci-spare-grid check-floorplan-demo \
   checks-demo-supply checks-demo-spare-grid checks-demo-tdr check-ci-early
 
 check-ci-function:
 	$(SIGNOFF) run signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 8
 	$(SIGNOFF) run signoff/fdec.toml --only lock,design,bench,coverage,mutants -j 8
-
-# The patched copy of eco/ is checked in its own folder. Its bench is the locked one with the patch
-# applied, so the lock is compared at the project's root by check-ci-function and not in the copy.
-check-ci-eco: eco-src
-	cd $(ECO_SRC) && $(SIGNOFF) run signoff/fdec.toml --only design,bench,coverage,mutants -j 4 \
-	  --out $(abspath $(BUILD))/eco/signoff-function
 
 check-ci-floorplan: lane-placed
 	$(FLOORPLAN_CHECK)
@@ -58,18 +52,17 @@ check-floorplan-demo: $(BUILD)/fdec_lane/synth.v
 	grep -q "u_grad_orientation *R90 *MISS" $(BUILD)/floorplan_demo/check.log
 	@echo "floorplan check failed on the turned u_grad, as it should"
 
-# Release 1.3.1: every level of release 1.3 from a clean checkout to GDS with its views, the metal-only
-# change of eco/ on the routed top, then the sign-off of the lane and of the changed top, the hand-off and
-# the project's own checks on the changed top, of which scan, BIST and IR read the sign-off's outputs.
+# Release 2.0: every level from a clean checkout to GDS with its views, the sign-off of both levels, the
+# hand-off and the project's own checks, of which scan, BIST and IR read the sign-off's outputs.
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv;
-# --record renews that file, in a run of its own. make release-1.3 rebuilds the base release alone.
+# --record renews that file, in a run of its own.
 SIGNOFF_FLAGS ?=
 
-signoff: flow-layout handoff-views eco-src eco-synth eco-metal eco-views
+signoff: flow-layout handoff-views
 	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/fdec_eco.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) handoff-eco
-	$(MAKE) checks-eco
+	$(SIGNOFF) run signoff/fdec.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) handoff
+	$(MAKE) checks
 
 # Releases 1.0 to 1.3.1, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
 # beside the lock as it stood at that release: the commit's own limits files, and from release 1.2 on also

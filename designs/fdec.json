@@ -3,7 +3,7 @@
   "files": ["rtl/common/fdec_pkg.sv", "rtl/common/fdec_[!p]*.sv", "rtl/lane/*.sv", "rtl/top/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.407, "target_ns": 7.407},
+    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
   ],
@@ -19,8 +19,8 @@
     "data": ["tests/cases/*.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=converge", "+test=ahead +then=interleave", "+test=bursts",
-                 "+test=reset_core", "+test=reset_reg", "+test=reset_min", "+test=registers", "+test=clear",
-                 "+test=tdr", "+test=short_all", "+test=adapt"]
+                 "+test=reset_core", "+test=reset_reg", "+test=reset_min", "+test=registers +then=held",
+                 "+test=clear", "+test=tdr", "+test=short_all", "+test=adapt"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fdec_model.py",

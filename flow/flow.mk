@@ -1,5 +1,7 @@
 BUILD ?= build
 THREADS ?= 4
+# core clock at the slow corner, for synthesis: 150 MHz from release 2.0
+CLOCK_PERIOD_PS := 6666
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -44,7 +46,7 @@ $(BUILD)/%/synth.hash: FORCE
 	@flow/stamp.sh $@ flow/synth.tcl $(RTL_$*)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
-	DESIGN=$* BUILD_DIR=$(BUILD)/$* RTL_FILES="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_PERIOD_PS=7407 TMPDIR=/tmp \
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* RTL_FILES="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) TMPDIR=/tmp \
 	  $(TIME) -o $(BUILD)/$*/synth.time $(YOSYS) -q -l $(BUILD)/$*/synth.log -c flow/synth.tcl
 
 # floorplan with scan flops, power grid, global placement with chains, legal placement

@@ -8,7 +8,7 @@ set outside [at_mean_arrival clk]
 # bins, configuration and memory test
 # Each of these ports has a register beside its pin in the lane and another beside the lane's pin
 # in the top. The outside segment is the top's register and its wire through the channel, 3.0 ns
-# each way, which leaves 7.407 - 0.22 - 3.0 = 4.19 ns for the lane's own pin-to-register segment.
+# each way, which leaves 6.666 - 0.22 - 3.0 = 3.45 ns for the lane's own pin-to-register segment.
 set data_inputs [get_ports {bin_in_* cfg_* bist_start}]
 set data_outputs [get_ports {bin_out_* status_* bist_done bist_fail*}]
 set_input_delay {*}$outside -max 3.0 $data_inputs

@@ -37,7 +37,7 @@ $(ECO_BUILD)/synth.hash: $(ECO_SRC) FORCE
 	@flow/stamp.sh $@ flow/synth.tcl $(ECO_RTL)
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
-	DESIGN=fdec BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" BLACKBOXES="$(BLACKBOXES_fdec)" CLOCK_PERIOD_PS=7407 \
+	DESIGN=fdec BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" BLACKBOXES="$(BLACKBOXES_fdec)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  TMPDIR=/tmp $(TIME) -o $(ECO_BUILD)/synth.time $(YOSYS) -q -l $(ECO_BUILD)/synth.log -c flow/synth.tcl
 
 # the top's scripts find the lane in the folder beside their own

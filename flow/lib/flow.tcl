@@ -510,14 +510,14 @@ proc place_spare_groups {points} {
       error "place_spare_groups: no spare group $group in the netlist"
     }
     set cells [dict get $groups $group]
-    if {[llength $cells] != 13} {
-      error "place_spare_groups: group $group has [llength $cells] cells, not 13"
+    if {[llength $cells] != 15} {
+      error "place_spare_groups: group $group has [llength $cells] cells, not 15"
     }
     set lower {}
     set upper {}
     foreach cell [lsort -index 0 $cells] {
       lassign $cell name inst
-      if {$name in {u_flop u_buf}} {
+      if {$name in {u_flop u_buf u_tielo0}} {
         lappend lower $inst
       } else {
         lappend upper $inst

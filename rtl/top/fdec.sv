@@ -105,6 +105,7 @@ module fdec (
   logic        memory_ready;
   logic        bist_busy;
   logic [17:0] bist_result;
+  logic        residual_held;
 
   fdec_reg_port u_reg_port (
     .reg_clock(reg_clock),
@@ -145,7 +146,8 @@ module fdec (
     .bist_fail_any(bist_fail_any),
     .bist_result(bist_result),
     .clear_pending(clear_pending),
-    .block_started(block_started)
+    .block_started(block_started),
+    .residual_held(residual_held)
   );
 
   // memory controller
@@ -822,6 +824,17 @@ module fdec (
 
   // the top's own chains are stitched at synthesis
   assign scan_out[15:8] = '0;
+
+  // STATUS bit 4, residual held: set at an edge that finds a residual offered and refused, cleared only
+  // by rst_n (reg_rst_n leaves it). It captures from the res_ready port, so it is a port register: it
+  // stays on the free clock tree and the placement keeps it among the residual port registers.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      residual_held <= 1'b0;
+    end else if (res_valid && !res_ready) begin
+      residual_held <= 1'b1;
+    end
+  end
 
   // spare cells for changes by metal, placed on a grid by the placement stage
   for (genvar g = 0; g < SPARE_GROUPS_TOP; g++) begin : g_spare

@@ -17,7 +17,8 @@ module fdec_reg_bank (
   input  logic        bist_fail_any,
   input  logic [17:0] bist_result,
   input  logic [7:0]  clear_pending,
-  input  logic        block_started
+  input  logic        block_started,
+  input  logic        residual_held
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -37,16 +38,18 @@ module fdec_reg_bank (
   logic [31:0] scratch;
   logic [31:0] read_value;
 
-  // Bits that a metal change sets, each from a tie cell of its own: the metal revision, and the
-  // reserved STATUS bits 7 to 4, through which a later status flag reaches the read path. All read 0.
+  // Bits that a metal change sets, each from a tie cell of its own: the revision of the function seen
+  // at the registers, and the reserved STATUS bits 7 to 5, through which a later status flag reaches
+  // the read path. Revision 1 (release 1.3.1 on) takes bit 0 from its tie-high cell; STATUS bit 4 is
+  // residual_held, an ordinary register of the top.
   logic [3:0] revision;
-  logic [7:4] status_reserved;
+  logic [7:5] status_reserved;
 
   for (genvar i = 0; i < 4; i++) begin : g_revision
-    fdec_revision_bit u_bit (.value(revision[i]));
+    fdec_revision_bit #(.VALUE(i == 0)) u_bit (.value(revision[i]));
   end
 
-  for (genvar i = 4; i < 8; i++) begin : g_status_reserved
+  for (genvar i = 5; i < 8; i++) begin : g_status_reserved
     fdec_revision_bit u_bit (.value(status_reserved[i]));
   end
 
@@ -134,7 +137,8 @@ module fdec_reg_bank (
     case (access_address)
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_CONTROL: read_value[7:0] = {mu_shift, 3'b000, control_enable};
-      ADDRESS_STATUS: read_value[15:0] = {clear_pending, status_reserved, bist_fail_any, bist_done, bist_busy, init_done};
+      ADDRESS_STATUS: read_value[15:0] = {clear_pending, status_reserved[7:5], residual_held, bist_fail_any, bist_done,
+                                          bist_busy, init_done};
       ADDRESS_CLEAR: read_value[7:0] = clear_pending;
       ADDRESS_BIST_RESULT: read_value[17:0] = bist_result;
       ADDRESS_BLOCKS: read_value = blocks;

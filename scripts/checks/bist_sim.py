@@ -9,7 +9,7 @@ from pathlib import Path
 
 from netlist_ports import top_ports
 
-CLOCKS_NS = {"clk": 7.407, "reg_clk": 20.0, "tck": 50.0}
+CLOCKS_NS = {"clk": 6.666, "reg_clk": 20.0, "tck": 50.0}
 RESET_NS = 400.0
 MARCH_CYCLES = 2564
 # reads and writes of each macro in March C-, 256 in each of five elements

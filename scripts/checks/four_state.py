@@ -9,7 +9,7 @@ from pathlib import Path
 from netlist_ports import top_ports
 
 CONTROL_OUTPUTS = ["ref_ready", "rcv_ready", "res_valid", "reg_ack", "tap_tdo"]
-CLOCKS_NS = {"clk": 7.407, "reg_clk": 20.0, "tck": 50.0}
+CLOCKS_NS = {"clk": 6.666, "reg_clk": 20.0, "tck": 50.0}
 RESET_NS = 400.0
 
 

@@ -66,7 +66,7 @@ VERILATOR_FLAGS = [
     "Vbench", "--top-module", "fdec_tb", "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
     "--output-groups", "4", "--output-split-cfuncs", "1000",
 ]
-BENCH_ARGUMENTS = ["+verilator+seed+1", "+cases=tests/cases/", "+period_ns=7.407"]
+BENCH_ARGUMENTS = ["+verilator+seed+1", "+cases=tests/cases/", "+period_ns=6.666"]
 
 STORAGE = re.compile(r"\$_?(s?dff|adff|aldff|dlatch|adlatch|dffsr|sr_|sr$|ff_|ff$)", re.IGNORECASE)
 KIT_STORAGE = re.compile(r"sg13g2_(s?df|dl[hl])")
