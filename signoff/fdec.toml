@@ -124,7 +124,8 @@ reason = "scan inputs are only shifted in, in scan shift mode, where they are ti
 workload = "test=workload"
 macro_mw.fdec_lane = 19.21
 
-# power at the workload at most 152.9 mW, 10% below release 1.1's 169.95 mW
+# power at the workload at most 169.9 mW at 150 MHz: release 1.2's 152.9 mW at 135 MHz scaled by
+# 150/135, the same energy a pair-block
 [[goal]]
 figure = "power_mw"
-max = 152.9
+max = 169.9
