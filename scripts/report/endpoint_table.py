@@ -29,6 +29,7 @@ def main():
 
     rows = []
     wns = tns = None
+    bar = 0.0
     with open(args.report) as report:
         for line in report:
             fields = line.split()
@@ -36,6 +37,8 @@ def main():
                 continue
             if fields[0] == "wns_slow_ns":
                 wns = float(fields[1])
+            elif fields[0] == "bar_ns":
+                bar = float(fields[1])
             elif fields[0] == "tns_slow_ns":
                 tns = float(fields[1])
             elif len(fields) == 4:
@@ -48,14 +51,14 @@ def main():
     units = {}
     for slack, start, end, depth in rows:
         key = unit(end, args.unit_depth)
-        entry = units.setdefault(key, {"count": 0, "worst": 0.0, "depths": [], "starts": {}})
+        entry = units.setdefault(key, {"count": 0, "worst": float("inf"), "depths": [], "starts": {}})
         entry["count"] += 1
         entry["worst"] = min(entry["worst"], slack)
         entry["depths"].append(depth)
         start_unit = unit(start, args.unit_depth)
         entry["starts"][start_unit] = entry["starts"].get(start_unit, 0) + 1
 
-    print(f"{args.level}: WNS {wns:.3f} ns, TNS {tns:.3f} ns, {len(rows)} failing endpoints at the slow corner")
+    print(f"{args.level}: WNS {wns:.3f} ns, TNS {tns:.3f} ns, {len(rows)} endpoints under {bar:+.3f} ns at the slow corner")
     print()
     print(".. list-table::\n   :header-rows: 1\n")
     print("   * - endpoint unit\n     - endpoints\n     - worst slack (ns)\n     - logic depth\n     - start units")
@@ -69,7 +72,7 @@ def main():
     buses = {}
     for slack, start, end, depth in rows:
         key = (bus(start), bus(end))
-        entry = buses.setdefault(key, [0, 0.0, 0])
+        entry = buses.setdefault(key, [0, float("inf"), 0])
         entry[0] += 1
         entry[1] = min(entry[1], slack)
         entry[2] = max(entry[2], depth)
