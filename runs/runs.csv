@@ -61,3 +61,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-checks-1.3.1,fdec,checks,b7f11f8,0.133,0.000,0.061,0,0,,"make handoff-eco and checks-eco on the record build of the change: hand-off passed, checks-spare-cells failed on 640 spare cells and bit ties without dont_touch, lost in the DEF round trip; the change now sets them again (1dfb0ac); the release run started at b7f11f8 was stopped"
 2026-12-26-release-1.3.1,both,signoff,1dfb0ac,0.070,0.000,0.0605,0,0,977406,"make signoff SIGNOFF_FLAGS=--release on a clean clone: release 1.3's levels, the metal-only change, SIGNOFF PASS lane 30 and changed top 32 checks with the record, the frozen table and its goals (0 cells added, removed, moved, resized; 13 nets rerouted) and the 152.9 mW goal (149.78 mW), hand-off and checks-eco pass; 61 minutes"
 2026-12-26-ci-1.3.1,both,ci,1dfb0ac,,,,,,,".ci/run on a clean clone with an empty HOME, beside the two release runs: make ci passed in 12 minutes (function checks of both levels and of the patched copy, lane placement, floorplan and spare grid checks with their bad cases)"
+2026-12-26-trial-150-lane,fdec_lane,repair,948abe8,-0.696,-33.869,0.151,,,315408,"trial of the folded release 1.3.1 RTL at 6.666 ns: 199 endpoints under 0 ns, all in the shared multiplier, its recombination, the gradient step and the weight update; global route refused to start; 22,672 cells, 54.5%"
+2026-12-26-trial-150-top-1,fdec,repair,c102af3,,,,,,,"trial of the folded RTL at 6.666 ns on release 1.3's lane views: stopped in repair at DPL-0033, four spare tie-lows placed beside their group's flop overlapped it once repair sized the flop up; the flop now goes last in its row (948abe8)"
+2026-12-26-trial-150-top,fdec,repair,948abe8,0.269,0.000,0.078,,,983020,"trial of the folded RTL at 6.666 ns on release 1.3's lane views: nothing under 0 ns, 32 endpoints under the +0.4 ns bar (res_ready port paths, the second twiddle multiplier's final add into the butterfly, twiddle Booth sums); 48,479 cells, 85.2%, sizing recovery skipped"
