@@ -5,14 +5,15 @@ Bogan-FDEC specification
 Bogan-FDEC is the frequency-domain echo canceller bank of a satellite hub modem. The hub transmits and
 receives on one carrier for up to eight duplex pairs, and each pair has a partitioned-block, overlap-save
 LMS filter that adapts in the frequency domain. The filter uses 64-point transforms and 32 new samples a
-block, and it spans 128 taps in four segments of 32. The block is built in IHP SG13G2 and runs at 135 MHz
-(7.407 ns) at the slow corner (1.08 V, 125 C).
+block, and it spans 128 taps in four segments of 32. The block is built in IHP SG13G2 and runs at 150 MHz
+(6.666 ns) at the slow corner (1.08 V, 125 C). Releases 1.0 to 1.3.1 are the 135 MHz grade (7.407 ns) of
+the same function.
 
 The top level ``fdec`` contains one transform pipeline shared by all pairs, the error subtraction, the block
 scheduler, the two sample buffers and the control and test ports. Four identical lane partitions
 (``fdec_lane``, instances ``u_lane0`` to ``u_lane3``) do the per-bin arithmetic, and bin k goes to lane k
 mod 4. A pair-block takes five transforms in one frame of 320 cycles. With all eight pairs active this gives
-13.5 Msps in all and 1.69 Msps a pair.
+15.0 Msps in all and 1.875 Msps a pair (13.5 and 1.69 Msps at 135 MHz).
 
 Names
 =====
@@ -678,7 +679,7 @@ ready outputs and ``res_valid`` are 0.
 A per-pair clear (the CLEAR register) zeroes the pair's coefficients, history and accumulators in place of
 the pair's next block, as described under Scheduler.
 
-BIST is a March C- engine in each lane for its four macros and one in the top for its two, run at 135 MHz.
+BIST is a March C- engine in each lane for its four macros and one in the top for its two, run at 150 MHz.
 The sequence is up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0, which keeps each engine busy for
 2,564 cycles. The start bit of the test data register crosses into ``clk`` through one ``fdec_sync`` whose
 reset value is 1, and BIST starts only on a 0-to-1 change of its output. A start bit left at 1 therefore does
@@ -700,7 +701,7 @@ Clocks and modes
      - Domain
      - Uncertainty
    * - ``clk``
-     - 135 MHz
+     - 150 MHz
      - core, lanes, register bank
      - 220 ps setup, 3% in ``scan_shift``
    * - ``reg_clk``
@@ -727,7 +728,7 @@ done and fail cross into ``tck`` the same way. Each crossing keeps a maximum-del
      - scan_en
      - Register-port domain
    * - ``func``
-     - 7.407 ns
+     - 6.666 ns
      - 0
      - 0
      - ``reg_clk``
@@ -737,12 +738,12 @@ done and fail cross into ``tck`` the same way. Each crossing keeps a maximum-del
      - 1
      - ``clk``
    * - ``scan_capture``
-     - 7.407 ns
+     - 6.666 ns
      - 1
      - 0
      - ``clk``
    * - ``mbist``
-     - 7.407 ns
+     - 6.666 ns
      - 0
      - 0
      - ``reg_clk``
@@ -909,7 +910,7 @@ side of a pin therefore owns one register-to-pin segment, and the register-to-re
 is shared between the two. Each side is given 40% of the period less setup uncertainty for its wire and
 logic. The remaining 20% is kept for skew between the two port registers and for the difference between the
 lane's timing model and its layout. The lane's constraints give each input and output the other side's
-share, rounded up, counted from the mean clock arrival at the lane's port registers.
+share, rounded up to the half nanosecond, counted from the mean clock arrival at the lane's port registers.
 
 .. list-table::
    :header-rows: 1
@@ -917,18 +918,18 @@ share, rounded up, counted from the mean clock arrival at the lane's port regist
 
    * - Quantity
      - Figure
-   * - register-to-register path across a pin (7.407 ns less 0.220 ns)
-     - 7.187 ns
+   * - register-to-register path across a pin (6.666 ns less 0.220 ns)
+     - 6.446 ns
    * - share of each side, 40%
-     - 2.875 ns
+     - 2.578 ns
    * - reserve, 20%
-     - 1.437 ns
+     - 1.289 ns
    * - input delay on lane inputs, the top's share rounded up
      - 3.0 ns
    * - output delay on lane outputs, the top's share rounded up
      - 3.0 ns
    * - left at sign-off for the lane's segment
-     - 4.187 ns
+     - 3.446 ns
 
 The minimum input and output delays are 0 ns. ``rst_n`` takes the input budget of a data port because its
 release is a register-to-register path across the pin. ``scan_en`` and ``test_mode`` are constant in each
@@ -1412,32 +1413,38 @@ otherwise delete them.
      - Connection
    * - ``u_inv0``, ``u_inv1``
      - ``sg13g2_inv_1``
-     - input tied low, output open
+     - input tied low (``u_tielo0``), output open
    * - ``u_nand0``, ``u_nand1``
      - ``sg13g2_nand2_1``
-     - inputs tied low, output open
+     - inputs tied low (``u_tielo0``), output open
    * - ``u_nor0``, ``u_nor1``
      - ``sg13g2_nor2_1``
-     - inputs tied low, output open
+     - inputs tied low (``u_tielo1``), output open
    * - ``u_aoi``
      - ``sg13g2_a21oi_1``
-     - inputs tied low, output open
+     - inputs tied low (``u_tielo1``), output open
    * - ``u_oai``
      - ``sg13g2_o21ai_1``
-     - inputs tied low, output open
+     - inputs tied low (``u_tielo2``), output open
    * - ``u_mux``
      - ``sg13g2_mux2_1``
-     - inputs tied low, output open
+     - inputs tied low (``u_tielo2``), output open
    * - ``u_buf``
      - ``sg13g2_buf_8``
-     - input tied low, output open; drives a millimetre of Metal3 and Metal4
+     - input tied low (``u_tielo2``), output open; drives a millimetre of Metal3 and Metal4
    * - ``u_flop``
      - ``sg13g2_dfrbpq_1``, ``sg13g2_sdfrbpq_1`` after scan insertion
      - clock ``clk`` from the free tree, reset by the level's core reset (``rst_n`` in a lane,
-       ``core_rst_n`` in the top), data tied low, on a scan chain
-   * - ``u_tiehi``, ``u_tielo``
-     - ``sg13g2_tiehi``, ``sg13g2_tielo``
-     - the group's own constants
+       ``core_rst_n`` in the top), data tied low (``u_tielo0``), on a scan chain
+   * - ``u_tiehi``
+     - ``sg13g2_tiehi``
+     - the group's constant 1, driving nothing until a change needs it
+   * - ``u_tielo0``, ``u_tielo1``, ``u_tielo2``
+     - ``sg13g2_tielo``
+     - the group's constants 0, seven inputs each
+
+A group has 15 cells. Its 21 tied inputs are shared by three tie-low cells, so that none drives more than
+the library's fanout limit of 8 (release 1.3 had one tie-low driving all 21).
 
 The flop is a kit instance rather than an RTL register, because a register whose data input is tied to its
 reset value would become a constant in synthesis. The floorplan stage marks every spare cell but the flop,
@@ -1455,8 +1462,9 @@ inside the core and clear of every macro with its halo and every placement block
 lies more than 150 um from every kept point, a blocked point moved along its column to the nearest free
 place within half a pitch is added, the one nearest that site first. Group i goes on point i, the points
 sorted south to north and then west to east. Each group is placed as a cluster of two rows centred on its
-point (the flop and buffer below, the other cells above), legal on the rows and fixed, so that placement,
-repair and the tree leave it. The stage stops when the number of groups in the netlist differs from the
+point (the first tie-low, the buffer and the flop below, the other cells above), legal on the rows and
+fixed, so that placement, repair and the tree leave it. The flop ends its row, because repair may size it
+up and it then grows into free sites. The stage stops when the number of groups in the netlist differs from the
 number of points.
 
 .. list-table:: Spare grid
@@ -1491,10 +1499,12 @@ Metal-settable bits
 ``fdec_revision_bit`` holds a tie-high and a tie-low cell, both kept, and takes its output from one of them
 (parameter ``VALUE``). Synthesis sees kit instances rather than a constant, so the read logic behind the bit
 stays in the netlist, and moving the bit's loads from one tie to the other changes metal alone. REVISION
-(0x08) reads the metal revision in bits 3:0 from four such bits, ``u_reg_bank.g_revision[3:0]``, and 0 in
-bits 31:4. The reserved STATUS bits 7:4 read from four more, ``u_reg_bank.g_status_reserved[7:4]``, so that
-a later status flag can reach the read path by metal. Release 1.3 reads 0 in all of them, which is what
-release 1.2 returned for STATUS bits 7:4 and for the unlisted address 0x08.
+(0x08) reads the revision of the function seen at the registers in bits 3:0 from four such bits,
+``u_reg_bank.g_revision[3:0]``, and 0 in bits 31:4. The reserved STATUS bits 7:5 read from three more,
+``u_reg_bank.g_status_reserved[7:5]``, so that a later status flag can reach the read path by metal.
+Release 1.3 read 0 in all of them. Release 1.3.1 set REVISION to 1 and took STATUS bit 4 by metal, and
+release 2.0 has both in its RTL: REVISION bit 0 takes its tie-high cell, and STATUS bit 4 is the
+register ``residual_held`` of the top, placed among the residual port registers on the free tree.
 
 Using the spares
 ----------------
