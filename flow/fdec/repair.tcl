@@ -41,12 +41,12 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # arrival of each gated group against the free registers, before sizing recovery
 clock_gated_table $build/repair_gated.rpt
 
-# Sizing recovery down to 0.32 ns of setup slack with placement parasitics, about 0.10 ns on the
-# extracted layout. The estimate reads the twiddle multipliers' paths up to 0.2 ns better than
-# extraction: a build that recovered to 0.22 ns here was extracted at +0.006 ns in the third one. Hold is
+# Sizing recovery down to 0.40 ns of setup slack with placement parasitics, about 0.12 ns at sign-off.
+# The estimate read release 1.3's top 0.28 ns better than its sign-off, mostly on the twiddle
+# multipliers' paths, and a build that recovered to 0.22 ns here was extracted at +0.006 ns. Hold is
 # repaired again with the stage's margin, because a smaller cell can speed a path up.
 source flow/lib/recovery.tcl
-sizing_recovery 0.32
+sizing_recovery 0.40
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
