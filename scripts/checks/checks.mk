@@ -161,7 +161,8 @@ checks-bist:
 	  --work $(CHECKS_WORK)/bist_stuck
 
 # Spare groups: every cell by name and master in the synthesized netlist and the final database, the
-# ties and inputs as drawn, every spare flop on a listed chain; then each row's reach to a group.
+# ties and inputs as drawn, three tie-lows a group and no tie over eight inputs, every spare flop on a
+# listed chain; then each row's reach to a group.
 SPARE_NETLIST_fdec_lane ?= $(BUILD)/fdec_lane/synth.v
 SPARE_NETLIST_fdec ?= $(BUILD)/fdec/synth.v
 SPARES_IN_USE ?=
@@ -324,7 +325,12 @@ checks-demo-bist:
 	  --work $(DEMO_CASES)/bist_unplanted | tee $(DEMO_CASES)/bist_unplanted.log
 	grep -q "^bist: 1 of 18 macros differ from the expectation: $(BIST_STUCK_MACRO)$$" $(DEMO_CASES)/bist_unplanted.log
 
-# a NOR of one lane spare group left out of the netlist, against the lane's final database and chains
+# A NOR of one lane spare group left out of the netlist, then the three tie-lows of another merged into
+# one in the database, each against the lane's final database and chains.
+DEMO_MERGED_GROUP ?= 7
+DEMO_MERGED_FAILURE = ^database ties: 1 of [0-9]* groups with other than three tie-lows, .* worst fanout 21 inputs \
+  (g_spare\[$(DEMO_MERGED_GROUP)\]\.u_spare\.u_tielo0), 1 over the limit of 8$$
+
 checks-demo-spare-cells:
 	mkdir -p $(DEMO_CASES)
 	$(PYTHON) tests/cases/checks/drop_instance.py $(SPARE_NETLIST_fdec_lane) $(DEMO_CASES)/spare_dropped.v \
@@ -333,6 +339,12 @@ checks-demo-spare-cells:
 	  CHAINS=$(SCAN_CHAINS_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl | tee $(DEMO_CASES)/spare_cells.log
 	grep -q "^netlist $(DEMO_CASES)/spare_dropped.v: .* 1 missing, 0 changed, 0 not expected" $(DEMO_CASES)/spare_cells.log
 	@echo "spare cell check failed on the missing NOR, as it should"
+	IN=$(CHECK_ODB_fdec_lane) OUT=$(DEMO_CASES)/ties_merged.odb GROUP=$(DEMO_MERGED_GROUP) $(CHECK_OPENROAD) \
+	  tests/cases/checks/merge_ties.tcl
+	set -o pipefail; ! LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(DEMO_CASES)/ties_merged.odb \
+	  CHAINS=$(SCAN_CHAINS_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl | tee $(DEMO_CASES)/spare_ties.log
+	grep -q "$(DEMO_MERGED_FAILURE)" $(DEMO_CASES)/spare_ties.log
+	@echo "spare cell check failed on the merged tie-lows, as it should"
 
 # the placed lane with its first spare group moved onto the history macro
 checks-demo-spare-grid: $(DEMO_LANE_ODB)

@@ -18,21 +18,32 @@ if {![regexp "parameter int $parameter = (\[0-9\]+);" $text -> group_count]} {
 
 # expected cells by name, with their masters in the netlist; scan insertion swaps the flop
 set group_cells {
-  u_tiehi sg13g2_tiehi u_tielo sg13g2_tielo u_inv0 sg13g2_inv_1 u_inv1 sg13g2_inv_1
-  u_nand0 sg13g2_nand2_1 u_nand1 sg13g2_nand2_1 u_nor0 sg13g2_nor2_1 u_nor1 sg13g2_nor2_1
-  u_aoi sg13g2_a21oi_1 u_oai sg13g2_o21ai_1 u_mux sg13g2_mux2_1 u_buf sg13g2_buf_8 u_flop sg13g2_dfrbpq_1
+  u_tiehi sg13g2_tiehi u_tielo0 sg13g2_tielo u_tielo1 sg13g2_tielo u_tielo2 sg13g2_tielo
+  u_inv0 sg13g2_inv_1 u_inv1 sg13g2_inv_1 u_nand0 sg13g2_nand2_1 u_nand1 sg13g2_nand2_1
+  u_nor0 sg13g2_nor2_1 u_nor1 sg13g2_nor2_1 u_aoi sg13g2_a21oi_1 u_oai sg13g2_o21ai_1
+  u_mux sg13g2_mux2_1 u_buf sg13g2_buf_8 u_flop sg13g2_dfrbpq_1
 }
+# tie-low of each spare's inputs, seven a tie
+set tie_of {
+  u_inv0 u_tielo0 u_inv1 u_tielo0 u_nand0 u_tielo0 u_nand1 u_tielo0 u_flop u_tielo0
+  u_nor0 u_tielo1 u_nor1 u_tielo1 u_aoi u_tielo1 u_oai u_tielo2 u_mux u_tielo2 u_buf u_tielo2
+}
+set tie_limit 8
 set expected {}
 for {set group 0} {$group < $group_count} {incr group} {
   dict for {cell master} $group_cells {
     dict set expected "g_spare\[$group\].u_spare.$cell" $master
   }
 }
+
+# each metal-settable bit with the tie that it reads; revision 1 sets bit 0
 set bits {}
 if {$level eq "fdec"} {
-  foreach bit {g_revision[0] g_revision[1] g_revision[2] g_revision[3]
-      g_status_reserved[4] g_status_reserved[5] g_status_reserved[6] g_status_reserved[7]} {
-    lappend bits u_reg_bank.$bit.u_bit
+  foreach {bit tie} {
+    g_revision[0] u_tiehi g_revision[1] u_tielo g_revision[2] u_tielo g_revision[3] u_tielo
+    g_status_reserved[5] u_tielo g_status_reserved[6] u_tielo g_status_reserved[7] u_tielo
+  } {
+    dict set bits u_reg_bank.$bit.u_bit $tie
     dict set expected u_reg_bank.$bit.u_bit.u_tiehi sg13g2_tiehi
     dict set expected u_reg_bank.$bit.u_bit.u_tielo sg13g2_tielo
   }
@@ -63,16 +74,98 @@ proc compare {where found expected} {
   return [expr {$missing + $changed + $extra}]
 }
 
-# synthesized netlist
+# Tie cells by name, each with its master and the inputs on its net. Any tie named under a group
+# counts for it, so that one renamed or merged by a tool shows in its group's count.
+proc count_ties {where ties group_count limit} {
+  set groups {}
+  set over 0
+  set worst -1
+  set worst_name ""
+  dict for {name tie} $ties {
+    lassign $tie master loads
+    if {[regexp {^(g_spare\[[0-9]+\])\.u_spare\.} $name -> group]} {
+      dict lappend groups $group [list $master $loads]
+    }
+    if {$loads > $limit} {
+      puts "  $where ties: $name drives $loads inputs, over $limit"
+      incr over
+    }
+    if {$loads > $worst} {
+      set worst $loads
+      set worst_name $name
+    }
+  }
+  set short 0
+  for {set index 0} {$index < $group_count} {incr index} {
+    set group "g_spare\[$index\]"
+    set low {}
+    set high {}
+    if {[dict exists $groups $group]} {
+      foreach tie [dict get $groups $group] {
+        lassign $tie master loads
+        if {$master eq "sg13g2_tielo"} {
+          lappend low $loads
+        } else {
+          lappend high $loads
+        }
+      }
+    }
+    set line [format "  %s ties: %-14s %d tie-low (%s), %d tie-high (%s)" $where $group [llength $low] \
+      [join $low " "] [llength $high] [join $high " "]]
+    if {[llength $low] != 3} {
+      append line ", not three tie-lows"
+      incr short
+    }
+    puts $line
+  }
+  puts "$where ties: $short of $group_count groups with other than three tie-lows, [dict size $ties] ties, worst fanout\
+    $worst inputs ($worst_name), $over over the limit of $limit"
+  return [expr {$short + $over}]
+}
+
+# synthesized netlist, every instance with its connections
 set netlist [open $::env(NETLIST)]
+set cells [regexp -all -inline {\n\s*(\w+)\s+(\\\S+|\w+)\s+\(([^;]*)\);} [read $netlist]]
+close $netlist
+if {![llength $cells]} {
+  puts "spare cells: no instance read from $::env(NETLIST)"
+  exit 1
+}
 set found {}
-foreach {line master name} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s+\\?(\S+)\s+\(} [read $netlist]] {
-  if {[regexp $pattern $name]} {
+set tie_cells {}
+foreach {line master name body} $cells {
+  set name [string map {\\ ""} $name]
+  if {[string match sg13g2_* $master] && [regexp $pattern $name]} {
     dict set found $name $master
   }
+  if {$master in {sg13g2_tielo sg13g2_tiehi} && [regexp {^(g_spare|u_reg_bank)} $name]} {
+    set net ""
+    regexp {\.L_(?:LO|HI)\(([^()]*)\)} $body -> net
+    dict set tie_cells $name [list $master [string map {\\ "" " " ""} $net]]
+  }
 }
-close $netlist
 incr failures [compare "netlist $::env(NETLIST)" $found $expected]
+
+# loads of the ties' nets, any pin but a tie output
+set net_loads {}
+dict for {name tie} $tie_cells {
+  dict set net_loads [lindex $tie 1] 0
+}
+dict unset net_loads ""
+foreach {line master name body} $cells {
+  foreach {pin pin_name net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+    set net [string map {\\ "" " " ""} $net]
+    if {[dict exists $net_loads $net] && $pin_name ni {L_LO L_HI}} {
+      dict incr net_loads $net
+    }
+  }
+}
+set ties {}
+dict for {name tie} $tie_cells {
+  lassign $tie master net
+  dict set ties $name [list $master [expr {$net eq "" ? 0 : [dict get $net_loads $net]}]]
+}
+incr failures [count_ties netlist $ties $group_count $tie_limit]
 
 # final database, the flop a scan flop of any drive, since repair may size it up for the chain's next
 # flop like any other
@@ -110,8 +203,9 @@ if {[info exists ::env(IN_USE)]} {
   puts "in use by the change: [dict size $in_use] cells, listed in $::env(IN_USE)"
 }
 
-# Every kept cell must still be dont_touch and each spare input on its group's tie-low net, so that a
-# metal change finds the group as drawn. The tie-low cell of each bit must still drive its read logic.
+# Every kept cell must still be dont_touch and each spare input on its own tie-low's net, so that a
+# metal change finds the group as drawn. Each bit's tie must still drive its read logic; a bit that
+# the change moved reads its other tie.
 set rewired 0
 dict for {name inst} $instances {
   if {![string match *.u_flop $name] && ![$inst isDoNotTouch]} {
@@ -121,29 +215,59 @@ dict for {name inst} $instances {
   if {[dict exists $in_use $name]} {
     continue
   }
-  if {[regexp {^(g_spare\[[0-9]+\]\.u_spare)\.u_(inv|nand|nor|aoi|oai|mux|buf|flop)} $name -> group]} {
-    set tie_low ""
-    if {[dict exists $instances $group.u_tielo]} {
-      set tie_low [[[dict get $instances $group.u_tielo] findITerm L_LO] getNet]
+  if {[regexp {^(g_spare\[[0-9]+\]\.u_spare)\.(u_[a-z0-9]+)$} $name -> group cell] && [dict exists $tie_of $cell]} {
+    set tie $group.[dict get $tie_of $cell]
+    set tie_low NULL
+    if {[dict exists $instances $tie]} {
+      set tie_low [[[dict get $instances $tie] findITerm L_LO] getNet]
     }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && $pin ni {CLK RESET_B SCD SCE} && ($tie_low eq "" || $tie_low eq "NULL" || [$iterm getNet] ne $tie_low)} {
-        puts "  database: $name/$pin is off the tie-low net of $group"
+      if {[$iterm isInputSignal] && $pin ni {CLK RESET_B SCD SCE} && ($tie_low eq "NULL" || [$iterm getNet] ne $tie_low)} {
+        puts "  database: $name/$pin is off the net of $tie"
         incr rewired
       }
     }
   }
-  if {[string match u_reg_bank.*.u_tielo $name] && ![dict exists $in_use [string range $name 0 end-2]hi]} {
-    set net [[$inst findITerm L_LO] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
-      puts "  database: $name drives no read logic"
-      incr rewired
-    }
+}
+dict for {bit tie} $bits {
+  set other [dict get {u_tiehi u_tielo u_tielo u_tiehi} $tie]
+  if {[dict exists $in_use $bit.$other]} {
+    set tie $other
+  }
+  if {![dict exists $instances $bit.$tie]} {
+    continue
+  }
+  set net [[[dict get $instances $bit.$tie] findITerm [dict get {u_tiehi L_HI u_tielo L_LO} $tie]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+    puts "  database: $bit.$tie drives no read logic"
+    incr rewired
   }
 }
 puts "database connections: $rewired cells or pins changed"
 incr failures $rewired
+
+# Every tie of the level is held to the fanout limit here, since placement splits the nets of the
+# ties that synthesis shares.
+set ties {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      foreach load [$net getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      incr loads [llength [$net getBTerms]]
+    }
+  }
+  dict set ties [string map {\\ ""} [$inst getName]] [list $master $loads]
+}
+incr failures [count_ties database $ties $group_count $tie_limit]
 
 # Each listed chain of the level's own flops is traced from its first cell, through the buffers and
 # delay cells between flops, and must match the listing in length and last cell. Chains listed
@@ -236,4 +360,5 @@ if {$failures} {
   puts "spare cells: $level fails, $failures cells, pins or chains missing or changed"
   exit 1
 }
-puts "spare cells: $level passes, $group_count groups of 13 cells[expr {[llength $bits] ? " and [llength $bits] metal-settable bits" : ""}], every spare flop on a chain"
+puts "spare cells: $level passes, $group_count groups of [dict size $group_cells] cells with three tie-lows each,\
+  [expr {[dict size $bits] ? "[dict size $bits] metal-settable bits, " : ""}]no tie over $tie_limit inputs, every spare flop on a chain"
