@@ -513,16 +513,21 @@ proc place_spare_groups {points} {
     if {[llength $cells] != 15} {
       error "place_spare_groups: group $group has [llength $cells] cells, not 15"
     }
+    # The flop goes last in its row, since repair may size it up and it then grows into free sites.
     set lower {}
     set upper {}
+    set flop ""
     foreach cell [lsort -index 0 $cells] {
       lassign $cell name inst
-      if {$name in {u_flop u_buf u_tielo0}} {
+      if {$name eq "u_flop"} {
+        set flop $inst
+      } elseif {$name in {u_buf u_tielo0}} {
         lappend lower $inst
       } else {
         lappend upper $inst
       }
     }
+    lappend lower $flop
     lassign [lindex $points $group] x y
     set core_bottom [[$block getCoreArea] yMin]
     set bottom [expr {$core_bottom + $row_height * int(floor(double($y - $row_height - $core_bottom) / $row_height + 0.5))}]
