@@ -40,8 +40,8 @@ HOTSPOTS ?= $(CHECKS_WORK)/hotspots.csv
   checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-four-state-synth checks-bist \
   checks-demo checks-demo-outline \
   checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion checks-demo-flat-timing \
-  checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-tdr checks-demo-four-state \
-  checks-demo-bist checks-demo-supply checks-spare-cells checks-spare-grid checks-demo-spare-cells checks-demo-spare-grid
+  checks-demo-flat-parasitics checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan \
+  checks-demo-tdr checks-demo-four-state checks-demo-bist checks-demo-supply checks-spare-cells checks-spare-grid checks-demo-spare-cells checks-demo-spare-grid
 
 checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
   checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-bist checks-spare-cells checks-spare-grid
@@ -65,7 +65,8 @@ checks-insertion:
 	  TOP_SPEF=$(PARASITICS_fdec)/slow_1p08V_125C.spef LANE_SPEF=$(PARASITICS_fdec_lane)/slow_1p08V_125C.spef \
 	  MODE=func CORNER=slow $(CHECK_STA) scripts/checks/clock_insertion.tcl
 
-# each mode and corner in a session of its own; every one runs before the verdict
+# Each mode and corner in a session of its own; every one runs before the verdict. A session fails on
+# negative slack and on any net with a load but no parasitics, at either level.
 checks-flat-timing:
 	@mkdir -p $(CHECKS_WORK)/flat_timing; \
 	status=0; \
@@ -78,6 +79,7 @@ checks-flat-timing:
 	    tail -n 1 $$log; \
 	  done; \
 	done; \
+	grep "^parasitics: " $(CHECKS_WORK)/flat_timing/func-*.log; \
 	grep -h -m 1 "^mode " $(CHECKS_WORK)/flat_timing/func-slow.log; \
 	grep -h -E "^(func|scan_shift|scan_capture|mbist) " $(CHECKS_WORK)/flat_timing/*.log; \
 	exit $$status
@@ -189,8 +191,8 @@ DEMO_CASES = $(CHECKS_WORK)/cases
 LANE_VIEWS = slow $(BUILD)/fdec_lane/views/fdec_lane_slow.lib fast $(BUILD)/fdec_lane/views/fdec_lane_fast.lib
 
 checks-demo: checks-demo-outline checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion \
-  checks-demo-flat-timing checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-tdr \
-  checks-demo-four-state checks-demo-bist checks-demo-supply checks-demo-spare-cells checks-demo-spare-grid
+  checks-demo-flat-timing checks-demo-flat-parasitics checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat \
+  checks-demo-scan checks-demo-tdr checks-demo-four-state checks-demo-bist checks-demo-supply checks-demo-spare-cells checks-demo-spare-grid
 
 # the placement stage's supply stop must fail on a lane whose middle row lost its VDD rail
 checks-demo-supply: $(DEMO_LANE_ODB)
@@ -244,11 +246,27 @@ checks-demo-insertion: $(DEMO_CASES)/lane_estimated/netlist.v $(DEMO_CASES)/top_
 	  MODE=func CORNER=slow $(CHECK_STA) scripts/checks/clock_insertion.tcl | tee $(DEMO_CASES)/insertion.log
 	grep -q "^clock insertion: .* over 5.1 ns" $(DEMO_CASES)/insertion.log
 
+# The estimate leaves out the gated clocks' nets, so this case also fails on their parasitics; it is here
+# for the slack.
 checks-demo-flat-timing: $(DEMO_CASES)/lane_estimated/netlist.v $(DEMO_CASES)/top_estimated/netlist.v
 	set -o pipefail; ! TOP_NETLIST=$(DEMO_CASES)/top_estimated/netlist.v LANE_NETLIST=$(DEMO_CASES)/lane_estimated/netlist.v \
 	  TOP_SPEF=$(DEMO_CASES)/top_estimated/estimated_slow.spef LANE_SPEF=$(DEMO_CASES)/lane_estimated/estimated_slow.spef \
 	  MODE=func CORNER=slow $(CHECK_STA) scripts/checks/flat_timing.tcl | tee $(DEMO_CASES)/flat_timing.log
 	grep -q "^flat timing: negative slack" $(DEMO_CASES)/flat_timing.log
+
+# the output net of one lane spare flop left out of the lane's signed-off parasitics, so once from each lane
+DEMO_UNANNOTATED_FLOP ?= g_spare[4].u_spare.u_flop
+
+checks-demo-flat-parasitics:
+	mkdir -p $(DEMO_CASES)
+	$(PYTHON) tests/cases/checks/drop_spef_net.py $(PARASITICS_fdec_lane)/slow_1p08V_125C.spef \
+	  $(DEMO_CASES)/lane_net_dropped.spef '$(DEMO_UNANNOTATED_FLOP)' Q
+	set -o pipefail; ! TOP_NETLIST=$(FINAL_NETLIST_fdec) LANE_NETLIST=$(FINAL_NETLIST_fdec_lane) \
+	  TOP_SPEF=$(PARASITICS_fdec)/slow_1p08V_125C.spef LANE_SPEF=$(DEMO_CASES)/lane_net_dropped.spef \
+	  MODE=func CORNER=slow $(CHECK_STA) scripts/checks/flat_timing.tcl | tee $(DEMO_CASES)/flat_parasitics.log
+	grep -q "^parasitics: fdec_lane 4 nets without" $(DEMO_CASES)/flat_parasitics.log
+	grep -q "^flat timing: 4 nets without parasitics in mode func at the slow corner" $(DEMO_CASES)/flat_parasitics.log
+	@echo "flat timing failed on the net left out, as it should"
 
 checks-demo-ir:
 	$(PYTHON) tests/cases/checks/ir_case.py $(DEMO_CASES)/ir

@@ -59,3 +59,47 @@ foreach lane $lanes {
 set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Nets of either level that the reader left without parasitics, found from their drivers. A net
+# without a load has no wire, so extraction writes nothing for it; it is counted apart.
+proc unannotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found [0-9]+ unannotated drivers} $report] || ![regexp {Found [0-9]+ partially unannotated drivers} $report]} {
+    puts "flat design: no annotation report"
+    exit 1
+  }
+  set missing {}
+  set loadless 0
+  foreach line [split $report \n] {
+    if {![regexp {^ +(\S+)$} $line -> driver]} {
+      continue
+    }
+    # a port's net carries the port's name in a Verilog netlist
+    if {[get_ports -quiet $driver] ne ""} {
+      set net [get_nets -quiet [get_full_name [get_ports $driver]]]
+    } elseif {[get_pins -quiet $driver] ne ""} {
+      set net [[get_pins $driver] net]
+    } else {
+      puts "flat design: driver $driver of the annotation report not found"
+      exit 1
+    }
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set pins 0
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set connected [$iterator next]
+      incr pins [expr {[$connected is_leaf] || [$connected is_top_level_port]}]
+    }
+    $iterator finish
+    if {$pins < 2} {
+      incr loadless
+    } else {
+      dict set missing [get_full_name $net] $driver
+    }
+  }
+  return [list $missing $loadless]
+}
