@@ -40,8 +40,8 @@ HOTSPOTS ?= $(CHECKS_WORK)/hotspots.csv
   checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-four-state-synth checks-bist \
   checks-demo checks-demo-outline \
   checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion checks-demo-flat-timing \
-  checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-tdr checks-demo-four-state \
-  checks-demo-bist checks-demo-supply checks-spare-cells checks-spare-grid checks-demo-spare-cells checks-demo-spare-grid
+  checks-demo-flat-parasitics checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan \
+  checks-demo-tdr checks-demo-four-state checks-demo-bist checks-demo-supply checks-spare-cells checks-spare-grid checks-demo-spare-cells checks-demo-spare-grid
 
 checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
   checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-bist checks-spare-cells checks-spare-grid
@@ -65,7 +65,8 @@ checks-insertion:
 	  TOP_SPEF=$(PARASITICS_fdec)/slow_1p08V_125C.spef LANE_SPEF=$(PARASITICS_fdec_lane)/slow_1p08V_125C.spef \
 	  MODE=func CORNER=slow $(CHECK_STA) scripts/checks/clock_insertion.tcl
 
-# each mode and corner in a session of its own; every one runs before the verdict
+# Each mode and corner in a session of its own; every one runs before the verdict. A session fails on
+# negative slack and on any net with a load but no parasitics, at either level.
 checks-flat-timing:
 	@mkdir -p $(CHECKS_WORK)/flat_timing; \
 	status=0; \
@@ -78,6 +79,7 @@ checks-flat-timing:
 	    tail -n 1 $$log; \
 	  done; \
 	done; \
+	grep "^parasitics: " $(CHECKS_WORK)/flat_timing/func-*.log; \
 	grep -h -m 1 "^mode " $(CHECKS_WORK)/flat_timing/func-slow.log; \
 	grep -h -E "^(func|scan_shift|scan_capture|mbist) " $(CHECKS_WORK)/flat_timing/*.log; \
 	exit $$status
@@ -161,7 +163,8 @@ checks-bist:
 	  --work $(CHECKS_WORK)/bist_stuck
 
 # Spare groups: every cell by name and master in the synthesized netlist and the final database, the
-# ties and inputs as drawn, every spare flop on a listed chain; then each row's reach to a group.
+# ties and inputs as drawn, three tie-lows a group and no tie over eight inputs, every spare flop on a
+# listed chain; then each row's reach to a group.
 SPARE_NETLIST_fdec_lane ?= $(BUILD)/fdec_lane/synth.v
 SPARE_NETLIST_fdec ?= $(BUILD)/fdec/synth.v
 SPARES_IN_USE ?=
@@ -188,8 +191,8 @@ DEMO_CASES = $(CHECKS_WORK)/cases
 LANE_VIEWS = slow $(BUILD)/fdec_lane/views/fdec_lane_slow.lib fast $(BUILD)/fdec_lane/views/fdec_lane_fast.lib
 
 checks-demo: checks-demo-outline checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion \
-  checks-demo-flat-timing checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan checks-demo-tdr \
-  checks-demo-four-state checks-demo-bist checks-demo-supply checks-demo-spare-cells checks-demo-spare-grid
+  checks-demo-flat-timing checks-demo-flat-parasitics checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat \
+  checks-demo-scan checks-demo-tdr checks-demo-four-state checks-demo-bist checks-demo-supply checks-demo-spare-cells checks-demo-spare-grid
 
 # the placement stage's supply stop must fail on a lane whose middle row lost its VDD rail
 checks-demo-supply: $(DEMO_LANE_ODB)
@@ -243,11 +246,27 @@ checks-demo-insertion: $(DEMO_CASES)/lane_estimated/netlist.v $(DEMO_CASES)/top_
 	  MODE=func CORNER=slow $(CHECK_STA) scripts/checks/clock_insertion.tcl | tee $(DEMO_CASES)/insertion.log
 	grep -q "^clock insertion: .* over 5.1 ns" $(DEMO_CASES)/insertion.log
 
+# The estimate leaves out the gated clocks' nets, so this case also fails on their parasitics; it is here
+# for the slack.
 checks-demo-flat-timing: $(DEMO_CASES)/lane_estimated/netlist.v $(DEMO_CASES)/top_estimated/netlist.v
 	set -o pipefail; ! TOP_NETLIST=$(DEMO_CASES)/top_estimated/netlist.v LANE_NETLIST=$(DEMO_CASES)/lane_estimated/netlist.v \
 	  TOP_SPEF=$(DEMO_CASES)/top_estimated/estimated_slow.spef LANE_SPEF=$(DEMO_CASES)/lane_estimated/estimated_slow.spef \
 	  MODE=func CORNER=slow $(CHECK_STA) scripts/checks/flat_timing.tcl | tee $(DEMO_CASES)/flat_timing.log
 	grep -q "^flat timing: negative slack" $(DEMO_CASES)/flat_timing.log
+
+# the output net of one lane spare flop left out of the lane's signed-off parasitics, so once from each lane
+DEMO_UNANNOTATED_FLOP ?= g_spare[4].u_spare.u_flop
+
+checks-demo-flat-parasitics:
+	mkdir -p $(DEMO_CASES)
+	$(PYTHON) tests/cases/checks/drop_spef_net.py $(PARASITICS_fdec_lane)/slow_1p08V_125C.spef \
+	  $(DEMO_CASES)/lane_net_dropped.spef '$(DEMO_UNANNOTATED_FLOP)' Q
+	set -o pipefail; ! TOP_NETLIST=$(FINAL_NETLIST_fdec) LANE_NETLIST=$(FINAL_NETLIST_fdec_lane) \
+	  TOP_SPEF=$(PARASITICS_fdec)/slow_1p08V_125C.spef LANE_SPEF=$(DEMO_CASES)/lane_net_dropped.spef \
+	  MODE=func CORNER=slow $(CHECK_STA) scripts/checks/flat_timing.tcl | tee $(DEMO_CASES)/flat_parasitics.log
+	grep -q "^parasitics: fdec_lane 4 nets without" $(DEMO_CASES)/flat_parasitics.log
+	grep -q "^flat timing: 4 nets without parasitics in mode func at the slow corner" $(DEMO_CASES)/flat_parasitics.log
+	@echo "flat timing failed on the net left out, as it should"
 
 checks-demo-ir:
 	$(PYTHON) tests/cases/checks/ir_case.py $(DEMO_CASES)/ir
@@ -324,7 +343,12 @@ checks-demo-bist:
 	  --work $(DEMO_CASES)/bist_unplanted | tee $(DEMO_CASES)/bist_unplanted.log
 	grep -q "^bist: 1 of 18 macros differ from the expectation: $(BIST_STUCK_MACRO)$$" $(DEMO_CASES)/bist_unplanted.log
 
-# a NOR of one lane spare group left out of the netlist, against the lane's final database and chains
+# A NOR of one lane spare group left out of the netlist, then the three tie-lows of another merged into
+# one in the database, each against the lane's final database and chains.
+DEMO_MERGED_GROUP ?= 7
+DEMO_MERGED_FAILURE = ^database ties: 1 of [0-9]* groups with other than three tie-lows, .* worst fanout 21 inputs \
+  (g_spare\[$(DEMO_MERGED_GROUP)\]\.u_spare\.u_tielo0), 1 over the limit of 8$$
+
 checks-demo-spare-cells:
 	mkdir -p $(DEMO_CASES)
 	$(PYTHON) tests/cases/checks/drop_instance.py $(SPARE_NETLIST_fdec_lane) $(DEMO_CASES)/spare_dropped.v \
@@ -333,6 +357,12 @@ checks-demo-spare-cells:
 	  CHAINS=$(SCAN_CHAINS_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl | tee $(DEMO_CASES)/spare_cells.log
 	grep -q "^netlist $(DEMO_CASES)/spare_dropped.v: .* 1 missing, 0 changed, 0 not expected" $(DEMO_CASES)/spare_cells.log
 	@echo "spare cell check failed on the missing NOR, as it should"
+	IN=$(CHECK_ODB_fdec_lane) OUT=$(DEMO_CASES)/ties_merged.odb GROUP=$(DEMO_MERGED_GROUP) $(CHECK_OPENROAD) \
+	  tests/cases/checks/merge_ties.tcl
+	set -o pipefail; ! LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(DEMO_CASES)/ties_merged.odb \
+	  CHAINS=$(SCAN_CHAINS_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl | tee $(DEMO_CASES)/spare_ties.log
+	grep -q "$(DEMO_MERGED_FAILURE)" $(DEMO_CASES)/spare_ties.log
+	@echo "spare cell check failed on the merged tie-lows, as it should"
 
 # the placed lane with its first spare group moved onto the history macro
 checks-demo-spare-grid: $(DEMO_LANE_ODB)
