@@ -370,5 +370,5 @@ checks-demo-spare-grid: $(DEMO_LANE_ODB)
 	IN=$(DEMO_LANE_ODB) OUT=$(DEMO_CASES)/spare_moved.odb $(CHECK_OPENROAD) tests/cases/checks/move_spare_group.tcl
 	set -o pipefail; ! LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(DEMO_CASES)/spare_moved.odb \
 	  $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl | tee $(DEMO_CASES)/spare_grid.log
-	grep -q "^spare grid: fdec_lane .* 13 cells over a macro, halo or blockage" $(DEMO_CASES)/spare_grid.log
+	grep -q "^spare grid: fdec_lane .* 15 cells over a macro, halo or blockage" $(DEMO_CASES)/spare_grid.log
 	@echo "spare grid check failed on the moved group, as it should"

@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
     set macro [$inst getBBox]
   }
 }
-if {[llength $members] != 13 || ![info exists macro]} {
+if {[llength $members] != 15 || ![info exists macro]} {
   error "move_spare_group: [llength $members] cells in group 0, history macro [info exists macro]"
 }
 lassign [[lindex $members 0] getLocation] x0 y0
