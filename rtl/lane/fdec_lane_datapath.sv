@@ -32,21 +32,11 @@ module fdec_lane_datapath
 
   localparam int ROUND_FILTER = 1 << 15;
 
-  function automatic logic signed [15:0] slot_re(input logic [63:0] word, input logic high);
-    return high ? word[47:32] : word[15:0];
-  endfunction
-
-  function automatic logic signed [15:0] slot_im(input logic [63:0] word, input logic high);
-    return high ? word[63:48] : word[31:16];
-  endfunction
-
-  function automatic logic [23:0] saturate_24(input logic signed [29:0] value);
-    if (value > 30'sd8388607) begin
-      return 24'h7fffff;
-    end else if (value < -30'sd8388608) begin
-      return 24'h800000;
+  function automatic logic [23:0] saturate_24(input logic [29:0] value);
+    if (value[29:23] == {7{value[29]}}) begin
+      return value[23:0];
     end
-    return value[23:0];
+    return value[29] ? 24'h800000 : 24'h7fffff;
   endfunction
 
   function automatic logic signed [17:0] saturate_18(input logic signed [26:0] value);
@@ -116,6 +106,63 @@ module fdec_lane_datapath
     end
   end
 
+  // Operand and stage selects, registered from the stage flags one stage earlier like the gate
+  // enables, so that the operand registers and the adders after the multiplier see no decode.
+  logic [1:0] segment_middle_next;
+  logic [1:0] segment_late_next;
+
+  assign segment_middle_next = (weight_at[5] || modify_at[5]) ? segment_early : segment_middle;
+  assign segment_late_next = (weight_at[9] || modify_at[9]) ? segment_middle : segment_late;
+
+  logic operand_load;
+  logic conjugate;
+  logic select_value;
+  logic select_slot_low;
+  logic select_slot_high;
+  logic select_hold_first;
+  logic select_hold_second;
+  logic select_error;
+  logic select_coef0;
+  logic select_coef1;
+  logic select_weight_hold;
+  logic accumulator_restart;
+  logic step_correct;
+  logic update_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_load <= 1'b0;
+      conjugate <= 1'b0;
+      select_value <= 1'b0;
+      select_slot_low <= 1'b0;
+      select_slot_high <= 1'b0;
+      select_hold_first <= 1'b0;
+      select_hold_second <= 1'b0;
+      select_error <= 1'b0;
+      select_coef0 <= 1'b0;
+      select_coef1 <= 1'b0;
+      select_weight_hold <= 1'b0;
+      accumulator_restart <= 1'b0;
+      step_correct <= 1'b0;
+      update_clear <= 1'b0;
+    end else begin
+      operand_load <= |multiply_at[6:3];
+      conjugate <= |update_at[6:3];
+      select_value <= filter_at[3];
+      select_slot_low <= (update_at[3] || multiply_at[4]) && !segment_early[0];
+      select_slot_high <= (update_at[3] || multiply_at[4]) && segment_early[0];
+      select_hold_first <= (multiply_at[5] && !segment_middle_next[0]) || (multiply_at[6] && segment_middle_next[0]);
+      select_hold_second <= (multiply_at[5] && segment_middle_next[0]) || (multiply_at[6] && !segment_middle_next[0]);
+      select_error <= update_at[3];
+      select_coef0 <= filter_at[3];
+      select_coef1 <= filter_at[4] || filter_at[5];
+      select_weight_hold <= filter_at[6];
+      accumulator_restart <= filter_at[6];
+      step_correct <= |correct_at[9:6];
+      update_clear <= |clear_at[10:7];
+    end
+  end
+
   // history slots not read at the issue cycle are held here
   logic [31:0] slot_hold_first;
   logic [31:0] slot_hold_second;
@@ -145,43 +192,45 @@ module fdec_lane_datapath
   end
 
   // x operand: segment order 0, 2, 3, 1 takes slots c, c-2, c-3, c-1
-  logic signed [15:0] x_re_next;
-  logic signed [15:0] x_im_next;
-  logic conjugate_next;
+  logic [15:0] x_re_next;
+  logic [15:0] x_im_next;
 
-  always_comb begin
-    x_re_next = slot_re(hist_read_data, segment_early[0]);
-    x_im_next = slot_im(hist_read_data, segment_early[0]);
-    conjugate_next = update_at[4] || update_at[5] || update_at[6] || update_at[7];
-    if (filter_at[4]) begin
-      x_re_next = value_re[15:0];
-      x_im_next = value_im[15:0];
-    end else if (multiply_at[6]) begin
-      x_re_next = segment_middle[0] ? slot_hold_second[15:0] : slot_hold_first[15:0];
-      x_im_next = segment_middle[0] ? slot_hold_second[31:16] : slot_hold_first[31:16];
-    end else if (multiply_at[7]) begin
-      x_re_next = segment_middle[0] ? slot_hold_first[15:0] : slot_hold_second[15:0];
-      x_im_next = segment_middle[0] ? slot_hold_first[31:16] : slot_hold_second[31:16];
-    end
-  end
+  assign x_re_next = ({16{select_value}} & value_re[15:0])
+                     | ({16{select_slot_low}} & hist_read_data[15:0])
+                     | ({16{select_slot_high}} & hist_read_data[47:32])
+                     | ({16{select_hold_first}} & slot_hold_first[15:0])
+                     | ({16{select_hold_second}} & slot_hold_second[15:0]);
+  assign x_im_next = ({16{select_value}} & value_im[15:0])
+                     | ({16{select_slot_low}} & hist_read_data[31:16])
+                     | ({16{select_slot_high}} & hist_read_data[63:48])
+                     | ({16{select_hold_first}} & slot_hold_first[31:16])
+                     | ({16{select_hold_second}} & slot_hold_second[31:16]);
 
   // b factors of the three-product form, conjugated for the gradient
   // the gradient takes x_re + x_im in place of -x_im - x_re, which would not fit 17 bits at
   // -32768 - 32768, and subtracts the second product instead of adding it
+  logic [16:0] x_sum_next;
+  logic [16:0] x_difference_next;
+
+  always_comb begin
+    if (conjugate) begin
+      x_sum_next = 17'($signed(x_re_next)) - 17'($signed(x_im_next));
+      x_difference_next = 17'($signed(x_re_next)) + 17'($signed(x_im_next));
+    end else begin
+      x_sum_next = 17'($signed(x_re_next)) + 17'($signed(x_im_next));
+      x_difference_next = 17'($signed(x_im_next)) - 17'($signed(x_re_next));
+    end
+  end
+
   logic signed [15:0] x_re;
   logic signed [16:0] x_sum;
   logic signed [16:0] x_difference;
 
   always_ff @(posedge clk) begin
-    if (multiply_at[4] || multiply_at[5] || multiply_at[6] || multiply_at[7]) begin
+    if (operand_load) begin
       x_re <= x_re_next;
-      if (conjugate_next) begin
-        x_sum <= 17'(x_re_next) - 17'(x_im_next);
-        x_difference <= 17'(x_re_next) + 17'(x_im_next);
-      end else begin
-        x_sum <= 17'(x_re_next) + 17'(x_im_next);
-        x_difference <= 17'(x_im_next) - 17'(x_re_next);
-      end
+      x_sum <= x_sum_next;
+      x_difference <= x_difference_next;
     end
   end
 
@@ -318,15 +367,26 @@ module fdec_lane_datapath
       logic signed [24:0] shared_sum;
 
       // the error enters once a bin, weights once a cycle
+      logic [23:0] shared_re_next;
+      logic [23:0] shared_im_next;
+      logic [24:0] shared_sum_next;
+
+      assign shared_re_next = ({24{select_error}} & 24'(value_re))
+                              | ({24{select_coef0}} & coef0_read_data[23:0])
+                              | ({24{select_coef1}} & coef1_read_data[23:0])
+                              | ({24{select_weight_hold}} & weight_hold[23:0]);
+      assign shared_im_next = ({24{select_error}} & 24'(value_im))
+                              | ({24{select_coef0}} & coef0_read_data[47:24])
+                              | ({24{select_coef1}} & coef1_read_data[47:24])
+                              | ({24{select_weight_hold}} & weight_hold[47:24]);
+
+      assign shared_sum_next = 25'($signed(shared_re_next)) + 25'($signed(shared_im_next));
+
       always_ff @(posedge clk) begin
-        if (update_at[4]) begin
-          shared_re <= 24'(value_re);
-          shared_im <= 24'(value_im);
-          shared_sum <= 25'(value_re) + 25'(value_im);
-        end else if (filter_at[4] || filter_at[5] || filter_at[6] || filter_at[7]) begin
-          shared_re <= weight_next[23:0];
-          shared_im <= weight_next[47:24];
-          shared_sum <= 25'($signed(weight_next[23:0])) + 25'($signed(weight_next[47:24]));
+        if (select_error || select_coef0 || select_coef1 || select_weight_hold) begin
+          shared_re <= shared_re_next;
+          shared_im <= shared_im_next;
+          shared_sum <= shared_sum_next;
         end
       end
 
@@ -359,8 +419,8 @@ module fdec_lane_datapath
   logic signed [42:0] accumulator_base_re;
   logic signed [42:0] accumulator_base_im;
 
-  assign accumulator_base_re = filter_at[7] ? 43'(ROUND_FILTER) : accumulator_re;
-  assign accumulator_base_im = filter_at[7] ? 43'(ROUND_FILTER) : accumulator_im;
+  assign accumulator_base_re = accumulator_restart ? 43'(ROUND_FILTER) : accumulator_re;
+  assign accumulator_base_im = accumulator_restart ? 43'(ROUND_FILTER) : accumulator_im;
 
   // one gate for each accumulator, to stay within 64 flops a gate
   logic accumulator_re_clock;
@@ -417,7 +477,7 @@ module fdec_lane_datapath
   );
 
   always_ff @(posedge step_clock) begin
-    if (correct_at[7] || correct_at[8] || correct_at[9] || correct_at[10]) begin
+    if (step_correct) begin
       step_re <= ~(29'(correction_re) <<< 7);
       step_im <= ~(29'(correction_im) <<< 7);
       step_carry_re <= 1'b1;
@@ -470,19 +530,13 @@ module fdec_lane_datapath
   always_comb begin
     updated[23:0] = saturate_24(30'($signed(weight_delay_third[23:0])) + 30'(step_re) + 30'(step_carry_re));
     updated[47:24] = saturate_24(30'($signed(weight_delay_third[47:24])) + 30'(step_im) + 30'(step_carry_im));
-    if (clear_at[8] || clear_at[9] || clear_at[10] || clear_at[11]) begin
+    if (update_clear) begin
       updated = '0;
     end
   end
 
   // Capture enable, a cycle ahead. It reads each segment copy as it will stand in the next cycle, so it
   // stays exact where a copy reloads in between.
-  logic [1:0] segment_middle_next;
-  logic [1:0] segment_late_next;
-
-  assign segment_middle_next = (weight_at[5] || modify_at[5]) ? segment_early : segment_middle;
-  assign segment_late_next = (weight_at[9] || modify_at[9]) ? segment_middle : segment_late;
-
   always_comb begin
     grad_capture_next = 1'b0;
     if (update_at[7]) begin

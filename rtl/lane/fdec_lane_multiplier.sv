@@ -17,52 +17,108 @@ module fdec_lane_multiplier #(
 
   // a*b as three real products: with b_sum = b_re + b_im and b_difference = b_im - b_re,
   // re = first - third and im = first + second
-  // each b factor is cut into two unsigned 6-bit slices and a signed top slice to keep the
-  // first stage to six rows
+  localparam int A_FULL = A_WIDTH + 1;
+  localparam int B_FULL = B_WIDTH + 1;
   localparam int SLICE = 6;
-  localparam int TOP_RE = B_WIDTH - 2 * SLICE;
-  localparam int TOP_SUM = B_WIDTH + 1 - 2 * SLICE;
+  localparam int ROWS = 3 * SLICE;
 
-  function automatic logic signed [SLICE:0] slice(input logic [2*SLICE-1:0] value, input int index);
-    return $signed({1'b0, value[index*SLICE +: SLICE]});
+  // Every row is a times one bit of b with its sign bit inverted, and the row of the top bit of b is
+  // subtracted as its complement plus one, so that no row needs sign extension. The constant row takes
+  // back the inverted sign bits and adds the ones. It fills the row after the last bit of b, so b has at
+  // most 17 bits.
+  function automatic logic [P_WIDTH-1:0] offset();
+    logic [P_WIDTH-1:0] value;
+    value = P_WIDTH'(1) << (B_FULL - 1);
+    for (int bit_index = 0; bit_index < B_FULL; bit_index++) begin
+      value = value - (P_WIDTH'(1) << (A_FULL - 1 + bit_index));
+    end
+    return value;
   endfunction
 
-  logic signed [TOP_RE-1:0] re_top;
-  logic signed [TOP_SUM-1:0] sum_top;
-  logic signed [TOP_SUM-1:0] difference_top;
+  localparam logic [P_WIDTH-1:0] OFFSET = offset();
 
-  assign re_top = b_re[B_WIDTH-1:2*SLICE];
-  assign sum_top = b_sum[B_WIDTH:2*SLICE];
-  assign difference_top = b_difference[B_WIDTH:2*SLICE];
+  // operands at full width, products first, second and third in that order
+  logic [2:0][A_FULL-1:0] factor_a;
+  logic [2:0][B_FULL-1:0] factor_b;
 
-  // slice products
-  logic signed [A_WIDTH+SLICE+1:0] first_low;
-  logic signed [A_WIDTH+SLICE+1:0] first_middle;
-  logic signed [A_WIDTH+TOP_RE:0] first_top;
-  logic signed [A_WIDTH+SLICE:0] second_low;
-  logic signed [A_WIDTH+SLICE:0] second_middle;
-  logic signed [A_WIDTH+TOP_SUM-1:0] second_top;
-  logic signed [A_WIDTH+SLICE:0] third_low;
-  logic signed [A_WIDTH+SLICE:0] third_middle;
-  logic signed [A_WIDTH+TOP_SUM-1:0] third_top;
+  assign factor_a[0] = a_sum;
+  assign factor_a[1] = A_FULL'(a_re);
+  assign factor_a[2] = A_FULL'(a_im);
+  assign factor_b[0] = B_FULL'(b_re);
+  assign factor_b[1] = b_difference;
+  assign factor_b[2] = b_sum;
 
-  always_ff @(posedge clk) begin
-    first_low <= a_sum * slice(b_re[2*SLICE-1:0], 0);
-    first_middle <= a_sum * slice(b_re[2*SLICE-1:0], 1);
-    first_top <= a_sum * re_top;
-    second_low <= a_re * slice(b_difference[2*SLICE-1:0], 0);
-    second_middle <= a_re * slice(b_difference[2*SLICE-1:0], 1);
-    second_top <= a_re * difference_top;
-    third_low <= a_im * slice(b_sum[2*SLICE-1:0], 0);
-    third_middle <= a_im * slice(b_sum[2*SLICE-1:0], 1);
-    third_top <= a_im * sum_top;
+  logic [2:0][P_WIDTH-1:0] product;
+
+  for (genvar index = 0; index < 3; index++) begin : g_product
+    logic [ROWS-1:0][P_WIDTH-1:0] row;
+
+    // partial products
+    for (genvar bit_index = 0; bit_index < ROWS; bit_index++) begin : g_row
+      if (bit_index < B_FULL) begin : g_partial
+        logic [A_FULL-1:0] masked;
+
+        assign masked = factor_a[index] & {A_FULL{factor_b[index][bit_index]}};
+
+        if (bit_index < B_FULL - 1) begin : g_positive
+          assign row[bit_index] = P_WIDTH'({~masked[A_FULL-1], masked[A_FULL-2:0]}) << bit_index;
+        end else begin : g_negative
+          assign row[bit_index] = P_WIDTH'({masked[A_FULL-1], ~masked[A_FULL-2:0]}) << bit_index;
+        end
+      end else if (bit_index == B_FULL) begin : g_offset
+        assign row[bit_index] = OFFSET;
+      end else begin : g_empty
+        assign row[bit_index] = '0;
+      end
+    end
+
+    // first stage: each slice of six rows to carry-save form
+    logic [2:0][P_WIDTH-1:0] slice_sum;
+    logic [2:0][P_WIDTH-1:0] slice_carry;
+    logic [2:0][P_WIDTH-1:0] slice_sum_next;
+    logic [2:0][P_WIDTH-1:0] slice_carry_next;
+
+    for (genvar slice = 0; slice < 3; slice++) begin : g_slice
+      fdec_lane_compressor #(
+        .WIDTH(P_WIDTH)
+      ) u_compressor (
+        .rows(row[SLICE*slice +: SLICE]),
+        .sum(slice_sum_next[slice]),
+        .carry(slice_carry_next[slice])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      slice_sum <= slice_sum_next;
+      slice_carry <= slice_carry_next;
+    end
+
+    // second stage: the three slices to one carry-save pair, then the carry-propagate add
+    logic [P_WIDTH-1:0] total_sum;
+    logic [P_WIDTH-1:0] total_carry;
+
+    fdec_lane_compressor #(
+      .WIDTH(P_WIDTH)
+    ) u_compressor (
+      .rows({slice_carry[2], slice_sum[2], slice_carry[1], slice_sum[1], slice_carry[0], slice_sum[0]}),
+      .sum(total_sum),
+      .carry(total_carry)
+    );
+
+    fdec_lane_adder #(
+      .WIDTH(P_WIDTH)
+    ) u_adder (
+      .a(total_sum),
+      .b(total_carry),
+      .carry_in(1'b0),
+      .sum(product[index])
+    );
   end
 
-  // slice recombination
   always_ff @(posedge clk) begin
-    first <= P_WIDTH'(first_low) + (P_WIDTH'(first_middle) <<< SLICE) + (P_WIDTH'(first_top) <<< (2 * SLICE));
-    second <= P_WIDTH'(second_low) + (P_WIDTH'(second_middle) <<< SLICE) + (P_WIDTH'(second_top) <<< (2 * SLICE));
-    third <= P_WIDTH'(third_low) + (P_WIDTH'(third_middle) <<< SLICE) + (P_WIDTH'(third_top) <<< (2 * SLICE));
+    first <= product[0];
+    second <= product[1];
+    third <= product[2];
   end
 
 endmodule
