@@ -10,6 +10,7 @@ include scripts/checks/checks.mk
 include scripts/report/report.mk
 include scripts/power/power.mk
 include scripts/power/enables.mk
+include scripts/checks/multiplier.mk
 
 .PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan \
   check-ci-spare-grid signoff handoff release-1.0 release-1.1 release-1.2
