@@ -217,7 +217,7 @@ last four input spectra and the accumulated gradient of the segment in its const
 ``LANE_MULTIPLIERS`` = 2 the lane has a 24x16 filter complex multiplier and an 18x16 gradient complex
 multiplier. With 1, the value set at the first synthesis (Size), it has a single 24x16 complex multiplier
 whose 24-bit operand takes W for FILTER and E18 for UPDATE. Each complex product takes three real
-multiplications in two pipeline stages. A FILTER or UPDATE bin uses the multiplier in four consecutive
+multiplications in two pipeline stages (Lane multiplier). A FILTER or UPDATE bin uses the multiplier in four consecutive
 cycles, one for each segment, so bins that arrive at most one every 4 cycles share it without a stall.
 
 Lane ports
@@ -368,6 +368,59 @@ do bins 11 or more cycles apart.
 
 CLEAR zeroes, for its pair and bin, both coefficient words in each coefficient macro, both history words and
 both ``u_grad`` parities.
+
+Lane multiplier
+---------------
+
+A complex product of an operand a and an input spectrum value x is formed from three real products,
+``first`` = (a_re + a_im) x_re, ``second`` = a_re (x_im - x_re) and ``third`` = a_im (x_re + x_im). Its real
+part is ``first`` - ``third`` and its imaginary part ``first`` + ``second``. The gradient uses conjugated x.
+Its factors are x_re - x_im for ``third`` and x_re + x_im for ``second``, and it subtracts ``second``
+instead of adding it, because -x_im - x_re does not fit 17 bits when both parts are -32768.
+
+The multiplier works in the four cycles of a bin's window, one segment a cycle. Its operand stage and its
+two product stages follow each other by one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 28
+
+   * - Stage
+     - Cycles
+     - Logic
+     - Registers
+   * - operands
+     - 4 to 7
+     - source multiplexers, the 25-bit sum a_re + a_im and the two 17-bit sums of x
+     - ``shared_re``, ``shared_im``, ``shared_sum``, ``x_re``, ``x_sum``, ``x_difference``
+   * - first
+     - 5 to 8
+     - partial products, three levels of full adders for each slice
+     - a sum and a carry word for each slice of each product
+   * - second
+     - 6 to 9
+     - three levels of full adders, one carry-propagate add
+     - ``filter_first``, ``filter_second``, ``filter_third``
+
+Cycles are counted as in the macro schedule. The multiplexers select the error or a weight for a, and for x
+the bin's value, a history slot or a held slot. Their selects and the conjugation are flops loaded from the
+stage flags one cycle earlier, like the gate enables (Clock gating).
+
+The factor taken from x is extended to 17 bits and cut into slices of bits 0 to 5, 6 to 11 and 12 to 16.
+Each bit gives one row, a times that bit with its sign bit inverted, and the row of bit 16 is subtracted as
+its complement plus one, so that no row is sign-extended. A constant row in the top slice takes back the
+inverted sign bits and adds that one. The first stage compresses the six rows of each slice to a sum and a
+carry word. The second compresses the six words of a product to two and adds them in a Kogge-Stone adder.
+Each stage therefore holds one compression tree, and only the second a carry-propagate add. The adder's
+merges are kept as nets of their own through synthesis, because the synthesis mapper otherwise turns the
+prefix tree into a ripple carry. Products are 41 bits wide at 24x16 and 36 bits at 18x16.
+
+At ``LANE_MULTIPLIERS`` = 1 the first stage's words take 500 flops. The flow's synthesis gives the lane
+18,916 cells, 10,892 of them in the multiplier, and its repair stage holds 20,678 cells at 52.8%
+utilization, with a worst setup slack of +0.164 ns at 6.666 ns. These figures come from commit 9d034d2, built
+by ``make BUILD=build THREADS=4 repair-fdec_lane`` and divided into units by ``scripts/report/size_table.py``
+on the synthesized netlist and the repair-stage database. ``make check-multiplier`` compares both sizes
+with the exact product on corner and random operands.
 
 Frame schedule
 ==============
@@ -833,7 +886,7 @@ take their reset value in simulation, where a reset that is low from time zero b
      - 26
      - BIST running or starting
 
-A lane gates 1,081 of its 1,811 flops behind 26 gates, and the top 4,958 of its 9,527 behind 135.
+A lane gates 1,081 of its 2,051 flops behind 26 gates (repair stage of commit 9d034d2), and the top 4,958 of its 9,527 behind 135.
 
 Some registers stay on free branches. Only registers on ``clk`` are gated, and never the test data register,
 which drives the scan enable and must hold on the TAP's Exit1-DR edge while the scan enable is high.
@@ -1780,7 +1833,8 @@ The last row holds the reset synchronizers and the registers of the top level it
 Lane
 ----
 
-The lane's control is the logic of its own level, with the wrappers of its four macros.
+The lane's control is the logic of its own level, with the wrappers of its four macros. The table is that of
+release 1.0. Release 2.0 rebalanced the multiplier, whose size is given in Lane multiplier.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ module fdec_lane_adder #(
   localparam int LEVELS = $clog2(WIDTH);
 
   // Kogge-Stone prefix. Each merge is kept as a net of its own, since the synthesis mapper otherwise
-  // folds the tree into a ripple carry, 4.3 ns against 1.8 ns for 41 bits at the slow corner.
+  // folds the tree into a ripple carry.
   logic [WIDTH-1:0] generate_level [LEVELS+1];
   logic [WIDTH-1:0] propagate_level [LEVELS+1];
   logic [WIDTH-1:0] half_sum;

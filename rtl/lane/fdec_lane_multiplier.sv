@@ -72,7 +72,7 @@ module fdec_lane_multiplier #(
       end
     end
 
-    // first stage: each slice of six rows to carry-save form
+    // first stage, each slice to a sum and a carry word
     logic [2:0][P_WIDTH-1:0] slice_sum;
     logic [2:0][P_WIDTH-1:0] slice_carry;
     logic [2:0][P_WIDTH-1:0] slice_sum_next;
@@ -93,7 +93,7 @@ module fdec_lane_multiplier #(
       slice_carry <= slice_carry_next;
     end
 
-    // second stage: the three slices to one carry-save pair, then the carry-propagate add
+    // second stage, six words to two and the final add
     logic [P_WIDTH-1:0] total_sum;
     logic [P_WIDTH-1:0] total_carry;
 
