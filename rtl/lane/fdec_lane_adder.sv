@@ -3,7 +3,6 @@ module fdec_lane_adder #(
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
-  input  logic             carry_in,
   output logic [WIDTH-1:0] sum
 );
 
@@ -13,11 +12,9 @@ module fdec_lane_adder #(
   // folds the tree into a ripple carry.
   logic [WIDTH-1:0] generate_level [LEVELS+1];
   logic [WIDTH-1:0] propagate_level [LEVELS+1];
-  logic [WIDTH-1:0] half_sum;
 
-  assign half_sum = a ^ b;
-  assign generate_level[0] = (a & b) | {{(WIDTH-1){1'b0}}, half_sum[0] & carry_in};
-  assign propagate_level[0] = half_sum;
+  assign generate_level[0] = a & b;
+  assign propagate_level[0] = a ^ b;
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
@@ -25,24 +22,26 @@ module fdec_lane_adder #(
     for (genvar index = 0; index < WIDTH; index++) begin : g_bit
       if (index >= SPAN) begin : g_merge
         (* keep *) logic group_generate;
-        (* keep *) logic group_propagate;
 
         assign group_generate = generate_level[level][index]
                                 | (propagate_level[level][index] & generate_level[level][index-SPAN]);
-        assign group_propagate = propagate_level[level][index] & propagate_level[level][index-SPAN];
         assign generate_level[level+1][index] = group_generate;
-        assign propagate_level[level+1][index] = group_propagate;
-      end else begin : g_pass
+      end else begin : g_carry
         assign generate_level[level+1][index] = generate_level[level][index];
-        assign propagate_level[level+1][index] = propagate_level[level][index];
+      end
+
+      // propagates only where a later level reads them, since a kept net is never trimmed
+      if (index >= 2 * SPAN && level < LEVELS - 1) begin : g_span
+        (* keep *) logic group_propagate;
+
+        assign group_propagate = propagate_level[level][index] & propagate_level[level][index-SPAN];
+        assign propagate_level[level+1][index] = group_propagate;
+      end else begin : g_unused
+        assign propagate_level[level+1][index] = 1'b0;
       end
     end
   end
 
-  if (WIDTH > 1) begin : g_wide
-    assign sum = half_sum ^ {generate_level[LEVELS][WIDTH-2:0], carry_in};
-  end else begin : g_narrow
-    assign sum = half_sum ^ carry_in;
-  end
+  assign sum = propagate_level[0] ^ (generate_level[LEVELS] << 1);
 
 endmodule

@@ -110,7 +110,6 @@ module fdec_lane_multiplier #(
     ) u_adder (
       .a(total_sum),
       .b(total_carry),
-      .carry_in(1'b0),
       .sum(product[index])
     );
   end
