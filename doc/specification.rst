@@ -416,8 +416,8 @@ merges are kept as nets of their own through synthesis, because the synthesis ma
 prefix tree into a ripple carry. Products are 41 bits wide at 24x16 and 36 bits at 18x16.
 
 At ``LANE_MULTIPLIERS`` = 1 the first stage's words take 500 flops. The flow's synthesis gives the lane
-18,916 cells, 10,892 of them in the multiplier, and its repair stage holds 20,678 cells at 52.8%
-utilization, with a worst setup slack of +0.164 ns at 6.666 ns. These figures come from commit 9d034d2, built
+18,698 cells, 10,661 of them in the multiplier, and its repair stage holds 20,421 cells at 52.6%
+utilization, with a worst setup slack of +0.116 ns at 6.666 ns. These figures come from commit 45fbde0, built
 by ``make BUILD=build THREADS=4 repair-fdec_lane`` and divided into units by ``scripts/report/size_table.py``
 on the synthesized netlist and the repair-stage database. ``make check-multiplier`` compares both sizes
 with the exact product on corner and random operands.
@@ -886,7 +886,7 @@ take their reset value in simulation, where a reset that is low from time zero b
      - 26
      - BIST running or starting
 
-A lane gates 1,081 of its 2,051 flops behind 26 gates (repair stage of commit 9d034d2), and the top 4,958 of its 9,527 behind 135.
+A lane gates 1,081 of its 2,051 flops behind 26 gates (repair stage of commit 45fbde0), and the top 4,958 of its 9,527 behind 135.
 
 Some registers stay on free branches. Only registers on ``clk`` are gated, and never the test data register,
 which drives the scan enable and must hold on the TAP's Exit1-DR edge while the scan enable is high.
