@@ -217,8 +217,9 @@ last four input spectra and the accumulated gradient of the segment in its const
 ``LANE_MULTIPLIERS`` = 2 the lane has a 24x16 filter complex multiplier and an 18x16 gradient complex
 multiplier. With 1, the value set at the first synthesis (Size), it has a single 24x16 complex multiplier
 whose 24-bit operand takes W for FILTER and E18 for UPDATE. Each complex product takes three real
-multiplications in two pipeline stages (Lane multiplier). A FILTER or UPDATE bin uses the multiplier in four consecutive
-cycles, one for each segment, so bins that arrive at most one every 4 cycles share it without a stall.
+multiplications in two pipeline stages (Lane multiplier). A FILTER or UPDATE bin uses the multiplier in four
+consecutive cycles, one for each segment, so bins that arrive at most one every 4 cycles share it without a
+stall.
 
 Lane ports
 ----------
@@ -886,7 +887,8 @@ take their reset value in simulation, where a reset that is low from time zero b
      - 26
      - BIST running or starting
 
-A lane gates 1,081 of its 2,051 flops behind 26 gates (repair stage of commit 45fbde0), and the top 4,958 of its 9,527 behind 135.
+A lane gates 1,081 of its 2,051 flops behind 26 gates (repair stage of commit 45fbde0), and the top 4,958 of
+its 9,527 behind 135.
 
 Some registers stay on free branches. Only registers on ``clk`` are gated, and never the test data register,
 which drives the scan enable and must hold on the TAP's Exit1-DR edge while the scan enable is high.
