@@ -24,7 +24,7 @@ model-check:
 	$(PYTHON) model/convergence.py
 
 # what CI runs on every landing
-ci: check-ci-function lane-placed check-ci-floorplan check-ci-spare-grid check-floorplan-demo \
+ci: check-ci-function check-multiplier check-multiplier-demo lane-placed check-ci-floorplan check-ci-spare-grid check-floorplan-demo \
   checks-demo-supply checks-demo-spare-grid checks-demo-tdr check-ci-early
 
 check-ci-function:
