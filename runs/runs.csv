@@ -64,3 +64,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-trial-150-lane,fdec_lane,repair,948abe8,-0.696,-33.869,0.151,,,315408,"trial of the folded release 1.3.1 RTL at 6.666 ns: 199 endpoints under 0 ns, all in the shared multiplier, its recombination, the gradient step and the weight update; global route refused to start; 22,672 cells, 54.5%"
 2026-12-26-trial-150-top-1,fdec,repair,c102af3,,,,,,,"trial of the folded RTL at 6.666 ns on release 1.3's lane views: stopped in repair at DPL-0033, four spare tie-lows placed beside their group's flop overlapped it once repair sized the flop up; the flop now goes last in its row (948abe8)"
 2026-12-26-trial-150-top,fdec,repair,948abe8,0.269,0.000,0.078,,,983020,"trial of the folded RTL at 6.666 ns on release 1.3's lane views: nothing under 0 ns, 32 endpoints under the +0.4 ns bar (res_ready port paths, the second twiddle multiplier's final add into the butterfly, twiddle Booth sums); 48,479 cells, 85.2%, sizing recovery skipped"
+2026-12-26-release-1.3.1-rebuild,both,signoff,1dfb0ac,0.070,0.000,0.0605,0,0,977406,"make release-1.3.1 from main at 6f994fe: 1dfb0ac rebuilt beside the lock of its time, SIGNOFF PASS lane 30 and changed top 32 checks, record 15 and 16 figures equal, frozen and goals met, hand-off and checks-eco pass; 59 minutes"
