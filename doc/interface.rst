@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 135 MHz
+     - core clock, 150 MHz (135 MHz up to release 1.3.1)
    * - ``rst_n``
      - in
      - 1
@@ -295,7 +295,7 @@ register bank is in the ``clk`` domain and is reset by ``rst_n`` only.
      - STATUS
      - RO
      - [0] init_done. [1] bist_busy. [2] bist_done. [3] bist_fail, any macro. [4] res_held, from
-       release 1.3.1 (0 before). [15:8] clear_pending, as CLEAR.
+       release 1.3.1 (0 before). [7:5] 0. [15:8] clear_pending, as CLEAR.
    * - 0x03
      - CLEAR
      - W1S
@@ -321,7 +321,8 @@ register bank is in the ``clk`` domain and is reset by ``rst_n`` only.
    * - 0x08
      - REVISION
      - RO
-     - [3:0] metal revision: 0 in release 1.3, 1 in release 1.3.1. Writes are ignored.
+     - [3:0] revision of the function: 0 in release 1.3, 1 in releases 1.3.1 and 2.0. Writes are
+       ignored.
 
 ADAPT came with release 1.1. A pair whose bit is 0 keeps filtering and sending residuals, computed with
 its coefficients as they were, while its coefficients stay exactly as they are. Its history is still
@@ -330,9 +331,11 @@ zeroes its coefficients whatever the bit. With ADAPT at 0xFF the block behaves a
 1.0 reads 0 at address 0x07 and ignores writes to it.
 
 REVISION came with release 1.3 and reads 0 there, as the unlisted address did before. Its bits, and
-STATUS bits 7:4, are set by metal alone (Spare cells and metal revision in the specification), so a
-metal-only release changes them without new base layers. Release 1.3.1 sets REVISION to 1 and adds
-res_held in STATUS bit 4. res_held is 1 once a rising edge of ``clk`` has found ``res_valid`` at 1 and
+STATUS bits 7:5, are set by metal alone (Spare cells and metal revision in the specification), so a
+metal-only release changes them without new base layers. Release 1.3.1 set REVISION to 1 and added
+res_held in STATUS bit 4 by metal, and release 2.0 has both in its RTL with the same behaviour. The
+150 MHz grade therefore reads REVISION 1 like release 1.3.1, since the function seen at the registers is
+the same. res_held is 1 once a rising edge of ``clk`` has found ``res_valid`` at 1 and
 ``res_ready`` at 0, and it stays 1 until ``rst_n``. ``reg_rst_n`` does not clear it. It tells from the
 register port alone that the residual sink has held off at least one residual word since reset. It says
 nothing of throughput, because a short stall of the sink is absorbed: a received half is needed again only
