@@ -58,7 +58,6 @@ module fdec_egress (
   logic [1:0] buffer_count;
   logic [2:0] outstanding;
   logic       issue_pending;
-  logic       word_pop;
 
   assign issue_pending = queue_issue != queue_write;
   assign outstanding = 3'(buffer_count) + 3'(return_delay[0]) + 3'(return_delay[1]) + 3'(return_delay[2]);
@@ -88,21 +87,9 @@ module fdec_egress (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_count <= '0;
       buffer_write <= 1'b0;
-      buffer_read <= 1'b0;
-    end else begin
-      if (return_delay[2] && !word_pop) begin
-        buffer_count <= buffer_count + 2'd1;
-      end else if (word_pop && !return_delay[2]) begin
-        buffer_count <= buffer_count - 2'd1;
-      end
-      if (return_delay[2]) begin
-        buffer_write <= !buffer_write;
-      end
-      if (word_pop) begin
-        buffer_read <= !buffer_read;
-      end
+    end else if (return_delay[2]) begin
+      buffer_write <= !buffer_write;
     end
   end
 
@@ -140,43 +127,59 @@ module fdec_egress (
   end
 
   // residual output
-  logic        load;
-  logic        sample_odd;
-  logic [4:0]  load_count;
-  logic        res_half;
-  logic        res_last;
-  logic [63:0] head_word;
+  // res_ready comes late from its port, so each register that it reaches is given its next value for
+  // both levels of res_ready, and res_ready selects between the two last. The select is a kit cell,
+  // since synthesis would otherwise fold res_ready back into one load enable for all of them.
+  localparam int STATE_WIDTH = 52;
+
+  logic                     sample_odd;
+  logic [4:0]               load_count;
+  logic                     res_half;
+  logic                     res_last;
+  logic [63:0]              head_word;
+  logic                     offer;
+  logic                     block_end;
+  logic [STATE_WIDTH - 1:0] loaded;
+  logic [STATE_WIDTH - 1:0] unloaded;
+  logic [STATE_WIDTH - 1:0] ready_state;
+  logic [STATE_WIDTH - 1:0] waiting_state;
+  logic [STATE_WIDTH - 1:0] next_state;
 
   assign head_word = buffer_word[buffer_read];
-  assign load = !hold && buffer_count != 2'd0 && (!res_valid || res_ready);
-  assign word_pop = load && sample_odd;
+  assign offer = !hold && buffer_count != 2'd0;
+  assign block_end = load_count == 5'd31;
+
+  // a word leaves the buffer with its odd sample
+  always_comb begin
+    loaded = {1'b1, !sample_odd, load_count + 5'd1, queue_load + 5'(block_end), queue[queue_load[3:0]], block_end,
+              sample_odd ? head_word[47:32] : head_word[15:0], sample_odd ? head_word[63:48] : head_word[31:16],
+              buffer_count + 2'(return_delay[2]) - 2'(sample_odd), buffer_read ^ sample_odd};
+    unloaded = {1'b0, sample_odd, load_count, queue_load, res_pair, res_half, res_last, res_i, res_q,
+                buffer_count + 2'(return_delay[2]), buffer_read};
+    ready_state = offer ? loaded : unloaded;
+    if (offer && !res_valid) begin
+      waiting_state = loaded;
+    end else begin
+      waiting_state = {!hold && res_valid, unloaded[STATE_WIDTH - 2:0]};
+    end
+  end
+
+  for (genvar index = 0; index < STATE_WIDTH; index++) begin : g_ready
+    sg13g2_mux2_1 u_select (
+      .A0(waiting_state[index]),
+      .A1(ready_state[index]),
+      .S(res_ready),
+      .X(next_state[index])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
-      sample_odd <= 1'b0;
-      load_count <= '0;
-      queue_load <= '0;
-      res_pair <= '0;
-      res_half <= 1'b0;
-      res_last <= 1'b0;
-      res_i <= '0;
-      res_q <= '0;
-    end else if (hold) begin
-      res_valid <= 1'b0;
-    end else if (load) begin
-      res_valid <= 1'b1;
-      sample_odd <= !sample_odd;
-      load_count <= load_count + 5'd1;
-      if (load_count == 5'd31) begin
-        queue_load <= queue_load + 5'd1;
-      end
-      {res_pair, res_half} <= queue[queue_load[3:0]];
-      res_last <= load_count == 5'd31;
-      res_i <= sample_odd ? head_word[47:32] : head_word[15:0];
-      res_q <= sample_odd ? head_word[63:48] : head_word[31:16];
-    end else if (res_ready) begin
-      res_valid <= 1'b0;
+      {res_valid, sample_odd, load_count, queue_load, res_pair, res_half, res_last, res_i, res_q, buffer_count,
+       buffer_read} <= '0;
+    end else begin
+      {res_valid, sample_odd, load_count, queue_load, res_pair, res_half, res_last, res_i, res_q, buffer_count,
+       buffer_read} <= next_state;
     end
   end
 
