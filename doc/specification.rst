@@ -120,7 +120,24 @@ Level 1 has e = 0 and no multiplier. The twiddle multiply is::
    im = sat18((ur*wi + ui*wr + 8192) >>> 14)
 
 With e = 0 the result equals u, so the hardware may bypass the multiplier there. Each twiddle multiplier is
-a radix-4 Booth multiplier in three pipeline stages, and its 34-bit final add is split over the last two.
+a radix-4 Booth multiplier in three pipeline stages. Its weights are read from a table by the word position
+and recoded into Booth digits a cycle ahead of the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work for each part, real and imaginary
+   * - 1
+     - 16 Booth rows, two carry-in rows and the rounding and sign-extension constant, reduced by six levels
+       of carry-save adders to a sum and a carry row of 34 bits
+   * - 2
+     - The carry of bits 0 to 13 into bit 14, and bits 14 to 23 and bits 24 to 33 added for both carries in,
+       with the overflow of bits 33 to 31 for both
+   * - 3
+     - The middle and upper sums selected by the carries, and the result saturated to 18 bits
+
 Each radix-2 step halves its result, so the forward core computes DFT/64 and the inverse computes the IDFT
 with its 1/64. The pipeline pairs elements 1 and 2 apart in level 1, 4 and 8 apart in level 2 and 16 and
 32 apart in level 3, with a twiddle multiplier before levels 2 and 3.
@@ -420,6 +437,10 @@ levels: a one-hot select flop beside each word picks one word of each group of e
 and the group select, a cycle later, picks one group register into the output register. Its words are read
 one cycle earlier than those of the other buffers.
 
+The feed copies its word counter into ``lead_index`` one cycle later and decodes from that register the
+source of each core input word, one flop for each source, so that the core input register's select is
+driven by flops alone.
+
 Latencies
 ---------
 
@@ -619,6 +640,11 @@ write stage, which writes it into ``u_rcv_buf`` in a free cycle of the macro por
 and the error unit own their cycles, and writes from the input and reads for the residual port share the
 other cycles, taking turns when both wait. The admission rule and the rates as seen at the ports are in the
 interface specification, Streams.
+
+The residual port's registers take ``res_ready`` as their last select, since it arrives late from its port.
+For each of them the next value with ``res_ready`` high and with it low is formed from registers alone, and a
+kit multiplexer (``sg13g2_mux2_1``) for each bit picks one. Synthesis would otherwise fold ``res_ready`` into
+one load enable for all of them, ahead of its fan-out tree.
 
 Memory maps
 ===========
@@ -839,8 +865,8 @@ Some registers stay on free branches. Only registers on ``clk`` are gated, and n
 which drives the scan enable and must hold on the TAP's Exit1-DR edge while the scan enable is high.
 Registers at the ports stay free, since the port budgets count from the free registers' mean arrival. So do
 the launch and capture registers of each level's worst paths: the lane multiplier's operands (``shared_*``
-and the x operands with the multiplier's ``b_*``) and its pipeline stages, and the top's third twiddle
-multiplier and ``lead_index``. A gate comes in one size, and behind it the x operands launched 0.26 ns after
+and the x operands with the multiplier's ``b_*``) and its pipeline stages, and the top's twiddle
+multipliers and ``lead_index``. A gate comes in one size, and behind it the x operands launched 0.26 ns after
 the registers that capture their products. The transform core's delay lines shift in every cycle of a
 transform, and the core has a transform in flight nearly all the time, so they are not gated.
 

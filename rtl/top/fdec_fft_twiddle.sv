@@ -15,19 +15,41 @@ module fdec_fft_twiddle #(
 
   localparam int LATENCY = 3;
   localparam int WIDTH = 34;
-  localparam int SPLIT = 20;
   localparam int DIGITS = 8;
   localparam int ROWS = 2 * DIGITS + 3;
 
   // rounding half less 2^18 * 4^digit for each of the 16 booth rows (21845 is the sum of 4^digit)
   localparam logic [63:0] OFFSET = 64'sd8192 - 64'sd2 * 64'sd262144 * 64'sd21845;
 
-  // product bits 33 to 14
-  function automatic logic signed [17:0] saturate(input logic [19:0] total);
-    if (total[19:17] != {3{total[19]}}) begin
-      return total[19] ? -18'sd131072 : 18'sd131071;
-    end
-    return total[17:0];
+  // parts of the final add, product bits 0 to 13, 14 to 23 and 24 to 33, a carry in entering as the
+  // lowest bit of both operands
+  localparam int LOW = 14;
+  localparam int MIDDLE = 10;
+  localparam int UPPER = WIDTH - LOW - MIDDLE;
+
+  function automatic logic low_part_carry(input logic [WIDTH - 1:0] sum, input logic [WIDTH - 1:0] carry);
+    logic [LOW:0] total;
+    total = {1'b0, sum[LOW - 1:0]} + {1'b0, carry[LOW - 1:0]};
+    return total[LOW];
+  endfunction
+
+  function automatic logic [MIDDLE:0] middle_sum(input logic [WIDTH - 1:0] sum, input logic [WIDTH - 1:0] carry,
+                                                 input logic carry_in);
+    logic [MIDDLE + 1:0] total;
+    total = {1'b0, sum[LOW + MIDDLE - 1:LOW], carry_in} + {1'b0, carry[LOW + MIDDLE - 1:LOW], carry_in};
+    return total[MIDDLE + 1:1];
+  endfunction
+
+  function automatic logic [UPPER - 1:0] upper_sum(input logic [WIDTH - 1:0] sum, input logic [WIDTH - 1:0] carry,
+                                                  input logic carry_in);
+    logic [UPPER:0] total;
+    total = {sum[WIDTH - 1:LOW + MIDDLE], carry_in} + {carry[WIDTH - 1:LOW + MIDDLE], carry_in};
+    return total[UPPER:1];
+  endfunction
+
+  // the result is product bits 31 to 14, so product bits 33 to 31 must agree
+  function automatic logic upper_overflow(input logic [UPPER - 1:0] value);
+    return value[UPPER - 1:UPPER - 3] != {3{value[UPPER - 1]}};
   endfunction
 
   // booth row of one radix-4 digit, negative digits as ones' complement plus a carry-in
@@ -199,52 +221,60 @@ module fdec_fft_twiddle #(
         assign result[rest - GROUPS] = source[rest];
       end
     end
-    assign reduced[part][0] = g_level[LEVELS - 1].result[0];
-    assign reduced[part][1] = g_level[LEVELS - 1].result[1];
+    for (genvar entry = 0; entry < 2; entry++) begin : g_reduced
+      assign reduced[part][entry] = g_level[LEVELS - 1].result[entry];
+    end
   end
 
-  logic [WIDTH - 1:0] real_sum;
-  logic [WIDTH - 1:0] real_carry;
-  logic [WIDTH - 1:0] imag_sum;
-  logic [WIDTH - 1:0] imag_carry;
+  logic [WIDTH - 1:0] sum [2];
+  logic [WIDTH - 1:0] carry [2];
 
   always_ff @(posedge clk) begin
-    real_sum <= reduced[0][0];
-    real_carry <= reduced[0][1];
-    imag_sum <= reduced[1][0];
-    imag_carry <= reduced[1][1];
+    for (int part = 0; part < 2; part++) begin
+      sum[part] <= reduced[part][0];
+      carry[part] <= reduced[part][1];
+    end
   end
 
-  // The final add is split over two cycles, since one 34-bit carry chain and the saturation do not
-  // fit in a cycle. Only the carry and bits 14 up of the low part are used.
-  logic [SPLIT:0] real_low;
-  logic [SPLIT:0] imag_low;
-  logic [WIDTH - SPLIT - 1:0] real_high_sum;
-  logic [WIDTH - SPLIT - 1:0] real_high_carry;
-  logic [WIDTH - SPLIT - 1:0] imag_high_sum;
-  logic [WIDTH - SPLIT - 1:0] imag_high_carry;
+  // The final add is a conditional sum over the second and third stages. Bits 0 to 13 give only their
+  // carry into bit 14, bits 14 to 23 and 24 to 33 are each added for both carries in, and the overflow
+  // of the upper part is decoded with them, so that the third stage only selects.
+  logic low_carry [2];
+  logic [MIDDLE:0] middle [2][2];
+  logic [UPPER - 1:0] upper [2][2];
+  logic overflow [2][2];
 
   always_ff @(posedge clk) begin
-    real_low <= {1'b0, real_sum[SPLIT - 1:0]} + {1'b0, real_carry[SPLIT - 1:0]};
-    imag_low <= {1'b0, imag_sum[SPLIT - 1:0]} + {1'b0, imag_carry[SPLIT - 1:0]};
-    real_high_sum <= real_sum[WIDTH - 1:SPLIT];
-    real_high_carry <= real_carry[WIDTH - 1:SPLIT];
-    imag_high_sum <= imag_sum[WIDTH - 1:SPLIT];
-    imag_high_carry <= imag_carry[WIDTH - 1:SPLIT];
+    for (int part = 0; part < 2; part++) begin
+      low_carry[part] <= low_part_carry(sum[part], carry[part]);
+      for (int carry_in = 0; carry_in < 2; carry_in++) begin
+        middle[part][carry_in] <= middle_sum(sum[part], carry[part], 1'(carry_in));
+        upper[part][carry_in] <= upper_sum(sum[part], carry[part], 1'(carry_in));
+        overflow[part][carry_in] <= upper_overflow(upper_sum(sum[part], carry[part], 1'(carry_in)));
+      end
+    end
   end
 
-  // high part with the low part's carry in, then saturate
-  logic [WIDTH - SPLIT:0] real_high;
-  logic [WIDTH - SPLIT:0] imag_high;
+  // carry selection and saturation
+  logic middle_carry [2];
+  logic [UPPER - 1:0] high [2];
+  logic signed [17:0] result [2];
 
   always_comb begin
-    real_high = {real_high_sum, real_low[SPLIT]} + {real_high_carry, real_low[SPLIT]};
-    imag_high = {imag_high_sum, imag_low[SPLIT]} + {imag_high_carry, imag_low[SPLIT]};
+    for (int part = 0; part < 2; part++) begin
+      middle_carry[part] = middle[part][low_carry[part]][MIDDLE];
+      high[part] = upper[part][middle_carry[part]];
+      if (overflow[part][middle_carry[part]]) begin
+        result[part] = high[part][UPPER - 1] ? -18'sd131072 : 18'sd131071;
+      end else begin
+        result[part] = {high[part][17 - MIDDLE:0], middle[part][low_carry[part]][MIDDLE - 1:0]};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    out_re <= saturate({real_high[WIDTH - SPLIT:1], real_low[SPLIT - 1:14]});
-    out_im <= saturate({imag_high[WIDTH - SPLIT:1], imag_low[SPLIT - 1:14]});
+    out_re <= result[0];
+    out_im <= result[1];
   end
 
 endmodule
