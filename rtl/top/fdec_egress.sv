@@ -28,7 +28,7 @@ module fdec_egress (
   logic [3:0] queue [16];
   logic [4:0] queue_write;
   logic [4:0] queue_issue;
-  logic [4:0] queue_load;
+  logic [3:0] queue_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,7 +130,7 @@ module fdec_egress (
   // res_ready comes late from its port, so each register that it reaches is given its next value for
   // both levels of res_ready, and res_ready selects between the two last. The select is a kit cell,
   // since synthesis would otherwise fold res_ready back into one load enable for all of them.
-  localparam int STATE_WIDTH = 52;
+  localparam int STATE_WIDTH = 51;
 
   logic                     sample_odd;
   logic [4:0]               load_count;
@@ -151,7 +151,7 @@ module fdec_egress (
 
   // a word leaves the buffer with its odd sample
   always_comb begin
-    loaded = {1'b1, !sample_odd, load_count + 5'd1, queue_load + 5'(block_end), queue[queue_load[3:0]], block_end,
+    loaded = {1'b1, !sample_odd, load_count + 5'd1, queue_load + 4'(block_end), queue[queue_load], block_end,
               sample_odd ? head_word[47:32] : head_word[15:0], sample_odd ? head_word[63:48] : head_word[31:16],
               buffer_count + 2'(return_delay[2]) - 2'(sample_odd), buffer_read ^ sample_odd};
     unloaded = {1'b0, sample_odd, load_count, queue_load, res_pair, res_half, res_last, res_i, res_q,
