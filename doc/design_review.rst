@@ -306,3 +306,56 @@ and bench.
      - No coverage exclusion and no mutation entry for the wrapper.
      - Release 1.3 sign-off coverage (top 97.1% lines, 93.4% branches; lane 98.2% and 96.9%) and mutants
        (top 29 of 30 and 18 of 20, lane 27 of 30 and 19 of 20)
+
+Release 2.0
+-----------
+
+Findings G1 to G4 come from the review of the 150 MHz grade against the requirements and the rest of the
+plan: timing budgets at 6.666 ns, the lane's latencies and macro schedule, the top's hand-offs, modes,
+power and drop, the locked bench and the spare ties. The cases that showed no fault were the hand-off
+margins and the correction's write-back with a longer core latency, an SRAM read at 6.666 ns (about
+0.83 ns before setup with 5.35 ns access), a two-stage lane multiplier against FILTER and the coefficient
+macros' schedule, throughput and the power goal, three tie-lows of at most 8 inputs each, and port budgets
+counted from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A fourth stage in each of the two twiddle multipliers takes ``CORE_LATENCY`` from 76 to 78, so T2
+       sends every residual word two cycles later and T5's correction write moves with it, although
+       nothing that an integrator sees may change.
+     - medium
+     - ``CORE_LATENCY`` stays 76. Each twiddle multiplier keeps three stages: its final add is a
+       conditional sum whose carries and both sums are formed in the second stage, and the third only
+       selects and saturates.
+     - The locked bench (bit-exact residuals and the commit window); the specification's latency table
+       against ``fdec_pkg``; release 2.0 sign-off ``bench``
+   * - G2
+     - The plan expected about 0.67% of drop without naming the level. Scaled by 150/135, a level that
+       dropped over 0.54% at 135 MHz would fail a lane's 0.6% share.
+     - low
+     - The top's 0.60% (against 1.0%) becomes about 0.67%, a lane's 0.04% (against 0.6%) about 0.05%.
+     - Release 2.0 sign-off ``ir`` at both levels; hot-spot revision fdec-2.0
+   * - G3
+     - Timing the routed release 1.3 layouts at 6.666 ns lists every path that repair left just over its
+       margin at 7.407 ns as RTL work and hides which paths are too deep in logic.
+     - medium
+     - The folded RTL ran through the repair stage at 6.666 ns first, and only what still failed after
+       sizing was tabled by unit, with its depth and the top's added area.
+     - Run record *Trial at 6.666 ns* (the lane's 199 endpoints in its multiplier, step and update; the
+       top with none failing and 32 under +0.4 ns; release 1.3's databases timed at 6.666 ns for
+       comparison)
+   * - G4
+     - The top's repair stage read 0.28 ns better than sign-off in release 1.3, so a top that just met a
+       bar of +0.3 ns there would sign off at about +0.02 ns.
+     - low
+     - The bar is +0.4 ns in the top and 0 ns in the lane at the repair stage, and the top's sizing
+       recovery stops at 0.40 ns.
+     - Setup by stage against sign-off in run record *Release 2.0*
