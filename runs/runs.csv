@@ -65,3 +65,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-trial-150-top-1,fdec,repair,c102af3,,,,,,,"trial of the folded RTL at 6.666 ns on release 1.3's lane views: stopped in repair at DPL-0033, four spare tie-lows placed beside their group's flop overlapped it once repair sized the flop up; the flop now goes last in its row (948abe8)"
 2026-12-26-trial-150-top,fdec,repair,948abe8,0.269,0.000,0.078,,,983020,"trial of the folded RTL at 6.666 ns on release 1.3's lane views: nothing under 0 ns, 32 endpoints under the +0.4 ns bar (res_ready port paths, the second twiddle multiplier's final add into the butterfly, twiddle Booth sums); 48,479 cells, 85.2%, sizing recovery skipped"
 2026-12-26-release-1.3.1-rebuild,both,signoff,1dfb0ac,0.070,0.000,0.0605,0,0,977406,"make release-1.3.1 from main at 6f994fe: 1dfb0ac rebuilt beside the lock of its time, SIGNOFF PASS lane 30 and changed top 32 checks, record 15 and 16 figures equal, frozen and goals met, hand-off and checks-eco pass; 59 minutes"
+2026-12-26-top-rtl-egress,fdec,repair,0f56838,,,,,,,"top RTL attempts at 6.666 ns, repair stage on release 1.3's lane views: res_ready as the last select through kit muxes took the residual port paths from +0.269 (8 cells) to +0.937 ns (4 cells); variants with keep in place of the muxes (+0.252 ns) and one-hot Booth selects (+0.234 ns) dropped"
+2026-12-26-top-rtl-sum,fdec,repair,81d5bf2,0.231,0.000,,,,991178,"twiddle final add as a conditional sum over stages 2 and 3 (CORE_LATENCY 76): the second twiddle multiplier's output from +0.270 to +1.728 ns; 15 endpoints under +0.4 ns, all twiddle stage 1 (Booth digits into the carry-save rows), moving a carry-save level into stage 2 gave +0.256 ns for 11,650 um2 more"
+2026-12-26-top-rtl-digits,fdec,repair,c58563b,0.236,0.000,,,,998437,"second copy of each twiddle's Booth digit registers for the imaginary rows (held inverted, as synthesis merges equal registers): +0.236 ns against +0.231, 7,259 um2 more, so not kept; the worst path moved to the copies"
