@@ -72,6 +72,8 @@ module fdec_lane_datapath
   logic grad_capture_load;
   logic grad_write_load;
   logic read_load;
+  logic multiply_load;
+  logic product_load;
   logic grad_capture_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,6 +91,8 @@ module fdec_lane_datapath
       grad_capture_load <= 1'b0;
       grad_write_load <= 1'b0;
       read_load <= 1'b0;
+      multiply_load <= 1'b0;
+      product_load <= 1'b0;
     end else begin
       slot_first_load <= multiply_at[3];
       slot_second_load <= multiply_at[4];
@@ -103,6 +107,8 @@ module fdec_lane_datapath
       grad_capture_load <= grad_capture_next;
       grad_write_load <= update_at[11] || clear_at[11];
       read_load <= read_at[3];
+      multiply_load <= |multiply_at[7:4];
+      product_load <= |multiply_at[8:5];
     end
   end
 
@@ -331,9 +337,13 @@ module fdec_lane_datapath
       fdec_lane_multiplier #(
         .A_WIDTH(24),
         .B_WIDTH(16),
-        .P_WIDTH(41)
+        .P_WIDTH(41),
+        .GATED(1'b1)
       ) u_filter_multiplier (
         .clk(clk),
+        .scan_en(scan_en),
+        .stage_load(multiply_load),
+        .product_load(product_load),
         .a_re(weight[23:0]),
         .a_im(weight[47:24]),
         .a_sum(weight_sum),
@@ -348,9 +358,13 @@ module fdec_lane_datapath
       fdec_lane_multiplier #(
         .A_WIDTH(18),
         .B_WIDTH(16),
-        .P_WIDTH(36)
+        .P_WIDTH(36),
+        .GATED(1'b1)
       ) u_gradient_multiplier (
         .clk(clk),
+        .scan_en(scan_en),
+        .stage_load(multiply_load),
+        .product_load(product_load),
         .a_re(error_re),
         .a_im(error_im),
         .a_sum(error_sum),
@@ -393,9 +407,13 @@ module fdec_lane_datapath
       fdec_lane_multiplier #(
         .A_WIDTH(24),
         .B_WIDTH(16),
-        .P_WIDTH(41)
+        .P_WIDTH(41),
+        .GATED(1'b1)
       ) u_multiplier (
         .clk(clk),
+        .scan_en(scan_en),
+        .stage_load(multiply_load),
+        .product_load(product_load),
         .a_re(shared_re),
         .a_im(shared_im),
         .a_sum(shared_sum),

@@ -1,9 +1,13 @@
 module fdec_lane_multiplier #(
   parameter int A_WIDTH = 24,
   parameter int B_WIDTH = 16,
-  parameter int P_WIDTH = A_WIDTH + B_WIDTH + 1
+  parameter int P_WIDTH = A_WIDTH + B_WIDTH + 1,
+  parameter bit GATED = 1'b0
 ) (
   input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic                      stage_load,
+  input  logic                      product_load,
   input  logic signed [A_WIDTH-1:0] a_re,
   input  logic signed [A_WIDTH-1:0] a_im,
   input  logic signed [A_WIDTH:0]   a_sum,
@@ -79,6 +83,8 @@ module fdec_lane_multiplier #(
     logic [2:0][P_WIDTH-1:0] slice_carry_next;
 
     for (genvar slice = 0; slice < 3; slice++) begin : g_slice
+      logic slice_clock;
+
       fdec_lane_compressor #(
         .WIDTH(P_WIDTH)
       ) u_compressor (
@@ -86,11 +92,24 @@ module fdec_lane_multiplier #(
         .sum(slice_sum_next[slice]),
         .carry(slice_carry_next[slice])
       );
-    end
 
-    always_ff @(posedge clk) begin
-      slice_sum <= slice_sum_next;
-      slice_carry <= slice_carry_next;
+      // One gate a slice, for its sum and carry. GATED stays clear for the standalone multiplier check,
+      // which builds without the gate cell; the datapath sets it.
+      if (GATED) begin : g_gated
+        fdec_clock_gate u_gate (
+          .clk(clk),
+          .enable(stage_load),
+          .test_enable(scan_en),
+          .gated_clk(slice_clock)
+        );
+      end else begin : g_free
+        assign slice_clock = clk;
+      end
+
+      always_ff @(posedge slice_clock) begin
+        slice_sum[slice] <= slice_sum_next[slice];
+        slice_carry[slice] <= slice_carry_next[slice];
+      end
     end
 
     // second stage, six words to two and the final add
@@ -114,9 +133,31 @@ module fdec_lane_multiplier #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  // one gate a product
+  logic [2:0] product_clock;
+
+  for (genvar index = 0; index < 3; index++) begin : g_product_gate
+    if (GATED) begin : g_gated
+      fdec_clock_gate u_gate (
+        .clk(clk),
+        .enable(product_load),
+        .test_enable(scan_en),
+        .gated_clk(product_clock[index])
+      );
+    end else begin : g_free
+      assign product_clock[index] = clk;
+    end
+  end
+
+  always_ff @(posedge product_clock[0]) begin
     first <= product[0];
+  end
+
+  always_ff @(posedge product_clock[1]) begin
     second <= product[1];
+  end
+
+  always_ff @(posedge product_clock[2]) begin
     third <= product[2];
   end
 
