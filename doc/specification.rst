@@ -425,6 +425,11 @@ Cycles are counted as in the macro schedule. The multiplexers select the error o
 the bin's value, a history slot or a held slot. Their selects and the conjugation are flops loaded from the
 stage flags one cycle earlier, like the gate enables (Clock gating).
 
+The first and second stages load only in their cycles of a filter or update window, each slice's words
+through one gate and each product through one (Clock gating). The multiplier's ``GATED`` parameter is
+clear for ``make check-multiplier``, which builds the multiplier without the gate cell, and set by the
+datapath.
+
 The factor taken from x is extended to 17 bits and cut into slices of bits 0 to 5, 6 to 11 and 12 to 16.
 Each bit gives one row, a times that bit with its sign bit inverted, and the row of bit 16 is subtracted as
 its complement plus one, so that no row is sign-extended. A constant row in the top slice takes back the
@@ -882,6 +887,11 @@ take their reset value in simulation, where a reset that is low from time zero b
      - 32, 32, 36, 36, 36, 60, 43, 43, 48
      - the window stage that loads each
    * - lane
+     - ``slice_sum`` and ``slice_carry`` of each slice of each product; ``filter_first``, ``filter_second``,
+       ``filter_third``
+     - 9 x 54 to 57, 3 x 41
+     - a filter or update window at the multiplier's first or second stage
+   * - lane
      - BIST sequencer
      - 26
      - BIST running or starting
@@ -914,15 +924,16 @@ take their reset value in simulation, where a reset that is low from time zero b
      - 26
      - BIST running or starting
 
-A lane gates 1,081 of its 2,051 flops behind 26 gates (repair stage of commit 45fbde0), and the top 4,958 of
+A lane gates 1,704 of its 2,074 flops behind 38 gates (repair stage of commit 32a7597), and the top 4,958 of
 its 9,527 behind 135.
 
 Some registers stay on free branches. Only registers on ``clk`` are gated, and never the test data register,
 which drives the scan enable and must hold on the TAP's Exit1-DR edge while the scan enable is high.
 Registers at the ports stay free, since the port budgets count from the free registers' mean arrival. So do
 the launch and capture registers of each level's worst paths: the lane multiplier's operands (``shared_*``
-and the x operands with the multiplier's ``b_*``) and its pipeline stages, and the top's twiddle
-multipliers and ``lead_index``. A gate comes in one size, and behind it the x operands launched 0.26 ns after
+and the x operands with the multiplier's ``b_*``), and the top's twiddle multipliers and ``lead_index``.
+The multiplier's two stages are gated, because their gates' arrivals lie within the free registers' range,
+in one slice 0.01 ns after it at the fast corner (repair stage of commit 32a7597). A gate comes in one size, and behind it the x operands launched 0.26 ns after
 the registers that capture their products. The transform core's delay lines shift in every cycle of a
 transform, and the core has a transform in flight nearly all the time, so they are not gated.
 
