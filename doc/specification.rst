@@ -925,7 +925,8 @@ take their reset value in simulation, where a reset that is low from time zero b
      - BIST running or starting
 
 A lane gates 1,704 of its 2,074 flops behind 38 gates (repair stage of commit 32a7597), and the top 4,958 of
-its 9,527 behind 135.
+its 9,527 behind 135. With the multiplier's stages gated a lane draws 20.01 mW at the workload, 2.22 mW of it
+in those stages' 623 flops (``signoff --only power``, typical corner, on the layout of commit 32a7597).
 
 Some registers stay on free branches. Only registers on ``clk`` are gated, and never the test data register,
 which drives the scan enable and must hold on the TAP's Exit1-DR edge while the scan enable is high.
