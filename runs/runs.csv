@@ -68,3 +68,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-top-rtl-egress,fdec,repair,0f56838,,,,,,,"top RTL attempts at 6.666 ns, repair stage on release 1.3's lane views: res_ready as the last select through kit muxes took the residual port paths from +0.269 (8 cells) to +0.937 ns (4 cells); variants with keep in place of the muxes (+0.252 ns) and one-hot Booth selects (+0.234 ns) dropped"
 2026-12-26-top-rtl-sum,fdec,repair,81d5bf2,0.231,0.000,,,,991178,"twiddle final add as a conditional sum over stages 2 and 3 (CORE_LATENCY 76): the second twiddle multiplier's output from +0.270 to +1.728 ns; 15 endpoints under +0.4 ns, all twiddle stage 1 (Booth digits into the carry-save rows), moving a carry-save level into stage 2 gave +0.256 ns for 11,650 um2 more"
 2026-12-26-top-rtl-digits,fdec,repair,c58563b,0.236,0.000,,,,998437,"second copy of each twiddle's Booth digit registers for the imaginary rows (held inverted, as synthesis merges equal registers): +0.236 ns against +0.231, 7,259 um2 more, so not kept; the worst path moved to the copies"
+2026-12-26-lane-150,fdec_lane,signoff,11e03ab,0.214,0.000,0.100,0,0,294947,"first routed lane at 6.666 ns (multiplier in carry-save form, selects registered a cycle ahead), four threads: signoff run passes every check but record (period, power and figures of 1.3), setup +0.214, hold +0.100 ns, 22.25 mW against 19.21 at 135 MHz, the multiplier's 500 stage flops free-running; 14 of 26 gated groups outside a free range only 0.10 ns wide"
+2026-12-26-lane-gated,fdec_lane,route,32a7597,0.145,0.000,0.104,0,,,"the multiplier's stage and product registers behind 12 gates enabled a cycle ahead: repair stage +0.184 ns against +0.116, routed +0.145 ns, hold +0.104 ns; signoff --only power 20.015 mW against 22.247; 6 of 38 gated groups outside the free range"
+2026-12-26-top-probe,fdec,signoff,c58563b,0.207,0.000,0.064,0,,,"top RTL of c58563b with the ungated lane's views, four threads, to GDS and a full signoff run: setup +0.207, hold +0.064 ns in every mode (repair stage +0.252, global route +0.025, route +0.286, eco +0.207); top's own power 82.02 mW; crossings failed on a chain ending on reg_rdata[25]_reg (reg_clk) into scan_out[8], listed as static for func and mbist since"
