@@ -129,10 +129,10 @@ modes = ["func", "mbist"]
 reason = "scan outputs are sampled only in scan shift, where the register-port flops run on clk"
 
 # The lanes' timing views carry no power, so each lane adds the power of its own sign-off run at its
-# workload (19.21 mW), which the drop analysis draws through the lane's pins.
+# workload (20.01 mW at 150 MHz), which the drop analysis draws through the lane's pins.
 [power]
 workload = "test=workload"
-macro_mw.fdec_lane = 19.21
+macro_mw.fdec_lane = 20.01
 
 # power at the workload at most 169.9 mW at 150 MHz: release 1.2's 152.9 mW at 135 MHz scaled by
 # 150/135, the same energy a pair-block
