@@ -118,16 +118,6 @@ from = ["scan_in*"]
 modes = ["func", "scan_capture", "mbist"]
 reason = "scan inputs are only shifted in, in scan shift mode, where they are timed on clk"
 
-# The top's chains are stitched by location with clocks mixed, so a chain can end on a register-port
-# flop, whose output then reaches its scan_out port. The scan outputs are read only in scan shift, where
-# the register-port domain runs on clk through its clock mux; in the other modes the tester ignores them.
-[[crossing]]
-scheme = "static"
-from = ["reg_rdata[*]_reg", "reg_ack_reg", "u_reg_port.*"]
-to = ["scan_out*"]
-modes = ["func", "mbist"]
-reason = "scan outputs are sampled only in scan shift, where the register-port flops run on clk"
-
 # The lanes' timing views carry no power, so each lane adds the power of its own sign-off run at its
 # workload (20.01 mW at 150 MHz), which the drop analysis draws through the lane's pins.
 [power]

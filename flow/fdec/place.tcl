@@ -50,6 +50,49 @@ if {$::env(STAGE) eq "gpl"} {
     -scan_enable_name_pattern "[[sta::sta_to_db_inst $scan_enable_register] getName]/Q" \
     -scan_in_name_pattern "chain_in_{}/X" -scan_out_name_pattern "chain_out_{}/A"
   execute_dft_plan
+
+  # A chain that ends on a register-port flop takes reg_clk into its scan_out port, a crossing in the
+  # functional modes. The nearest core flop before such an end moves to the end of its chain.
+  set register_clock [[[$block findInst u_reg_clock_mux.u_cell] findITerm X] getNet]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set out_pin [[$block findInst chain_out_$chain] findITerm A]
+    set order {}
+    set net [$out_pin getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+        break
+      }
+      set flop [$driver getInst]
+      lappend order $flop
+      set net [[$flop findITerm SCD] getNet]
+    }
+    set tail [lindex $order 0]
+    if {[[$tail findITerm CLK] getNet] ne $register_clock} {
+      continue
+    }
+    set moved ""
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      if {[[[lindex $order $index] findITerm CLK] getNet] ne $register_clock} {
+        set moved [lindex $order $index]
+        set after [lindex $order [expr {$index - 1}]]
+        break
+      }
+    }
+    if {$moved eq ""} {
+      error "chain $chain holds no core flop to end on"
+    }
+    set before [[$moved findITerm SCD] getNet]
+    set moved_q [[$moved findITerm Q] getNet]
+    set tail_q [[$tail findITerm Q] getNet]
+    [$after findITerm SCD] disconnect
+    [$after findITerm SCD] connect $before
+    [$moved findITerm SCD] disconnect
+    [$moved findITerm SCD] connect $tail_q
+    $out_pin disconnect
+    $out_pin connect $moved_q
+    puts "chain [expr {$chain + 8}] ended on [$tail getName] of reg_clk: [$moved getName] moved to its end"
+  }
   check_supplies global
 
   estimate_parasitics -placement

@@ -13,7 +13,15 @@ unset_case_analysis $scan_enable
 # an sg13g2_buf_1 that drove 0.14 pF at 0.71 ns by the estimate drove 0.25 pF at 1.30 ns once routed.
 # Slew and capacitance keep 30% besides, for the SRAMs' own pin limits.
 set_max_transition 0.6 [current_design]
+
+# Test mode, held by case analysis, is a constant to repair, which then leaves its long net to the reset
+# bypasses and the register clock mux alone: the extracted layout of the first 150 MHz build read
+# 2.56 ns of slew at their select pins, over the kit's 2.507 ns.
+set test_mode [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" \
+  [get_fanin -to [get_pins u_reg_clock_mux.u_cell/S] -flat -only_cells -trace_arcs all]] -filter "direction == output"]
+unset_case_analysis $test_mode
 repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 $test_mode
 
 # Setup with a margin of 0.25 ns. With its wires scaled to the corner, the placement estimate read
 # release 1.2's worst endpoints within 0.05 ns of the extracted layout, and single paths up to 0.2 ns

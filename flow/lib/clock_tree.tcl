@@ -293,6 +293,36 @@ proc clock_delay_gate {gate} {
 set clock_delays {}
 set clock_delay_count 0
 
+# Takes out a delay buffer that clock_delay_gate put in front of a gate, once the group reads late.
+proc clock_undelay_gate {gate} {
+  set count [expr {[dict exists $::clock_delays [$gate getName]] ? [dict get $::clock_delays [$gate getName]] : 0}]
+  if {$count == 0} {
+    return 0
+  }
+  set clock [$gate findITerm CLK]
+  set net [$clock getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_gate_delay_* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    return 0
+  }
+  set source [[$buffer findITerm A] getNet]
+  set name [$buffer getName]
+  $clock disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $clock connect $source
+  set ::clock_tree_cells [lsearch -all -inline -not -index 0 $::clock_tree_cells $name]
+  dict set ::clock_delays [$gate getName] [expr {$count - 1}]
+  return 1
+}
+
+set clock_undelayed {}
+
 proc clock_align_gated {} {
   set sizes [lmap {name limit} $::clock_buffers {set name}]
   set groups {}
@@ -347,6 +377,15 @@ proc clock_align_gated {} {
       set size [lsearch $sizes [[$driver getMaster] getName]]
       set direction [expr {$late_here ? 1 : ($early_here ? -1 : 0)}]
       set name [$gate getName]
+
+      # A delay that overshot is taken back once, and the group is then held, so that it can't swing.
+      if {$late_here && !$early_here && ![dict exists $::clock_undelayed $name] && [clock_undelay_gate $gate]} {
+        dict set ::clock_undelayed $name 1
+        dict set ::clock_align_direction $name 1
+        incr changed
+        incr late
+        continue
+      }
       if {$direction == 0 || ($late_here && $early_here)
           || ([dict exists $::clock_align_direction $name] && [dict get $::clock_align_direction $name] != $direction)} {
         continue

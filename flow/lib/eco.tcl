@@ -285,7 +285,16 @@ if {$::env(STAGE) eq "eco_parasitics"} {
   if {$round == 1} {
     # Slew and capacitance keep 20% at both corners. The SRAMs' input slew limits at the typical
     # corner lie between their slow and fast ones, so the two loaded corners cover it.
+    # Test mode is a constant in the mode, and repair leaves a constant net alone, yet its net to the
+    # reset bypasses and the register clock mux is long: it is freed for this repair.
+    set test_mode [test_mode_pins]
+    if {[llength $test_mode]} {
+      unset_case_analysis $test_mode
+    }
     repair_design -slew_margin 20 -cap_margin 20
+    if {[llength $test_mode]} {
+      set_case_analysis 0 $test_mode
+    }
 
     # Repair leaves two kinds of net as they are. A tie's net is a constant, yet a long one breaks an
     # SRAM's input slew limit: the tie is moved among its loads, and the placer finds it a site. An
