@@ -28,15 +28,15 @@ fdec_eco,synth_cells,44969
 fdec_eco,timed_endpoints,83880
 fdec_eco,wire_length_um,2.92763e+06
 fdec_lane,bench_pair_block_cycles,320
-fdec_lane,cell_area_um2,298866
+fdec_lane,cell_area_um2,297371
 fdec_lane,core_area_um2,1.14048e+06
 fdec_lane,die_area_um2,1.15877e+06
 fdec_lane,excepted_endpoints,0
 fdec_lane,exceptions,2
-fdec_lane,hold_slack_ns,0.086325
-fdec_lane,period_ns,7.407
-fdec_lane,power_mw,19.212
-fdec_lane,setup_slack_ns,0.069782
-fdec_lane,synth_cells,18149
-fdec_lane,timed_endpoints,18148
-fdec_lane,wire_length_um,945962
+fdec_lane,hold_slack_ns,0.123871
+fdec_lane,period_ns,6.666
+fdec_lane,power_mw,19.9531
+fdec_lane,setup_slack_ns,0.189469
+fdec_lane,synth_cells,18727
+fdec_lane,timed_endpoints,20176
+fdec_lane,wire_length_um,986795

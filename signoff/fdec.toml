@@ -119,10 +119,10 @@ modes = ["func", "scan_capture", "mbist"]
 reason = "scan inputs are only shifted in, in scan shift mode, where they are timed on clk"
 
 # The lanes' timing views carry no power, so each lane adds the power of its own sign-off run at its
-# workload (20.01 mW at 150 MHz), which the drop analysis draws through the lane's pins.
+# workload (19.95 mW at 150 MHz), which the drop analysis draws through the lane's pins.
 [power]
 workload = "test=workload"
-macro_mw.fdec_lane = 20.01
+macro_mw.fdec_lane = 19.95
 
 # power at the workload at most 169.9 mW at 150 MHz: release 1.2's 152.9 mW at 135 MHz scaled by
 # 150/135, the same energy a pair-block
