@@ -4,8 +4,50 @@ Bogan-FDEC integration notes
 
 ``fdec`` is delivered as one hardened block with its four lanes inside. It needs three asynchronous clocks,
 three active-low resets, sample sources that follow the stream rules, the chip's TAP for test access and
-five supply taps a rail. The block is 2,634.72 x 2,736.72 um and runs ``clk`` at 135 MHz at the slow corner
-(1.08 V, 125 C).
+five supply taps a rail. The block is 2,634.72 x 2,736.72 um and runs ``clk`` at 150 MHz at the slow corner
+(1.08 V, 125 C). Releases 1.0 to 1.3.1 are the 135 MHz grade of the same block.
+
+Release 2.0 is the 150 MHz grade (6.666 ns) for hubs that need 15.0 Msps in all. Its function, register
+map, pins, pin order, outline, macro places, supply taps, routing layers and port budgets in ns are
+release 1.3.1's, and so is the residual's latency, since the transform core keeps its 76 cycles. REVISION
+reads 1 and STATUS bit 4 is ``res_held``, as in release 1.3.1. An integrator of the faster grade must
+change the following.
+
+- The chip's ``clk`` constraint becomes 6.666 ns in the functional, scan capture and memory BIST modes,
+  with the same 220 ps of setup uncertainty. Scan shift stays at 25 MHz, ``reg_clk`` at 50 MHz and ``tck``
+  at 20 MHz, and the insertion of ``clk`` stays within 5.1 ns.
+- Every view of both levels must be taken again from ``build/handoff`` of the release 2.0 run: GDS, LEF,
+  netlists, SPEF, the Liberty timing models of each corner (written with the 6.666 ns constraints) and the
+  SDC of each mode. The lanes and the top were rebuilt from RTL, so no view of release 1.3.1 applies.
+- The supply must carry the higher power of the faster clock, 162.0 mW at the workload against 149.78 mW
+  (release 2.0 sign-off), with the drop figures of the table below.
+- The scan chains changed length (lane chains 1,037 each, top chains 8 to 14 of 1,200 and chain 15 of 1,197, against 916, 1,196 and 1,192), so
+  scan patterns must be generated again.
+
+.. list-table:: Release 2.0 against release 1.3.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3.1 (135 MHz)
+     - Release 2.0 (150 MHz)
+   * - ``clk`` period, slow corner
+     - 7.407 ns
+     - 6.666 ns
+   * - worst setup, slow corner: lane, top (abstract)
+     - +0.070, +0.133 ns
+     - +0.189, +0.203 ns
+   * - worst hold, fast corner: lane, top (abstract)
+     - +0.086, +0.061 ns
+     - +0.124, +0.060 ns
+   * - power at the workload: block, a lane
+     - 149.78, 19.21 mW
+     - 162.0, 19.95 mW
+   * - pins, pin order, outline, supply taps, residual latency
+     - release 1.1's
+     - unchanged
+
+Figures of release 2.0 come from its sign-off of both levels (run record *Release 2.0*).
 
 Release 1.3.1 adds STATUS bit 4, ``res_held``, and sets REVISION (0x08) to 1 by a change of metal and via
 masks on the routed release 1.3 top (interface specification, Registers). The pins, pin order, outline,
@@ -213,7 +255,8 @@ worst path of each group in full.
 Clocks
 ======
 
-``clk`` runs at 135 MHz in operation and at 25 MHz (40 ns) for scan shift. ``reg_clk`` (50 MHz) and ``tck``
+``clk`` runs at 150 MHz in operation (135 MHz in releases 1.0 to 1.3.1) and at 25 MHz (40 ns) for scan
+shift. ``reg_clk`` (50 MHz) and ``tck``
 (20 MHz) are asynchronous to ``clk`` and to each other, and the block contains the crossings. In test mode the
 register-port logic runs on ``clk``, so ``reg_clk`` need not run then.
 

@@ -1,18 +1,18 @@
 name,figure,value
 fdec,bench_pair_block_cycles,320
-fdec,cell_area_um2,977406
+fdec,cell_area_um2,992564
 fdec,core_area_um2,6.81144e+06
 fdec,die_area_um2,7.21049e+06
-fdec,excepted_endpoints,4472
+fdec,excepted_endpoints,4484
 fdec,exceptions,14
-fdec,hold_slack_ns,0.060505
+fdec,hold_slack_ns,0.060103
 fdec,max_delays_ns,27
-fdec,period_ns,7.407
-fdec,power_mw,149.774
-fdec,setup_slack_ns,0.133115
-fdec,synth_cells,45062
-fdec,timed_endpoints,83876
-fdec,wire_length_um,2.92601e+06
+fdec,period_ns,6.666
+fdec,power_mw,162.006
+fdec,setup_slack_ns,0.202452
+fdec,synth_cells,46181
+fdec,timed_endpoints,84144
+fdec,wire_length_um,2.92377e+06
 fdec_eco,bench_pair_block_cycles,320
 fdec_eco,cell_area_um2,977406
 fdec_eco,core_area_um2,6.81144e+06

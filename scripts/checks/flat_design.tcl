@@ -33,16 +33,29 @@ read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design fdec
 
-# A flat layout's SPEF may declare another divider, since a slash is then part of a name.
+# The sign-off's SPEF declares the divider |, since a slash is part of some names (the spare flops'
+# outputs, \g_spare[0].u_spare.u_flop/Q in the netlist). Read with that divider, those nets were left
+# without parasitics, and read with / they are found. Where the divider appears nowhere else, a copy that
+# declares / is read.
 proc read_parasitics {spef args} {
   if {[catch {exec grep -m1 {^\*D_NET} $spef}]} {
     puts "flat design: $spef holds no net"
     exit 1
   }
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  sta::set_path_divider $divider
-  read_spef {*}$args $spef
-  sta::set_path_divider /
+  if {$divider eq "/"} {
+    read_spef {*}$args $spef
+    return
+  }
+  set uses [exec grep -c -F -e$divider $spef]
+  if {$uses != 1} {
+    puts "flat design: $spef uses its divider $divider in $uses lines, not in its header alone"
+    exit 1
+  }
+  close [file tempfile copy /tmp/flat_design.spef]
+  exec sed {s#^\*DIVIDER .*#*DIVIDER /#} $spef > $copy
+  read_spef {*}$args $copy
+  file delete $copy
 }
 read_parasitics $top_spef
 set lanes [get_cells -filter "ref_name == fdec_lane" *]

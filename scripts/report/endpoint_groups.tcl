@@ -4,7 +4,11 @@ read_timing $macros $block_libs
 read_db $::env(ODB)
 set_rc
 set ::clock_tree_built 1
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef -corner slow $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 read_sdc $sdc
 
 # every setup endpoint under the bar at the slow corner (0 ns unless SLACK_MAX is given), with its start
