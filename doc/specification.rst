@@ -1153,7 +1153,38 @@ Power
 
 Power is measured by the sign-off's power check: the bench's workload run is simulated on the final
 netlist, and the power of every instance follows from that activity with extracted parasitics at the
-typical corner (1.2 V, 25 C). The top counts each lane at the lane's own figure, 18.77 mW, since the lanes'
+typical corner (1.2 V, 25 C).
+
+At 150 MHz the goal is 169.9 mW at the workload, release 1.2's 152.9 mW scaled by 150/135, which is the
+same energy a pair-block. Release 2.0 draws 162.01 mW (its record sign-off of both levels), against
+149.78 mW for release 1.3.1 at 135 MHz, so a pair-block takes 1.080 uJ where it took 1.109 uJ.
+
+.. list-table:: Power at the workload (mW), release 2.0 against release 1.3.1
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Release 1.3.1, 135 MHz
+     - Release 2.0, 150 MHz
+     - Scaled by 150/135
+   * - a lane
+     - 19.21
+     - 19.95
+     - 21.35
+   * - the top's own logic and its two SRAMs
+     - 72.94
+     - 82.21
+     - 81.04
+   * - the block with four lanes
+     - 149.78
+     - 162.01
+     - 166.42
+
+A lane stays under its scaled figure because its multiplier's stage and product registers are gated
+outside the filter and update windows (section Clock gating): without those gates the rebalanced
+multiplier's 623 flops ran free and the lane drew 22.25 mW. The top is 1.2 mW over its scaled figure,
+mostly from the twiddle multipliers' conditional sums and the residual port's selects. The figures below
+are those of release 1.2. The top counts each lane at the lane's own figure, 18.77 mW, since the lanes'
 timing views carry no power. Release 1.2 recovers power by gating the clocks of registers that load in
 only some cycles (section Clock gating). The function, schedule, pins and outline are release 1.1's. The
 figures come from the release run of release 1.2 (run record *Release 1.2*) and from the release 1.1 run.
@@ -1336,7 +1367,10 @@ and its leaves, so that gated and free registers sit the same number of stages b
 delay grows less from the fast to the slow corner than a buffer's. After the levels are balanced, a gated
 group whose registers arrive outside the free registers' range at the slow or fast corner has its driver
 resized, then its leaves, and an early group whose driver is at its smallest gets a buffer before its
-gate. At the slow corner a group counts as late from a quarter of the free range below its end.
+gate. At the slow corner a group counts as late from a quarter of the free range below its end. A group
+that reads late after it got such a buffer has the buffer taken out once, and is then left as it is, so
+that no group swings between the two (release 2.0: the lane's history write group had ended 0.18 ns after
+every other group).
 
 A lane's free registers form leaves, second-level and third-level buffers. The third-level buffers, the
 gates and a branch buffer beside each SRAM for its two clock pins are grouped under roots of at most
@@ -1684,6 +1718,10 @@ changed top, and ``make release-1.3`` rebuilds the base release from its own com
 
 Size
 ====
+
+Release 2.0 places 132,991 cells: 20,618 in each lane and 49,519 in the top's own logic, from 18,727 and
+46,181 cells at synthesis (its record sign-off of both levels). The rest of this section gives the
+counts of release 1.0, which set the plan.
 
 At ``LANE_MULTIPLIERS`` = 1, its smallest setting, the block places 133,136 cells: 21,454 in each lane and
 47,320 in the top's own logic. This is the planned size of the block. The Statement of Work estimated about
