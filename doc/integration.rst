@@ -21,8 +21,8 @@ change the following.
   SDC of each mode. The lanes and the top were rebuilt from RTL, so no view of release 1.3.1 applies.
 - The supply must carry the higher power of the faster clock, 162.0 mW at the workload against 149.78 mW
   (release 2.0 sign-off), with the drop figures of the table below.
-- The scan chains changed length (lane chains 1,037 each, top chains 8 to 14 of 1,200 and chain 15 of 1,197, against 916, 1,196 and 1,192), so
-  scan patterns must be generated again.
+- The scan chains changed length (lane chains 1,037 each, top chains 8 to 14 of 1,200 and chain 15 of
+  1,197, against 916, 1,196 and 1,192), so scan patterns must be generated again.
 
 .. list-table:: Release 2.0 against release 1.3.1
    :header-rows: 1
