@@ -358,4 +358,6 @@ counted from the mean clock arrival.
      - low
      - The bar is +0.4 ns in the top and 0 ns in the lane at the repair stage, and the top's sizing
        recovery stops at 0.40 ns.
-     - Setup by stage against sign-off in run record *Release 2.0*
+     - Setup by stage against sign-off in run record *Release 2.0*: the top's repair stage read +0.261 ns,
+       under its bar (an open item), and the top signed off at +0.202 ns; the lane read +0.184 ns and
+       signed off at +0.189 ns

@@ -5,7 +5,26 @@ Release 2.0 is the 150 MHz grade of the block: ``clk`` at 6.666 ns at the slow c
 ``scan_capture`` and ``mbist``, with release 1.3.1's function folded into the RTL and everything else that
 an integrator sees as in release 1.3.1. It is commit 0a1b231.
 
-RUNRESULT
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on a fresh clone of 0a1b231 with an empty build
+folder. It built both levels from synthesis to GDS with their views, ran ``signoff run --release`` on the
+lane and on the top, wrote the hand-off into ``build/handoff`` and ran the own checks (``make checks``).
+It ended without error after 56 minutes on eight threads, beside a CI run of the same commit.
+
+::
+
+   SIGNOFF PASS fdec_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fdec: 31 passed; not applicable: frozen, rebuilt, faults
+   timing summary: 36 reports, every one met
+   flat timing: met in mode func at the slow corner, every loaded net with parasitics
+   spare cells: fdec_lane passes, 21 groups of 15 cells with three tie-lows each, no tie over 8 inputs, every spare flop on a chain
+   spare cells: fdec passes, 52 groups of 15 cells with three tie-lows each, 7 metal-settable bits, no tie over 8 inputs, every spare flop on a chain
+
+The ``record`` check held every main figure of both levels to ``runs/signoff.csv`` (15 in the lane, 16
+in the top), which ``signoff run --record`` wrote from a build of the same flow at eight threads (the lane
+in aded414, the top in 0a1b231), and each came out equal. The top's ``goals`` check held ``power_mw`` to
+169.9 mW (162.01 mW). ``signoff/pending`` was empty at 0a1b231. The plan's repair-stage bar for the top,
+missed as below, was entered there afterwards as an own row. A release run of the lane with that row listed gave SIGNOFF
+PASS again; the top's release run was not repeated with it.
 
 How it closed
 -------------

@@ -22,7 +22,7 @@ findings with the runs that cover them.
 
 ## Status
 
-Release 2.0 is the 150 MHz grade (6.666 ns at the slow corner) with the function of
+Release 2.0 is commit 0a1b231, the 150 MHz grade (6.666 ns at the slow corner) with the function of
 release 1.3.1 in its RTL: `res_held` is an ordinary register of the top and REVISION reads 1 from its
 tie-high. Its pins, outline, macro places, supply taps, layers, port budgets in ns and residual latency
 (`CORE_LATENCY` 76) are release 1.3.1's. What changed for the clock (run records *Trial at 6.666 ns* and
@@ -42,10 +42,12 @@ tie-high. Its pins, outline, macro places, supply taps, layers, port budgets in 
   counts the nets without parasitics and fails on any, and now reads the sign-off's parasitics with every
   net annotated (the spare flops' output nets, whose names hold '/', had none).
 
-The figures below come from `signoff run --record` of both levels on the build of 07614ee's flow at eight
-threads (SIGNOFF PASS, lane 29 and top 30 checks), with `make handoff` and `make checks` passing on it. The
-release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, is recorded in
-runs/2026-12-26-release-2.0.rst.
+One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of 0a1b231 and an empty build
+folder built both levels, signed them off with the release bars and the record, wrote the hand-off and ran
+the own checks, in 56 minutes: SIGNOFF PASS for the lane (30 checks) and the top (31 checks), every
+recorded figure equal, the 169.9 mW goal met (runs/2026-12-26-release-2.0.rst). The record itself came from
+`signoff run --record` on a build of the same flow (commits aded414 and 0a1b231). The figures below are
+the release run's.
 
 Release 1.3.1 (1dfb0ac) and release 1.3 (bfb5fad) stay buildable as the 135 MHz grade. `make release-1.3.1`
 was run once beside the release 2.0 work and rebuilt 1dfb0ac beside the lock of its time with every recorded
@@ -62,7 +64,7 @@ lanes around an 824.04 um spine give a die of 2634.72 x 2736.72 um (7,210,479 um
 |---|---|---|---|---|
 | core clock, slow corner (1.08 V, 125 C) | 6.666 ns from release 2.0 (7.407 ns before), setup and hold met in every mode | lane +0.189 / +0.124 ns; top +0.202 / +0.0601 ns; flat +0.190 / +0.060 ns, every loaded net with parasitics | lane +0.070 / +0.086 ns; top +0.133 / +0.0605 ns | sign-off `slack`, `make checks` |
 | hold after the last route | at least 0.06 ns at both levels | lane +0.124 ns, top +0.0601 ns | lane +0.086, top +0.0605 ns | sign-off `slack` |
-| repair stage before routing (plan, review G4) | top +0.4 ns, lane 0 ns | top +0.261 ns (missed), lane +0.184 ns | top +0.409, lane -0.048 ns | `repair.rpt`, runs/2026-12-26-release-2.0.rst |
+| repair stage before routing (plan, review G4) | top +0.4 ns, lane 0 ns | top +0.261 ns (missed, in `signoff/pending`), lane +0.184 ns | top +0.409, lane -0.048 ns | `repair.rpt`, runs/2026-12-26-release-2.0.rst |
 | power at the workload | at most 169.9 mW (release 1.2's 152.9 mW scaled by 150/135), each lane at its own figure | 162.01 mW: top's own logic 82.21 mW, each lane 19.95 mW | 149.78 mW, each lane 19.21 mW | sign-off `power` and `goals` |
 | static IR drop | 2% per rail at 1.25 times the workload power; the top 1.0%, a lane 0.6% | top 0.687%, lane 0.055% | top 0.601%, lane 0.040% | sign-off `ir` |
 | throughput | at most 320 cycles a pair-block | 320 (15.0 Msps at 150 MHz) | 320 (13.5 Msps) | sign-off bench |
@@ -79,7 +81,8 @@ lanes around an 824.04 um spine give a die of 2634.72 x 2736.72 um (7,210,479 um
 
 Open at release 2.0, with their figures:
 
-- The top's repair stage reads +0.261 ns, under the plan's bar of +0.4 ns for a full run. Four RTL
+- The top's repair stage reads +0.261 ns, under the plan's bar of +0.4 ns for a full run, and stands in
+  `signoff/pending` as an own row. Four RTL
   attempts on the twiddle multipliers' first stage (conditional-sum final add, a carry-save level moved into
   the second stage, one-hot Booth selects, duplicated digit registers) gave +0.231 to +0.256 ns. The first
   stage, Booth digits into six carry-save levels, sets it, and synthesis maps every cone to about the same
@@ -89,10 +92,11 @@ Open at release 2.0, with their figures:
 - Hold in the top is +0.0601 ns, just over the 0.06 ns that the last repair keeps.
 - In the lane, 8 of 38 gated groups lie outside the free registers' clock arrival range after routing
   (by up to 0.08 ns at the slow corner); the top's 135 lie within.
-- Surviving mutants: top `u_scheduler.commit_load` never reset, `&lane_bist_done_sample` stuck at 1, two in
-  the BIST engine's fence-out state, and `clear_at[2]` inverted in the lane's history write enable; lane
-  `update_stage` never reset, the BIST fence-out state, and `grad_enable`'s memory block stuck at 1. The
-  benches are locked, and no own test was added for them.
+- Surviving mutants of the release run: top `u_scheduler.commit_load` never reset, `&lane_bist_done_sample`
+  stuck at 1, two in the BIST engine's fence-out state, and `clear_at[2]` inverted in the lane's history
+  write enable; lane `update_stage` never reset, the BIST fence-out state, `grad_enable`'s memory block
+  stuck at 1 and `bist_done` stuck at 1. The draw changes between runs (another lane run caught 19 of 20
+  control mutants). The benches are locked, and no own test was added for them.
 - Scan capture and ATPG were not simulated, so there is no fault coverage figure.
 - A chain of the top could end on a register-port flop; the placement stage now moves the nearest core flop
   to the end, a case that this build did not meet.
