@@ -76,3 +76,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-record-2.0-top,fdec,signoff,07614ee,0.2025,0.000,0.0601,0,0,992564,"signoff run --record on the top built at eight threads: SIGNOFF PASS 30 checks, 162.01 mW against the 169.9 mW goal, drop 0.687%, spread 0.350 ns; make handoff passed; make checks failed once on 131 nets without parasitics in the flat check (the sign-off SPEF's divider), passed after 0a1b231"
 2026-12-26-ci-2.0,both,ci,0a1b231,,,,,,,".ci/run on a clean clone with an empty HOME beside the release run: make ci passed in 6 minutes (function checks of both levels, check-multiplier and its bad case, lane placement, floorplan and spare grid checks with their bad cases, early sign-off)"
 2026-12-26-release-2.0,both,signoff,0a1b231,0.189,0.000,0.0601,0,0,992564,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a clean clone: SIGNOFF PASS lane 30 and top 31 checks with the record (every figure equal) and the 169.9 mW goal (162.01 mW), hand-off (36 timing reports met) and make checks pass; 56 minutes"
+2026-12-26-ci-2.0-record,both,ci,72575b9,,,,,,,".ci/run on a clean clone with an empty HOME after the release record: make ci passed in 6 minutes, with the own row in signoff/pending"
