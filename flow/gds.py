@@ -6,7 +6,8 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 macros = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
-lane = os.path.abspath(os.path.join(build, "..", "fdec_lane"))
+# the lane level of the top's outline, given as lane_build
+lane = os.path.abspath(lane_build)
 
 # LEF paths are given whole: the technology file's own are taken from the DEF's folder, and a
 # stream with missing LEFs loses its vias with only a warning

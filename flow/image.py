@@ -17,7 +17,7 @@ lefdef.lef_files = [
     os.path.join(sram_lef, "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
 ]
 if design == "fdec":
-    lefdef.lef_files += [os.path.abspath(os.path.join(build, "..", "fdec_lane", "views", "fdec_lane.lef"))]
+    lefdef.lef_files += [os.path.abspath(os.path.join(lane_build, "views", "fdec_lane.lef"))]
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True

@@ -150,12 +150,12 @@ $(ECO_BUILD)/gds.hash: $(ECO_BUILD)/final.odb $(BUILD)/fdec_lane/final.gds FORCE
 	@flow/stamp.sh $@ $(ECO_BUILD)/final.hash flow/gds.py $(BUILD)/fdec_lane/gds.hash
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.hash | $(BUILD)/eco/fdec_lane
-	$(TIME) -o $(ECO_BUILD)/gds.time $(KLAYOUT) -zz -r flow/gds.py -rd design=fdec -rd build=$(ECO_BUILD) \
+	$(TIME) -o $(ECO_BUILD)/gds.time $(KLAYOUT) -zz -r flow/gds.py -rd design=fdec -rd build=$(ECO_BUILD) -rd lane_build=$(ECO_BUILD)/../fdec_lane \
 	  -rd output=$(ECO_BUILD)/partial.gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/gds.log; exit 1; }
 	mv $(ECO_BUILD)/partial.gds $@
 
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb flow/image.py | $(BUILD)/eco/fdec_lane
-	$(KLAYOUT) -zz -r flow/image.py -rd design=fdec -rd build=$(ECO_BUILD) -rd stage=final -rd output=$@
+	$(KLAYOUT) -zz -r flow/image.py -rd design=fdec -rd build=$(ECO_BUILD) -rd lane_build=$(ECO_BUILD)/../fdec_lane -rd stage=final -rd output=$@
 
 $(ECO_BUILD)/views.hash: $(ECO_BUILD)/final.odb $(BUILD)/fdec_lane/views/fdec_lane.lef FORCE
 	@flow/stamp.sh $@ $(ECO_BUILD)/final.hash flow/fdec/views.tcl $(BUILD)/fdec_lane/views.hash

@@ -147,6 +147,17 @@ proc find_macro {master_pattern name_pattern} {
   return [lindex $found 0]
 }
 
+# Core of an outline, {width height} in microns, from its content (cells and macros, um2), the
+# utilization that the content fills, the aspect (width to height) and the narrowest width: the width
+# rounded up to whole sites (0.48 um), then the height to whole rows (3.78 um) that hold the area.
+proc outline_core {content utilization aspect min_width} {
+  set area [expr {$content / $utilization}]
+  set width [expr {max(sqrt($area * $aspect), $min_width)}]
+  set width [expr {ceil($width / 0.48 - 1e-9) * 0.48}]
+  set height [expr {ceil($area / $width / 3.78 - 1e-9) * 3.78}]
+  return [list [format %.2f $width] [format %.2f $height]]
+}
+
 # lower-left corner in microns from the core's, rounded down to the placement grid
 proc place_instance {inst x y orientation} {
   set block [ord::get_db_block]
@@ -392,8 +403,9 @@ proc footprint_free {obstacles half_width half_height x y} {
 # point is kept where a group's footprint lies in the core clear of every macro's halo and every
 # blockage. While some row lies further than the reach from every point, the blocked point that was
 # moved along its column to the nearest free place within half a pitch, and lies nearest the worst
-# row site, is added. Rows are sampled every 10 um.
-proc spare_grid_points {pitch reach footprint_width footprint_height} {
+# row site, is added; with a count, so are more of them until there are that many points. Rows are
+# sampled every 10 um.
+proc spare_grid_points {pitch reach footprint_width footprint_height {count 0}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set pitch [ord::microns_to_dbu $pitch]
@@ -465,7 +477,7 @@ proc spare_grid_points {pitch reach footprint_width footprint_height} {
   while {1} {
     set worst [lindex [lsort -real -decreasing -index 2 $sites] 0]
     lassign $worst worst_x worst_y worst_distance
-    if {$worst_distance <= $reach || [llength $moved] == 0} {
+    if {($worst_distance <= $reach && [llength $points] >= $count) || [llength $moved] == 0} {
       break
     }
     set best 0
