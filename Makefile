@@ -13,7 +13,7 @@ include scripts/power/enables.mk
 include scripts/checks/multiplier.mk
 
 .PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan \
-  check-ci-spare-grid signoff handoff release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-2.0
+  check-ci-spare-grid check-floorplan-demo-compact signoff handoff release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-2.0
 
 # vectors of the bench, from the bit-exact model
 cases:
@@ -24,19 +24,23 @@ model-check:
 	$(PYTHON) model/convergence.py
 
 # what CI runs on every landing
-ci: check-ci-function check-multiplier check-multiplier-demo lane-placed check-ci-floorplan check-ci-spare-grid check-floorplan-demo \
+ci: check-ci-function check-multiplier check-multiplier-demo lane-placed lane-compact-placed check-ci-floorplan \
+  check-ci-spare-grid check-floorplan-demo check-floorplan-demo-compact \
   checks-demo-supply checks-demo-spare-grid checks-demo-tdr check-ci-early
 
 check-ci-function:
 	$(SIGNOFF) run signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 8
 	$(SIGNOFF) run signoff/fdec.toml --only lock,design,bench,coverage,mutants -j 8
 
-check-ci-floorplan: lane-placed
+check-ci-floorplan: lane-placed lane-compact-placed
 	$(FLOORPLAN_CHECK)
+	$(FLOORPLAN_CHECK_COMPACT)
 
-check-ci-spare-grid: lane-placed
+check-ci-spare-grid: lane-placed lane-compact-placed
 	LEVEL=fdec_lane NETLIST=$(BUILD)/fdec_lane/synth.v ODB=$(BUILD)/fdec_lane/placed.odb $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/checks/spare_grid.tcl
+	LEVEL=fdec_lane NETLIST=$(BUILD)/fdec_lane_compact/synth.v ODB=$(BUILD)/fdec_lane_compact/placed.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/checks/spare_grid.tcl
 
 check-ci-early: lane-placed synth-fdec
 	$(SIGNOFF) run signoff/fdec_lane.toml --early build/fdec_lane/placed.odb -j 8
@@ -46,12 +50,29 @@ check-ci-early: lane-placed synth-fdec
 check-floorplan-demo: $(BUILD)/fdec_lane/synth.v
 	mkdir -p $(BUILD)/floorplan_demo
 	cp $(BUILD)/fdec_lane/synth.v $(BUILD)/floorplan_demo/
-	sed 's/ R270$$/ R90/' flow/fdec_lane/floorplan.tcl > $(BUILD)/floorplan_demo/floorplan.tcl
+	sed 's/ R270$$/ R90/' flow/fdec_lane/outline_standard.tcl > $(BUILD)/floorplan_demo/outline_standard.tcl
+	grep -q ' R90$$' $(BUILD)/floorplan_demo/outline_standard.tcl
+	sed 's|^source flow/fdec_lane/setup.tcl$$|&\nsource $(BUILD)/floorplan_demo/outline_standard.tcl|' \
+	  flow/fdec_lane/floorplan.tcl > $(BUILD)/floorplan_demo/floorplan.tcl
 	BUILD_DIR=$(BUILD)/floorplan_demo STAGE=floorplan $(OPENROAD) -no_init -no_splash -exit $(BUILD)/floorplan_demo/floorplan.tcl
 	! BUILD_DIR=$(BUILD)/floorplan_demo DESIGN=fdec_lane STAGE=floorplan $(OPENROAD) -no_init -no_splash -exit \
 	  flow/check_floorplan.tcl > $(BUILD)/floorplan_demo/check.log 2>&1
 	grep -q "u_grad_orientation *R90 *MISS" $(BUILD)/floorplan_demo/check.log
 	@echo "floorplan check failed on the turned u_grad, as it should"
+
+# and on a compact lane floorplan with u_coef1 at the west end of the south edge, over u_coef0
+check-floorplan-demo-compact: $(BUILD)/fdec_lane_compact/synth.v
+	mkdir -p $(BUILD)/floorplan_demo_compact
+	cp $(BUILD)/fdec_lane_compact/synth.v $(BUILD)/floorplan_demo_compact/
+	sed 's/^place_lane_macros .*/&\n$$coef1 setPlacementStatus PLACED\nplace_instance $$coef1 0 0 MX/' flow/fdec_lane/floorplan.tcl \
+	  > $(BUILD)/floorplan_demo_compact/floorplan.tcl
+	grep -q '^place_instance $$coef1 0 0 MX$$' $(BUILD)/floorplan_demo_compact/floorplan.tcl
+	BUILD_DIR=$(BUILD)/floorplan_demo_compact OUTLINE=compact STAGE=floorplan $(OPENROAD) -no_init -no_splash -exit \
+	  $(BUILD)/floorplan_demo_compact/floorplan.tcl
+	! BUILD_DIR=$(BUILD)/floorplan_demo_compact DESIGN=fdec_lane OUTLINE=compact STAGE=floorplan $(OPENROAD) -no_init \
+	  -no_splash -exit flow/check_floorplan.tcl > $(BUILD)/floorplan_demo_compact/check.log 2>&1
+	grep -q "^halo_overlaps *u_coef0/u_coef1 *MISS" $(BUILD)/floorplan_demo_compact/check.log
+	@echo "floorplan check failed on the compact lane's u_coef1 over u_coef0, as it should"
 
 # Release 2.0: every level from a clean checkout to GDS with its views, the sign-off of both levels, the
 # hand-off and the project's own checks, of which scan, BIST and IR read the sign-off's outputs.

@@ -85,7 +85,10 @@ proc find_instance {master name} {
 # targets of each level
 # Macros: instance, master, orientation, edge of the core it lines (or "" inside), side its pins face.
 # Pins: port patterns and the die edge they lie on, with the span along that edge as fractions.
-if {$design eq "fdec_lane"} {
+set level [expr {$outline eq "compact" ? "${design}_compact" : $design}]
+set free_corner {}
+set separate_halos 0
+if {$level eq "fdec_lane"} {
   set utilization_target {49.0 55.0}
   set aspect_target {1.3 1.5}
   set width_floor [expr {2 * 596.48 + 40.0}]
@@ -99,8 +102,25 @@ if {$design eq "fdec_lane"} {
     u_grad RM_IHPSG13_1P_256x48_c2_bm_bist R270 east west
   }
   set pin_targets {{*} south {0.60 1.00}}
+} elseif {$level eq "fdec_lane_compact"} {
+  # pinwheel: the south-east corner of the core stays clear of every halo for the pins
+  set utilization_target {60.0 70.0}
+  set aspect_target {1.3 1.5}
+  set width_floor 0.0
+  set halo_target 20.0
+  set blockage_target 0
+  set chains_target 2
+  set macro_targets {
+    u_coef0 RM_IHPSG13_1P_256x48_c2_bm_bist R90 west east
+    u_coef1 RM_IHPSG13_1P_256x48_c2_bm_bist MX south north
+    u_hist RM_IHPSG13_1P_256x64_c2_bm_bist R0 north south
+    u_grad RM_IHPSG13_1P_256x48_c2_bm_bist R270 east west
+  }
+  set pin_targets {{*} south {0.60 1.00}}
+  set free_corner {360.0 195.0}
+  set separate_halos 1
 } else {
-  set utilization_target {45.0 62.0}
+  set utilization_target [expr {$level eq "fdec" ? {45.0 62.0} : {55.0 70.0}}]
   set aspect_target {0.9 1.1}
   set width_floor 0.0
   set halo_target 20.0
@@ -121,6 +141,7 @@ if {$design eq "fdec_lane"} {
     {scan_*} south {0.35 0.65}
   }
 }
+figure level "$level ($outline outline)" 1
 
 # outline
 set die_width [microns [$die dx]]
@@ -227,6 +248,46 @@ foreach row [$block getRows] {
 }
 figure rows_in_macro_halos $rows_in_halo [expr {$rows_in_halo == 0}] 0
 
+# halos of the compact lane's pinwheel, none overlapping
+set halo_boxes {}
+dict for {name inst} $macros {
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set margins [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
+  lassign $margins west south east north
+  lappend halo_boxes [list $name [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] \
+    [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]]
+}
+set overlaps {}
+for {set first 0} {$first < [llength $halo_boxes]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $halo_boxes]} {incr second} {
+    lassign [lindex $halo_boxes $first] name_a ax0 ay0 ax1 ay1
+    lassign [lindex $halo_boxes $second] name_b bx0 by0 bx1 by1
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+      lappend overlaps "$name_a/$name_b"
+    }
+  }
+}
+if {$separate_halos} {
+  figure halo_overlaps [expr {[llength $overlaps] ? [join $overlaps ,] : 0}] [expr {[llength $overlaps] == 0}] 0
+}
+
+# the pins' corner of the compact lane, clear of every halo
+if {[llength $free_corner] == 2} {
+  lassign $free_corner corner_width corner_height
+  set cx0 [expr {[$core xMax] - [ord::microns_to_dbu $corner_width]}]
+  set cy1 [expr {[$core yMin] + [ord::microns_to_dbu $corner_height]}]
+  set blocked {}
+  foreach halo_box $halo_boxes {
+    lassign $halo_box name x0 y0 x1 y1
+    if {$x1 > $cx0 && $x0 < [$core xMax] && $y0 < $cy1 && $y1 > [$core yMin]} {
+      lappend blocked $name
+    }
+  }
+  figure south_east_corner_clear [expr {[llength $blocked] ? [join $blocked ,] : "clear"}] [expr {[llength $blocked] == 0}] \
+    "${corner_width} x ${corner_height} um clear"
+}
+
 set blockages [llength [$block getBlockages]]
 figure placement_blockages $blockages [expr {$blockages >= $blockage_target}] ">= $blockage_target"
 set cells_in_channels 0
@@ -279,7 +340,7 @@ if {$stage in {gpl placed}} {
 }
 
 # routing layers against the specification's limits
-set limits [read [open signoff/$design.limits.toml]]
+set limits [read [open signoff/$level.limits.toml]]
 regexp {\ntop_layer\s*=\s*"(\w+)"} $limits -> top_layer
 regexp {\ntop_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer
 set flow_top [lindex [split $signal_layers -] end]

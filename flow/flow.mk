@@ -206,6 +206,8 @@ $(BUILD)/%/check_floorplan.log: $(BUILD)/%/placed.odb flow/check_floorplan.tcl
 
 FLOORPLAN_CHECK = BUILD_DIR=$(BUILD)/fdec_lane DESIGN=fdec_lane STAGE=placed \
   $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+FLOORPLAN_CHECK_COMPACT = BUILD_DIR=$(BUILD)/fdec_lane_compact DESIGN=fdec_lane OUTLINE=compact STAGE=placed \
+  $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 flow-synth: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/synth.v)
 flow-floorplan: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/pdn.odb)

@@ -22,8 +22,7 @@ set_dont_touch $test_data_register
 scan_replace
 unset_dont_touch $test_data_register
 
-# outline: the lanes 2 x 2 around a spine, whose height of release 1.1 held the top's own cells at 55%
-# once repair had grown them by about 8%, and its two macros; later releases keep it
+# outline: the lanes 2 x 2 around a spine, whose height comes from the outline file
 set lane_master [[ord::get_db] findMaster fdec_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
@@ -33,7 +32,7 @@ set margin_x 30.24
 set margin_y 45.36
 set halo 20.0
 set core_width [expr {2 * $lane_width + $channel}]
-set spine 824.04
+set spine [spine_height $core_width]
 set core_height [expr {2 * $lane_height + $spine}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
@@ -78,9 +77,9 @@ set south_lanes [[find_macro fdec_lane u_lane2] getBBox]
 odb::dbBlockage_create $block [$west_lanes xMax] [$west_lanes yMin] [$east_lanes xMin] [$west_lanes yMax]
 odb::dbBlockage_create $block [$west_lanes xMax] [$south_lanes yMin] [$east_lanes xMin] [$south_lanes yMax]
 
-# spare groups on a 200 um grid, each row within 150 um of one; the footprint is the two-row
-# cluster with room to spare
-place_spare_groups [spare_grid_points 200.0 150.0 50.0 12.0]
+# spare groups on the outline's grid, a point for each group of the netlist, each row within 150 um of
+# one; the footprint is the two-row cluster with room to spare
+place_spare_groups [spare_grid_points $spare_pitch 150.0 50.0 12.0 [dict size [spare_groups]]]
 
 report_design_area
 save_stage floorplan

@@ -4,11 +4,11 @@ if {$::env(STAGE) eq "gpl"} {
   load_stage pdn
   set block [ord::get_db_block]
 
-  # Pins where release 1.1 has them, so that an integrator changes nothing but the views. That release
-  # placed them with streams in at the west end of the spine and out at its east end, register port,
-  # test access, clock and reset north, the clock at the channel between the north lanes, and scan
-  # south, and flow/write_pin_table.tcl took the table from its final database.
-  source flow/fdec/pins.tcl
+  # Pins of release 1.1's table, as the outline places them. That release placed them with streams in
+  # at the west end of the spine and out at its east end, register port, test access, clock and reset
+  # north, the clock at the channel between the north lanes, and scan south, and
+  # flow/write_pin_table.tcl took the table from its final database.
+  place_top_pins
 
   global_placement -density 0.65 -timing_driven -routability_driven
 
