@@ -13,7 +13,7 @@ include scripts/power/enables.mk
 include scripts/checks/multiplier.mk
 
 .PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan \
-  check-ci-spare-grid check-floorplan-demo-compact signoff handoff release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-2.0
+  check-ci-spare-grid check-floorplan-demo-compact signoff signoff-standard signoff-compact handoff release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-2.0
 
 # vectors of the bench, from the bit-exact model
 cases:
@@ -74,17 +74,31 @@ check-floorplan-demo-compact: $(BUILD)/fdec_lane_compact/synth.v
 	grep -q "^halo_overlaps *u_coef0/u_coef1 *MISS" $(BUILD)/floorplan_demo_compact/check.log
 	@echo "floorplan check failed on the compact lane's u_coef1 over u_coef0, as it should"
 
-# Release 2.0: every level from a clean checkout to GDS with its views, the sign-off of both levels, the
-# hand-off and the project's own checks, of which scan, BIST and IR read the sign-off's outputs.
+# Release 2.1: both outlines from a clean checkout to GDS with their views, the sign-off of all four
+# levels, the hand-off and the project's own checks, of which scan, BIST and IR read the sign-off's
+# outputs. Once the shared synthesis is done, the outlines build side by side, the standard one on
+# THREADS and the compact one on COMPACT_THREADS, since a run repeats exactly only at its own count.
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv;
 # --record renews that file, in a run of its own.
 SIGNOFF_FLAGS ?=
+COMPACT_THREADS ?= 7
 
-signoff: flow-layout handoff-views
+signoff: synth-fdec_lane synth-fdec
+	$(MAKE) -j2 signoff-standard signoff-compact
+
+signoff-standard: layout-fdec_lane layout-fdec handoff-views
 	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/fdec.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 	$(MAKE) checks
+
+signoff-compact: synth-fdec_lane synth-fdec
+	$(MAKE) THREADS=$(COMPACT_THREADS) layout-fdec_lane_compact lane-compact-views layout-fdec_compact
+	$(MAKE) THREADS=$(COMPACT_THREADS) handoff-views-compact
+	$(SIGNOFF) run signoff/fdec_lane_compact.toml -j $(COMPACT_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/fdec_compact.toml -j $(COMPACT_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) handoff-compact
+	$(MAKE) checks-compact
 
 # Releases 1.0 to 2.0, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
 # beside the lock as it stood at that release: the commit's own limits files, and from release 1.2 on also

@@ -77,3 +77,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-ci-2.0,both,ci,0a1b231,,,,,,,".ci/run on a clean clone with an empty HOME beside the release run: make ci passed in 6 minutes (function checks of both levels, check-multiplier and its bad case, lane placement, floorplan and spare grid checks with their bad cases, early sign-off)"
 2026-12-26-release-2.0,both,signoff,0a1b231,0.189,0.000,0.0601,0,0,992564,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a clean clone: SIGNOFF PASS lane 30 and top 31 checks with the record (every figure equal) and the 169.9 mW goal (162.01 mW), hand-off (36 timing reports met) and make checks pass; 56 minutes"
 2026-12-26-ci-2.0-record,both,ci,72575b9,,,,,,,".ci/run on a clean clone with an empty HOME after the release record: make ci passed in 6 minutes, with the own row in signoff/pending"
+2026-12-26-release-2.0-rebuild,both,signoff,0a1b231,0.189,0.000,0.0601,0,0,992564,"make release-2.0 from main at 90a48f4 (RELEASE_THREADS=8, --release): 0a1b231 beside the lock of its time, LOCK PASS, SIGNOFF PASS lane 30 and top 31 with every recorded figure equal, hand-off and make checks pass; 56 minutes"

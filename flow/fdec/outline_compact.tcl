@@ -52,5 +52,5 @@ proc place_top_pins {} {
   puts "top pins placed from the standard table: $placed"
 }
 
-# spare groups: the grid pitch that gives the 52 groups of the RTL their points on this core
-set spare_pitch 180.0
+# spare groups on a 175 um grid, which gives the 52 groups of the RTL points within 150 um of every row
+set spare_pitch 175.0

@@ -39,3 +39,8 @@ proc block_lane_channels {coef0 coef1 hist grad} {
 
 # spare groups on a 170 um grid, which gives the 21 groups of the RTL points within 150 um of every row
 set spare_pitch 170.0
+
+# Sizing recovery stops at 0.40 ns of setup slack by the placement estimate. The denser lane's routes
+# detour more, and the first routed compact lane read up to 0.29 ns worse extracted than estimated
+# (read_im[0], +0.206 ns at the repair stage, -0.083 ns routed) where the standard lane reads 0.005 ns.
+set recovery_floor 0.40

@@ -37,3 +37,6 @@ proc block_lane_channels {coef0 coef1 hist grad} {
 
 # spare groups on a 200 um grid
 set spare_pitch 200.0
+
+# sizing recovery stops at 0.22 ns of setup slack by the placement estimate
+set recovery_floor 0.22

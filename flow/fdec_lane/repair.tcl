@@ -31,11 +31,11 @@ repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap" -verbose
 # arrival of each gated group against the free registers, before sizing recovery
 clock_gated_table $build/repair_gated.rpt
 
-# Sizing recovery down to 0.22 ns of setup slack with placement parasitics, about 0.10 ns on the
-# extracted layout with the scatter of single paths; the lane does not reach it. Hold is repaired again
-# with the stage's margin, because a smaller cell can speed a path up.
+# Sizing recovery down to the outline's floor of setup slack with placement parasitics (0.22 ns in the
+# standard outline, about 0.10 ns on the extracted layout with the scatter of single paths). Hold is
+# repaired again with the stage's margin, because a smaller cell can speed a path up.
 source flow/lib/recovery.tcl
-sizing_recovery 0.22
+sizing_recovery $recovery_floor
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement

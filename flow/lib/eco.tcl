@@ -276,6 +276,10 @@ if {$::env(STAGE) eq "eco_parasitics"} {
   set_global_routing_layer_adjustment $signal_layers 0
   global_route -start_incremental
 
+  # Setup is judged while every net still has its extracted parasitics: a net that repair changes
+  # reads up to 0.35 ns slow on its estimate.
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+
   # Scan enable is left free, as in the repair after the tree, so that shift paths get hold repair.
   set scan_enable [scan_enable_pin]
   unset_case_analysis $scan_enable
@@ -343,11 +347,12 @@ if {$::env(STAGE) eq "eco_parasitics"} {
   lassign [hold_misses] under_repaired wns_repaired
 
   if {$round == 1} {
-    # Setup is repaired by sizing alone and on the worst endpoint only. A miss of more than 0.3 ns is
-    # left to the stages before routing, since sizing it away here would touch too many nets.
-    set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    # Setup is repaired by sizing and pin swaps, after the other repairs, since the incremental global route
+    # fails on the next repair after a resize (RSZ-0074). Endpoints that only the estimate of a changed
+    # net puts under the margin are sized too. A miss of more than 0.3 ns is left to the stages before
+    # routing, since sizing it away here would touch too many nets.
     if {$setup_wns < 0.0 && $setup_wns > -0.3} {
-      repair_timing -setup -setup_margin 0 -repair_tns 0 -sequence "sizeup,swap" -max_passes 50 -verbose
+      repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence "sizeup,swap" -max_passes 50 -verbose
     } elseif {$setup_wns < 0.0} {
       puts [format "setup WNS %.3f ns at the slow corner, left to the stages before routing" $setup_wns]
     }
