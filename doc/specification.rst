@@ -1148,6 +1148,90 @@ The ports are placed by group.
    * - scan
      - south, through the south channel
 
+Compact outline
+---------------
+
+The compact outline is a derivative of the same netlists for hubs that need a smaller die. It departs from
+the Statement of Work's outline (lanes of about 1.4:1 at 52%) by design, and the standard outline above
+keeps meeting that target in every release. Its levels are ``fdec_lane_compact`` and ``fdec_compact``,
+with their own limits, sign-off configurations, build folders and hand-off views. Function, register map,
+port budgets, routing layers, pin edges and supply rules are those of the standard outline.
+
+Both outlines are drawn by the same floorplan scripts. Each outline file sets the content and utilization
+from which the core follows, and the core's width is rounded up to whole sites and its height to whole
+rows. The compact lane's core holds release 2.0's routed content at 65%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Quantity
+     - Figure
+   * - routed lane content of release 2.0, cells and macros
+     - 297,371 + 305,730 = 603,101 um\ :sup:`2`
+   * - core area at 65%
+     - 927,848 um\ :sup:`2`
+   * - lane core at 1.4:1, in whole sites and rows
+     - 1,140.00 x 816.48 um, 930,787 um\ :sup:`2`
+   * - lane die, with 4.80 and 3.78 um core margins
+     - 1,149.60 x 824.04 um, 947,316 um\ :sup:`2` (goal 950,000)
+   * - routed top content of release 2.0, cells and two 256x64
+     - 992,564 + 186,360 = 1,178,924 um\ :sup:`2`
+   * - top core width, two lanes and a 30.24 um channel
+     - 2,329.44 um
+   * - spine at 65% of that width, in whole rows
+     - 778.68 um (824.04 um in the standard outline)
+   * - die, with 30.24 and 45.36 um core margins
+     - 2,389.92 x 2,517.48 um, 6,016,576 um\ :sup:`2` (goal 6,050,000)
+
+At 1,140 um the coefficient row (1,233 um with halos) fits no edge, so the lane's macros stand in a
+pinwheel, each from its own corner with its pins facing the lane logic. Drawn as the north-west instance,
+``u_coef0`` stands on the west edge from the south-west corner (R90, pins east), ``u_coef1`` lines the
+south edge east of ``u_coef0``'s halo (MX, pins north), ``u_hist`` lines the north edge from the
+north-west corner (R0, pins south) and ``u_grad`` stands on the east edge from the north-east corner
+(R270, pins west). The macros keep their 20 um halos, none of which overlap, so the pinwheel needs no
+placement blockage. Both turned macros have their Metal4 supply strips east to west and take the stepped
+macro grid, in which TopMetal1 crosses the strips every 36 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Macro
+     - Orientation
+     - Lower-left corner from the core's, and extent
+   * - ``u_coef0``
+     - R90
+     - 0, 0; 118.78 x 596.48 um
+   * - ``u_coef1``
+     - MX
+     - 158.88, 0; 596.48 x 118.78 um
+   * - ``u_hist``
+     - R0
+     - 0, 695.52; 784.48 x 118.78 um
+   * - ``u_grad``
+     - R270
+     - 1,020.96, 219.24; 118.78 x 596.48 um
+
+The south-east corner of the core, 364.64 x 199.24 um inside the halos, stays free for the lane pins and
+the multiplier's boundary registers. The lane pins keep the standard lane's places on the south edge (x
+from 829.92 to 1,079.52 um), which lie within that corner, so the four lanes' pins still meet the
+transform core at the die centre. The other lane instances, the 2x2 arrangement, the spine's order, the
+30.24 um channels, the pin edges and the clock entry are those of the standard top. Each top pin keeps its
+edge and its offset from the middle of that edge, so a north or south pin's x is 122.40 um less than in the
+standard top and a west or east pin's y is 109.62 um less.
+
+The supply taps keep their places relative to the die: on the TopMetal2 fingers nearest the north and the
+south edge at a quarter and three quarters of the width, and on the finger nearest the centre. The spare
+groups keep their count in the RTL (21 a lane, 52 in the top) on a finer grid, 170 um in the lane and
+175 um in the top where the standard outline uses 200 um, so that every row stays within 150 um of a
+group.
+
+Two flow settings differ from the standard outline. A tie's loads are grouped within 150 um, since the
+turned macros put tied pins 900 um apart in one band. The compact lane's sizing recovery stops at 0.40 ns
+where the standard lane's stops at 0.22 ns, because its denser routing read up to 0.29 ns worse after
+extraction than the placement estimate.
+
 Power
 =====
 

@@ -54,3 +54,6 @@ proc place_top_pins {} {
 
 # spare groups on a 175 um grid, which gives the 52 groups of the RTL points within 150 um of every row
 set spare_pitch 175.0
+
+# a tie's loads in groups of eight within 150 um of the group's first, as in the compact lane
+set tie_reach 150.0

@@ -12,3 +12,6 @@ proc place_top_pins {} {
 
 # spare groups on a 200 um grid
 set spare_pitch 200.0
+
+# a tie's loads in groups of eight, as release 1.3 split them
+set tie_reach 0.0

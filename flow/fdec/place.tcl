@@ -102,7 +102,7 @@ if {$::env(STAGE) eq "gpl"} {
   load_stage gpl
 
   # ties among their loads, a buffer at every port, then slew, capacitance and fanout
-  split_tie_nets
+  split_tie_nets $tie_reach
 
   # A metal-settable bit's tie-high has no load, so the placer leaves it anywhere. It goes beside its
   # tie-low, so that a metal change moves the read input by a short wire.

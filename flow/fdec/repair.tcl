@@ -57,6 +57,10 @@ source flow/lib/recovery.tcl
 sizing_recovery 0.40
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Cloned gates take their tied inputs along, so a tie can pass eight loads again (13 in the first
+# compact lane): the ties are split once more.
+split_tie_nets $tie_reach
 detailed_placement
 check_placement -verbose
 

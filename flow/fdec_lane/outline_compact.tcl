@@ -44,3 +44,8 @@ set spare_pitch 170.0
 # detour more, and the first routed compact lane read up to 0.29 ns worse extracted than estimated
 # (read_im[0], +0.206 ns at the repair stage, -0.083 ns routed) where the standard lane reads 0.005 ns.
 set recovery_floor 0.40
+
+# A tie's loads go in groups of eight within 150 um of the group's first. The compact lane's turned
+# macros put tied pins of u_coef0 and u_grad in one band, and their tie spanned the lane, took
+# five antenna diodes and counted 13 inputs.
+set tie_reach 150.0

@@ -40,3 +40,6 @@ set spare_pitch 200.0
 
 # sizing recovery stops at 0.22 ns of setup slack by the placement estimate
 set recovery_floor 0.22
+
+# a tie's loads in groups of eight, as release 1.3 split them
+set tie_reach 0.0

@@ -114,7 +114,7 @@ if {$::env(STAGE) eq "gpl"} {
   load_stage gpl
 
   # ties among their loads, a buffer at every port, then slew, capacitance and fanout
-  split_tie_nets
+  split_tie_nets $tie_reach
   buffer_ports -inputs -outputs
   estimate_parasitics -placement
 

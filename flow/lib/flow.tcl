@@ -289,9 +289,10 @@ proc release_port {name} {
 # net is named apart from its tie, since a parasitics file can't tell a net's node from an instance pin
 # of the same name. The ties of the spare groups and of the metal-settable bits are dont_touch and
 # stay whole, since a metal change reconnects them as drawn.
-proc split_tie_nets {} {
+proc split_tie_nets {{reach 0.0}} {
   set block [ord::get_db_block]
   set group_size 8
+  set reach [ord::microns_to_dbu $reach]
   foreach tie [$block getInsts] {
     set master [$tie getMaster]
     if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo} || [$tie isDoNotTouch]} {
@@ -307,13 +308,29 @@ proc split_tie_nets {} {
         lappend loads [list [expr {$y / $band}] $x $y $iterm]
       }
     }
-    if {[llength $loads] <= $group_size} {
+    if {[llength $loads] <= $group_size && $reach == 0} {
       continue
     }
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-    for {set first $group_size} {$first < [llength $loads]} {incr first $group_size} {
-      set group [lrange $loads $first [expr {$first + $group_size - 1}]]
-      set name [$tie getName]_$first
+
+    # groups of eight in that order; with a reach, a load further than it from its group's first starts
+    # a new group, so that no tie spans the block
+    set groups {}
+    set first 0
+    for {set index 0} {$index < [llength $loads]} {incr index} {
+      lassign [lindex $loads $first] row first_x first_y
+      lassign [lindex $loads $index] row x y
+      if {$index - $first == $group_size ||
+          ($reach > 0 && (abs($x - $first_x) > $reach || abs($y - $first_y) > $reach))} {
+        lappend groups $first
+        set first $index
+      }
+    }
+    lappend groups $first
+
+    foreach start [lrange $groups 1 end] end [lrange [concat $groups [llength $loads]] 2 end] {
+      set group [lrange $loads $start [expr {$end - 1}]]
+      set name [$tie getName]_$start
       set copy [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_net]
       [$copy findITerm [[$output getMTerm] getName]] connect $net
