@@ -40,3 +40,16 @@ fdec_lane,setup_slack_ns,0.189469
 fdec_lane,synth_cells,18727
 fdec_lane,timed_endpoints,20176
 fdec_lane,wire_length_um,986795
+fdec_lane_compact,bench_pair_block_cycles,320
+fdec_lane_compact,cell_area_um2,297523
+fdec_lane_compact,core_area_um2,930787
+fdec_lane_compact,die_area_um2,947316
+fdec_lane_compact,excepted_endpoints,0
+fdec_lane_compact,exceptions,2
+fdec_lane_compact,hold_slack_ns,0.110795
+fdec_lane_compact,period_ns,6.666
+fdec_lane_compact,power_mw,19.9253
+fdec_lane_compact,setup_slack_ns,0.273738
+fdec_lane_compact,synth_cells,18727
+fdec_lane_compact,timed_endpoints,20176
+fdec_lane_compact,wire_length_um,981612

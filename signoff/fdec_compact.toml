@@ -120,10 +120,10 @@ modes = ["func", "scan_capture", "mbist"]
 reason = "scan inputs are only shifted in, in scan shift mode, where they are timed on clk"
 
 # The lanes' timing views carry no power, so each lane adds the power of its own sign-off run at its
-# workload (the compact lane's), which the drop analysis draws through the lane's pins.
+# workload (19.93 mW in the compact outline), which the drop analysis draws through the lane's pins.
 [power]
 workload = "test=workload"
-macro_mw.fdec_lane = 19.95
+macro_mw.fdec_lane = 19.93
 
 # power at the workload at most 163.6 mW: release 2.0's 162.0 mW on the standard outline plus 1%, since
 # the cells and their activity are the same and only wire load and repair move it
