@@ -52,6 +52,13 @@ top = "fdec_lane_tb"
 files = ["tb/fdec_lane_tb.sv"]
 plusargs = ["+test=traffic +lane=0 +seed=1", "+test=traffic +lane=2 +seed=2", "+test=traffic +lane=1 +seed=3", "+test=bist"]
 
+# BIST starts in each phase of the zero fill, fail bits of each macro, bins that keep arriving through the
+# fill after a reset in traffic, and resets with the clock stopped
+[[extra_bench]]
+top = "fdec_lane_extra_tb"
+files = ["tb/fdec_lane_extra_tb.sv"]
+plusargs = ["+test=bist_start", "+test=bist_faults", "+test=fill_traffic", "+test=reset_stopped"]
+
 # the plan gives every lane a test_mode pin; the lane itself has no reset synchronizer, clock mux or
 # test point for it to drive, since its reset comes already bypassed from the top
 [[allow]]

@@ -1,0 +1,700 @@
+// read faults that the macro models apply, one entry a macro in the order of BIST_RESULT
+package fdec_extra_fault;
+  localparam int MACROS = 18;
+  logic armed [MACROS] = '{default: 1'b0};
+  int bit_index [MACROS] = '{default: 0};
+  int address [MACROS] = '{default: -1};
+  int models = 0;
+endpackage
+
+module fdec_extra_tb;
+
+  localparam int MACROS = 18;
+  localparam int LANES = 4;
+  // ref_ready and rcv_ready rise 268 clk edges after the release of rst_n, one after STATUS.init_done
+  localparam int READY_CYCLES = 268;
+  localparam real RESET_NS = 200.0;
+  // The earliest end of BIST in clk cycles from the tck edge that sets the start bit, made of the start
+  // synchronizer, the hold before the launch and the busy engine.
+  localparam int DONE_LOWER_BOUND = 2 + 8 + 2564;
+  // samples of bist_done and bist_fail, one a BIST run, from that bound on
+  localparam int END_SAMPLES = 17;
+  // after march element 4 has read the top address of a lane macro, before element 5 reaches it
+  localparam int LATE_FAULT_CYCLES = 2100;
+  localparam int DONE_POLLS = 40;
+  localparam int WATCHDOG_CYCLES = 400000;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h02;
+  localparam logic [7:0] ADDRESS_BIST_RESULT = 8'h04;
+  localparam logic [31:0] ID_VALUE = 32'h4644_4543;
+  localparam logic [31:0] STATUS_READY = 32'h0000_0001;
+  localparam logic [31:0] STATUS_DONE_FAIL = 32'h0000_000c;
+  localparam logic [31:0] STATUS_DONE = 32'h0000_0004;
+
+  // clocks
+  real clk_period = 6.666;
+  real reg_period = 20.0;
+  real tck_period = 50.0;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic tck = 1'b0;
+  logic setup_done = 1'b0;
+
+  // resets
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic tap_rst_n = 1'b0;
+
+  // streams, idle in this bench
+  wire ref_ready;
+  wire rcv_ready;
+  wire res_valid;
+  wire [2:0] res_pair;
+  wire [15:0] res_i;
+  wire [15:0] res_q;
+
+  // register port
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = 8'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  // test access
+  logic tap_select = 1'b0;
+  logic tap_capture = 1'b0;
+  logic tap_shift = 1'b0;
+  logic tap_update = 1'b0;
+  logic tap_tdi = 1'b0;
+  wire tap_tdo;
+  wire [15:0] scan_out;
+
+  fdec dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ref_valid(1'b0),
+    .ref_pair(3'd0),
+    .ref_i(16'd0),
+    .ref_q(16'd0),
+    .ref_ready(ref_ready),
+    .rcv_valid(1'b0),
+    .rcv_pair(3'd0),
+    .rcv_i(16'd0),
+    .rcv_q(16'd0),
+    .rcv_ready(rcv_ready),
+    .res_valid(res_valid),
+    .res_pair(res_pair),
+    .res_i(res_i),
+    .res_q(res_q),
+    .res_ready(1'b1),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .tck(tck),
+    .tap_rst_n(tap_rst_n),
+    .tap_select(tap_select),
+    .tap_capture(tap_capture),
+    .tap_shift(tap_shift),
+    .tap_update(tap_update),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .scan_in(16'd0),
+    .scan_out(scan_out)
+  );
+
+  // run selection
+  string test_name = "bist_end";
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "bist_end";
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 6.666;
+    end
+    setup_done = 1'b1;
+  end
+
+  // clk and reg_clk run free, and tck pulses only when the test data register is used
+  initial begin
+    int period_ps;
+    int high_ps;
+    wait (setup_done);
+    period_ps = $rtoi(clk_period * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    #(1.0);
+    forever begin
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #(3.7);
+    forever begin
+      reg_clk = 1'b1;
+      #(reg_period / 2.0);
+      reg_clk = 1'b0;
+      #(reg_period / 2.0);
+    end
+  end
+
+  int cycle = 0;
+
+  // rising edges of clk so far, stable at the falling edges where the bench acts
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // verdicts
+  logic failed = 1'b0;
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // stream monitor
+  // No samples arrive, so no residual is ever offered. The ready outputs are checked against the memory
+  // state: 0 through reset and the zero fill, and from a BIST start until the next rst_n. A start may take
+  // the start synchronizer and the hold before the launch to drop them.
+  localparam int HOLD_CYCLES = 2 + 8;
+
+  int release_cycle = -1;
+  int hold_cycle = -1;
+
+  always @(negedge clk) begin
+    if (setup_done && cycle > 4) begin
+      if (res_valid !== 1'b0) begin
+        fail("res_valid high with no samples sent");
+      end
+      if (ref_ready !== rcv_ready) begin
+        fail($sformatf("ref_ready %b and rcv_ready %b differ with both streams idle", ref_ready, rcv_ready));
+      end
+      if (release_cycle < 0 || cycle < release_cycle + READY_CYCLES) begin
+        if (ref_ready !== 1'b0) begin
+          fail($sformatf("ref_ready high %0d cycles after the release of rst_n", cycle - release_cycle));
+        end
+      end else if (hold_cycle >= 0 && cycle >= hold_cycle) begin
+        if (ref_ready !== 1'b0 && cycle >= hold_cycle + HOLD_CYCLES) begin
+          fail($sformatf("ref_ready high %0d cycles after a BIST start", cycle - hold_cycle));
+        end
+      end else if (ref_ready !== 1'b1) begin
+        fail($sformatf("ref_ready low %0d cycles after the release of rst_n", cycle - release_cycle));
+      end
+    end
+  end
+
+  // register master, on the falling edges of reg_clk
+  task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    int count;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    count = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge reg_clk);
+      count++;
+      if (count > 100) begin
+        fail($sformatf("no reg_ack for address %02h", address));
+      end
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    count = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      count++;
+      if (count > 100) begin
+        fail("reg_ack stays high after reg_req fell");
+      end
+    end
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    register_access(1'b0, address, 32'd0, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: address %02h reads %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  // test data register
+  task automatic tck_pulse();
+    tck = 1'b1;
+    #(tck_period / 2.0);
+    tck = 1'b0;
+    #(tck_period / 2.0);
+  endtask
+
+  task automatic tap_scan(input logic [7:0] shift_in, output logic [7:0] captured);
+    tap_select = 1'b1;
+    tap_capture = 1'b1;
+    tck_pulse();
+    tap_capture = 1'b0;
+    tap_shift = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      captured[i] = tap_tdo;
+      tap_tdi = shift_in[i];
+      tck_pulse();
+    end
+    tap_shift = 1'b0;
+    tap_tdi = 1'b0;
+    tap_select = 1'b0;
+  endtask
+
+  // The update edge falls on a falling edge of clk, so the cycle in which the start synchronizer first
+  // samples the new bit is known.
+  int update_cycle = -1;
+  logic start_bit = 1'b0;
+
+  // Two edges ahead of the capture bring the synchronizers of bist_done and bist_fail up to date.
+  task automatic tap_set(input logic bist_start, output logic [7:0] captured);
+    tck_pulse();
+    tck_pulse();
+    tap_scan({5'd0, bist_start, 2'b00}, captured);
+    tap_select = 1'b1;
+    tap_update = 1'b1;
+    @(negedge clk);
+    update_cycle = cycle;
+    if (bist_start && !start_bit && hold_cycle < 0) begin
+      hold_cycle = cycle;
+    end
+    start_bit = bist_start;
+    tck_pulse();
+    tap_update = 1'b0;
+    tap_select = 1'b0;
+  endtask
+
+  task automatic tap_expect(input logic bist_start, input logic [7:0] expected, input string what);
+    logic [7:0] captured;
+    tap_set(bist_start, captured);
+    if (captured !== expected) begin
+      fail($sformatf("%s: test data register captures %02h, expected %02h", what, captured, expected));
+    end
+  endtask
+
+  // The first tck edge samples bist_done and bist_fail into their synchronizers at a falling edge of clk,
+  // and the third captures what it sampled.
+  task automatic tap_sample(output logic [7:0] captured);
+    tck_pulse();
+    tck_pulse();
+    tap_scan(8'h04, captured);
+  endtask
+
+  // planted faults
+  task automatic plant(input int macro, input int bit_index, input int address);
+    fdec_extra_fault::bit_index[macro] = bit_index;
+    fdec_extra_fault::address[macro] = address;
+    fdec_extra_fault::armed[macro] = 1'b1;
+  endtask
+
+  task automatic remove_faults();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      fdec_extra_fault::armed[macro] = 1'b0;
+    end
+  endtask
+
+  function automatic int lane_macro(input int lane, input int macro);
+    return 2 + 4 * lane + macro;
+  endfunction
+
+  // resets
+  // tck pulses while tap_rst_n is low, since a reset that is low from time zero acts only on an edge
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    tap_rst_n = 1'b0;
+    repeat (4) begin
+      tck_pulse();
+    end
+    wait_clk(10);
+    tap_rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    wait_clk(3);
+    #(1.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  // rst_n falls and rises a nanosecond after falling edges of clk, clear of the monitor's samples, so the
+  // release is counted from a whole cycle
+  task automatic core_reset();
+    @(negedge clk);
+    #(1.0);
+    rst_n = 1'b0;
+    release_cycle = -1;
+    #(RESET_NS);
+    @(negedge clk);
+    #(1.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    hold_cycle = -1;
+  endtask
+
+  task automatic wait_ready();
+    wait_clk(release_cycle + READY_CYCLES + 2 - cycle);
+  endtask
+
+  // BIST
+  task automatic start_bist();
+    logic [7:0] captured;
+    tap_set(1'b1, captured);
+  endtask
+
+  task automatic stop_bist();
+    logic [7:0] captured;
+    tap_set(1'b0, captured);
+  endtask
+
+  task automatic wait_done(input string what);
+    logic [7:0] captured;
+    int polls;
+    polls = 0;
+    captured = 8'h00;
+    while (!captured[3]) begin
+      tap_sample(captured);
+      polls++;
+      if (polls > DONE_POLLS) begin
+        fail($sformatf("bist_done never captured, %s", what));
+      end
+    end
+  endtask
+
+  // Each run plants a fault in one lane's u_grad at its top address once march element 4 has passed it, so
+  // only the lane's last read meets it, and samples bist_done and bist_fail once, a cycle later each run.
+  // Since every macro's march must have finished before bist_done, a captured bist_done comes with
+  // bist_fail. The lanes take turns.
+  task automatic run_bist_end();
+    logic [7:0] captured;
+    int lane;
+    int macro;
+    power_up();
+    wait_ready();
+    if (fdec_extra_fault::models != MACROS) begin
+      fail($sformatf("%0d macro models take faults, expected %0d", fdec_extra_fault::models, MACROS));
+    end
+    for (int sample = 0; sample < END_SAMPLES; sample++) begin
+      lane = sample % LANES;
+      macro = lane_macro(lane, 3);
+      start_bist();
+      wait_clk(update_cycle + LATE_FAULT_CYCLES - cycle);
+      plant(macro, 5 + 9 * lane, 255);
+      wait_clk(update_cycle + DONE_LOWER_BOUND + sample - cycle);
+      tap_sample(captured);
+      if (captured[2:0] !== 3'b100 || captured[7:5] !== 3'b000) begin
+        fail($sformatf("test data register captures %02h during BIST", captured));
+      end
+      if (captured[3] && !captured[4]) begin
+        fail($sformatf("bist_done without bist_fail %0d cycles after the start bit, fault in lane %0d u_grad",
+                       DONE_LOWER_BOUND + sample, lane));
+      end
+      wait_done($sformatf("fault in lane %0d u_grad", lane));
+      register_expect(ADDRESS_STATUS, STATUS_DONE_FAIL, "STATUS after BIST with a late fault");
+      register_expect(ADDRESS_BIST_RESULT, 32'd1 << macro, "BIST_RESULT after BIST with a late fault");
+      remove_faults();
+      stop_bist();
+      core_reset();
+      wait_ready();
+      register_expect(ADDRESS_BIST_RESULT, 32'd0, "BIST_RESULT after reset");
+    end
+  endtask
+
+  // Four runs have bits stuck at 1 in every word, in each lane a different macro every run and in the top
+  // u_ref_buf, then u_rcv_buf, then neither. Resets in a march, in the zero fill and with the start bit
+  // left at 1 follow, and a start during the fill.
+  task automatic run_bist_result();
+    logic [31:0] expected;
+    logic [31:0] data;
+    power_up();
+    wait_ready();
+    register_expect(ADDRESS_ID, ID_VALUE, "ID");
+    register_expect(ADDRESS_STATUS, STATUS_READY, "STATUS after power-up");
+    register_expect(ADDRESS_BIST_RESULT, 32'd0, "BIST_RESULT after power-up");
+    tap_expect(1'b0, 8'h00, "after power-up");
+    if (fdec_extra_fault::models != MACROS) begin
+      fail($sformatf("%0d macro models take faults, expected %0d", fdec_extra_fault::models, MACROS));
+    end
+
+    for (int run = 0; run < 4; run++) begin
+      expected = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        plant(lane_macro(lane, (lane + run) % 4), (7 * run + 11 * lane) % 48, -1);
+        expected[lane_macro(lane, (lane + run) % 4)] = 1'b1;
+      end
+      if (run < 2) begin
+        plant(run, 17 + 20 * run, -1);
+        expected[run] = 1'b1;
+      end
+      start_bist();
+      wait_clk(100);
+      register_access(1'b0, ADDRESS_STATUS, 32'd0, data);
+      if ((data & ~32'h0000_0008) !== 32'h0000_0002) begin
+        fail($sformatf("STATUS reads %08h in a march", data));
+      end
+      wait_done($sformatf("stuck bits in run %0d", run));
+      tap_expect(1'b1, 8'h1c, "after BIST with stuck bits");
+      register_expect(ADDRESS_STATUS, STATUS_DONE_FAIL, "STATUS after BIST with stuck bits");
+      register_expect(ADDRESS_BIST_RESULT, expected, "BIST_RESULT after BIST with stuck bits");
+      remove_faults();
+      stop_bist();
+      core_reset();
+      wait_ready();
+      register_expect(ADDRESS_STATUS, STATUS_READY, "STATUS after reset following BIST");
+      register_expect(ADDRESS_BIST_RESULT, 32'd0, "BIST_RESULT after reset following BIST");
+    end
+
+    // reset in a march, with the start bit left at 1
+    start_bist();
+    wait_clk(1200);
+    core_reset();
+    wait_ready();
+    wait_clk(300);
+    register_expect(ADDRESS_STATUS, STATUS_READY, "STATUS after reset in a march");
+    register_expect(ADDRESS_BIST_RESULT, 32'd0, "BIST_RESULT after reset in a march");
+    tap_expect(1'b1, 8'h04, "after reset in a march");
+
+    // reset in the zero fill, then a start while the fill runs
+    stop_bist();
+    wait_clk(120);
+    core_reset();
+    wait_clk(60);
+    start_bist();
+    wait_done("start in the zero fill");
+    tap_expect(1'b1, 8'h0c, "after BIST started in the zero fill");
+    register_expect(ADDRESS_STATUS, STATUS_DONE, "STATUS after BIST started in the zero fill");
+    register_expect(ADDRESS_BIST_RESULT, 32'd0, "BIST_RESULT after BIST started in the zero fill");
+    core_reset();
+    wait_clk(100);
+    core_reset();
+    wait_ready();
+    register_expect(ADDRESS_STATUS, STATUS_READY, "STATUS after two resets");
+    tap_expect(1'b1, 8'h04, "after two resets");
+  endtask
+
+  initial begin
+    wait (setup_done);
+    case (test_name)
+      "bist_end": run_bist_end();
+      "bist_result": run_bist_result();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_clk(20);
+    if (!failed) begin
+      $display("%0d cycles", cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    wait (setup_done);
+    #(clk_period * WATCHDOG_CYCLES);
+    fail("watchdog");
+  end
+
+endmodule
+
+// macro models
+// They wrap the kit's behavioural core as its own models do. Each finds its macro by the instance names in
+// its path, which the netlists write as u_u_lane0 and flattened models as one escaped name, and it applies
+// that macro's fault to the word read from the faulty address.
+module fdec_extra_read_fault #(
+  parameter int WIDTH = 64
+) (
+  input  wire             clock,
+  input  wire             read,
+  input  wire [7:0]       address,
+  input  wire [WIDTH-1:0] core_data,
+  output wire [WIDTH-1:0] read_data
+);
+
+  int macro = -1;
+  logic [7:0] read_address = 8'd0;
+  logic armed = 1'b0;
+  int faulty_address = -1;
+  logic [WIDTH-1:0] mask = '0;
+
+  function automatic logic holds(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string path;
+    string names [4] = '{"u_coef0", "u_coef1", "u_hist", "u_grad"};
+    path = $sformatf("%m");
+    if (holds(path, "u_ref_buf")) begin
+      macro = 0;
+    end else if (holds(path, "u_rcv_buf")) begin
+      macro = 1;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (names[i]) begin
+        if (holds(path, $sformatf("u_lane%0d", lane)) && holds(path, names[i])) begin
+          macro = 2 + 4 * lane + i;
+        end
+      end
+    end
+    if (macro >= 0) begin
+      fdec_extra_fault::models = fdec_extra_fault::models + 1;
+    end
+  end
+
+  // fault taken up at the clock edges, like the read data
+  always @(posedge clock) begin
+    if (read) begin
+      read_address <= address;
+    end
+    armed <= macro >= 0 && fdec_extra_fault::armed[macro];
+    if (macro >= 0) begin
+      faulty_address <= fdec_extra_fault::address[macro];
+      mask <= WIDTH'(1) << fdec_extra_fault::bit_index[macro];
+    end
+  end
+
+  assign read_data = armed && (faulty_address < 0 || faulty_address == int'(read_address)) ? core_data | mask
+                                                                                       : core_data;
+
+endmodule
+
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [7:0]  A_ADDR,
+  input  wire [47:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [47:0] A_DOUT,
+  input  wire [47:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [7:0]  A_BIST_ADDR,
+  input  wire [47:0] A_BIST_DIN,
+  input  wire [47:0] A_BIST_BM
+);
+
+  wire [47:0] core_data;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH(48),
+    .P_ADDR_WIDTH(8)
+  ) i_SRAM_1P_behavioral_bm_bist (
+    .A_CLK(A_CLK),
+    .A_MEN(A_MEN),
+    .A_WEN(A_WEN),
+    .A_REN(A_REN),
+    .A_ADDR(A_ADDR),
+    .A_DLY(A_DLY),
+    .A_DIN(A_DIN),
+    .A_DOUT(core_data),
+    .A_BM(A_BM),
+    .A_BIST_CLK(A_BIST_CLK),
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .A_BIST_REN(A_BIST_REN),
+    .A_BIST_ADDR(A_BIST_ADDR),
+    .A_BIST_DIN(A_BIST_DIN),
+    .A_BIST_BM(A_BIST_BM)
+  );
+
+  fdec_extra_read_fault #(
+    .WIDTH(48)
+  ) u_fault (
+    .clock(A_BIST_EN ? A_BIST_CLK : A_CLK),
+    .read(A_BIST_EN ? A_BIST_MEN && A_BIST_REN : A_MEN && A_REN),
+    .address(A_BIST_EN ? A_BIST_ADDR : A_ADDR),
+    .core_data(core_data),
+    .read_data(A_DOUT)
+  );
+
+endmodule
+
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [7:0]  A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [7:0]  A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+
+  wire [63:0] core_data;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH(64),
+    .P_ADDR_WIDTH(8)
+  ) i_SRAM_1P_behavioral_bm_bist (
+    .A_CLK(A_CLK),
+    .A_MEN(A_MEN),
+    .A_WEN(A_WEN),
+    .A_REN(A_REN),
+    .A_ADDR(A_ADDR),
+    .A_DLY(A_DLY),
+    .A_DIN(A_DIN),
+    .A_DOUT(core_data),
+    .A_BM(A_BM),
+    .A_BIST_CLK(A_BIST_CLK),
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .A_BIST_REN(A_BIST_REN),
+    .A_BIST_ADDR(A_BIST_ADDR),
+    .A_BIST_DIN(A_BIST_DIN),
+    .A_BIST_BM(A_BIST_BM)
+  );
+
+  fdec_extra_read_fault #(
+    .WIDTH(64)
+  ) u_fault (
+    .clock(A_BIST_EN ? A_BIST_CLK : A_CLK),
+    .read(A_BIST_EN ? A_BIST_MEN && A_BIST_REN : A_MEN && A_REN),
+    .address(A_BIST_EN ? A_BIST_ADDR : A_ADDR),
+    .core_data(core_data),
+    .read_data(A_DOUT)
+  );
+
+endmodule
