@@ -125,6 +125,14 @@ reason = "scan inputs are only shifted in, in scan shift mode, where they are ti
 workload = "test=workload"
 macro_mw.fdec_lane = 19.93
 
+# BIST at the top's pins, with bist_done and bist_fail sampled in each cycle around the end of the march
+# while a fault waits for a lane's last read, a stuck bit in each of the 18 macros, and resets in a march
+# and in the zero fill
+[[extra_bench]]
+top = "fdec_extra_tb"
+files = ["tb/fdec_extra_tb.sv"]
+plusargs = ["+test=bist_end", "+test=bist_result"]
+
 # power at the workload at most 163.6 mW: release 2.0's 162.0 mW on the standard outline plus 1%, since
 # the cells and their activity are the same and only wire load and repair move it
 [[goal]]

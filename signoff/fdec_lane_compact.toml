@@ -58,3 +58,17 @@ plusargs = ["+test=traffic +lane=0 +seed=1", "+test=traffic +lane=2 +seed=2", "+
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane boundary carries test_mode as the plan lists it, and nothing inside the lane needs it"
+
+# BIST starts in each phase of the zero fill, fail bits of each macro, bins that keep arriving through the
+# fill after a reset in traffic, and resets with the clock stopped
+[[extra_bench]]
+top = "fdec_lane_extra_tb"
+files = ["tb/fdec_lane_extra_tb.sv"]
+plusargs = ["+test=bist_start", "+test=bist_faults", "+test=fill_traffic", "+test=reset_stopped"]
+
+# the plan gives every lane a test_mode pin; the lane itself has no reset synchronizer, clock mux or
+# test point for it to drive, since its reset comes already bypassed from the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane boundary carries test_mode as the plan lists it, and nothing inside the lane needs it"
