@@ -18,6 +18,9 @@ LAYOUT_fdec_lane ?= $(BUILD)/fdec_lane
 LAYOUT_fdec ?= $(BUILD)/fdec
 SIGNOFF_NAME_fdec_lane ?= fdec_lane
 SIGNOFF_NAME_fdec ?= fdec
+# the level's name where a script keys its targets or rows on it
+CHECK_LEVEL_fdec_lane ?= fdec_lane
+CHECK_LEVEL_fdec ?= fdec
 
 # sign-off inputs
 CHECK_ODB_fdec_lane ?= $(LAYOUT_fdec_lane)/final.odb
@@ -47,8 +50,8 @@ checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-inser
   checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-bist checks-spare-cells checks-spare-grid
 
 checks-outline:
-	LEVEL=fdec_lane ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/outline.tcl
-	LEVEL=fdec ODB=$(CHECK_ODB_fdec) $(CHECK_OPENROAD) scripts/checks/outline.tcl
+	LEVEL=$(CHECK_LEVEL_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/outline.tcl
+	LEVEL=$(CHECK_LEVEL_fdec) ODB=$(CHECK_ODB_fdec) $(CHECK_OPENROAD) scripts/checks/outline.tcl
 
 checks-channels:
 	ODB=$(CHECK_ODB_fdec) $(CHECK_OPENROAD) scripts/checks/channels.tcl
@@ -57,8 +60,8 @@ checks-topmetal2:
 	ODB=$(CHECK_ODB_fdec) $(CHECK_OPENROAD) scripts/checks/topmetal2_spacing.tcl
 
 checks-hold:
-	LEVEL=fdec_lane ODB=$(CHECK_ODB_fdec_lane) BEFORE_ODB=$(HOLD_BEFORE_fdec_lane) $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl
-	LEVEL=fdec ODB=$(CHECK_ODB_fdec) BEFORE_ODB=$(HOLD_BEFORE_fdec) $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl
+	LEVEL=$(CHECK_LEVEL_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) BEFORE_ODB=$(HOLD_BEFORE_fdec_lane) $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl
+	LEVEL=$(CHECK_LEVEL_fdec) ODB=$(CHECK_ODB_fdec) BEFORE_ODB=$(HOLD_BEFORE_fdec) $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl
 
 checks-insertion:
 	TOP_NETLIST=$(FINAL_NETLIST_fdec) LANE_NETLIST=$(FINAL_NETLIST_fdec_lane) \
@@ -92,20 +95,20 @@ checks-clock-slew:
 	for pair in $(SLEW_CORNERS); do \
 	  corner=$${pair%%:*}; \
 	  for mode in $(CHECK_MODES); do \
-	    LEVEL=fdec_lane MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST_fdec_lane) \
+	    LEVEL=$(CHECK_LEVEL_fdec_lane) MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST_fdec_lane) \
 	      SPEF=$(PARASITICS_fdec_lane)/$${pair#*:}.spef $(CHECK_STA) scripts/checks/clock_slew.tcl \
-	      > $(CHECKS_WORK)/clock_slew/fdec_lane-$$mode-$$corner.log 2>&1 || status=1; \
-	    LEVEL=fdec MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST_fdec) \
+	      > $(CHECKS_WORK)/clock_slew/$(CHECK_LEVEL_fdec_lane)-$$mode-$$corner.log 2>&1 || status=1; \
+	    LEVEL=$(CHECK_LEVEL_fdec) MODE=$$mode CORNER=$$corner NETLIST=$(FINAL_NETLIST_fdec) \
 	      SPEF=$(PARASITICS_fdec)/$${pair#*:}.spef LANE_NETLIST=$(FINAL_NETLIST_fdec_lane) \
 	      LANE_SPEF=$(PARASITICS_fdec_lane)/$${pair#*:}.spef $(CHECK_STA) scripts/checks/clock_slew.tcl \
-	      > $(CHECKS_WORK)/clock_slew/fdec-$$mode-$$corner.log 2>&1 || status=1; \
-	    tail -n 1 $(CHECKS_WORK)/clock_slew/fdec_lane-$$mode-$$corner.log; \
-	    tail -n 1 $(CHECKS_WORK)/clock_slew/fdec-$$mode-$$corner.log; \
+	      > $(CHECKS_WORK)/clock_slew/$(CHECK_LEVEL_fdec)-$$mode-$$corner.log 2>&1 || status=1; \
+	    tail -n 1 $(CHECKS_WORK)/clock_slew/$(CHECK_LEVEL_fdec_lane)-$$mode-$$corner.log; \
+	    tail -n 1 $(CHECKS_WORK)/clock_slew/$(CHECK_LEVEL_fdec)-$$mode-$$corner.log; \
 	  done; \
 	done; \
 	echo "clock slew summary, limit 150 ps at register and macro clock pins at the typical corner"; \
-	grep -h -m 1 "^level " $(CHECKS_WORK)/clock_slew/fdec_lane-func-typ.log; \
-	for level in fdec_lane fdec; do \
+	grep -h -m 1 "^level " $(CHECKS_WORK)/clock_slew/$(CHECK_LEVEL_fdec_lane)-func-typ.log; \
+	for level in $(CHECK_LEVEL_fdec_lane) $(CHECK_LEVEL_fdec); do \
 	  for mode in $(CHECK_MODES); do \
 	    for pair in $(SLEW_CORNERS); do \
 	      log=$(CHECKS_WORK)/clock_slew/$$level-$$mode-$${pair%%:*}.log; \
@@ -122,13 +125,13 @@ checks-ir:
 	mkdir -p $(CHECKS_WORK)/ir
 	ODB=$(CHECK_ODB_fdec_lane) OUT=$(CHECKS_WORK)/ir/fdec_lane_cells.tsv OUT_PINS=$(CHECKS_WORK)/ir/fdec_lane_pins.tsv \
 	  $(CHECK_OPENROAD) scripts/handoff/ir_cells.tcl
-	$(PYTHON) scripts/handoff/ir_regions.py --revision $(IR_RUN) --commit $(IR_RUN) --level fdec_lane \
+	$(PYTHON) scripts/handoff/ir_regions.py --revision $(IR_RUN) --commit $(IR_RUN) --level $(CHECK_LEVEL_fdec_lane) \
 	  --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane) --cells $(CHECKS_WORK)/ir/fdec_lane_cells.tsv \
 	  --pins $(CHECKS_WORK)/ir/fdec_lane_pins.tsv --config signoff/$(SIGNOFF_NAME_fdec_lane).toml \
 	  --odb $(CHECK_ODB_fdec_lane) --supply $(IR_SUPPLY) --table $(HOTSPOTS)
 	ODB=$(CHECK_ODB_fdec) OUT=$(CHECKS_WORK)/ir/fdec_cells.tsv OUT_PINS=$(CHECKS_WORK)/ir/fdec_pins.tsv \
 	  $(CHECK_OPENROAD) scripts/handoff/ir_cells.tcl
-	$(PYTHON) scripts/handoff/ir_regions.py --revision $(IR_RUN) --commit $(IR_RUN) --level fdec \
+	$(PYTHON) scripts/handoff/ir_regions.py --revision $(IR_RUN) --commit $(IR_RUN) --level $(CHECK_LEVEL_fdec) \
 	  --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec) --cells $(CHECKS_WORK)/ir/fdec_cells.tsv \
 	  --pins $(CHECKS_WORK)/ir/fdec_pins.tsv --config signoff/$(SIGNOFF_NAME_fdec).toml --odb $(CHECK_ODB_fdec) \
 	  --supply $(IR_SUPPLY) --table $(HOTSPOTS)
@@ -170,18 +173,49 @@ SPARE_NETLIST_fdec ?= $(BUILD)/fdec/synth.v
 SPARES_IN_USE ?=
 
 checks-spare-cells:
-	LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) CHAINS=$(SCAN_CHAINS_fdec_lane) \
+	LEVEL=$(CHECK_LEVEL_fdec_lane) NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) CHAINS=$(SCAN_CHAINS_fdec_lane) \
 	  $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl
-	LEVEL=fdec NETLIST=$(SPARE_NETLIST_fdec) ODB=$(CHECK_ODB_fdec) CHAINS=$(SCAN_CHAINS_fdec) \
+	LEVEL=$(CHECK_LEVEL_fdec) NETLIST=$(SPARE_NETLIST_fdec) ODB=$(CHECK_ODB_fdec) CHAINS=$(SCAN_CHAINS_fdec) \
 	  $(if $(SPARES_IN_USE),IN_USE=$(SPARES_IN_USE)) $(CHECK_OPENROAD) scripts/checks/spare_cells.tcl
 
 checks-spare-grid:
-	LEVEL=fdec_lane NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl
-	LEVEL=fdec NETLIST=$(SPARE_NETLIST_fdec) ODB=$(CHECK_ODB_fdec) $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl
+	LEVEL=$(CHECK_LEVEL_fdec_lane) NETLIST=$(SPARE_NETLIST_fdec_lane) ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl
+	LEVEL=$(CHECK_LEVEL_fdec) NETLIST=$(SPARE_NETLIST_fdec) ODB=$(CHECK_ODB_fdec) $(CHECK_OPENROAD) scripts/checks/spare_grid.tcl
 
 checks-four-state-synth:
 	$(PYTHON) scripts/checks/four_state.py --netlist $(BUILD)/fdec/synth.v --netlist $(BUILD)/fdec_lane/synth.v \
 	  --work $(CHECKS_WORK)/four_state_synth
+
+# The compact outline: every check above on its levels' layouts and sign-off outputs, in a work folder of
+# its own. Scripts that key on a level get its name as LEVEL; cells and modules keep their designs' names.
+LAYOUT_fdec_lane_compact ?= $(BUILD)/fdec_lane_compact
+LAYOUT_fdec_compact ?= $(BUILD)/fdec_compact
+SIGNOFF_NAME_fdec_lane_compact ?= fdec_lane_compact
+SIGNOFF_NAME_fdec_compact ?= fdec_compact
+CHECKS_WORK_COMPACT ?= $(BUILD)/checks_compact
+CHECKS_COMPACT = LAYOUT_fdec_lane=$(LAYOUT_fdec_lane_compact) LAYOUT_fdec=$(LAYOUT_fdec_compact) \
+  SIGNOFF_NAME_fdec_lane=$(SIGNOFF_NAME_fdec_lane_compact) SIGNOFF_NAME_fdec=$(SIGNOFF_NAME_fdec_compact) \
+  CHECK_LEVEL_fdec_lane=fdec_lane_compact CHECK_LEVEL_fdec=fdec_compact \
+  SPARE_NETLIST_fdec_lane=$(LAYOUT_fdec_lane_compact)/synth.v SPARE_NETLIST_fdec=$(LAYOUT_fdec_compact)/synth.v \
+  CHECKS_WORK=$(CHECKS_WORK_COMPACT)
+
+.PHONY: checks-compact checks-demo-compact
+
+checks-compact:
+	$(MAKE) --no-print-directory checks $(CHECKS_COMPACT)
+
+# one check on the compact levels, as checks-compact-outline or checks-compact-scan
+checks-compact-%:
+	$(MAKE) --no-print-directory checks-$* $(CHECKS_COMPACT)
+
+# the standard lane, under 60% full, must miss the compact lane's utilization
+checks-demo-compact:
+	mkdir -p $(DEMO_CASES)
+	set -o pipefail; ! LEVEL=fdec_lane_compact ODB=$(CHECK_ODB_fdec_lane) $(CHECK_OPENROAD) scripts/checks/outline.tcl \
+	  | tee $(DEMO_CASES)/outline_compact.log
+	grep -q "^utilization_pct .* 60.0-70.0 MISS$$" $(DEMO_CASES)/outline_compact.log
+	grep -q "^outline: 1 missed" $(DEMO_CASES)/outline_compact.log
+	@echo "outline check failed on the standard lane against the compact targets, as it should"
 
 # bad cases, from the latest databases of the flow; each check must fail on its case, for the reason shown
 DEMO_LANE_ODB ?= $(BUILD)/fdec_lane/placed.odb

@@ -3,12 +3,20 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set netlist $::env(NETLIST)
 set spef $::env(SPEF)
-set sdc constraints/$level/$mode.sdc
 set limit 0.150
 set judged typ
 
+# a compact outline's level is its design in another outline, with the design's constraints
+set designs {fdec_lane fdec_lane fdec fdec fdec_lane_compact fdec_lane fdec_compact fdec}
+if {![dict exists $designs $level]} {
+  puts "clock slew: no design for $level"
+  exit 1
+}
+set design [dict get $designs $level]
+set sdc constraints/$design/$mode.sdc
+
 set files [list $netlist $spef $sdc]
-if {$level eq "fdec"} {
+if {$design eq "fdec"} {
   set lane_netlist $::env(LANE_NETLIST)
   set lane_spef $::env(LANE_SPEF)
   lappend files $lane_netlist $lane_spef
@@ -51,13 +59,13 @@ proc read_parasitics {spef args} {
 }
 
 # the top flat, each lane with its own parasitics
-if {$level eq "fdec"} {
+if {$design eq "fdec"} {
   read_verilog $lane_netlist
 }
 read_verilog $netlist
-link_design $level
+link_design $design
 read_parasitics $spef
-if {$level eq "fdec"} {
+if {$design eq "fdec"} {
   set lanes [get_cells -filter "ref_name == fdec_lane" *]
   if {[llength $lanes] != 4} {
     puts "clock slew: expected 4 lanes in $netlist, found [llength $lanes]"

@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 set targets {
   fdec_lane {utilization {47.0 57.0} aspect {1.3 1.5}}
   fdec {utilization {} aspect {0.9 1.2}}
+  fdec_lane_compact {utilization {60.0 70.0} aspect {1.3 1.5}}
+  fdec_compact {utilization {} aspect {0.9 1.1}}
 }
 if {![dict exists $targets $level]} {
   puts "outline: no targets for $level"

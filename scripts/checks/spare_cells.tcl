@@ -6,11 +6,20 @@ foreach input {NETLIST ODB CHAINS} {
   }
 }
 
+# The compact outline's levels are built from the standard netlists, so they take their design's RTL
+# parameters.
+set designs {fdec_lane fdec_lane fdec fdec fdec_lane_compact fdec_lane fdec_compact fdec}
+if {![dict exists $designs $level]} {
+  puts "spare cells: no design for $level"
+  exit 1
+}
+set design [dict get $designs $level]
+
 # group count of the level from the package
 set package [open rtl/common/fdec_pkg.sv]
 set text [read $package]
 close $package
-set parameter [dict get {fdec_lane SPARE_GROUPS_LANE fdec SPARE_GROUPS_TOP} $level]
+set parameter [dict get {fdec_lane SPARE_GROUPS_LANE fdec SPARE_GROUPS_TOP} $design]
 if {![regexp "parameter int $parameter = (\[0-9\]+);" $text -> group_count]} {
   puts "spare cells: no $parameter in rtl/common/fdec_pkg.sv"
   exit 1
@@ -38,7 +47,7 @@ for {set group 0} {$group < $group_count} {incr group} {
 
 # each metal-settable bit with the tie that it reads; revision 1 sets bit 0
 set bits {}
-if {$level eq "fdec"} {
+if {$design eq "fdec"} {
   foreach {bit tie} {
     g_revision[0] u_tiehi g_revision[1] u_tielo g_revision[2] u_tielo g_revision[3] u_tielo
     g_status_reserved[5] u_tielo g_status_reserved[6] u_tielo g_status_reserved[7] u_tielo
