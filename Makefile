@@ -136,10 +136,11 @@ HANDOFF_IR := $(if $(wildcard scripts/handoff/ir.mk),handoff-ir)
 handoff: handoff-views handoff-timing handoff-test $(HANDOFF_IR)
 	@echo "hand-off of run $(HANDOFF_RUN) in $(HANDOFF)"
 
-$(BUILD)/fdec/views/fdec.lef: $(BUILD)/fdec/final.odb flow/fdec/views.tcl
-	mkdir -p $(BUILD)/fdec/views
+$(BUILD)/fdec/views/fdec.lef $(BUILD)/fdec_compact/views/fdec.lef: $(BUILD)/%/views/fdec.lef: $(BUILD)/%/final.odb \
+  flow/fdec/views.tcl
+	mkdir -p $(BUILD)/$*/views
 	for corner in $(CORNERS); do \
-	  CORNER=$$corner $(call openroad_stage,fdec,views_$$corner,views) || exit 1; \
+	  CORNER=$$corner $(call openroad_stage,$*,views_$$corner,views) || exit 1; \
 	done
 
 # The mode SDCs keep their folder beside derate.sdc, which they source as ../derate.sdc.
@@ -163,19 +164,20 @@ handoff-views: layout-fdec_lane layout-fdec $(foreach level,$(LEVELS),$(LAYOUT_$
 
 # Timing of the extracted final databases: the lane alone, the top with the lanes' timing models, and
 # both flat, each mode and corner in an sta session of its own, since one session with several corners
-# mixes their delays. The slow session of each level also writes its mode's SDC as applied.
-TIMING_INPUTS = $(LAYOUT_fdec_lane)/final.v $(LAYOUT_fdec_lane)/final_$(1).spef $(LAYOUT_fdec)/final.v \
-  $(LAYOUT_fdec)/final_$(1).spef $(LAYOUT_fdec_lane)/views/fdec_lane_$(1).lib
-TIMING_SDC = constraints/$(if $(filter fdec_lane,$(1)),fdec_lane,fdec)/$(2).sdc
-TIMING_WRITE_SDC = $(if $(filter slow,$(3)),$(if $(filter-out flat,$(1)),WRITE_SDC=$(HANDOFF)/$(1)/sdc/applied/$(2).sdc))
+# mixes their delays. The slow session of each level also writes its mode's SDC as applied. A report
+# takes its level, mode and corner, and the lane and top levels of its outline.
+TIMING_INPUTS = $(LAYOUT_$(2))/final.v $(LAYOUT_$(2))/final_$(1).spef $(LAYOUT_$(3))/final.v \
+  $(LAYOUT_$(3))/final_$(1).spef $(LAYOUT_$(2))/views/fdec_lane_$(1).lib
+TIMING_SDC = constraints/$(if $(filter fdec_lane%,$(1)),fdec_lane,fdec)/$(2).sdc
+TIMING_WRITE_SDC = $(if $(filter slow,$(3)),$(if $(filter-out flat%,$(1)),WRITE_SDC=$(HANDOFF)/$(1)/sdc/applied/$(2).sdc))
 
 define timing_report
-$(HANDOFF)/$(1)/timing/$(2)-$(3).rpt: $(call TIMING_INPUTS,$(3)) $(call TIMING_SDC,$(1),$(2)) scripts/handoff/timing.tcl
+$(HANDOFF)/$(1)/timing/$(2)-$(3).rpt: $(call TIMING_INPUTS,$(3),$(4),$(5)) $(call TIMING_SDC,$(1),$(2)) scripts/handoff/timing.tcl
 	mkdir -p $$(@D) $(if $(call TIMING_WRITE_SDC,$(1),$(2),$(3)),$(HANDOFF)/$(1)/sdc/applied)
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) $(call TIMING_WRITE_SDC,$(1),$(2),$(3)) \
-	  LANE_NETLIST=$(LAYOUT_fdec_lane)/final.v LANE_SPEF=$(LAYOUT_fdec_lane)/final_$(3).spef \
-	  TOP_NETLIST=$(LAYOUT_fdec)/final.v TOP_SPEF=$(LAYOUT_fdec)/final_$(3).spef \
-	  LANE_LIB=$(LAYOUT_fdec_lane)/views/fdec_lane_$(3).lib \
+	  LANE_NETLIST=$(LAYOUT_$(4))/final.v LANE_SPEF=$(LAYOUT_$(4))/final_$(3).spef \
+	  TOP_NETLIST=$(LAYOUT_$(5))/final.v TOP_SPEF=$(LAYOUT_$(5))/final_$(3).spef \
+	  LANE_LIB=$(LAYOUT_$(4))/views/fdec_lane_$(3).lib \
 	  $(TIME) -o $$@.time $(STA) -no_init -no_splash -exit -threads $(TIMING_THREADS) scripts/handoff/timing.tcl \
 	  > $$@.partial 2>&1 || { tail -n 3 $$@.partial; exit 1; }
 	mv $$@.partial $$@
@@ -184,7 +186,7 @@ TIMING_LEVELS := fdec_lane fdec flat
 TIMING_REPORTS := $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
   $(HANDOFF)/$(level)/timing/$(mode)-$(corner).rpt)))
 $(foreach level,$(TIMING_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
-  $(eval $(call timing_report,$(level),$(mode),$(corner))))))
+  $(eval $(call timing_report,$(level),$(mode),$(corner),fdec_lane,fdec)))))
 
 handoff-timing: $(TIMING_REPORTS)
 	set -o pipefail; $(PYTHON) scripts/handoff/timing_summary.py --reports $(HANDOFF) --levels $(TIMING_LEVELS) \
@@ -193,17 +195,69 @@ handoff-timing: $(TIMING_REPORTS)
 # Scan shift and memory BIST on the sign-off's final netlists; their output and the simulators' logs are kept.
 # The checks run through a variable, so that make -n lists this line and does not run it into the logs.
 RUN_CHECK = $(MAKE) --no-print-directory
+HANDOFF_TEST ?= $(HANDOFF)/test
 
 handoff-test:
-	mkdir -p $(HANDOFF)/test
+	mkdir -p $(HANDOFF_TEST)
 	for check in checks-scan checks-bist; do \
-	  set -o pipefail; $(TIME) -o $(HANDOFF)/test/$$check.time $(RUN_CHECK) $$check \
-	    2>&1 | tee $(HANDOFF)/test/$$check.log || exit 1; \
+	  set -o pipefail; $(TIME) -o $(HANDOFF_TEST)/$$check.time $(RUN_CHECK) $$check \
+	    2>&1 | tee $(HANDOFF_TEST)/$$check.log || exit 1; \
 	done
 	for run in scan_lane scan bist bist_stuck; do \
-	  cp $(CHECKS_WORK)/$$run/run.log $(HANDOFF)/test/$$run.run.log && \
-	  cp $(CHECKS_WORK)/$$run/build.log $(HANDOFF)/test/$$run.build.log || exit 1; \
+	  cp $(CHECKS_WORK)/$$run/run.log $(HANDOFF_TEST)/$$run.run.log && \
+	  cp $(CHECKS_WORK)/$$run/build.log $(HANDOFF_TEST)/$$run.build.log || exit 1; \
 	done
+
+# Hand-off of the compact outline, each level in a folder of its own name beside the standard ones. The
+# levels keep their designs' cell names, so the lane's folder holds fdec_lane.lef. The flat timing, the
+# summary and the test logs go to flat_compact, timing_summary_compact.txt and test_compact.
+TIMING_LEVELS_COMPACT := fdec_lane_compact fdec_compact flat_compact
+TIMING_REPORTS_COMPACT := $(foreach level,$(TIMING_LEVELS_COMPACT),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(level)/timing/$(mode)-$(corner).rpt)))
+$(foreach level,$(TIMING_LEVELS_COMPACT),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call timing_report,$(level),$(mode),$(corner),fdec_lane_compact,fdec_compact)))))
+
+.PHONY: handoff-compact handoff-views-compact handoff-timing-compact handoff-test-compact handoff-demo-compact
+.NOTPARALLEL: handoff-compact handoff-timing-compact
+
+handoff-compact: handoff-views-compact handoff-timing-compact handoff-test-compact \
+  $(if $(HANDOFF_IR),handoff-ir-compact)
+	@echo "hand-off of run $(HANDOFF_RUN) in $(HANDOFF), compact outline"
+
+handoff-views-compact: layout-fdec_lane_compact layout-fdec_compact $(foreach level,$(COMPACT_LEVELS),\
+  $(LAYOUT_$(level))/final.gds $(LAYOUT_$(level))/views/$(DESIGN_$(level)).lef)
+	for entry in $(foreach level,$(COMPACT_LEVELS),$(level):$(DESIGN_$(level)):$(LAYOUT_$(level))); do \
+	  IFS=: read -r level design layout <<< "$$entry" && \
+	  mkdir -p $(HANDOFF)/$$level/sdc && \
+	  cp $$layout/final.gds $$layout/final.v $$layout/views/$$design.lef $$layout/scan_chains.txt \
+	    $(HANDOFF)/$$level/ && \
+	  for corner in $(CORNERS); do \
+	    cp $$layout/views/$${design}_$$corner.lib $$layout/final_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
+	  done && \
+	  cp -r constraints/$$design constraints/derate.sdc $(HANDOFF)/$$level/sdc/ || exit 1; \
+	done
+	$(PYTHON) scripts/handoff/supply_taps.py --lef $(LAYOUT_fdec_compact)/views/fdec.lef --macro fdec --run $(HANDOFF_RUN) \
+	  > $(HANDOFF)/fdec_compact/supply_taps.txt || { cat $(HANDOFF)/fdec_compact/supply_taps.txt; exit 1; }
+	$(PYTHON) scripts/handoff/clock_tree_paths.py $(foreach corner,$(CORNERS),--view $(corner) \
+	  $(LAYOUT_fdec_compact)/views/fdec_$(corner).lib) --clock clk --clock reg_clk --clock tck --run $(HANDOFF_RUN) \
+	  > $(HANDOFF)/fdec_compact/clock_insertion.txt || { cat $(HANDOFF)/fdec_compact/clock_insertion.txt; exit 1; }
+
+handoff-timing-compact: $(TIMING_REPORTS_COMPACT)
+	set -o pipefail; $(PYTHON) scripts/handoff/timing_summary.py --reports $(HANDOFF) --levels $(TIMING_LEVELS_COMPACT) \
+	  --modes $(HANDOFF_MODES) --corners $(CORNERS) --run $(HANDOFF_RUN) | tee $(HANDOFF)/timing_summary_compact.txt
+
+handoff-test-compact:
+	$(MAKE) --no-print-directory handoff-test HANDOFF_TEST=$(HANDOFF)/test_compact $(CHECKS_COMPACT)
+
+# a standard lane's report in the compact lane's folder must not pass for the compact lane's
+handoff-demo-compact: $(HANDOFF)/fdec_lane/timing/func-slow.rpt
+	mkdir -p $(HANDOFF_CASES)/swapped/fdec_lane_compact/timing
+	cp $< $(HANDOFF_CASES)/swapped/fdec_lane_compact/timing/func-slow.rpt
+	set -o pipefail; ! $(PYTHON) scripts/handoff/timing_summary.py --reports $(HANDOFF_CASES)/swapped \
+	  --levels fdec_lane_compact --modes func --corners slow --run swapped | tee $(HANDOFF_CASES)/summary_swapped.log
+	grep -q "^timing summary: .* does not end as a complete report of fdec_lane_compact func slow" \
+	  $(HANDOFF_CASES)/summary_swapped.log
+	@echo "timing summary failed on the standard lane's report, as it should"
 
 # each hand-off script on a bad input, where it must fail for the reason shown
 HANDOFF_CASES = $(HANDOFF)/cases

@@ -20,32 +20,45 @@ LAYOUT_fdec_lane ?= $(BUILD)/fdec_lane
 LAYOUT_fdec ?= $(BUILD)/fdec
 SIGNOFF_NAME_fdec_lane ?= fdec_lane
 SIGNOFF_NAME_fdec ?= fdec
+LAYOUT_fdec_lane_compact ?= $(BUILD)/fdec_lane_compact
+LAYOUT_fdec_compact ?= $(BUILD)/fdec_compact
+SIGNOFF_NAME_fdec_lane_compact ?= fdec_lane_compact
+SIGNOFF_NAME_fdec_compact ?= fdec_compact
 
 # the specification's shares of the drop at the workload's power, 1.6% in all, which is 2% at 1.25 times
 IR_SHARE_fdec_lane := 0.6
 IR_SHARE_fdec := 1.0
 IR_FLAT_SHARE := 1.6
+IR_SHARE_fdec_lane_compact := $(IR_SHARE_fdec_lane)
+IR_SHARE_fdec_compact := $(IR_SHARE_fdec)
 
 ir_cells = ODB=$(LAYOUT_$(1))/final.odb OUT=$(IR_WORK)/$(1)_cells.tsv OUT_PINS=$(IR_WORK)/$(1)_pins.tsv \
   $(OPENROAD) -no_init -no_splash -exit scripts/handoff/ir_cells.tcl
 ir_inputs = --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(1)) --cells $(IR_WORK)/$(1)_cells.tsv \
   --pins $(IR_WORK)/$(1)_pins.tsv --config $(IR_CONFIG)/$(SIGNOFF_NAME_$(1)).toml
 
-.PHONY: handoff-ir hotspots handoff-demo-ir
+.PHONY: handoff-ir handoff-ir-compact hotspots handoff-demo-ir
+
+# reports of a lane level and its top, each into the hand-off folder of its name
+IR_LANE_LEVEL ?= fdec_lane
+IR_TOP_LEVEL ?= fdec
 
 handoff-ir:
 	mkdir -p $(IR_WORK)
-	$(call ir_cells,fdec_lane)
-	$(call ir_cells,fdec)
-	$(PYTHON) scripts/handoff/ir_report.py --level fdec_lane $(call ir_inputs,fdec_lane) \
-	  --odb $(LAYOUT_fdec_lane)/final.odb --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_fdec_lane) \
-	  --run "signoff power and ir in $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane)" --commit $(IR_COMMIT) \
-	  --out $(HANDOFF)/fdec_lane
-	$(PYTHON) scripts/handoff/ir_report.py --level fdec $(call ir_inputs,fdec) --odb $(LAYOUT_fdec)/final.odb \
-	  --lane-signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec_lane) --lane-cells $(IR_WORK)/fdec_lane_cells.tsv \
-	  --lane-pins $(IR_WORK)/fdec_lane_pins.tsv --lane-config $(IR_CONFIG)/$(SIGNOFF_NAME_fdec_lane).toml \
-	  --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_fdec) --flat-limit-pct $(IR_FLAT_SHARE) \
-	  --run "signoff power and ir in $(SIGNOFF_OUT)/$(SIGNOFF_NAME_fdec)" --commit $(IR_COMMIT) --out $(HANDOFF)/fdec
+	$(call ir_cells,$(IR_LANE_LEVEL))
+	$(call ir_cells,$(IR_TOP_LEVEL))
+	$(PYTHON) scripts/handoff/ir_report.py --level $(IR_LANE_LEVEL) $(call ir_inputs,$(IR_LANE_LEVEL)) \
+	  --odb $(LAYOUT_$(IR_LANE_LEVEL))/final.odb --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_$(IR_LANE_LEVEL)) \
+	  --run "signoff power and ir in $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(IR_LANE_LEVEL))" --commit $(IR_COMMIT) \
+	  --out $(HANDOFF)/$(IR_LANE_LEVEL)
+	$(PYTHON) scripts/handoff/ir_report.py --level $(IR_TOP_LEVEL) $(call ir_inputs,$(IR_TOP_LEVEL)) --odb $(LAYOUT_$(IR_TOP_LEVEL))/final.odb \
+	  --lane-signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(IR_LANE_LEVEL)) --lane-cells $(IR_WORK)/$(IR_LANE_LEVEL)_cells.tsv \
+	  --lane-pins $(IR_WORK)/$(IR_LANE_LEVEL)_pins.tsv --lane-config $(IR_CONFIG)/$(SIGNOFF_NAME_$(IR_LANE_LEVEL)).toml \
+	  --supply $(IR_SUPPLY) --limit-pct $(IR_SHARE_$(IR_TOP_LEVEL)) --flat-limit-pct $(IR_FLAT_SHARE) \
+	  --run "signoff power and ir in $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(IR_TOP_LEVEL))" --commit $(IR_COMMIT) --out $(HANDOFF)/$(IR_TOP_LEVEL)
+
+handoff-ir-compact:
+	$(MAKE) --no-print-directory handoff-ir IR_LANE_LEVEL=fdec_lane_compact IR_TOP_LEVEL=fdec_compact
 
 # one revision's rows replace its earlier ones; other revisions stay in the list
 hotspots:

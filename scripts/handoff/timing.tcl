@@ -15,8 +15,9 @@ proc input {name} {
   return $::env($name)
 }
 
-# inputs of the level
-switch $level {
+# inputs of the level; a compact outline's level is timed as its design
+set kind [regsub {_compact$} $level {}]
+switch $kind {
   fdec_lane {
     set netlists [list [input LANE_NETLIST]]
     set top fdec_lane
@@ -53,7 +54,7 @@ read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner_n
 foreach memory {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${memory}_$memory_corner.lib
 }
-if {$level eq "fdec"} {
+if {$kind eq "fdec"} {
   read_liberty $lane_view
 }
 
@@ -73,14 +74,14 @@ proc read_parasitics {spef args} {
   sta::set_path_divider /
 }
 set spefs {}
-if {$level eq "fdec_lane"} {
+if {$kind eq "fdec_lane"} {
   lappend spefs [input LANE_SPEF]
   read_parasitics [input LANE_SPEF]
 } else {
   lappend spefs [input TOP_SPEF]
   read_parasitics [input TOP_SPEF]
 }
-if {$level eq "flat"} {
+if {$kind eq "flat"} {
   set lanes [get_cells -filter "ref_name == fdec_lane" *]
   if {[llength $lanes] != 4} {
     stop "expected 4 lanes in the top netlist, found [llength $lanes]"
@@ -139,11 +140,12 @@ proc clock_of {path side} {
 
 # header
 set titles {fdec_lane "fdec_lane alone" fdec "fdec with its lanes as timing models" flat "fdec with its lanes flat"}
-puts "timing of [dict get $titles $level], mode $mode, corner $corner ($corner_name)"
+set outline [expr {$kind eq $level ? "" : " in the compact outline"}]
+puts "timing of [dict get $titles $kind]$outline, mode $mode, corner $corner ($corner_name)"
 puts "netlists    [join $netlists {, }]"
 puts "parasitics  [join $spefs {, }]"
 puts "constraints $sdc"
-if {$level eq "fdec"} {
+if {$kind eq "fdec"} {
   puts "lanes       $lane_view, an abstract view"
 }
 puts ""

@@ -56,8 +56,9 @@ def main():
                 path = Path(arguments.reports) / level / "timing" / f"{mode}-{corner}.rpt"
                 rows.append((level, mode, corner, read_report(path, level, mode, corner)))
 
+    width = max(10, *(len(level) for level in arguments.levels))
     print(f"hand-off timing of run {arguments.run}, {len(rows)} reports on the extracted final databases")
-    print(f"{'level':<10} {'mode':<13} {'corner':<6} {'setup_wns':>9} {'setup_tns':>9} {'failing':>7} "
+    print(f"{'level':<{width}} {'mode':<13} {'corner':<6} {'setup_wns':>9} {'setup_tns':>9} {'failing':>7} "
           f"{'hold_wns':>9} {'hold_tns':>9} {'failing':>7}  worst setup path clocks")
     misses = 0
     for level, mode, corner, figures in rows:
@@ -65,7 +66,7 @@ def main():
         launch, capture = figures["setup_path"][0:2]
         result = "" if setup[0] >= 0.0 and hold[0] >= 0.0 else "  MISS"
         misses += bool(result)
-        print(f"{level:<10} {mode:<13} {corner:<6} {setup[0]:>9.3f} {setup[1]:>9.3f} {setup[2]:>7d} "
+        print(f"{level:<{width}} {mode:<13} {corner:<6} {setup[0]:>9.3f} {setup[1]:>9.3f} {setup[2]:>7d} "
               f"{hold[0]:>9.3f} {hold[1]:>9.3f} {hold[2]:>7d}  {launch} to {capture}{result}")
     for level in arguments.levels:
         own = [figures for name, _, _, figures in rows if name == level]
