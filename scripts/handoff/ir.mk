@@ -37,7 +37,7 @@ ir_cells = ODB=$(LAYOUT_$(1))/final.odb OUT=$(IR_WORK)/$(1)_cells.tsv OUT_PINS=$
 ir_inputs = --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME_$(1)) --cells $(IR_WORK)/$(1)_cells.tsv \
   --pins $(IR_WORK)/$(1)_pins.tsv --config $(IR_CONFIG)/$(SIGNOFF_NAME_$(1)).toml
 
-.PHONY: handoff-ir handoff-ir-compact hotspots handoff-demo-ir
+.PHONY: handoff-ir handoff-ir-compact hotspots hotspots-compact handoff-demo-ir
 
 # reports of a lane level and its top, each into the hand-off folder of its name
 IR_LANE_LEVEL ?= fdec_lane
@@ -66,6 +66,10 @@ hotspots:
 	$(foreach level,$(IR_LEVELS),$(call ir_cells,$(level)) && $(PYTHON) scripts/handoff/ir_regions.py \
 	  --revision $(IR_REVISION) --commit $(IR_COMMIT) --level $(level) $(call ir_inputs,$(level)) \
 	  --odb $(LAYOUT_$(level))/final.odb --supply $(IR_SUPPLY) --table $(HOTSPOTS_LIST) &&) true
+
+# the compact outline's revision, named as in make hotspots-compact IR_REVISION=fdec-2.1-compact
+hotspots-compact:
+	$(MAKE) --no-print-directory hotspots IR_LEVELS="fdec_lane_compact fdec_compact"
 
 # the report on a small case within the limit, then over it, then with a voltage that is not a number
 IR_CASES ?= $(HANDOFF)/cases/ir
