@@ -13,6 +13,20 @@ fdec,setup_slack_ns,0.202452
 fdec,synth_cells,46181
 fdec,timed_endpoints,84144
 fdec,wire_length_um,2.92377e+06
+fdec_compact,bench_pair_block_cycles,320
+fdec_compact,cell_area_um2,987347
+fdec_compact,core_area_um2,5.65299e+06
+fdec_compact,die_area_um2,6.01658e+06
+fdec_compact,excepted_endpoints,4494
+fdec_compact,exceptions,14
+fdec_compact,hold_slack_ns,0.060062
+fdec_compact,max_delays_ns,27
+fdec_compact,period_ns,6.666
+fdec_compact,power_mw,161.484
+fdec_compact,setup_slack_ns,0.234206
+fdec_compact,synth_cells,46181
+fdec_compact,timed_endpoints,84162
+fdec_compact,wire_length_um,2.813e+06
 fdec_eco,bench_pair_block_cycles,320
 fdec_eco,cell_area_um2,977406
 fdec_eco,core_area_um2,6.81144e+06
