@@ -42,8 +42,9 @@ check-ci-spare-grid: lane-placed lane-compact-placed
 	LEVEL=fdec_lane NETLIST=$(BUILD)/fdec_lane_compact/synth.v ODB=$(BUILD)/fdec_lane_compact/placed.odb \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/checks/spare_grid.tcl
 
-check-ci-early: lane-placed synth-fdec
+check-ci-early: lane-placed lane-compact-placed synth-fdec
 	$(SIGNOFF) run signoff/fdec_lane.toml --early build/fdec_lane/placed.odb -j 8
+	$(SIGNOFF) run signoff/fdec_lane_compact.toml --early build/fdec_lane_compact/placed.odb -j 8
 	$(SIGNOFF) run signoff/fdec.toml --early build/fdec/synth.v -j 8
 
 # the floorplan check must fail on a lane floorplan with u_grad turned the wrong way

@@ -361,3 +361,71 @@ counted from the mean clock arrival.
      - Setup by stage against sign-off in run record *Release 2.0*: the top's repair stage read +0.261 ns,
        under its bar (an open item), and the top signed off at +0.202 ns; the lane read +0.184 ns and
        signed off at +0.189 ns
+
+Release 2.1
+-----------
+
+Findings C1 to C5 come from the review of the compact outline against the requirements and the rest of the
+plan: the lane's macro arrangement against its outline, the utilization and die-area arithmetic, the
+chains, the TopMetal2 rule, the power goal, the drop shares, the insertion split and the setup bar, with the
+macro sizes from the kit's LEF files. The cases that showed no fault were the macro areas (305,730 and
+186,360 um\ :sup:`2`), the 927,800 um\ :sup:`2` core at 1.4:1, the 462,000 um\ :sup:`2` middle region, the
+turned macros' east-to-west Metal4 strips, the pin corners of the mirrored lanes, the 163.6 mW goal, the
+drop split, the 3.0 + 1.8 ns insertion split, the +0.1 ns bar at the repair stage and the 40 um channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - With ``u_hist`` from the north-west corner and ``u_coef0`` 20 um below it, ``u_coef0`` ends at
+       y = 78.7 um, and ``u_coef1`` placed from the west end of the south edge reaches y = 118.78 um over
+       x = 0 to 118.78 um: 40 um of macro overlap in an 814 um core.
+     - high
+     - A true pinwheel: ``u_coef0`` from the south-west corner up the west edge, ``u_coef1`` along the
+       south edge clear of its halo (to 755.36 um), ``u_hist`` from the north-west corner and ``u_grad``
+       from the north-east corner. No two halos overlap, and the south-east corner (364.64 x 199.24 um)
+       stays free for the pins.
+     - The floorplan check on the compact lane (orientations, edges, pin sides, halo overlap, the free
+       corner), which fails on a compact floorplan with ``u_coef1`` at the west end of the south edge
+       (``make check-floorplan-demo-compact``, in CI); the sign-off ``macros`` and ``placement`` checks of
+       ``fdec_lane_compact`` (run record *Compact outline: floorplan and first builds*)
+   * - C2
+     - The Statement of Work asks for lanes of about 1.4:1 at 52%. The compact lane at 65% cannot meet
+       it, since at 52% its content needs 1,159,800 um\ :sup:`2` of core.
+     - high
+     - The standard outline keeps meeting it and is signed off in every release. The compact outline is a
+       derivative that departs from it by design, as the README, the specification and the integration
+       notes say wherever its figures appear.
+     - The release 2.1 sign-off of ``fdec`` and ``fdec_lane`` with their locked outline goals, and the
+       README's target table
+   * - C3
+     - The goals left 522 um\ :sup:`2` in the lane and 7.5 um of spine height in the top, and whole rows
+       of 3.78 um put the lane at 947,300 um\ :sup:`2` and the top at about 6,015,000 um\ :sup:`2`, over
+       945,000 and 6,000,000. The figures mixed synthesized and routed content.
+     - medium
+     - Sized on release 2.0's routed content at 65%, in whole rows and sites, with locked goals of
+       950,000 um\ :sup:`2` (lane) and 6,050,000 um\ :sup:`2` (top). The scripts give 947,316 and
+       6,016,576 um\ :sup:`2`.
+     - The sign-off ``goals`` check of both compact levels
+   * - C4
+     - Sixteen chains a level would give each compact lane sixteen chains where its RTL has two scan
+       ports, 80 chains for 16 block ports, and an RTL change.
+     - low
+     - Sixteen in all, two in each lane and eight in the top, as in release 2.0.
+     - The floorplan check's chain count on both compact levels and ``make checks-scan`` on the compact
+       outline (``make checks-compact``)
+   * - C5
+     - The rule read as "lines wider than 5 um keep 5 um apart". A 10 um strap 3 um beside a 4 um line
+       over 60 um passes that reading and fails the kit's TM2.bR.
+     - low
+     - Stated as the kit's rule: 5 um where either line is wider than 5 um and they run side by side for
+       over 50 um. The project's TopMetal2 check already pairs a line with any neighbour when either is
+       wider than 5 um.
+     - The project's TopMetal2 check on the compact top, whose straps moved with the new tap places
+       (``make checks-compact``), and its bad case (``make checks-demo-topmetal2``)
