@@ -155,6 +155,90 @@ reads first are these.
 
 Figures marked *abstract* rest on the lanes' Liberty timing models in place of their netlists.
 
+Compact outline
+===============
+
+Release 2.1 delivers the block in two outlines. The standard outline is release 2.0's block as above, and
+meets the Statement of Work's outline. The compact outline is a derivative for hubs that need a smaller
+die, built from the same RTL, netlists, constraints and benches. It departs from the Statement of Work's
+outline (lanes of about 1.4:1 at 52%) by design, with its lanes at 65%. Its function, register map, clocks,
+modes, port budgets, routing layers, pin edges, pin order and supply rules are those of the standard
+outline, so an integrator changes only the floorplan, the supply trunks and the views.
+
+.. list-table:: The two outlines
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Standard outline
+     - Compact outline
+   * - block, ``fdec`` and ``fdec_compact``
+     - 2,634.72 x 2,736.72 um, 7,210,491 um\ :sup:`2`
+     - 2,389.92 x 2,517.48 um, 6,016,576 um\ :sup:`2`
+   * - lane inside the block
+     - 1,272.00 x 910.98 um
+     - 1,149.60 x 824.04 um
+   * - spine between the north and south lanes
+     - 824.04 um
+     - 778.68 um
+   * - power at the workload: block, a lane
+     - 162.0, 19.95 mW
+     - 161.5, 19.93 mW
+   * - hand-off folders
+     - ``fdec``, ``fdec_lane``, ``flat``
+     - ``fdec_compact``, ``fdec_lane_compact``, ``flat_compact``
+
+The compact block's cell name is ``fdec`` and its lanes' is ``fdec_lane``, as in the standard outline, so
+the two outlines' views must not be mixed in one library. The views are in ``build/handoff`` of the
+release run, each level in a folder of its own name (table above). The timing summary of the compact
+outline is ``timing_summary_compact.txt``, and its scan and BIST logs are in ``test_compact``.
+
+Every pin keeps its edge and its offset from the middle of that edge. A pin on the north or south edge
+lies 122.40 um further west than in the standard block, and a pin on the west or east edge 109.62 um
+further south, so the north pins lie at y = 2,517.12 um and the east pins at x = 2,389.56 um. ``clk``
+enters the north edge at x = 1,195.20 um, above the channel between the north lanes.
+
+.. list-table:: Supply taps of the compact block, lower left corner of each 10 x 10 um pin, um
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Position
+     - VDD x
+     - VDD y
+     - VSS x
+     - VSS y
+   * - north, west
+     - 592.48
+     - 2,440.36
+     - 592.48
+     - 2,460.36
+   * - north, east
+     - 1,787.44
+     - 2,440.36
+     - 1,787.44
+     - 2,460.36
+   * - centre
+     - 1,189.96
+     - 1,240.36
+     - 1,189.96
+     - 1,260.36
+   * - south, west
+     - 592.48
+     - 80.36
+     - 592.48
+     - 60.36
+   * - south, east
+     - 1,787.44
+     - 80.36
+     - 1,787.44
+     - 60.36
+
+The taps keep their places relative to the die: on the TopMetal2 fingers nearest the north and the south
+edge at a quarter and three quarters of the width, and on the finger nearest the centre. On the north
+edge of the compact block the VSS finger lies above the VDD finger, the other way round from the standard
+block. The combs, trunks and the TopMetal2 spacing rule are those of the standard block (Supply).
+
+
 Hand-off views
 ==============
 
