@@ -6,7 +6,7 @@ REPORT_LIBERTY := $(REPORT_LIBRARIES)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p0
   $(REPORT_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
   $(REPORT_LIBRARIES)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: report-tables
+.PHONY: report-tables report-outlines
 
 # first synthesis rebuilt from its commit, the RTL's hierarchy of both synthesis runs, the placed cells,
 # then the size table of the level
@@ -106,3 +106,27 @@ report-flag-arrival:
 	    > $(REPORT_WORK)/flag_$$corner.log 2>&1 || { tail -3 $(REPORT_WORK)/flag_$$corner.log; exit 1; }; \
 	done
 	cat $(REPORT_WORK)/flag_slow.txt $(REPORT_WORK)/flag_fast.txt
+
+# the standard and the compact outline side by side, from the flow's stage reports and the sign-off
+OUTLINE_LEVELS := fdec_lane fdec_lane_compact fdec fdec_compact
+
+report-outlines:
+	mkdir -p $(REPORT_WORK)/outlines
+	: > $(REPORT_WORK)/outlines/density.txt
+	: > $(REPORT_WORK)/outlines/hold.txt
+	for level in $(OUTLINE_LEVELS); do \
+	  for stage in placed final; do \
+	    ODB=$(BUILD)/$$level/$$stage.odb $(OPENROAD) -no_init -no_splash -exit scripts/report/row_density.tcl \
+	      > $(REPORT_WORK)/outlines/density_$$level-$$stage.log 2>&1 || exit 1; \
+	    sed -n "s/^row density: .*, \([0-9.]*\)%$$/$$level $$stage \1/p" $(REPORT_WORK)/outlines/density_$$level-$$stage.log \
+	      >> $(REPORT_WORK)/outlines/density.txt; \
+	  done; \
+	  LEVEL=$$level ODB=$(BUILD)/$$level/final.odb BEFORE_ODB= $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/checks/hold_buffers.tcl > $(REPORT_WORK)/outlines/hold_$$level.log 2>&1 || exit 1; \
+	  echo "$$level $$(sed -n 's/^share pct *//p' $(REPORT_WORK)/outlines/hold_$$level.log) \
+	    $$(sed -n 's/^hold cells *//p' $(REPORT_WORK)/outlines/hold_$$level.log)" >> $(REPORT_WORK)/outlines/hold.txt; \
+	done
+	$(PYTHON) scripts/report/outline_table.py --build $(BUILD) --signoff $(REPORT_SIGNOFF) \
+	  --density $(REPORT_WORK)/outlines/density.txt --hold $(REPORT_WORK)/outlines/hold.txt \
+	  > $(REPORT_WORK)/outlines/tables.rst
+	@echo "outline tables in $(REPORT_WORK)/outlines/tables.rst"
