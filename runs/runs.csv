@@ -78,3 +78,10 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-release-2.0,both,signoff,0a1b231,0.189,0.000,0.0601,0,0,992564,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a clean clone: SIGNOFF PASS lane 30 and top 31 checks with the record (every figure equal) and the 169.9 mW goal (162.01 mW), hand-off (36 timing reports met) and make checks pass; 56 minutes"
 2026-12-26-ci-2.0-record,both,ci,72575b9,,,,,,,".ci/run on a clean clone with an empty HOME after the release record: make ci passed in 6 minutes, with the own row in signoff/pending"
 2026-12-26-release-2.0-rebuild,both,signoff,0a1b231,0.189,0.000,0.0601,0,0,992564,"make release-2.0 from main at 90a48f4 (RELEASE_THREADS=8, --release): 0a1b231 beside the lock of its time, LOCK PASS, SIGNOFF PASS lane 30 and top 31 with every recorded figure equal, hand-off and make checks pass; 56 minutes"
+2026-12-26-compact-lane-1,fdec_lane_compact,eco,1943657,-0.083,-0.478,0.091,0,0,297299,"first compact lane (cell area at global route) at 7 threads: repair stage +0.206 ns, global route -0.496 ns (estimate) with no overflow, routed and extracted -0.083 ns (read_im[0]) and -0.050 ns (u_hist BIST data); the ECO stage skipped setup on a -0.418 ns estimate"
+2026-12-26-compact-lane-2,fdec_lane_compact,eco,before 46f1ca3,-0.048,-0.048,0.091,0,0,,"working tree with the ECO change of 46f1ca3 and not yet its recovery floor: ECO stage judges setup on the extracted parasitics and sizes after its other repairs: one cell up and two pin swaps, -0.048 ns extracted; sizing before the other repairs stopped them (RSZ-0074)"
+2026-12-26-compact-lane-3,fdec_lane_compact,eco,46f1ca3,0.218,0.000,0.105,0,0,,"sizing recovery of the compact lane stops at 0.40 ns: repair +0.239, global route -0.276 ns; spare cell check failed on a tie of 13 inputs spanning u_coef0 to u_grad with five diodes"
+2026-12-26-compact-lane-4,fdec_lane_compact,signoff,ff05bdb,0.274,0.000,0.111,0,0,297523,"ties grouped within 150 um and split again after repair: repair +0.371, global route -0.138 ns, no overflow; signoff run --record gave SIGNOFF PASS 29 checks, 19.93 mW, drop 0.056%, die 947,316 um2"
+2026-12-26-compact-top-probe,fdec_compact,repair,ff05bdb,0.358,0.000,,,,,"compact top on the lane of build 3, stopped after the repair stage as a floorplan probe: placed +0.292, clock tree +0.149, repair +0.358 ns"
+2026-12-26-compact-top-1,fdec_compact,signoff,bd6587e,0.234,0.000,0.0601,0,0,987347,"compact top on the recorded compact lane: repair +0.284, global route +0.027 ns (estimate) with no overflow; signoff run --record gave SIGNOFF PASS 30 checks, 161.48 mW against 163.6, drop 0.696%, spread 0.311 ns, die 6,016,576 um2; make checks-compact passed"
+2026-12-26-ci-2.1-candidate,all,ci,bbaa078,,,,,,,".ci/run on a clean clone with an empty HOME beside the release run (niced): make ci passed in 10.5 minutes, with the compact lane through placement, its floorplan and spare grid checks, the bad compact floorplan and its early sign-off"
