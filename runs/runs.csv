@@ -86,3 +86,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-26-compact-top-1,fdec_compact,signoff,bd6587e,0.234,0.000,0.0601,0,0,987347,"compact top on the recorded compact lane: repair +0.284, global route +0.027 ns (estimate) with no overflow; signoff run --record gave SIGNOFF PASS 30 checks, 161.48 mW against 163.6, drop 0.696%, spread 0.311 ns, die 6,016,576 um2; make checks-compact passed"
 2026-12-26-ci-2.1-candidate,all,ci,bbaa078,,,,,,,".ci/run on a clean clone with an empty HOME beside the release run (niced): make ci passed in 10.5 minutes, with the compact lane through placement, its floorplan and spare grid checks, the bad compact floorplan and its early sign-off"
 2026-12-26-release-2.1,all,signoff,73d42dc,0.189,0.000,0.0601,0,0,992564,"make signoff THREADS=8 COMPACT_THREADS=7 SIGNOFF_FLAGS=--release on a clean clone: SIGNOFF PASS fdec_lane 30, fdec 31, fdec_lane_compact 30, fdec_compact 31 with the record and the goals (compact 161.48 mW against 163.6, dies 947,316 and 6,016,576 um2; standard equal to release 2.0), both hand-offs (36 timing reports each met) and the own checks on both outlines; 61 minutes"
+2026-12-27-ci-2.1-record,all,ci,315fa65,,,,,,,".ci/run on a clean clone with an empty HOME after the release record: make ci passed in 7.2 minutes"
