@@ -94,8 +94,13 @@ reason = "held in the core from the acknowledge until the next request; reg_rdat
 # memory BIST start from the test data register, done and fail back to it
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_start_tck_reg", "bist_done_reg", "bist_fail_any_reg"]
+from = ["bist_start_tck_reg", "bist_done_reg"]
 reason = "levels, each held until the BIST run or the next reset ends"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_fail_any_reg"]
+reason = "final no later than bist_done and held with it until the next reset; the test data register takes it at the first tck edge after the synchronized done rises"
 
 # resets: asserted at once, released through two-stage synchronizers in each domain
 [[crossing]]

@@ -34,8 +34,10 @@ set tap [at_mean_arrival tck]
 set tap_inputs [get_ports -filter "direction == input" tap_*]
 set_input_delay {*}$tap -max 20.0 $tap_inputs
 set_input_delay {*}$tap -min 0.0 $tap_inputs
-set_output_delay {*}$tap -max 20.0 [get_ports tap_tdo]
-set_output_delay {*}$tap -min 0.0 [get_ports tap_tdo]
+# tap_tdo changes on the rising edge of tck and the test access port retimes it to the falling edge,
+# as IEEE 1149.1 requires of TDO, so its 20 ns count against the falling edge: 5 ns after the rising one
+set_output_delay {*}$tap -clock_fall -max 20.0 [get_ports tap_tdo]
+set_output_delay {*}$tap -clock_fall -min 0.0 [get_ports tap_tdo]
 
 # scan chains
 # In shift they take 16 ns each way at 25 MHz. In the other modes the tester neither drives nor

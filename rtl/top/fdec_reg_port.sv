@@ -21,7 +21,6 @@ module fdec_reg_port (
   logic        request;
   logic        acknowledge_sync;
   logic        acknowledged;
-  logic        ack_rst_n;
   logic        crossing_idle;
   logic        held_write;
   logic [7:0]  held_address;
@@ -57,11 +56,13 @@ module fdec_reg_port (
     end
   end
 
-  // reg_ack falls as soon as either reset asserts, since no acknowledge may show while the core is in reset
-  assign ack_rst_n = reg_rst_sync_n & reg_core_rst_n;
-
-  always_ff @(posedge reg_clock or negedge ack_rst_n) begin
-    if (!ack_rst_n) begin
+  // reg_ack changes only at reg_clk edges: the register reset clears it at once, since the master is
+  // reset with it, and a core reset clears it at each edge from the first one after its assertion, so
+  // an acknowledge that has risen stays up for the master and the acknowledged flag to take
+  always_ff @(posedge reg_clock or negedge reg_rst_sync_n) begin
+    if (!reg_rst_sync_n) begin
+      reg_ack <= 1'b0;
+    end else if (!reg_core_rst_n) begin
       reg_ack <= 1'b0;
     end else if (request && acknowledge_sync) begin
       reg_ack <= 1'b1;
