@@ -13,7 +13,7 @@ include scripts/power/enables.mk
 include scripts/checks/multiplier.mk
 
 .PHONY: ci cases model-check check-ci-lock check-ci-function check-ci-early check-ci-floorplan \
-  check-ci-spare-grid check-floorplan-demo-compact signoff signoff-standard signoff-compact handoff release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-2.0
+  check-ci-spare-grid check-floorplan-demo-compact signoff signoff-standard signoff-compact handoff release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-2.0 release-2.1
 
 # vectors of the bench, from the bit-exact model
 cases:
@@ -101,7 +101,7 @@ signoff-compact: synth-fdec_lane synth-fdec
 	$(MAKE) handoff-compact
 	$(MAKE) checks-compact
 
-# Releases 1.0 to 2.0, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
+# Releases 1.0 to 2.1, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
 # beside the lock as it stood at that release: the commit's own limits files, and from release 1.2 on also
 # its two benches and a bench pending list with the row *. RELEASE_FLAGS=--release compares the figures with
 # the commit's own record. RELEASE_OPTIONS=--setup writes the checkout and the lock, runs signoff lock
@@ -112,11 +112,12 @@ RELEASE_COMMIT_1.2 := 7aa8a12
 RELEASE_COMMIT_1.3 := bfb5fad
 RELEASE_COMMIT_1.3.1 := 1dfb0ac
 RELEASE_COMMIT_2.0 := 0a1b231
+RELEASE_COMMIT_2.1 := 73d42dc
 RELEASE_THREADS ?= 8
 RELEASE_FLAGS ?= --release
 RELEASE_OPTIONS ?=
 
-release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-2.0: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.3.1 release-2.0 release-2.1: release-%:
 	scripts/release/rebuild.sh $(RELEASE_OPTIONS) $* $(RELEASE_COMMIT_$*) $(BUILD)/release-$* $(RELEASE_THREADS) \
 	  "$(RELEASE_FLAGS)"
 

@@ -213,7 +213,7 @@ proc bound_options {arguments} {
 }
 
 proc budget_options {arguments} {
-  set options {clock - max 1 min 1 value {} ports {}}
+  set options {clock - edge rise max 1 min 1 value {} ports {}}
   set positional {}
   for {set index 0} {$index < [llength $arguments]} {incr index} {
     set word [lindex $arguments $index]
@@ -222,7 +222,8 @@ proc budget_options {arguments} {
       -reference_pin { incr index }
       -max { dict set options min 0 }
       -min { dict set options max 0 }
-      -rise - -fall - -add_delay - -clock_fall - -network_latency_included - -source_latency_included {}
+      -clock_fall { dict set options edge fall }
+      -rise - -fall - -add_delay - -network_latency_included - -source_latency_included {}
       default { lappend positional $word }
     }
   }
@@ -247,7 +248,7 @@ foreach entry $budgets {
   }
   set options [budget_options $arguments]
   set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
-  set key [list $direction [dict get $options clock] [dict get $options ports]]
+  set key [list $direction [dict get $options clock] [dict get $options edge] [dict get $options ports]]
   foreach side {max min} {
     if {[dict get $options $side]} {
       dict set groups $key $side [dict get $options value]
@@ -295,40 +296,40 @@ proc bound_of {ports} {
   return [join $values /]
 }
 
-proc budget_row {direction clock ports arrival maximum minimum} {
+proc budget_row {direction clock edge ports arrival maximum minimum} {
   lassign [group_slack $direction $ports max] setup where
   lassign [group_slack $direction $ports min] hold
   set limit -
   if {$setup ne "" && $maximum ne "-"} {
     set limit [format %.3f [expr {$maximum + $setup}]]
   }
-  puts [format "%-6s %-7s %5d %8s %7s %7s %8s %9s %9s %9s  %-20s %s" $direction $clock [llength $ports] $arrival \
-    $maximum $minimum [bound_of $ports] [slack_text $setup] [slack_text $hold] $limit $where [port_label $ports]]
+  puts [format "%-6s %-7s %-4s %5d %8s %7s %7s %8s %9s %9s %9s  %-20s %s" $direction $clock $edge [llength $ports] \
+    $arrival $maximum $minimum [bound_of $ports] [slack_text $setup] [slack_text $hold] $limit $where [port_label $ports]]
 }
 
 puts "== port budgets"
-puts "   input and output delays from the mean arrival of their clock at its registers (clock_ns), bounds by"
-puts "   set_max_delay; limit = max delay + worst setup slack, the most that the far side of the pins may take"
-puts [format "%-6s %-7s %5s %8s %7s %7s %8s %9s %9s %9s  %-20s %s" dir clock ports clock_ns max_ns min_ns bound_ns \
+puts "   input and output delays from the mean arrival of their clock at its registers (clock_ns), against its rising or"
+puts "   falling edge, bounds by set_max_delay; limit = max delay + worst setup slack, the most that the far side may take"
+puts [format "%-6s %-7s %-4s %5s %8s %7s %7s %8s %9s %9s %9s  %-20s %s" dir clock edge ports clock_ns max_ns min_ns bound_ns \
   setup_ns hold_ns limit_ns "worst setup" ports]
 set arrivals {}
 set budgeted {}
 dict for {key values} $groups {
-  lassign $key direction clock ports
+  lassign $key direction clock edge ports
   lappend budgeted {*}$ports
   if {![dict exists $arrivals $clock]} {
     dict set arrivals $clock [format %.3f [mean_clock_arrival $clock]]
   }
   set maximum [expr {[dict exists $values max] ? [dict get $values max] : "-"}]
   set minimum [expr {[dict exists $values min] ? [dict get $values min] : "-"}]
-  budget_row $direction $clock $ports [dict get $arrivals $clock] $maximum $minimum
+  budget_row $direction $clock $edge $ports [dict get $arrivals $clock] $maximum $minimum
 }
 
 # ports without a delay: clocks, constants and the resets bound by set_max_delay
 set clock_ports [concat {*}[lmap clock [all_clocks] {lmap source [get_property $clock sources] {get_full_name $source}}]]
 foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
   if {$port ni $budgeted && $port ni $clock_ports} {
-    budget_row [get_property [get_ports $port] direction] - [list $port] - - -
+    budget_row [get_property [get_ports $port] direction] - - [list $port] - - -
   }
 }
 puts ""

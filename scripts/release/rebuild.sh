@@ -35,9 +35,9 @@ done
 # From release 1.2 on the lock also held both benches, equal to the commit's own, and an open bench
 # pending list, which a checkout without tb/pending satisfies. Release 1.3.1 was locked with release
 # 1.3's benches, which are its commit's tb/; its changed bench is the patch in its eco/. Release 2.0
-# was locked with those same benches, which its commit holds in tb/.
+# and 2.1 were locked with the benches that their commits hold in tb/.
 case $version in
-  1.2|1.3|1.3.1|2.0)
+  1.2|1.3|1.3.1|2.0|2.1)
     benches="tb/fdec_tb.sv tb/fdec_lane_tb.sv"
     mkdir -p "$folder/shared/lock/tb"
     for file in $benches; do
