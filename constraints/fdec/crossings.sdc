@@ -17,6 +17,7 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
+# the same 6.0 ns bound and no hold check between tck and clk
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
