@@ -546,7 +546,8 @@ At power-up the order is as follows.
 2. Release ``tap_rst_n``. The test data register is then 0, which selects functional operation.
 3. Release ``rst_n`` and ``reg_rst_n``, in either order.
 4. Wait for STATUS.init_done, or for the ready outputs. After the release of ``rst_n`` the memories are
-   zero-filled, and init_done reads 1 from 267 ``clk`` cycles after it.
+   zero-filled. The interface specification, Resets at the ports, gives the edges from which init_done and
+   the ready outputs are 1.
 
 CONTROL.enable resets to 1 and mu_shift to 4, so the block starts adapting as soon as both streams deliver a
 block. A system that needs another step size for its first blocks writes CONTROL before its sources start.

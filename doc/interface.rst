@@ -309,7 +309,8 @@ register bank is in the ``clk`` domain and is reset by ``rst_n`` only.
    * - 0x05
      - BLOCKS
      - RO
-     - [31:0] blocks started since ``rst_n``, wrapping.
+     - [31:0] blocks started since ``rst_n``, wrapping. Clears are not counted. A block counts from the edge
+       after its commit.
    * - 0x06
      - SCRATCH
      - RW
@@ -359,10 +360,11 @@ one every 320 cycles. A commit starts the next eligible pair's block or clear, o
 Scheduler, gives the eligibility rules, so a source that controls when each pair's samples arrive knows
 which block each commit starts.
 
-A write is performed in the register bank at the fourth rising edge of ``clk`` after the rising edge of
-``reg_clk`` at which the block first samples ``reg_req`` at 1, with the previous access finished. The
-register holds the new value from that edge on. A block committed in the cycle that ends at edge C takes the
-bit as the register holds it in that cycle:
+A write or a read is performed in the register bank at the fourth rising edge of ``clk`` after the rising
+edge of ``reg_clk`` at which the block first samples ``reg_req`` at 1, with the previous access finished.
+A written register holds the new value from that edge on. A read performed at an edge returns the value
+that the register holds in the cycle that ends at that edge. A block committed in the cycle that ends at
+edge C takes the bit as the register holds it in that cycle:
 
 - a write performed at an edge before C acts on the block;
 - a write performed at edge C itself, in the same cycle as the commit, does not act on it, and acts on the
@@ -426,8 +428,9 @@ Resets at the ports
      - ``ref_ready``, ``rcv_ready`` and ``res_valid`` are 0, and ``reg_ack`` is 0 from the first
        ``reg_clk`` edge after the assertion. Registers take their reset values.
      - ``reg_ack`` serves accesses once the crossing is out of reset, also during the zero fill.
-       Outside test mode STATUS.init_done reads 1 from 267 ``clk`` cycles after the release, and
-       ``ref_ready`` and ``rcv_ready`` rise one cycle later. ``res_valid`` stays 0 until a residual is ready.
+       Outside test mode, counting the first rising edge of ``clk`` that samples ``rst_n`` at 1 as edge 0,
+       as under When a block takes its ADAPT bit, STATUS.init_done is 1 from edge 266 and ``ref_ready`` and
+       ``rcv_ready`` from edge 267. ``res_valid`` stays 0 until a residual is ready.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0. The streams and registers are unaffected.
      - accesses are served once both halves of the crossing are out of reset
@@ -454,12 +457,16 @@ Requests that meet
    * - CONTROL write of enable near a frame start
      - Whether that frame's pick sees the old or the new value is free.
    * - CLEAR write while the pair's block is waiting or in flight
-     - The clear waits for the pair's block in flight to write its correction, then runs in place of the
-       pair's next block. Only W, history and accumulators are zeroed. The sample buffers are untouched, so
-       accepted samples and unsent residuals are kept. The waiting block then runs normally, and its
-       residual is e = d.
-   * - CLEAR write in the cycle in which that pair's clear starts
-     - The write either merges with that clear or causes one more clear of the pair. The order is free.
+     - A CLEAR write acts from the edge after it is performed, at which the pair's clear_pending bit is set.
+       When the commit at edge C goes to the pair, it takes a clear whose write was performed at edge C-4 or
+       earlier, in place of the pair's waiting block. After a later write the waiting block runs at C with
+       its coefficients, and the clear takes the pair's next turn. A clear also waits for the pair's block
+       in flight to write its correction. Only W, history and accumulators are zeroed. The sample buffers
+       are untouched, so accepted samples and unsent residuals are kept. The block that waited behind the
+       clear then runs normally, and its residual is e = d.
+   * - CLEAR write near the commit of that pair's clear
+     - When the pair's clear is committed at edge C, a further CLEAR write performed at edge C-2 or earlier
+       merges with that clear, and one performed at edge C-1 or later causes one more clear of the pair.
    * - ADAPT write near a commit
      - The block committed in the cycle that ends at edge C takes the new bit only if the write is performed
        at an edge before C, as given under When a block takes its ADAPT bit. A write in the same cycle as
