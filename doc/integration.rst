@@ -695,14 +695,14 @@ the standard requires. The register is reset by ``tap_rst_n`` and is not on a sc
 Memory BIST
 -----------
 
-BIST runs March C- on all 18 macros at once, at 135 MHz, with one engine in each lane and one in the top. It
-needs test_mode and scan_enable at 0.
+BIST runs March C- on all 18 macros at once, at the ``clk`` frequency (150 MHz), with one engine in each lane
+and one in the top. It needs test_mode and scan_enable at 0.
 
 1. Release the resets as at power-up and wait for STATUS.init_done.
 2. Shift 0000_0100 into the register and update, which sets bist_start.
 3. Capture and shift until captured bit 3 (bist_done) is 1. Bit 4 is then 1 if any macro failed. The engines
-   take 2,564 cycles, and the netlist simulation captured bist_done 2,700 ``clk`` cycles (20.0 us) after the
-   update (netlist simulations, release 1.0).
+   take 2,564 cycles, and the netlist simulation at 135 MHz captured bist_done 2,700 ``clk`` cycles (20.0 us)
+   after the update (netlist simulations, release 1.0).
 4. Read BIST_RESULT (0x04) through the register port for the fail of each macro: bit 0 ``u_ref_buf``, bit 1
    ``u_rcv_buf``, and lane i at bits 4i+2 to 4i+5 as ``u_coef0``, ``u_coef1``, ``u_hist`` and ``u_grad``.
 5. Assert ``rst_n`` for at least 160 ns. BIST destroys the contents of every macro, and the memories count as

@@ -331,14 +331,15 @@ the lane's flops through buffers.
      - sticky fail per macro until ``rst_n``: bit 3 ``u_grad``, 2 ``u_hist``, 1 ``u_coef1``, 0 ``u_coef0``
 
 FILTER, UPDATE, CORRECT and CLEAR bins lie on a 4-cycle grid. Consecutive bins of these kinds arrive 4 or 8
-cycles apart, or at least 11 cycles apart. Bins k, k+4 and so on of one transform reach a lane 4 cycles
-apart, and a window of one kind may follow a window of another kind directly on the same grid. READ
-commands come 16 to a lane for each T4, the lane's bins in bit-reversed order, at most one a cycle. The lane
-has one command port, so a READ never shares a cycle with another bin, but it may fall between the bins of
-a CORRECT window. A READ uses only ``u_grad`` and the output port. It must therefore not arrive 6 cycles
-after a FILTER bin, whose result would meet it at the output port, nor 11 cycles after an UPDATE bin or 11
-or 12 cycles after a CLEAR bin, whose ``u_grad`` writes would meet its read. The frame schedule keeps READs
-far from these cases (Lane windows).
+cycles apart, or at least 11 cycles apart. Two commands on the same pair and bin must be at least 12 cycles
+apart. Bins k, k+4 and so on of one transform reach a lane 4 cycles apart, and a window of one kind may
+follow a window of another kind directly on the same grid. READ commands come 16 to a lane for each T4, the
+lane's bins in bit-reversed order, at most one a cycle. The lane has one command port, so a READ never
+shares a cycle with another bin, but it may fall between the bins of a CORRECT window. A READ uses only
+``u_grad`` and the output port. It must therefore not arrive 6 cycles after a FILTER bin, whose result
+would meet it at the output port, nor 11 cycles after an UPDATE bin or 11 or 12 cycles after a CLEAR bin,
+whose ``u_grad`` writes would meet its read. The frame schedule keeps READs far from these cases and two
+commands on the same pair and bin at least 33 cycles apart (Lane windows).
 
 A FILTER result is at the output port exactly ``LANE_FILTER_LATENCY`` cycles after its command is at the
 input port, and the four-segment accumulate is a one-cycle loop. READ data follows its command by exactly
