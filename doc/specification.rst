@@ -968,8 +968,10 @@ test data register, its release timed as a ``tck`` input.
        go to 0. Nothing else is reset.
 
 No port accepts a transfer while the logic behind it is in reset. The stream ports hold the ready outputs
-and ``res_valid`` at 0 while the core is in reset and through the zero fill, and ``reg_ack`` stays 0 while
-either half of the crossing is in reset.
+and ``res_valid`` at 0 while the core is in reset and through the zero fill. ``reg_ack`` changes only at
+``reg_clk`` edges, except that ``reg_rst_n`` clears it at once. It is 0 while ``reg_rst_n`` is asserted and,
+after an assertion of ``rst_n``, from the first ``reg_clk`` edge until both halves of the crossing are out of
+reset.
 
 The minimum assertion of ``rst_n`` and ``reg_rst_n`` is 8 cycles of the slower of ``clk`` and ``reg_clk``,
 which is 160 ns. A reset of one domain reaches the other through its two-flop reset synchronizer, and a
