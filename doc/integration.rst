@@ -538,7 +538,8 @@ register.
      - as ``rst_n``
    * - ``tap_rst_n``
      - 200 ns
-     - 4 ``tck`` cycles, for the capture synchronizers of BIST done and fail and the update stage
+     - 4 ``tck`` cycles, for the BIST done synchronizer, the flops that hold done and fail in ``tck`` and the
+       update stage
 
 At power-up the order is as follows.
 
@@ -684,10 +685,11 @@ the standard requires. The register is reset by ``tap_rst_n`` and is not on a sc
      - update stage bit 2
    * - 3
      -
-     - bist_done, synchronized into ``tck``
+     - bist_done, through a two-flop synchronizer and one more flop into ``tck``
    * - 4
      -
-     - bist_fail (any macro), synchronized into ``tck``
+     - bist_fail (any macro), taken at the first ``tck`` edge after the synchronized bist_done rises, and
+       held with it
    * - 7:5
      -
      - 0
@@ -700,9 +702,9 @@ and one in the top. It needs test_mode and scan_enable at 0.
 
 1. Release the resets as at power-up and wait for STATUS.init_done.
 2. Shift 0000_0100 into the register and update, which sets bist_start.
-3. Capture and shift until captured bit 3 (bist_done) is 1. Bit 4 is then 1 if any macro failed. The engines
-   take 2,564 cycles, and the netlist simulation at 135 MHz captured bist_done 2,700 ``clk`` cycles (20.0 us)
-   after the update (netlist simulations, release 1.0).
+3. Capture and shift until captured bit 3 (bist_done) is 1. Bit 4 of that capture is then 1 if any macro
+   failed. The engines take 2,564 cycles, and the netlist simulation at 135 MHz captured bist_done 2,700
+   ``clk`` cycles (20.0 us) after the update (netlist simulations, release 1.0).
 4. Read BIST_RESULT (0x04) through the register port for the fail of each macro: bit 0 ``u_ref_buf``, bit 1
    ``u_rcv_buf``, and lane i at bits 4i+2 to 4i+5 as ``u_coef0``, ``u_coef1``, ``u_hist`` and ``u_grad``.
 5. Assert ``rst_n`` for at least 160 ns. BIST destroys the contents of every macro, and the memories count as

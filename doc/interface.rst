@@ -395,10 +395,11 @@ chain. It has a shift stage and an update stage, and acts only while ``tap_selec
      - update stage bit 2
    * - 3
      -
-     - bist_done, synchronized into ``tck``
+     - bist_done, through a two-flop synchronizer and one more flop into ``tck``
    * - 4
      -
-     - bist_fail (any macro), synchronized into ``tck``
+     - bist_fail (any macro), taken at the first ``tck`` edge after the synchronized bist_done rises, and
+       held with it
    * - 7:5
      -
      - 0
@@ -409,6 +410,10 @@ shifts it one place toward bit 0 with ``tap_tdi`` entering bit 7, and ``tap_upda
 before the first shift. Data therefore goes in and comes out least significant bit first, and eight shifts
 replace the whole register. If capture and shift are both 1, capture wins. Update acts on the shift stage as
 it was before the same edge.
+
+A capture reads bit 3 at 1 from the fourth or the fifth rising edge of ``tck`` after the rising edge of
+``clk`` at which STATUS.bist_done rises, by the phase of the clocks. A capture that reads bit 3 at 1 reads the
+final bist_fail in bit 4.
 
 scan_enable and test_mode drive the scan enable and test mode of the whole block, lanes included, and
 setting bist_start from 0 to 1 starts BIST. The modes that these bits select are given in the specification,

@@ -802,7 +802,10 @@ Clocks and modes
 The three clocks are asynchronous to each other. Hold uncertainty is 50 ps on all clocks. The register port
 crosses into ``clk`` through a level request and a level acknowledge, each in two flops, with address, write
 and data crossing as qualified data. BIST start crosses into ``clk`` through one ``fdec_sync``, and BIST
-done and fail cross into ``tck`` the same way. Each crossing keeps a maximum-delay bound in the constraints.
+done crosses into ``tck`` through another and one more flop. BIST fail crosses as data, taken at the first
+``tck`` edge after the synchronized done rises and held while done stays 1. The core sets fail no later than
+done and changes neither until ``rst_n``, so a capture that sees done at 1 sees the final fail beside it.
+Each crossing keeps a maximum-delay bound in the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -995,8 +998,8 @@ The count is built up as follows.
    * - minimum assertion
      - 8
 
-The minimum assertion of ``tap_rst_n`` is 4 ``tck`` cycles (200 ns), which covers the two-flop capture
-synchronizers of BIST done and fail and the update stage.
+The minimum assertion of ``tap_rst_n`` is 4 ``tck`` cycles (200 ns), which covers the two-flop synchronizer
+of BIST done, the flops that hold done and fail in ``tck`` and the update stage.
 
 Lane port budgets
 =================
