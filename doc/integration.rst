@@ -399,10 +399,11 @@ Port budgets
 
 Every budget counts from the mean arrival of its clock at the block's registers, and every minimum delay is 0
 ns. Each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The chip must deliver each input and
-take each output within its budget. The limit is the budget plus the block's worst setup slack on those ports,
-the most the chip's side can take before the block fails. The table gives the top with its lanes as timing
-models (hand-off, release 1.0, abstract), setup at the slow corner and hold at the fast corner, each the worst
-over the modes listed.
+take each output within its budget. The 20 ns of ``tap_tdo`` count before the falling edge of ``tck``, at
+which the TAP retimes it, so at 20 MHz the block must deliver ``tap_tdo`` within 5 ns of the rising edge. The
+limit is the budget plus the block's worst setup slack on those ports, the most the chip's side can take
+before the block fails. The table gives the top with its lanes as timing models (hand-off, release 1.0,
+abstract), setup at the slow corner and hold at the fast corner, each the worst over the modes listed.
 
 .. list-table:: Mean arrival at the port registers in ``func`` (hand-off, release 1.0, abstract)
    :header-rows: 1
@@ -486,7 +487,7 @@ over the modes listed.
      - +25.706 ns
      - +0.243 ns
    * - ``tap_tdo`` out
-     - tck
+     - tck, falling
      - all
      - 20 ns
      - 47.521 ns
@@ -664,8 +665,10 @@ Test access
 The test data register is an 8-bit register in the ``tck`` domain behind the chip's IEEE 1149.1 TAP, which
 drives ``tap_select``, ``tap_capture``, ``tap_shift`` and ``tap_update`` from its state and instruction. Data
 goes in on ``tap_tdi`` and comes out on ``tap_tdo`` least significant bit first, and eight shifts replace the
-whole register. ``tap_tdo`` changes on the rising edge of ``tck``, so the TAP retimes it to the falling edge as
-the standard requires. The register is reset by ``tap_rst_n`` and is not on a scan chain.
+whole register. ``tap_tdo`` changes on the rising edge of ``tck``, and the TAP retimes it to the falling edge
+as the standard requires. Its output budget of 20 ns therefore counts before the falling edge of ``tck``, and
+at 20 MHz it starts 5 ns after the rising edge. The register is reset by ``tap_rst_n`` and is not on a scan
+chain.
 
 .. list-table:: Test data register
    :header-rows: 1

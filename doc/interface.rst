@@ -177,7 +177,8 @@ Port timing
 -----------
 
 Budgets count from the mean clock arrival at the port registers. The minimum delay of each budget is 0 ns,
-and each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF.
+and each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The output budget of ``tap_tdo``
+counts before the falling edge of ``tck``, because the TAP retimes ``tap_tdo`` to that edge.
 
 .. list-table::
    :header-rows: 1
