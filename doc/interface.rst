@@ -361,11 +361,12 @@ one every 320 cycles. A commit starts the next eligible pair's block or clear, o
 Scheduler, gives the eligibility rules, so a source that controls when each pair's samples arrive knows
 which block each commit starts.
 
-A write or a read is performed in the register bank at the fourth rising edge of ``clk`` after the rising
-edge of ``reg_clk`` at which the block first samples ``reg_req`` at 1, with the previous access finished.
-A written register holds the new value from that edge on. A read performed at an edge returns the value
-that the register holds in the cycle that ends at that edge. A block committed in the cycle that ends at
-edge C takes the bit as the register holds it in that cycle:
+A write or a read is performed in the register bank at the fourth or the fifth rising edge of ``clk`` after
+the rising edge of ``reg_clk`` at which the block first samples ``reg_req`` at 1, with the previous access
+finished. Which of the two depends on the phase of the clocks (specification, Clocks and modes). A written
+register holds the new value from that edge on. A read performed at an edge returns the value that the
+register holds in the cycle that ends at that edge. A block committed in the cycle that ends at edge C takes
+the bit as the register holds it in that cycle:
 
 - a write performed at an edge before C acts on the block;
 - a write performed at edge C itself, in the same cycle as the commit, does not act on it, and acts on the
@@ -485,11 +486,11 @@ Requests that meet
    * - CLEAR write while CONTROL.enable is 0
      - The clear runs, because a clear needs only the pair's previous correction and ready memories.
    * - BIST start during traffic or during the zero fill
-     - The scheduler stops, and the ready outputs and ``res_valid`` go to 0 within five ``clk`` cycles of
-       the update that sets bist_start, also while a residual word is offered and not taken. BIST then
-       runs, after the zero fill if one is in progress, and destroys the contents of all 18 macros,
-       including accepted samples and unsent residuals. The register port keeps working. ``rst_n`` must
-       follow before traffic resumes.
+     - The scheduler stops, and the ready outputs and ``res_valid`` are 0 from the fourth or the fifth
+       rising edge of ``clk`` after the rising edge of ``tck`` at which the update stage takes bist_start at
+       1, also while a residual word is offered and not taken. BIST then runs, after the zero fill if one is
+       in progress, and destroys the contents of all 18 macros, including accepted samples and unsent
+       residuals. The register port keeps working. ``rst_n`` must follow before traffic resumes.
    * - bist_start left at 1 through ``rst_n``
      - BIST does not start again. A new run needs bist_start at 0 and then at 1.
    * - register access with ``reg_rst_n`` asserted in any cycle of it

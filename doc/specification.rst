@@ -805,7 +805,9 @@ and data crossing as qualified data. BIST start crosses into ``clk`` through one
 done crosses into ``tck`` through another and one more flop. BIST fail crosses as data, taken at the first
 ``tck`` edge after the synchronized done rises and held while done stays 1. The core sets fail no later than
 done and changes neither until ``rst_n``, so a capture that sees done at 1 sees the final fail beside it.
-Each crossing keeps a maximum-delay bound in the constraints.
+Each path between ``clk`` and ``reg_clk`` or ``tck`` is bound to 6.0 ns in the constraints, less than one
+``clk`` period. A change launched at a rising edge of one clock is therefore taken at the first or the second
+rising edge of the receiving clock after it, by the phase of the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -978,8 +980,8 @@ reset.
 
 The minimum assertion of ``rst_n`` and ``reg_rst_n`` is 8 cycles of the slower of ``clk`` and ``reg_clk``,
 which is 160 ns. A reset of one domain reaches the other through its two-flop reset synchronizer, and a
-request or acknowledge level in flight needs two cycles of its receiving clock to leave its synchronizer.
-The count is built up as follows.
+request or acknowledge level in flight leaves its synchronizer at the second or the third edge of its
+receiving clock after the edge that launched it. The count is built up as follows.
 
 .. list-table::
    :header-rows: 1
