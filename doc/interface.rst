@@ -467,10 +467,10 @@ Requests that meet
      - A CLEAR write acts from the edge after it is performed, at which the pair's clear_pending bit is set.
        When the commit at edge C goes to the pair, it takes a clear whose write was performed at edge C-4 or
        earlier, in place of the pair's waiting block. After a later write the waiting block runs at C with
-       its coefficients, and the clear takes the pair's next turn. A clear also waits for the pair's block
-       in flight to write its correction. Only W, history and accumulators are zeroed. The sample buffers
-       are untouched, so accepted samples and unsent residuals are kept. The block that waited behind the
-       clear then runs normally, and its residual is e = d.
+       the coefficients as they are, and the clear takes the pair's next turn. A clear also waits for the
+       pair's block in flight to write its correction. Only W, history and accumulators are zeroed. The
+       sample buffers are untouched, so accepted samples and unsent residuals are kept. The block that
+       waited behind the clear then runs normally, and its residual is e = d.
    * - CLEAR write near the commit of that pair's clear
      - When the pair's clear is committed at edge C, a further CLEAR write performed at edge C-2 or earlier
        merges with that clear, and one performed at edge C-1 or later causes one more clear of the pair.
