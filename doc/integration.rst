@@ -399,10 +399,11 @@ Port budgets
 
 Every budget counts from the mean arrival of its clock at the block's registers, and every minimum delay is 0
 ns. Each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The chip must deliver each input and
-take each output within its budget. The limit is the budget plus the block's worst setup slack on those ports,
-the most the chip's side can take before the block fails. The table gives the top with its lanes as timing
-models (hand-off, release 1.0, abstract), setup at the slow corner and hold at the fast corner, each the worst
-over the modes listed.
+take each output within its budget. The 20 ns of ``tap_tdo`` count before the falling edge of ``tck``, at
+which the TAP retimes it, so at 20 MHz the block must deliver ``tap_tdo`` within 5 ns of the rising edge. The
+limit is the budget plus the block's worst setup slack on those ports, the most the chip's side can take
+before the block fails. The table gives the top with its lanes as timing models (hand-off, release 1.0,
+abstract), setup at the slow corner and hold at the fast corner, each the worst over the modes listed.
 
 .. list-table:: Mean arrival at the port registers in ``func`` (hand-off, release 1.0, abstract)
    :header-rows: 1
@@ -486,7 +487,7 @@ over the modes listed.
      - +25.706 ns
      - +0.243 ns
    * - ``tap_tdo`` out
-     - tck
+     - tck, falling
      - all
      - 20 ns
      - 47.521 ns
@@ -538,7 +539,8 @@ register.
      - as ``rst_n``
    * - ``tap_rst_n``
      - 200 ns
-     - 4 ``tck`` cycles, for the capture synchronizers of BIST done and fail and the update stage
+     - 4 ``tck`` cycles, for the BIST done synchronizer, the flops that hold done and fail in ``tck`` and the
+       update stage
 
 At power-up the order is as follows.
 
@@ -546,7 +548,8 @@ At power-up the order is as follows.
 2. Release ``tap_rst_n``. The test data register is then 0, which selects functional operation.
 3. Release ``rst_n`` and ``reg_rst_n``, in either order.
 4. Wait for STATUS.init_done, or for the ready outputs. After the release of ``rst_n`` the memories are
-   zero-filled, and init_done reads 1 from 267 ``clk`` cycles after it.
+   zero-filled. The interface specification, Resets at the ports, gives the edges from which init_done and
+   the ready outputs are 1.
 
 CONTROL.enable resets to 1 and mu_shift to 4, so the block starts adapting as soon as both streams deliver a
 block. A system that needs another step size for its first blocks writes CONTROL before its sources start.
@@ -662,8 +665,10 @@ Test access
 The test data register is an 8-bit register in the ``tck`` domain behind the chip's IEEE 1149.1 TAP, which
 drives ``tap_select``, ``tap_capture``, ``tap_shift`` and ``tap_update`` from its state and instruction. Data
 goes in on ``tap_tdi`` and comes out on ``tap_tdo`` least significant bit first, and eight shifts replace the
-whole register. ``tap_tdo`` changes on the rising edge of ``tck``, so the TAP retimes it to the falling edge as
-the standard requires. The register is reset by ``tap_rst_n`` and is not on a scan chain.
+whole register. ``tap_tdo`` changes on the rising edge of ``tck``, and the TAP retimes it to the falling edge
+as the standard requires. Its output budget of 20 ns therefore counts before the falling edge of ``tck``, and
+at 20 MHz it starts 5 ns after the rising edge. The register is reset by ``tap_rst_n`` and is not on a scan
+chain.
 
 .. list-table:: Test data register
    :header-rows: 1
@@ -683,10 +688,11 @@ the standard requires. The register is reset by ``tap_rst_n`` and is not on a sc
      - update stage bit 2
    * - 3
      -
-     - bist_done, synchronized into ``tck``
+     - bist_done, through a two-flop synchronizer and one more flop into ``tck``
    * - 4
      -
-     - bist_fail (any macro), synchronized into ``tck``
+     - bist_fail (any macro), taken at the first ``tck`` edge after the synchronized bist_done rises, and
+       held with it
    * - 7:5
      -
      - 0
@@ -694,14 +700,14 @@ the standard requires. The register is reset by ``tap_rst_n`` and is not on a sc
 Memory BIST
 -----------
 
-BIST runs March C- on all 18 macros at once, at 135 MHz, with one engine in each lane and one in the top. It
-needs test_mode and scan_enable at 0.
+BIST runs March C- on all 18 macros at once, at the ``clk`` frequency (150 MHz), with one engine in each lane
+and one in the top. It needs test_mode and scan_enable at 0.
 
 1. Release the resets as at power-up and wait for STATUS.init_done.
 2. Shift 0000_0100 into the register and update, which sets bist_start.
-3. Capture and shift until captured bit 3 (bist_done) is 1. Bit 4 is then 1 if any macro failed. The engines
-   take 2,564 cycles, and the netlist simulation captured bist_done 2,700 ``clk`` cycles (20.0 us) after the
-   update (netlist simulations, release 1.0).
+3. Capture and shift until captured bit 3 (bist_done) is 1. Bit 4 of that capture is then 1 if any macro
+   failed. The engines take 2,564 cycles, and the netlist simulation at 135 MHz captured bist_done 2,700
+   ``clk`` cycles (20.0 us) after the update (netlist simulations, release 1.0).
 4. Read BIST_RESULT (0x04) through the register port for the fail of each macro: bit 0 ``u_ref_buf``, bit 1
    ``u_rcv_buf``, and lane i at bits 4i+2 to 4i+5 as ``u_coef0``, ``u_coef1``, ``u_hist`` and ``u_grad``.
 5. Assert ``rst_n`` for at least 160 ns. BIST destroys the contents of every macro, and the memories count as

@@ -331,14 +331,15 @@ the lane's flops through buffers.
      - sticky fail per macro until ``rst_n``: bit 3 ``u_grad``, 2 ``u_hist``, 1 ``u_coef1``, 0 ``u_coef0``
 
 FILTER, UPDATE, CORRECT and CLEAR bins lie on a 4-cycle grid. Consecutive bins of these kinds arrive 4 or 8
-cycles apart, or at least 11 cycles apart. Bins k, k+4 and so on of one transform reach a lane 4 cycles
-apart, and a window of one kind may follow a window of another kind directly on the same grid. READ
-commands come 16 to a lane for each T4, the lane's bins in bit-reversed order, at most one a cycle. The lane
-has one command port, so a READ never shares a cycle with another bin, but it may fall between the bins of
-a CORRECT window. A READ uses only ``u_grad`` and the output port. It must therefore not arrive 6 cycles
-after a FILTER bin, whose result would meet it at the output port, nor 11 cycles after an UPDATE bin or 11
-or 12 cycles after a CLEAR bin, whose ``u_grad`` writes would meet its read. The frame schedule keeps READs
-far from these cases (Lane windows).
+cycles apart, or at least 11 cycles apart. Two commands on the same pair and bin must be at least 12 cycles
+apart. Bins k, k+4 and so on of one transform reach a lane 4 cycles apart, and a window of one kind may
+follow a window of another kind directly on the same grid. READ commands come 16 to a lane for each T4, the
+lane's bins in bit-reversed order, at most one a cycle. The lane has one command port, so a READ never
+shares a cycle with another bin, but it may fall between the bins of a CORRECT window. A READ uses only
+``u_grad`` and the output port. It must therefore not arrive 6 cycles after a FILTER bin, whose result
+would meet it at the output port, nor 11 cycles after an UPDATE bin or 11 or 12 cycles after a CLEAR bin,
+whose ``u_grad`` writes would meet its read. The frame schedule keeps READs far from these cases and two
+commands on the same pair and bin at least 33 cycles apart (Lane windows).
 
 A FILTER result is at the output port exactly ``LANE_FILTER_LATENCY`` cycles after its command is at the
 input port, and the four-segment accumulate is a one-cycle loop. READ data follows its command by exactly
@@ -801,7 +802,12 @@ Clocks and modes
 The three clocks are asynchronous to each other. Hold uncertainty is 50 ps on all clocks. The register port
 crosses into ``clk`` through a level request and a level acknowledge, each in two flops, with address, write
 and data crossing as qualified data. BIST start crosses into ``clk`` through one ``fdec_sync``, and BIST
-done and fail cross into ``tck`` the same way. Each crossing keeps a maximum-delay bound in the constraints.
+done crosses into ``tck`` through another and one more flop. BIST fail crosses as data, taken at the first
+``tck`` edge after the synchronized done rises and held while done stays 1. The core sets fail no later than
+done and changes neither until ``rst_n``, so a capture that sees done at 1 sees the final fail beside it.
+Each path between ``clk`` and ``reg_clk`` or ``tck`` is bound to 6.0 ns in the constraints, less than one
+``clk`` period. A change launched at a rising edge of one clock is therefore taken at the first or the second
+rising edge of the receiving clock after it, by the phase of the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -967,13 +973,15 @@ test data register, its release timed as a ``tck`` input.
        go to 0. Nothing else is reset.
 
 No port accepts a transfer while the logic behind it is in reset. The stream ports hold the ready outputs
-and ``res_valid`` at 0 while the core is in reset and through the zero fill, and ``reg_ack`` stays 0 while
-either half of the crossing is in reset.
+and ``res_valid`` at 0 while the core is in reset and through the zero fill. ``reg_ack`` changes only at
+``reg_clk`` edges, except that ``reg_rst_n`` clears it at once. It is 0 while ``reg_rst_n`` is asserted and,
+after an assertion of ``rst_n``, from the first ``reg_clk`` edge until both halves of the crossing are out of
+reset.
 
 The minimum assertion of ``rst_n`` and ``reg_rst_n`` is 8 cycles of the slower of ``clk`` and ``reg_clk``,
 which is 160 ns. A reset of one domain reaches the other through its two-flop reset synchronizer, and a
-request or acknowledge level in flight needs two cycles of its receiving clock to leave its synchronizer.
-The count is built up as follows.
+request or acknowledge level in flight leaves its synchronizer at the second or the third edge of its
+receiving clock after the edge that launched it. The count is built up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -992,8 +1000,8 @@ The count is built up as follows.
    * - minimum assertion
      - 8
 
-The minimum assertion of ``tap_rst_n`` is 4 ``tck`` cycles (200 ns), which covers the two-flop capture
-synchronizers of BIST done and fail and the update stage.
+The minimum assertion of ``tap_rst_n`` is 4 ``tck`` cycles (200 ns), which covers the two-flop synchronizer
+of BIST done, the flops that hold done and fail in ``tck`` and the update stage.
 
 Lane port budgets
 =================
