@@ -993,10 +993,10 @@ receiving clock after the edge that launched it. The count is built up as follow
      - 2
    * - reset synchronizer into the other domain
      - 2
-   * - request level through the ``clk`` synchronizer
-     - 2
-   * - acknowledge level through the ``reg_clk`` synchronizer
-     - 2
+   * - request level through the ``clk`` synchronizer, at most three ``clk`` edges
+     - 1
+   * - acknowledge level through the ``reg_clk`` synchronizer, at most the third edge after its launch
+     - 3
    * - minimum assertion
      - 8
 
