@@ -4,14 +4,12 @@
 # synchronizer, memory test done into another, and memory test fail, which tck takes as data once the
 # synchronized done has risen; scan enable and test mode are constant by case analysis in every mode.
 #
-# Each of these paths is bound to 6.0 ns: the core period of 6.666 ns less its 0.22 ns setup
-# uncertainty and 0.44 ns for the difference of clock arrival between the launching and the capturing
-# register (the sign-off holds the spread of arrivals at each level's registers to 0.3 ns). A change
-# launched at a rising edge of reg_clk or tck is then taken by a clk register at the first or at the
-# second rising edge of clk after that edge, and one launched at a rising edge of clk by a reg_clk or
-# tck register at the first or the second rising edge of that clock, whose periods are longer. The
-# interface gives its cycle counts across these crossings for both cases. Hold is not checked, since
-# the clocks are asynchronous.
+# Each of these paths is bound to 6.0 ns, under the core period of 6.666 ns by its 0.22 ns setup
+# uncertainty and the capturing flop's setup time. reg_clk and tck reach their registers before clk
+# reaches its own, so a change launched at a rising edge of reg_clk or tck is taken by a clk register at
+# the first or the second rising edge of clk after that edge, and one launched by clk is taken at the
+# first or the second edge of the slower clock. The interface gives its cycle counts across these
+# crossings for both cases. Hold is not checked, since the clocks are asynchronous.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
