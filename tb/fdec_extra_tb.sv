@@ -269,8 +269,10 @@ module fdec_extra_tb;
   int update_cycle = -1;
   logic start_bit = 1'b0;
 
-  // Two edges ahead of the capture bring the synchronizers of bist_done and bist_fail up to date.
+  // Three edges ahead of the capture bring bist_done and bist_fail up to date, since done passes its
+  // synchronizer and then the flop that takes fail beside it.
   task automatic tap_set(input logic bist_start, output logic [7:0] captured);
+    tck_pulse();
     tck_pulse();
     tck_pulse();
     tap_scan({5'd0, bist_start, 2'b00}, captured);
@@ -295,9 +297,10 @@ module fdec_extra_tb;
     end
   endtask
 
-  // The first tck edge samples bist_done and bist_fail into their synchronizers at a falling edge of clk,
-  // and the third captures what it sampled.
+  // The first tck edge samples bist_done into its synchronizer at a falling edge of clk, and the fourth
+  // captures what it sampled.
   task automatic tap_sample(output logic [7:0] captured);
+    tck_pulse();
     tck_pulse();
     tck_pulse();
     tap_scan(8'h04, captured);
