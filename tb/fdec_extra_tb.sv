@@ -27,6 +27,7 @@ module fdec_extra_tb;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;
   localparam logic [7:0] ADDRESS_BIST_RESULT = 8'h04;
+  localparam logic [7:0] ADDRESS_SCRATCH = 8'h06;
   localparam logic [31:0] ID_VALUE = 32'h4644_4543;
   localparam logic [31:0] STATUS_READY = 32'h0000_0001;
   localparam logic [31:0] STATUS_DONE_FAIL = 32'h0000_000c;
@@ -497,11 +498,126 @@ module fdec_extra_tb;
     tap_expect(1'b1, 8'h04, "after two resets");
   endtask
 
+  // reset with an acknowledged request still held
+  // The master runs on the rising edges of reg_clk. It takes reg_ack 1 ns before an edge and drives its
+  // outputs 1 ns after one, so the checks hold for gate netlists too, where the clock reaches the flops
+  // after the port in the same time step.
+  localparam int ACK_EDGES = 100;
+
+  logic ack_watch = 1'b0;
+  int ack_rises = 0;
+  int mismatches = 0;
+
+  always @(posedge reg_ack) begin
+    if (ack_watch) begin
+      ack_rises++;
+    end
+  end
+
+  task automatic mismatch(input string reason);
+    $display("MISMATCH %s: %s (cycle %0d)", test_name, reason, cycle);
+    mismatches++;
+  endtask
+
+  // A write to SCRATCH is held from edge R0 until the master sees reg_ack, and rst_n asserts alone 5 ns
+  // after the edge R at which reg_ack rises. The master must still see reg_ack at R+1, the write must not
+  // be performed again, and SCRATCH must read its reset value. With late_edges above 0 the master keeps
+  // reg_req up that many edges after seeing reg_ack, across the release.
+  task automatic held_write_reset(input logic [31:0] value, input int late_edges);
+    int edges;
+    logic seen;
+    logic [31:0] data;
+
+    // R0
+    @(posedge reg_clk);
+    #(1.0);
+    reg_write = 1'b1;
+    reg_addr = ADDRESS_SCRATCH;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    ack_rises = 0;
+    ack_watch = 1'b1;
+
+    // R
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      #(1.0);
+      edges++;
+      if (edges > ACK_EDGES) begin
+        fail("no reg_ack for the held SCRATCH write");
+      end
+    end while (reg_ack !== 1'b1);
+
+    #(4.0);
+    rst_n = 1'b0;
+    release_cycle = -1;
+    fork
+      begin
+        #(RESET_NS);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        hold_cycle = -1;
+      end
+      begin
+        seen = 1'b0;
+        edges = 0;
+        while (!seen && edges < ACK_EDGES) begin
+          @(negedge reg_clk);
+          #(reg_period / 2.0 - 1.0);
+          seen = reg_ack === 1'b1;
+          if (edges == 0 && !seen) begin
+            mismatch("reg_ack reads 0 at the reg_clk edge after its rise, with rst_n asserted 5 ns after the rise");
+          end
+          @(posedge reg_clk);
+          #(1.0);
+          if (edges == 0 && reg_ack !== 1'b0) begin
+            mismatch("reg_ack still 1 after the first reg_clk edge of rst_n");
+          end
+          edges++;
+        end
+        if (!seen) begin
+          mismatch("the held SCRATCH write never sees reg_ack again");
+        end
+        repeat (late_edges) begin
+          @(posedge reg_clk);
+          #(1.0);
+        end
+        reg_req = 1'b0;
+      end
+    join
+
+    // release and zero fill
+    wait_ready();
+    ack_watch = 1'b0;
+    if (ack_rises != 1) begin
+      mismatch($sformatf("reg_ack rose %0d times for one held SCRATCH write of %08h", ack_rises, value));
+    end
+    register_access(1'b0, ADDRESS_SCRATCH, 32'd0, data);
+    if (data !== 32'd0) begin
+      mismatch($sformatf("SCRATCH reads %08h after rst_n, expected 0", data));
+    end
+  endtask
+
+  task automatic run_reset_ack();
+    logic [31:0] data;
+    power_up();
+    wait_ready();
+    register_access(1'b1, ADDRESS_SCRATCH, 32'h0f0f_5a5a, data);
+    register_expect(ADDRESS_SCRATCH, 32'h0f0f_5a5a, "SCRATCH after a write");
+    held_write_reset(32'h1234_abcd, 0);
+    held_write_reset(32'hedcb_5432, 16);
+    if (mismatches > 0) begin
+      fail($sformatf("%0d checks of an acknowledged write held into rst_n failed", mismatches));
+    end
+  endtask
+
   initial begin
     wait (setup_done);
     case (test_name)
       "bist_end": run_bist_end();
       "bist_result": run_bist_result();
+      "reset_ack": run_reset_ack();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(20);
