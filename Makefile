@@ -26,7 +26,7 @@ model-check:
 # what CI runs on every landing
 ci: check-ci-function check-multiplier check-multiplier-demo lane-placed lane-compact-placed check-ci-floorplan \
   check-ci-spare-grid check-floorplan-demo check-floorplan-demo-compact \
-  checks-demo-supply checks-demo-spare-grid checks-demo-tdr check-ci-early
+  checks-demo-supply checks-demo-spare-grid checks-demo-tdr check-tdr-crossing checks-demo-tdr-crossing check-ci-early
 
 check-ci-function:
 	$(SIGNOFF) run signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 8

@@ -44,7 +44,8 @@ HOTSPOTS ?= $(CHECKS_WORK)/hotspots.csv
   checks-demo checks-demo-outline \
   checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion checks-demo-flat-timing \
   checks-demo-flat-parasitics checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat checks-demo-scan \
-  checks-demo-tdr checks-demo-four-state checks-demo-bist checks-demo-supply checks-spare-cells checks-spare-grid checks-demo-spare-cells checks-demo-spare-grid
+  checks-demo-tdr checks-demo-four-state checks-demo-bist checks-demo-supply checks-spare-cells checks-spare-grid checks-demo-spare-cells checks-demo-spare-grid \
+  check-tdr-crossing checks-demo-tdr-crossing
 
 checks: checks-outline checks-channels checks-topmetal2 checks-hold checks-insertion checks-flat-timing \
   checks-clock-slew checks-ir checks-ir-flat checks-scan checks-four-state checks-bist checks-spare-cells checks-spare-grid
@@ -226,7 +227,8 @@ LANE_VIEWS = slow $(BUILD)/fdec_lane/views/fdec_lane_slow.lib fast $(BUILD)/fdec
 
 checks-demo: checks-demo-outline checks-demo-channels checks-demo-topmetal2 checks-demo-hold checks-demo-insertion \
   checks-demo-flat-timing checks-demo-flat-parasitics checks-demo-clock-slew checks-demo-ir checks-demo-ir-flat \
-  checks-demo-scan checks-demo-tdr checks-demo-four-state checks-demo-bist checks-demo-supply checks-demo-spare-cells checks-demo-spare-grid
+  checks-demo-scan checks-demo-tdr checks-demo-four-state checks-demo-bist checks-demo-supply checks-demo-spare-cells checks-demo-spare-grid \
+  checks-demo-tdr-crossing
 
 # the placement stage's supply stop must fail on a lane whose middle row lost its VDD rail
 checks-demo-supply: $(DEMO_LANE_ODB)
@@ -345,6 +347,31 @@ checks-demo-tdr:
 	set -o pipefail; ! $(PYTHON) scripts/checks/scan_shift.py --top fdec_tdr_gated --netlist $(DEMO_CASES)/tdr_gated.v \
 	  --work $(DEMO_CASES)/tdr_gated | tee $(DEMO_CASES)/tdr.log
 	grep -q "^scan shift: test data register read back 0x01 where 0x02 was written to leave scan shift" $(DEMO_CASES)/tdr.log
+
+# BIST done and fail into tck, with fail reaching the test data register a fraction of a tck period after done
+IVERILOG ?= iverilog
+VVP ?= vvp
+TDR_CROSSING_WORK ?= $(CHECKS_WORK)/tdr_crossing
+TDR_CROSSING_BENCH := tb/fdec_tdr_crossing_tb.sv
+
+# $(call tdr_crossing_run,TDR_FILE,FOLDER): exits 1 unless the bench builds, runs and prints its pass line
+tdr_crossing_run = (rm -rf $(2) && mkdir -p $(2) || exit 1; \
+  $(IVERILOG) -g2012 -o $(2)/bench rtl/common/fdec_sync.sv $(1) $(TDR_CROSSING_BENCH) || exit 1; \
+  $(VVP) -n $(2)/bench > $(2)/bench.log; status=$$?; cat $(2)/bench.log; \
+  [ $$status -eq 0 ] || exit 1; \
+  grep -q "^TDR CROSSING PASS:" $(2)/bench.log)
+
+check-tdr-crossing:
+	@$(call tdr_crossing_run,rtl/top/fdec_tdr.sv,$(TDR_CROSSING_WORK))
+	@echo "check-tdr-crossing PASS: every capture with bist_done at 1 held the final bist_fail"
+
+# The same bench on the earlier register, whose done and fail each had a synchronizer. A tck edge between
+# their arrivals lets a capture read done without fail, so the bench must fail with that message.
+checks-demo-tdr-crossing:
+	! $(call tdr_crossing_run,tests/cases/checks/tdr_two_synchronizers.sv,$(TDR_CROSSING_WORK)_demo)
+	grep -q "^TDR CROSSING FAIL: [1-9][0-9]* captures read bist_done at 1 with bist_fail at 0, 0 other errors" \
+	  $(TDR_CROSSING_WORK)_demo/bench.log
+	@echo "checks-demo-tdr-crossing PASS: the bench failed on the two synchronizers, as it should"
 
 # one leaf buffer of the signed-off lane made single strength, with the lane's own parasitics
 DEMO_WEAK_LEAF ?= clkbuf_leaf_0
