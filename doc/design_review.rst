@@ -429,3 +429,49 @@ drop split, the 3.0 + 1.8 ns insertion split, the +0.1 ns bar at the repair stag
        wider than 5 um.
      - The project's TopMetal2 check on the compact top, whose straps moved with the new tap places
        (``make checks-compact``), and its bad case (``make checks-demo-topmetal2``)
+
+Reorder buffers in SRAM
+-----------------------
+
+Findings D1 to D4 come from the review of the change that moves the Y and tail reorder buffers into 64x64
+SRAM macros (release 2.2). That release is not built. Release 2.1.1 keeps the reorder buffers in flops, so
+none of these rows is covered by a run yet, and each names the test that the change must bring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A BIST hold that begins near frame cycle 38 or 180 raises A_BIST_EN while T4 writes the tail buffer
+       or T5 and T2 read the new buffers, and FILTER results keep writing Y for about 15 cycles after a
+       hold. Each breaks the macros' rule of no access in the cycle before or after an A_BIST_EN change.
+     - high
+     - The functional hold forces the new wrappers' macro enable low, as for ``u_ref_buf`` and
+       ``u_rcv_buf``, and every SRAM wrapper asserts the fence rule.
+     - Not yet: an extra-bench run that starts BIST with the hold near frame cycles 40, 100 and 180
+   * - D2
+     - With the look-ahead address registered before the read, a word reaches the core input register one
+       cycle late, so every T2 input and every odd T5 input is one word off.
+     - medium
+     - One more register after each macro's read register, beside the core input register, with the
+       latencies unchanged and the hand-off margins logged again.
+     - Not yet: the locked top bench on the changed RTL
+   * - D3
+     - BIST_RESULT has no bit for the new macros, and a 64-word macro decodes only address bits 5 to 0, so
+       the read at address 64 in ``up r0 w1`` returns word 0 and a good macro fails.
+     - medium
+     - BIST_RESULT bits 18 and 19 for the new macros, and the 64-word macros and their compare enabled only
+       while address bits 7 and 6 are 0, so BIST keeps 2,564 cycles.
+     - Not yet: an extra-bench case that plants a fault in each new macro through a bench model of the
+       64x64 macro
+   * - D4
+     - A shared 169.9 mW goal would hide the compact top's rise from 163.6 mW to about 166 mW.
+     - low
+     - Each top's goal is its release 2.1 figure plus the new macros' 4.0 mW: at most 166.0 mW for
+       ``fdec`` and 165.5 mW for ``fdec_compact``.
+     - Not yet: the sign-off ``goals`` of both tops on the changed RTL
