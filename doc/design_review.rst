@@ -430,8 +430,8 @@ drop split, the 3.0 + 1.8 ns insertion split, the +0.1 ns bar at the repair stag
      - The project's TopMetal2 check on the compact top, whose straps moved with the new tap places
        (``make checks-compact``), and its bad case (``make checks-demo-topmetal2``)
 
-Reorder buffers in SRAM
------------------------
+Release 2.2
+-----------
 
 Findings D1 to D4 come from the review of the change that moves the Y and tail reorder buffers into 64x64
 SRAM macros (release 2.2). That release is not built. Release 2.1.1 keeps the reorder buffers in flops, so
