@@ -8,4 +8,8 @@ proc test_mode_pins {} {
     [get_fanin -to [get_pins u_reg_clock_mux.u_cell/S] -flat -only_cells -trace_arcs all]] -filter "direction == output"]
 }
 
+# The compact top's worst hold path, from the stream input ref_q[12], signed off at 0.059988 ns in the
+# scan modes with a margin of 0.06 ns, 0.5 ps under its functional figure, so its repair keeps 0.065 ns.
+set eco_hold_margin [dict get {standard 0.06 compact 0.065} $outline]
+
 source flow/lib/eco.tcl

@@ -156,8 +156,8 @@ proc place_and_route_changes {cells_before pins_before} {
 }
 
 # Hold repair keeps 0.06 ns, since the router also reroutes clock nets beside the new cells, which
-# moved one leaf's clock by 0.04 ns.
-set hold_margin 0.06
+# moved one leaf's clock by 0.04 ns. A level's script may ask for more.
+set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : 0.06}]
 
 proc hold_ends_under_margin {} {
   set ends {}
