@@ -87,19 +87,25 @@ COMPACT_THREADS ?= 7
 signoff: synth-fdec_lane synth-fdec
 	$(MAKE) -j2 signoff-standard signoff-compact
 
+# A level that is not signed off still gets its hand-off and the own checks, and the target fails at
+# the end.
 signoff-standard: layout-fdec_lane layout-fdec handoff-views
-	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/fdec.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) handoff
-	$(MAKE) checks
+	status=0; \
+	$(SIGNOFF) run signoff/fdec_lane.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/fdec.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 signoff-compact: synth-fdec_lane synth-fdec
 	$(MAKE) THREADS=$(COMPACT_THREADS) layout-fdec_lane_compact lane-compact-views layout-fdec_compact
 	$(MAKE) THREADS=$(COMPACT_THREADS) handoff-views-compact
-	$(SIGNOFF) run signoff/fdec_lane_compact.toml -j $(COMPACT_THREADS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/fdec_compact.toml -j $(COMPACT_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) handoff-compact
-	$(MAKE) checks-compact
+	status=0; \
+	$(SIGNOFF) run signoff/fdec_lane_compact.toml -j $(COMPACT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/fdec_compact.toml -j $(COMPACT_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff-compact || status=1; \
+	$(MAKE) checks-compact || status=1; \
+	exit $$status
 
 # Releases 1.0 to 2.1, each rebuilt by its own commit's make signoff in $(BUILD)/release-VERSION/src,
 # beside the lock as it stood at that release: the commit's own limits files, and from release 1.2 on also
