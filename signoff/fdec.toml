@@ -131,11 +131,12 @@ macro_mw.fdec_lane = 19.95
 
 # BIST at the top's pins, with bist_done and bist_fail sampled in each cycle around the end of the march
 # while a fault waits for a lane's last read, a stuck bit in each of the 18 macros, and resets in a march
-# and in the zero fill; and rst_n asserted 5 ns after reg_ack rises for a SCRATCH write still held
+# and in the zero fill; rst_n asserted 5 ns after reg_ack rises for a SCRATCH write still held; and STATUS
+# read at every clk edge around the end of BIST with such a late fault
 [[extra_bench]]
 top = "fdec_extra_tb"
 files = ["tb/fdec_extra_tb.sv"]
-plusargs = ["+test=bist_end", "+test=bist_result", "+test=reset_ack"]
+plusargs = ["+test=bist_end", "+test=bist_result", "+test=reset_ack", "+test=bist_status"]
 
 # power at the workload at most 169.9 mW at 150 MHz: release 1.2's 152.9 mW at 135 MHz scaled by
 # 150/135, the same energy a pair-block

@@ -22,6 +22,19 @@ module fdec_extra_tb;
   // after march element 4 has read the top address of a lane macro, before element 5 reaches it
   localparam int LATE_FAULT_CYCLES = 2100;
   localparam int DONE_POLLS = 40;
+  // The lanes' engines start and report through registers on both sides of the lane pins, so
+  // STATUS.bist_done reads 0 at every edge up to this one.
+  localparam int ENGINES_END = DONE_LOWER_BOUND + 4;
+
+  // STATUS polls around the end of BIST
+  // Run n reads STATUS at clk edge WINDOW_START + n after the start bit, and again POLL_EDGES reg_clk
+  // periods before and after that read, so the runs together read at every edge of the window.
+  localparam int WINDOW_START = DONE_LOWER_BOUND;
+  localparam int STATUS_RUNS = 24;
+  localparam int POLL_EDGES = 8;
+  localparam int POLL_READS = 4;
+  // a reg_clk edge this close to a clk edge leaves the edge of the read in doubt
+  localparam int EDGE_MARGIN_PS = 500;
   localparam int WATCHDOG_CYCLES = 400000;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -124,8 +137,9 @@ module fdec_extra_tb;
   end
 
   // clk and reg_clk run free, and tck pulses only when the test data register is used
+  int period_ps = 0;
+
   initial begin
-    int period_ps;
     int high_ps;
     wait (setup_done);
     period_ps = $rtoi(clk_period * 1000.0 + 0.5);
@@ -151,10 +165,26 @@ module fdec_extra_tb;
   end
 
   int cycle = 0;
+  longint clk_edge_ps = 0;
+  int reg_edge = 0;
+  longint reg_edge_ps = 0;
+
+  // The time goes through a variable, since Verilator rounds $realtime to whole ns inside an expression.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
 
   // rising edges of clk so far, stable at the falling edges where the bench acts
   always @(posedge clk) begin
     cycle++;
+    clk_edge_ps = now_ps();
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge++;
+    reg_edge_ps = now_ps();
   end
 
   // verdicts
@@ -166,6 +196,13 @@ module fdec_extra_tb;
     end
     failed = 1'b1;
     $finish;
+  endtask
+
+  int mismatches = 0;
+
+  task automatic mismatch(input string reason);
+    $display("MISMATCH %s: %s (cycle %0d)", test_name, reason, cycle);
+    mismatches++;
   endtask
 
   task automatic wait_clk(input int count);
@@ -204,15 +241,29 @@ module fdec_extra_tb;
   end
 
   // register master, on the falling edges of reg_clk
+  // In a simulation without delays an access is performed at the fourth rising edge of clk after the
+  // reg_clk edge that first samples reg_req. access_edge is that edge, and access_edge_known is 0 when a
+  // clk edge lies within EDGE_MARGIN_PS of the reg_clk edge.
+  int access_edge = -1;
+  logic access_edge_known = 1'b0;
+
   task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
     int count;
+    longint sample_ps;
     @(negedge reg_clk);
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
     @(negedge reg_clk);
     reg_req = 1'b1;
+
+    @(posedge reg_clk);
+    sample_ps = now_ps();
+    #(EDGE_MARGIN_PS / 1000.0);
+    access_edge = cycle + 4;
+    access_edge_known = clk_edge_ps < sample_ps - EDGE_MARGIN_PS;
+
     count = 0;
     while (reg_ack !== 1'b1) begin
       @(negedge reg_clk);
@@ -270,9 +321,13 @@ module fdec_extra_tb;
   int update_cycle = -1;
   logic start_bit = 1'b0;
 
+  // tck pulses ahead of the update edge
+  localparam int TAP_SET_PULSES = 12;
+
   // Three edges ahead of the capture bring bist_done and bist_fail up to date, since done passes its
-  // synchronizer and then the flop that takes fail beside it.
-  task automatic tap_set(input logic bist_start, output logic [7:0] captured);
+  // synchronizer and then the flop that takes fail beside it. An update_at of 0 or more holds the update
+  // edge for the falling edge of clk in that cycle.
+  task automatic tap_set(input logic bist_start, output logic [7:0] captured, input int update_at = -1);
     tck_pulse();
     tck_pulse();
     tck_pulse();
@@ -280,6 +335,12 @@ module fdec_extra_tb;
     tap_select = 1'b1;
     tap_update = 1'b1;
     @(negedge clk);
+    if (update_at >= 0) begin
+      if (cycle > update_at) begin
+        fail($sformatf("update edge planned in cycle %0d, too late", update_at));
+      end
+      wait_clk(update_at - cycle);
+    end
     update_cycle = cycle;
     if (bist_start && !start_bit && hold_cycle < 0) begin
       hold_cycle = cycle;
@@ -426,6 +487,108 @@ module fdec_extra_tb;
     end
   endtask
 
+  // Each run plants the late fault of run_bist_end and reads STATUS through the register port from before
+  // the earliest end of BIST until bist_done reads 1. bist_done at 1 means that all 18 macros have ended,
+  // so it must read with bist_fail, and never at an edge before the lanes' engines can have ended.
+  task automatic status_read(input int lane, input int sample_edge, output logic [31:0] data);
+    int offset;
+    while (reg_edge < sample_edge - 3) begin
+      @(negedge reg_clk);
+    end
+    register_access(1'b0, ADDRESS_STATUS, 32'd0, data);
+    offset = access_edge - update_cycle;
+
+    if ((data & ~32'h0000_0008) !== 32'h0000_0002 && (data & ~32'h0000_0008) !== STATUS_DONE) begin
+      fail($sformatf("STATUS reads %08h at clk edge %0d after the start bit, expected busy or done", data, offset));
+    end
+    if (data[2] && !data[3]) begin
+      mismatch($sformatf("STATUS reads %08h at clk edge %0d after the start bit, bist_done without bist_fail, fault in lane %0d u_grad",
+                         data, offset, lane));
+    end
+    if (data[2] && offset <= ENGINES_END) begin
+      mismatch($sformatf("STATUS reads %08h at clk edge %0d after the start bit, bist_done before the lanes' engines can end",
+                         data, offset));
+    end
+  endtask
+
+  // The start is placed from the read and not the read from the start, since only the update edge can be
+  // put in any clk cycle. The read samples at the first reg_clk edge clear of clk edges that leaves time
+  // for the TAP scan ahead of the update.
+  task automatic plan_start(input int offset, output int sample_edge, output int update_at);
+    longint sample_ps;
+    longint after_ps;
+    int after;
+    int earliest;
+    logic clear;
+    earliest = cycle + $rtoi(TAP_SET_PULSES * tck_period * 1000.0 / period_ps) + 2;
+    sample_edge = reg_edge;
+    do begin
+      sample_edge++;
+      sample_ps = reg_edge_ps + (sample_edge - reg_edge) * longint'(reg_period * 1000.0);
+      after = cycle + int'((sample_ps - clk_edge_ps + period_ps - 1) / period_ps);
+      after_ps = clk_edge_ps + (after - cycle) * period_ps;
+      clear = after_ps - sample_ps > EDGE_MARGIN_PS && sample_ps - (after_ps - period_ps) > EDGE_MARGIN_PS;
+      update_at = after + 3 - offset;
+    end while (!clear || update_at < earliest);
+  endtask
+
+  task automatic run_bist_status();
+    logic [7:0] captured;
+    logic [31:0] data;
+    logic done_read;
+    int lane;
+    int macro;
+    int offset;
+    int sample_edge;
+    int update_at;
+    int read;
+    power_up();
+    wait_ready();
+    if (fdec_extra_fault::models != MACROS) begin
+      fail($sformatf("%0d macro models take faults, expected %0d", fdec_extra_fault::models, MACROS));
+    end
+
+    for (int run = 0; run < STATUS_RUNS; run++) begin
+      lane = run % LANES;
+      macro = lane_macro(lane, 3);
+      offset = WINDOW_START + run;
+      plan_start(offset, sample_edge, update_at);
+      tap_set(1'b1, captured, update_at);
+      wait_clk(update_cycle + LATE_FAULT_CYCLES - cycle);
+      plant(macro, 5 + 9 * lane, 255);
+
+      // poll
+      done_read = 1'b0;
+      read = -1;
+      while (read < POLL_READS - 1 || !done_read) begin
+        status_read(lane, sample_edge + POLL_EDGES * read, data);
+        if (read == 0 && (!access_edge_known || access_edge != update_cycle + offset)) begin
+          fail($sformatf("STATUS read planned at clk edge %0d after the start bit performed at %0d", offset,
+                         access_edge - update_cycle));
+        end
+        if (done_read && !data[2]) begin
+          fail($sformatf("STATUS reads %08h after bist_done read 1", data));
+        end
+        done_read = data[2];
+        read++;
+        if (read > DONE_POLLS) begin
+          fail($sformatf("bist_done never read in STATUS, fault in lane %0d u_grad", lane));
+        end
+      end
+
+      register_expect(ADDRESS_STATUS, STATUS_DONE_FAIL, "STATUS after BIST with a late fault");
+      register_expect(ADDRESS_BIST_RESULT, 32'd1 << macro, "BIST_RESULT after BIST with a late fault");
+      remove_faults();
+      stop_bist();
+      core_reset();
+      wait_ready();
+    end
+
+    if (mismatches > 0) begin
+      fail($sformatf("%0d STATUS reads with bist_done too early or without bist_fail", mismatches));
+    end
+  endtask
+
   // Four runs have bits stuck at 1 in every word, in each lane a different macro every run and in the top
   // u_ref_buf, then u_rcv_buf, then neither. Resets in a march, in the zero fill and with the start bit
   // left at 1 follow, and a start during the fill.
@@ -506,18 +669,12 @@ module fdec_extra_tb;
 
   logic ack_watch = 1'b0;
   int ack_rises = 0;
-  int mismatches = 0;
 
   always @(posedge reg_ack) begin
     if (ack_watch) begin
       ack_rises++;
     end
   end
-
-  task automatic mismatch(input string reason);
-    $display("MISMATCH %s: %s (cycle %0d)", test_name, reason, cycle);
-    mismatches++;
-  endtask
 
   // A write to SCRATCH is held from edge R0 until the master sees reg_ack, and rst_n asserts alone 5 ns
   // after the edge R at which reg_ack rises. The master must still see reg_ack at R+1, the write must not
@@ -618,6 +775,7 @@ module fdec_extra_tb;
       "bist_end": run_bist_end();
       "bist_result": run_bist_result();
       "reset_ack": run_reset_ack();
+      "bist_status": run_bist_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(20);
