@@ -6,7 +6,8 @@ cleared ``reg_ack`` asynchronously, so an acknowledge that had just risen fell b
 it, and the master's held request was performed again after the reset. In ``fdec_tdr`` BIST done and fail
 crossed into ``tck`` through two separate synchronizers, so a ``tck`` edge between their arrivals could
 capture done at 1 with fail at 0 for a macro with a late fault. Neither fault showed in any bench, and this
-run adds one test for each. Both fail on the RTL of ea3a426 and pass on 57df95e.
+run adds one test for each. Both fail on the RTL of ea3a426 and pass on 57df95e. A third test answers a
+survivor of the mutation check that the repair of the test data register put out of the benches' reach.
 
 Register port
 -------------
@@ -74,6 +75,75 @@ of ea3a426, and passes only when the bench fails with the expected message. Both
 The 270 failing captures are all at the third edge after the arrival of done. For a delay of fail of f
 periods, a fraction f of the 60 arrival positions puts a ``tck`` edge between done and fail.
 
+Survivor 15 of the top
+----------------------
+
+The mutation check of the top reports survivor 15, ``&lane_bist_done_sample`` stuck at 1 in
+``u_mem_ctrl.done_next`` (``rtl/top/fdec_mem_ctrl.sv``, line 143). The mutant raises STATUS.bist_done as
+soon as the top's own engine ends, five cycles before the lanes' done flags arrive through their sample
+registers. A lane fault that only the last read of March C- element 5 meets then sets bist_fail five cycles
+after done. ``bist_end`` caught this through the test data register before the repair. Since 57df95e the
+register takes fail at the first ``tck`` edge after its synchronized done rises, at least one ``tck`` period
+after done, when fail is long final, so no capture can tell the mutant from the RTL.
+
+The register port reads bist_done and bist_fail in the same ``clk`` cycle. A new run of the extra bench,
+``+test=bist_status``, is listed in both top configurations. It makes 24 BIST runs, each after ``rst_n``,
+with the late fault of ``bist_end`` in one lane's ``u_grad`` at address 255 and the lanes taking turns. Run
+n reads STATUS at ``clk`` edge 2,574 + n after the update edge that sets the start bit, once more 24 cycles
+before and twice after, and then polls until bist_done reads 1. Together the runs read every edge from 2,550
+to 2,645. A read is performed at the fourth ``clk`` edge after the ``reg_clk`` edge that first samples
+``reg_req`` (interface specification, When a block takes its ADAPT bit), and ``reg_clk`` edges fall in only
+one ``clk`` cycle in three. The bench therefore picks the ``reg_clk`` edge of the planned read first, at
+least 0.5 ns away from any ``clk`` edge, and holds the TAP update for the ``clk`` cycle that puts the read on
+its edge. A planned read that lands on another edge fails the run. So does any read that shows bist_done
+without bist_fail, bist_done at an edge up to 2,578 (the earliest end of BIST with the registers on both
+sides of the lane pins), bist_done back at 0, or a word other than busy or done, with or without fail.
+Verilator 5.046 rounds ``$realtime`` to whole nanoseconds inside an expression, so the bench takes the time
+through a variable.
+
+``signoff run signoff/fdec.toml --only coverage --out DIR -j 2`` was run on the RTL and on the RTL with line
+143 reading ``bist_launched && march_done && !engine_busy``. The change was made in the tree for that run
+alone and undone with ``git checkout`` before anything was committed. With the mutant::
+
+    MISMATCH bist_status: STATUS reads 00000004 at clk edge 2579 after the start bit, bist_done without bist_fail, fault in lane 1 u_grad (cycle 19900)
+    MISMATCH bist_status: STATUS reads 00000004 at clk edge 2580 after the start bit, bist_done without bist_fail, fault in lane 2 u_grad (cycle 23081)
+    ...
+    MISMATCH bist_status: STATUS reads 00000004 at clk edge 2583 after the start bit, bist_done without bist_fail, fault in lane 1 u_grad (cycle 33087)
+    BENCH FAIL bist_status: 5 STATUS reads with bist_done too early or without bist_fail (cycle 80414)
+    ERROR coverage     1 of 2 items passed, 74 s
+
+On the RTL, where done and fail are first read together at edge 2,584::
+
+    PASS  coverage     3 of 3 items passed, 76 s
+
+``--only mutants`` on the RTL now names the new run for the survivor::
+
+    15,all,caught,fdec_extra_tb.test=bist_status,"rtl/top/fdec_mem_ctrl.sv:143: '&lane_bist_done_sample' stuck at 1, in the logic of u_mem_ctrl.done_next"
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Test
+     - RTL
+     - line 143 without the lanes' done
+   * - ``bist_status``, extra top bench
+     - passes
+     - fails, 5 reads at edges 2,579 to 2,583 give 00000004
+   * - ``bist_end``, ``bist_result`` and ``reset_ack``
+     - pass
+     - pass
+   * - ``--only coverage``, ``fdec.toml``
+     - passes
+     - fails
+   * - ``--only coverage``, ``fdec_compact.toml``
+     - passes
+     - not run
+
+The check caught 29 of 30 mutants and 17 of 20 in control logic in 827 s on two cores, where the run given
+under Results caught 28 of 30. Top 1, 95, 97 and 111 still survive. The four runs of the extra bench take
+2.3 s together in the coverage build, of which ``bist_status`` takes 1.2 s.
+
 Results
 -------
 
@@ -110,3 +180,8 @@ it names the same RTL and benches. The crossing bench models a late arrival of f
 metastable flop, and it does not model fail arriving before done. The specification (Clocks and modes, and
 Resets) and the interface (Test data register) still describe done and fail as crossing through one
 synchronizer each.
+
+``bist_status`` was not run on a netlist either. It takes a read to be performed at the fourth ``clk`` edge,
+which holds only in a simulation without delays, and at the fifth its reads would move one edge later than
+the bench reports. Its bound of 2,578 on bist_done would not catch this mutant alone, since the mutant's done
+is first read at edge 2,579. The catch rests on the late fault.
