@@ -1,32 +1,32 @@
 name,figure,value
 fdec,bench_pair_block_cycles,320
-fdec,cell_area_um2,992564
+fdec,cell_area_um2,990869
 fdec,core_area_um2,6.81144e+06
 fdec,die_area_um2,7.21049e+06
-fdec,excepted_endpoints,4484
+fdec,excepted_endpoints,4504
 fdec,exceptions,14
-fdec,hold_slack_ns,0.060103
-fdec,max_delays_ns,27
+fdec,hold_slack_ns,0.061487
+fdec,max_delays_ns,33
 fdec,period_ns,6.666
-fdec,power_mw,162.006
-fdec,setup_slack_ns,0.202452
-fdec,synth_cells,46181
-fdec,timed_endpoints,84144
-fdec,wire_length_um,2.92377e+06
+fdec,power_mw,161.71
+fdec,setup_slack_ns,0.13648
+fdec,synth_cells,46305
+fdec,timed_endpoints,84148
+fdec,wire_length_um,2.9345e+06
 fdec_compact,bench_pair_block_cycles,320
-fdec_compact,cell_area_um2,987347
+fdec_compact,cell_area_um2,979981
 fdec_compact,core_area_um2,5.65299e+06
 fdec_compact,die_area_um2,6.01658e+06
-fdec_compact,excepted_endpoints,4494
+fdec_compact,excepted_endpoints,4520
 fdec_compact,exceptions,14
-fdec_compact,hold_slack_ns,0.060062
-fdec_compact,max_delays_ns,27
+fdec_compact,hold_slack_ns,0.066414
+fdec_compact,max_delays_ns,33
 fdec_compact,period_ns,6.666
-fdec_compact,power_mw,161.484
-fdec_compact,setup_slack_ns,0.234206
-fdec_compact,synth_cells,46181
-fdec_compact,timed_endpoints,84162
-fdec_compact,wire_length_um,2.813e+06
+fdec_compact,power_mw,160.626
+fdec_compact,setup_slack_ns,0.086344
+fdec_compact,synth_cells,46305
+fdec_compact,timed_endpoints,84168
+fdec_compact,wire_length_um,2.785e+06
 fdec_eco,bench_pair_block_cycles,320
 fdec_eco,cell_area_um2,977406
 fdec_eco,core_area_um2,6.81144e+06
