@@ -7,6 +7,25 @@ three active-low resets, sample sources that follow the stream rules, the chip's
 five supply taps a rail. The block is 2,634.72 x 2,736.72 um and runs ``clk`` at 150 MHz at the slow corner
 (1.08 V, 125 C). Releases 1.0 to 1.3.1 are the 135 MHz grade of the same block.
 
+Release 2.1.1 is the current release. It repairs release 2.1 in the top level of both outlines, with
+the same function, register map, pins, pin order, outlines, macro places, supply taps, lanes and port
+budgets. An integrator of release 2.1 must take the following into account.
+
+- A core reset (``rst_n``) clears ``reg_ack`` at ``reg_clk`` edges, from the first edge after its
+  assertion, and no longer at once. An acknowledge that has risen therefore stays 1 until the next
+  ``reg_clk`` edge, where the master takes it. ``reg_rst_n`` still clears ``reg_ack`` at once.
+- The test data register takes bist_fail (bit 4) at the first ``tck`` edge after its synchronized
+  bist_done rises and holds it with done (bit 3), so a capture that reads done at 1 reads the final fail.
+  Done is captured one ``tck`` edge later than in release 2.1 (Test access, Memory BIST).
+- The output budget of ``tap_tdo`` counts before the falling edge of ``tck`` (Port budgets).
+- The crossings between ``clk`` and ``reg_clk`` or ``tck`` are bound to 6.0 ns. The interface
+  specification gives each count across them as the range that the bound allows, for example the fourth
+  or the fifth ``clk`` edge for a register access.
+- Both tops were laid out again from the repaired RTL, so their GDS, LEF, netlist, SPEF, Liberty timing
+  models and SDC must be taken again from ``build/handoff`` of the release 2.1.1 run. The lanes are built
+  by the same flow from the same netlist as in release 2.1, with the same sign-off figures. At the
+  workload the standard block draws 161.7 mW and the compact block 160.6 mW (release 2.1.1 sign-off).
+
 Release 2.0 is the 150 MHz grade (6.666 ns) for hubs that need 15.0 Msps in all. Its function, register
 map, pins, pin order, outline, macro places, supply taps, routing layers and port budgets in ns are
 release 1.3.1's, and so is the residual's latency, since the transform core keeps its 76 cycles. REVISION
@@ -158,7 +177,7 @@ Figures marked *abstract* rest on the lanes' Liberty timing models in place of t
 Compact outline
 ===============
 
-Release 2.1 delivers the block in two outlines. The standard outline is release 2.0's block as above, and
+From release 2.1 on the block comes in two outlines. The standard outline is the block as above, and
 meets the Statement of Work's outline. The compact outline is a derivative for hubs that need a smaller
 die, built from the same RTL, netlists, constraints and benches. It departs from the Statement of Work's
 outline (lanes of about 1.4:1 at 52%) by design, with its lanes at 65%. Its function, register map, clocks,
@@ -182,8 +201,8 @@ outline, so an integrator changes only the floorplan, the supply trunks and the 
      - 824.04 um
      - 778.68 um
    * - power at the workload: block, a lane
-     - 162.0, 19.95 mW
-     - 161.5, 19.93 mW
+     - 161.7, 19.95 mW
+     - 160.6, 19.93 mW
    * - hand-off folders
      - ``fdec``, ``fdec_lane``, ``flat``
      - ``fdec_compact``, ``fdec_lane_compact``, ``flat_compact``

@@ -116,9 +116,9 @@ platform files from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane multiplier against the exact product (`make check-multiplier`) and its bad case, the standard and the compact lane's flow through legal placement, which stops on an unconnected supply, the floorplan and spare grid checks of both and their bad cases (a turned `u_grad`, and a compact lane with `u_coef1` over `u_coef0`), the supply stop's bad case, the test data register's bad case, and `signoff run --early` on both lanes and the top |
-| `make signoff` | release 2.1: both outlines from synthesis to GDS with their views, side by side once synthesis is done (`THREADS` for the standard outline, `COMPACT_THREADS`, default 7, for the compact one), the full `signoff run` of all four levels, the hand-off of each outline in `build/handoff` and `make checks` and `make checks-compact`; `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own. `make signoff-standard` and `make signoff-compact` do one outline |
-| `make release-1.0` to `make release-2.0` | rebuild release 1.0 (f4a3fb0), 1.1 (d004dbc), 1.2 (7aa8a12), 1.3 (bfb5fad), 1.3.1 (1dfb0ac) or 2.0 (0a1b231) from its own commit in `build/release-VERSION/src`, beside the lock written from that commit's limits files (and from 1.2 on its benches and a pending list with the row `*`), by that commit's own `make signoff` with `--release` (`RELEASE_FLAGS`, `RELEASE_THREADS`); `RELEASE_OPTIONS=--setup` writes the checkout and the lock, runs `signoff lock` and stops |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane multiplier against the exact product (`make check-multiplier`) and its bad case, the standard and the compact lane's flow through legal placement, which stops on an unconnected supply, the floorplan and spare grid checks of both and their bad cases (a turned `u_grad`, and a compact lane with `u_coef1` over `u_coef0`), the supply stop's bad case, the test data register's bad case, the test data register's BIST crossing and its bad case, and `signoff run --early` on both lanes and the top |
+| `make signoff` | release 2.1.1: both outlines from synthesis to GDS with their views, side by side once synthesis is done (`THREADS` for the standard outline, `COMPACT_THREADS`, default 7, for the compact one), the full `signoff run` of all four levels, the hand-off of each outline in `build/handoff` and `make checks` and `make checks-compact`; `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in a run of its own. A level that is not signed off still gets its hand-off and the own checks, and the target then fails. `make signoff-standard` and `make signoff-compact` do one outline |
+| `make release-1.0` to `make release-2.1` | rebuild release 1.0 (f4a3fb0), 1.1 (d004dbc), 1.2 (7aa8a12), 1.3 (bfb5fad), 1.3.1 (1dfb0ac), 2.0 (0a1b231) or 2.1 (73d42dc) from its own commit in `build/release-VERSION/src`, beside the lock written from that commit's limits files (and from 1.2 on its benches and a pending list with the row `*`), by that commit's own `make signoff` with `--release` (`RELEASE_FLAGS`, `RELEASE_THREADS`); `RELEASE_OPTIONS=--setup` writes the checkout and the lock, runs `signoff lock` and stops |
 | `make layout-fdec_lane`, `make layout-fdec`, `make layout-fdec_lane_compact`, `make layout-fdec_compact` | a level through every stage of the flow to its final database, GDS and picture (`THREADS`, `BUILD`); each level builds its design in its outline, whose file `flow/DESIGN/outline_OUTLINE.tcl` sets the core, the macro arrangement, the spare grid and the outline's flow settings |
 | `make handoff` | in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, chain list, timing reports of each level and flat in every mode and corner, the static drop reports, and the scan and BIST simulation logs; it reads the sign-off's outputs |
 | `make checks` | the project's own checks on the signed-off levels: outline, channels, TopMetal2 spacing, hold cells, flat clock insertion, flat timing and clock slew in every mode and corner, drop regions, flat drop, scan shift with the test data register case, four-state and memory BIST simulations |
@@ -128,10 +128,11 @@ platform files from `$FLOW_HOME`.
 | `make power-breakdown` | power by unit and kind (flop clock pins, flop data, hold multiplexers, clock tree, SRAM, combinational) and by register, from the sign-off's instance power |
 | `make power-loads` | the sign-off's power check at the workload, at light load (the bench's `bursts` run) and idle (`tests/cases/power/fdec_idle_tb.sv`), lane first |
 | `make power-enables` | the load fraction of every register group of the RTL on the workload run |
-| `make eco-src`, `make eco-synth`, `make eco-metal` | an engineering change: the patches in `eco/` applied to a copy and synthesized, and `flow/eco/metal.tcl` on the routed top, which reconnects spare cells and routes the changed nets on Metal1 to Metal4 with every other wire held, then compares the result with its start; `ECO_METHOD=cones` gives release 1.1's method. Releases 2.0 and 2.1 have no patch in `eco/`, and `signoff/fdec_eco.toml` is release 1.3.1's configuration, which `make release-1.3.1` uses from its own commit |
+| `make eco-src`, `make eco-synth`, `make eco-metal` | an engineering change: the patches in `eco/` applied to a copy and synthesized, and `flow/eco/metal.tcl` on the routed top, which reconnects spare cells and routes the changed nets on Metal1 to Metal4 with every other wire held, then compares the result with its start; `ECO_METHOD=cones` gives release 1.1's method. These scripts and `signoff/fdec_eco.toml` are release 1.3.1's metal change, which runs at commit 1dfb0ac (`make release-1.3.1`). Releases 2.0 to 2.1.1 are laid out from their RTL and have no patch in `eco/`, and no later build or CI step uses these scripts |
 | `make hotspots` | the drop regions of one grid revision into runs/hotspots.csv (`IR_REVISION`, `BUILD`, `SIGNOFF_OUT`) |
 | `make checks-spare-cells`, `make checks-spare-grid` | every spare group's cells in the synthesized netlist and the final database with every spare flop on a chain, and the spare grid on a database (also in `make checks`) |
 | `make report-setup-estimate`, `make report-flag-arrival` | setup of the sign-off's worst paths in each stage's database; the clock arrival of release 1.3.1's flag against the residual port registers |
+| `make check-tdr-crossing`, `make checks-demo-tdr-crossing` | the test data register with a modelled `clk` domain whose late fault raises BIST done and fail at one edge and delivers fail 0.1 to 0.9 of a `tck` period after done (3,600 trials): every capture that reads done at 1 must read the final fail; the bad case is the earlier register with two synchronizers, on which the check must fail (both in CI) |
 | `make check-multiplier`, `make check-multiplier-demo` | the lane multiplier against the exact product at 24x16 and 18x16, and on a copy with one fault, where it must fail |
 | `scripts/report/endpoint_groups.tcl`, `scripts/report/endpoint_table.py` | every setup endpoint of a stage's database under a bar, tabled by unit and by register pair with its depth (the trial at 6.666 ns) |
 | `make report-tables` | the specification's size and power tables from the builds and the sign-off reports |
