@@ -421,10 +421,11 @@ ns. Each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The chip m
 take each output within its budget. The 20 ns of ``tap_tdo`` count before the falling edge of ``tck``, at
 which the TAP retimes it, so at 20 MHz the block must deliver ``tap_tdo`` within 5 ns of the rising edge. The
 limit is the budget plus the block's worst setup slack on those ports, the most the chip's side can take
-before the block fails. The table gives the top with its lanes as timing models (hand-off, release 1.0,
-abstract), setup at the slow corner and hold at the fast corner, each the worst over the modes listed.
+before the block fails. The table gives the standard top with its lanes as timing models (hand-off,
+release 2.1.1, abstract), setup at the slow corner and hold at the fast corner, each the worst over the
+modes listed.
 
-.. list-table:: Mean arrival at the port registers in ``func`` (hand-off, release 1.0, abstract)
+.. list-table:: Mean arrival at the port registers in ``func`` (hand-off, release 2.1.1, standard outline, abstract)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -433,19 +434,19 @@ abstract), setup at the slow corner and hold at the fast corner, each the worst 
      - Typical
      - Fast
    * - ``clk``
-     - 2.401 ns
-     - 1.468 ns
-     - 0.940 ns
+     - 2.167 ns
+     - 1.350 ns
+     - 0.884 ns
    * - ``reg_clk``
-     - 1.570 ns
-     - 0.951 ns
-     - 0.598 ns
+     - 1.693 ns
+     - 1.023 ns
+     - 0.646 ns
    * - ``tck``
-     - 0.716 ns
-     - 0.443 ns
-     - 0.289 ns
+     - 0.749 ns
+     - 0.466 ns
+     - 0.308 ns
 
-.. list-table:: Port budgets (hand-off, release 1.0, abstract)
+.. list-table:: Port budgets (hand-off, release 2.1.1, standard outline, abstract)
    :header-rows: 1
    :widths: 30 10 22 9 9 10 10
 
@@ -458,82 +459,83 @@ abstract), setup at the slow corner and hold at the fast corner, each the worst 
      - Hold slack
    * - ``ref_*``, ``rcv_*``, ``res_ready`` in
      - clk
-     - ``func``, ``scan_capture``, ``mbist``
+     - all
      - 3.3 ns
-     - 3.966 ns
-     - +0.666 ns
-     - +0.162 ns
+     - 3.786 ns
+     - +0.486 ns
+     - +0.067 ns
    * - ``ref_ready``, ``rcv_ready``, ``res_*`` out
      - clk
-     - ``func``, ``scan_capture``, ``mbist``
+     - all
      - 3.7 ns
-     - 6.163 ns
-     - +2.463 ns
-     - +0.130 ns
+     - 5.459 ns
+     - +1.759 ns
+     - +0.173 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
      - reg_clk
      - ``func``, ``mbist``
      - 8.0 ns
-     - 17.383 ns
-     - +9.383 ns
-     - +0.169 ns
+     - 17.115 ns
+     - +9.115 ns
+     - +0.253 ns
    * - ``reg_ack``, ``reg_rdata`` out
      - reg_clk
      - ``func``, ``mbist``
      - 8.0 ns
-     - 17.522 ns
-     - +9.522 ns
-     - +0.345 ns
+     - 17.735 ns
+     - +9.735 ns
+     - +0.305 ns
    * - register port in, on ``clk``
      - clk
-     - ``scan_capture``
+     - ``scan_shift``, ``scan_capture``
      - 3.3 ns
-     - 5.177 ns
-     - +1.877 ns
-     - +0.119 ns
+     - 4.117 ns
+     - +0.817 ns
+     - +0.295 ns
    * - register port out, on ``clk``
      - clk
-     - ``scan_capture``
+     - ``scan_shift``, ``scan_capture``
      - 3.7 ns
-     - 5.208 ns
-     - +1.508 ns
-     - +0.359 ns
+     - 4.778 ns
+     - +1.078 ns
+     - +0.246 ns
    * - ``tap_*`` in
      - tck
      - all
      - 20 ns
-     - 45.706 ns
-     - +25.706 ns
-     - +0.243 ns
+     - 45.025 ns
+     - +25.025 ns
+     - +0.335 ns
    * - ``tap_tdo`` out
      - tck, falling
      - all
      - 20 ns
-     - 47.521 ns
-     - +27.521 ns
-     - +0.253 ns
+     - 22.159 ns
+     - +2.159 ns
+     - +25.367 ns
    * - ``scan_in`` in
      - clk
      - ``scan_shift``
      - 16 ns
-     - 36.382 ns
-     - +20.382 ns
-     - +0.177 ns
+     - 35.028 ns
+     - +19.028 ns
+     - +0.301 ns
    * - ``scan_out`` out
      - clk
      - ``scan_shift``
      - 16 ns
-     - 36.237 ns
-     - +20.237 ns
-     - +0.297 ns
+     - 36.263 ns
+     - +20.263 ns
+     - +0.420 ns
 
 In the modes other than ``scan_shift`` the tester neither drives nor samples the scan ports, and their paths
 keep a 20 ns bound. ``rst_n`` and ``reg_rst_n`` have no budget. Their paths from the pin keep a 7 ns bound
-without hold check, and the worst slack on that bound is +1.199 ns, on ``rst_n`` in the test modes, where the
-reset synchronizers are bypassed (hand-off, release 1.0, abstract). Flat, the mean arrival of ``clk`` at the
-port registers includes the lanes' registers and comes to 2.336 ns at the slow corner and 0.913 ns at the fast
-corner. From it the stream inputs keep +0.734 ns of setup slack and +0.136 ns of hold slack, and the register
-port inputs on ``clk`` keep +0.093 ns of hold slack in the scan modes (hand-off, release 1.0).
+without hold check, and the worst slack on that bound is +2.706 ns, on ``rst_n`` in the test modes, where the
+reset synchronizers are bypassed. Flat, the mean arrival of ``clk`` at the port registers includes the lanes'
+registers and comes to 2.241 ns at the slow corner and 0.916 ns at the fast corner. From it the stream
+inputs keep +0.408 ns of setup slack and +0.098 ns of hold slack. In the compact outline ``tap_tdo`` keeps
++1.915 ns before the falling edge (limit 21.915 ns). The figures come from ``build/handoff`` of the release
+2.1.1 run (``fdec``, ``fdec_compact`` and ``flat`` timing reports, tabled by ``scripts/report/port_table.py``).
 
 Resets
 ======
