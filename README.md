@@ -10,12 +10,15 @@ processes one pair-block of 32 samples every 320 cycles (15.0 Msps in all). Two 
 2.1 on the 150 MHz grade comes in two outlines: the standard one, which the Statement of Work names, and a
 compact derivative with a 16.6% smaller die.
 
-![Routed top level of the standard outline, releases 2.0 and 2.1, with its four lanes](doc/fdec_2.0_routed.png)
+![Routed top level of the standard outline, release 2.1.1, with its four lanes](doc/fdec_2.1.1_routed.png)
 
-The compact outline of release 2.1, top and lane, is [doc/fdec_compact_2.1_routed.png](doc/fdec_compact_2.1_routed.png) and
-[doc/fdec_lane_compact_2.1_routed.png](doc/fdec_lane_compact_2.1_routed.png).
+The compact top of release 2.1.1 is [doc/fdec_compact_2.1.1_routed.png](doc/fdec_compact_2.1.1_routed.png), and
+the compact lane, which release 2.1.1 builds as release 2.1 did, is
+[doc/fdec_lane_compact_2.1_routed.png](doc/fdec_lane_compact_2.1_routed.png). The standard top of releases 2.0
+and 2.1 is [doc/fdec_2.0_routed.png](doc/fdec_2.0_routed.png), and the compact top of release 2.1 is
+[doc/fdec_compact_2.1_routed.png](doc/fdec_compact_2.1_routed.png).
 
-The routed lane of release 2.0 is [doc/fdec_lane_2.0_routed.png](doc/fdec_lane_2.0_routed.png) (release 1.0's is
+The routed lane of releases 2.0 to 2.1.1 is [doc/fdec_lane_2.0_routed.png](doc/fdec_lane_2.0_routed.png) (release 1.0's is
 [doc/fdec_lane_routed.png](doc/fdec_lane_routed.png)), and the tops of releases 1.0, 1.1, 1.2 and 1.3.1 are
 [doc/fdec_routed.png](doc/fdec_routed.png), [doc/fdec_1.1_routed.png](doc/fdec_1.1_routed.png),
 [doc/fdec_1.2_routed.png](doc/fdec_1.2_routed.png) and [doc/fdec_1.3.1_routed.png](doc/fdec_1.3.1_routed.png).
@@ -27,85 +30,96 @@ findings with the runs that cover them.
 
 ## Status
 
-Release 2.1 is commit 73d42dc. It adds a compact outline of release 2.0 for hubs that need a smaller die,
-beside the standard outline, which stays as release 2.0 built it. Both outlines come from the same RTL,
-netlists, constraints and benches at 150 MHz (6.666 ns at the slow corner), with the same function,
-register map, port budgets, routing layers, pin edges and supply rules.
+Release 2.1.1 is commit 62bead2. It repairs the top level of release 2.1 in both outlines and lays out
+both tops again, with the same function, register map, pins, outlines, macro places, supply taps, lanes
+and port budgets:
 
-| outline | levels | lane die | die | utilization of a lane, routed |
-|---|---|---|---|---|
-| standard, the Statement of Work's outline (lanes about 1.4:1 at 52%) | `fdec_lane`, `fdec` | 1272.00 x 910.98 um | 2634.72 x 2736.72 um, 7,210,491 um2 | 52.9% |
-| compact, a derivative that departs from that outline by design | `fdec_lane_compact`, `fdec_compact` | 1149.60 x 824.04 um (947,316 um2) | 2389.92 x 2517.48 um, 6,016,576 um2 (16.6% less) | 64.8% |
+- a core reset clears `reg_ack` at `reg_clk` edges only, so an acknowledge that has risen is seen by the
+  master and the held request is not performed again;
+- the test data register takes BIST fail as data at the first `tck` edge after its synchronized done
+  rises, so a capture that reads done at 1 reads the final fail;
+- `tap_tdo` is constrained against the falling edge of `tck`, and the crossings between `clk` and
+  `reg_clk` or `tck` are bound to 6.0 ns, under one core period, with the interface's counts across them
+  given as the range that the bound allows.
 
-The compact lane's core holds release 2.0's routed content at 65%, and its macros stand in a pinwheel, each
-from its own corner with its pins facing the lane logic, which leaves the south-east corner free for the
-pins. The compact top keeps the standard top's 2x2 arrangement, spine order, channels, pin edges and clock
-entry on a spine of 778.68 um (824.04 um in the standard outline), its five supply taps a rail at the same
-places relative to the die, and its spare groups on a finer grid (run record *Compact outline: floorplan
-and first builds*, specification section *Compact outline*). The flow changes that the compact outline
-needed leave the standard outline's databases as they were: the ECO stage judges setup on the extracted
-parasitics before its other repairs, and the compact outline groups a tie's loads within 150 um and stops
-the lane's sizing recovery at 0.40 ns.
+Each fault has a test that fails on release 2.1's RTL: the extra bench's `reset_ack` run and
+`make check-tdr-crossing` (run record *Tests of the register port and test data register repairs*). The
+compact top's ECO stage keeps 0.065 ns of hold, since its worst hold path signed off 0.012 ps under 0.06 ns
+at the usual margin. The lanes build as in release 2.1.
 
-One `make signoff THREADS=8 COMPACT_THREADS=7 SIGNOFF_FLAGS=--release` from a clean checkout of 73d42dc and an
-empty build folder built both outlines side by side, signed off all four levels with the release bars and
-the record, wrote the hand-off of each outline and ran the own checks on both, in 61 minutes: SIGNOFF
-PASS for `fdec_lane`, `fdec`, `fdec_lane_compact` and `fdec_compact` (runs/2026-12-26-release-2.1.rst). The compact levels' record
-came from `signoff run --record` on a build of the same flow. The figures below are the release run's.
+**Not signed off.** The locked goals on `die_area_um2` of `fdec` and `fdec_compact` are now 6,900,000 and
+5,850,000 um2, the outlines of release 2.2, whose reorder buffers move into SRAM macros. Release 2.1.1 keeps
+release 2.1's outlines and 18 macros (7,210,491 and 6,016,576 um2), so both goals fail and stand in
+`signoff/pending`. Every other check passes at all four levels.
 
-`make release-2.0` rebuilt release 2.0 (0a1b231) from its commit beside the lock of its time, with SIGNOFF
-PASS at both levels and every recorded figure equal, in 56 minutes (runs/2026-12-26-release-2.0-rebuild.rst).
-Releases 1.0 (f4a3fb0), 1.1 (d004dbc), 1.2 (7aa8a12), 1.3 (bfb5fad) and 1.3.1 (1dfb0ac) rebuild by
-`make release-1.0` to `make release-1.3.1`; 1.0, 1.1 and 1.3.1 were run once in full earlier, 1.2 and 1.3
-only with `RELEASE_OPTIONS=--setup`. The hot-spot list has release 2.0 as revision fdec-2.0 and the compact
-grid as revision fdec-2.1-compact.
+One `make signoff THREADS=8 COMPACT_THREADS=7 SIGNOFF_FLAGS=--release` from a clean checkout of 62bead2 and
+an empty build folder built both outlines side by side, ran the sign-off of all four levels with the release
+bars and the record, wrote the hand-off of each outline and ran the own checks on both, in 137 minutes
+(runs/2026-12-27-release-2.1.1.rst), beside a CI run. It gave SIGNOFF PASS for `fdec_lane` and `fdec_lane_compact`, and
+SIGNOFF FAIL for `fdec` and `fdec_compact`, each with 30 checks passed and only `goals` failed, on the die
+area. Both hand-offs (36 timing reports each, every one met) and `make checks` and `make checks-compact`
+passed, and the make target failed at the end on the two tops. The record of both tops comes from
+`signoff run --record` on builds of the same flow, whose stage reports and routed pictures equal the
+release run's. The figures below are the release run's.
 
-| target | required | standard outline, release 2.1 | compact outline, release 2.1 | release 2.0 | where from |
+`make release-2.1` rebuilds release 2.1 (73d42dc) beside the lock of its time; its `--setup` gave LOCK PASS,
+and it was not run in full. `make release-2.0` rebuilt release 2.0 (0a1b231) with SIGNOFF PASS at both levels
+and every recorded figure equal (runs/2026-12-26-release-2.0-rebuild.rst). Releases 1.0 (f4a3fb0), 1.1
+(d004dbc), 1.2 (7aa8a12), 1.3 (bfb5fad) and 1.3.1 (1dfb0ac) rebuild by `make release-1.0` to
+`make release-1.3.1`; 1.0, 1.1 and 1.3.1 were run once in full earlier, 1.2 and 1.3 only with
+`RELEASE_OPTIONS=--setup`. The hot-spot list keeps release 2.0 as revision fdec-2.0 and the compact grid as
+revision fdec-2.1-compact, and was not renewed for release 2.1.1.
+
+| target | required | standard outline, release 2.1.1 | compact outline, release 2.1.1 | release 2.1, standard; compact | where from |
 |---|---|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 6.666 ns, setup and hold met in every mode | lane +0.189 / +0.124 ns; top +0.202 / +0.0601 ns; flat +0.190 / +0.060 ns | lane +0.274 / +0.111 ns; top +0.234 / +0.0601 ns; flat +0.234 / +0.060 ns | lane +0.189 / +0.124; top +0.202 / +0.0601 ns | sign-off `slack`, `make checks`, `make checks-compact` |
-| hold after the last route | at least 0.06 ns at both levels | lane +0.124, top +0.0601 ns | lane +0.111, top +0.0601 ns | lane +0.124, top +0.0601 ns | sign-off `slack` |
-| repair stage before detailed routing | standard (plan, G4): top +0.4 ns, lane 0 ns; compact: +0.1 ns at each level | top +0.261 ns (missed, in `signoff/pending`), lane +0.184 ns | top +0.284 ns, lane +0.371 ns | top +0.261, lane +0.184 ns | `repair.rpt` |
+| core clock, slow corner (1.08 V, 125 C) | 6.666 ns, setup and hold met in every mode | lane +0.189 / +0.124 ns; top +0.136 / +0.0615 ns; flat +0.136 / +0.061 ns | lane +0.274 / +0.111 ns; top +0.086 / +0.0664 ns; flat +0.086 / +0.066 ns | top +0.202 / +0.0601; +0.234 / +0.0601 ns | sign-off `slack`, `make checks`, `make checks-compact` |
+| hold after the last route | at least 0.06 ns at both levels | lane +0.124, top +0.0615 ns | lane +0.111, top +0.0664 ns | top +0.0601; +0.0601 ns | sign-off `slack` |
+| repair stage before detailed routing | standard (plan, G4): top +0.4 ns, lane 0 ns; compact: +0.1 ns at each level | top +0.238 ns (missed, in `signoff/pending`), lane +0.184 ns | top +0.253 ns, lane +0.371 ns | top +0.261; +0.284 ns | `repair.rpt` |
 | global route before detailed routing | no overflow | none at either level | none at either level | none | `grt.log` |
-| power at the workload | standard at most 169.9 mW; compact at most 163.6 mW (release 2.0 plus 1%) | 162.01 mW, each lane 19.95 mW | 161.48 mW, each lane 19.93 mW | 162.01 mW | sign-off `power` and `goals` |
-| static IR drop at the workload | the top 1.0%, a lane 0.6% | top 0.687%, lane 0.055% | top 0.696%, lane 0.056% | top 0.687%, lane 0.055% | sign-off `ir` |
+| crossings between `clk` and `reg_clk` or `tck` | bound 6.0 ns, under one core period | worst +4.47 ns | worst +4.02 ns | 7 ns bound | sign-off `slack`, run record |
+| `tap_tdo` | 20 ns before the falling edge of `tck` | +2.16 ns | +1.91 ns | checked against the rising edge | sign-off `slack`, hand-off port table |
+| power at the workload | standard at most 169.9 mW; compact at most 163.6 mW (release 2.0 plus 1%) | 161.71 mW, each lane 19.95 mW | 160.63 mW, each lane 19.93 mW | 162.01; 161.48 mW | sign-off `power` and `goals` |
+| static IR drop at the workload | the top 1.0%, a lane 0.6% | top 0.671%, lane 0.055% | top 0.678%, lane 0.056% | top 0.687%; 0.696% | sign-off `ir` |
 | throughput | at most 320 cycles a pair-block | 320 (15.0 Msps) | 320 | 320 | sign-off bench |
-| clock slew | 150 ps at the typical corner, every clock pin | top 141.3 ps, lane 137.1 ps | top 145.4 ps, lane 127.5 ps | top 141.3, lane 137.1 ps | `make checks-clock-slew` |
-| clock spread of each level | no wider than release 1.1's (top 0.772, lane 0.278 ns) | top 0.350, lane 0.232 ns | top 0.311, lane 0.233 ns | top 0.350, lane 0.232 ns | sign-off `clocks` |
-| core insertion delay | at most 5.1 ns | flat 1.053 to 2.369 ns | flat 1.092 to 2.409 ns | flat 1.053 to 2.369 ns | `make checks-insertion` |
-| hold buffers | under 10% of cell area | lane 2.86%, top 0.16% | lane 2.69%, top 0.09% | lane 2.86%, top 0.16% | `make checks-hold` |
-| gated groups after routing | within the level's free range, or listed | lane 8 of 38 outside (by up to 0.07 ns), top 0 of 135 | lane 12 of 38 outside (by up to 0.05 ns), top 1 of 135 (0.01 ns) | lane 8 of 38, top 0 | `eco_gated.rpt` |
-| outline | standard: lanes about 1.4:1 at 52%, die at most 7,211,000 um2; compact: lane at most 950,000 um2, die at most 6,050,000 um2 | lane 1.396:1, 52.9% routed; die 7,210,491 um2 | lane 947,316 um2, 1.395:1, 64.8% routed; die 6,016,576 um2 | as standard | sign-off `goals`, `make checks-outline` |
-| size | plan: 133,136 placed cells | 132,991 placed (4 x 20,618 + 49,519) | 131,837 placed (4 x 20,646 + 49,253) | 132,991 | sign-off |
-| spare cells | 21 groups a lane and 52 in the top, three tie-lows a group, none over 8 inputs, every spare flop on a chain | as release 2.0, on a 200 um grid | as release 2.0, on a 170 um (lane) and 175 um (top) grid, worst row 149.8 and 144.5 um from a group | 200 um grid | `make checks-spare-cells`, `checks-spare-grid` |
-| scan chains | sixteen in all, shift through each on the final netlist | lane chains 1,037 each, top chains 8 to 14 of 1,200 and chain 15 of 1,197 | the same lengths | the same | `make checks-scan` |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | every run passes; top 97.1% / 92.5%, lane 97.1% / 93.9%; top 28 of 30 and 17 of 20, lane 28 of 30 and 18 of 20 (the release counts the locked benches alone) | the same, on the same RTL and benches | the same | sign-off |
+| clock slew | 150 ps at the typical corner, every clock pin | top 144.4 ps, lane 137.1 ps | top 148.9 ps, lane 127.5 ps | top 141.3; 145.4 ps | `make checks-clock-slew` |
+| clock spread of each level | no wider than release 1.1's (top 0.772, lane 0.278 ns) | top 0.354, lane 0.232 ns | top 0.312, lane 0.233 ns | top 0.350; 0.311 ns | sign-off `clocks` |
+| core insertion delay | at most 5.1 ns | flat 1.302 to 2.586 ns | flat 1.011 to 2.313 ns | flat 1.053 to 2.369; 1.092 to 2.409 ns | `make checks-insertion` |
+| hold buffers | under 10% of cell area | lane 2.86%, top 0.12% | lane 2.69%, top 0.09% | top 0.16%; 0.09% | `make checks-hold` |
+| gated groups after routing | within the level's free range, or listed | lane 8 of 38 outside (by up to 0.07 ns), top 3 of 135 (by up to 0.08 ns) | lane 12 of 38 outside (by up to 0.05 ns), top 4 of 135 (by up to 0.03 ns) | top 0; 1 of 135 | `eco_gated.rpt` |
+| outline | locked: standard die at most 6,900,000 um2, compact die at most 5,850,000 um2 (release 2.2's); lanes about 1.4:1 at 52%, compact lane at most 950,000 um2 | die 7,210,491 um2 (over the locked goal, open); lane 1.396:1, 52.9% routed | die 6,016,576 um2 (over the locked goal, open); lane 947,316 um2, 1.395:1, 64.8% routed | dies within release 2.1's goals of 7,211,000 and 6,050,000 um2 | sign-off `goals`, `make checks-outline` |
+| size | plan: 133,136 placed cells | 132,088 placed (4 x 20,618 + 49,616) | 131,642 placed (4 x 20,646 + 49,058) | 132,991; 131,837 | sign-off |
+| spare cells | 21 groups a lane and 52 in the top, three tie-lows a group, none over 8 inputs, every spare flop on a chain | as release 2.1, on a 200 um grid | as release 2.1, on a 170 um (lane) and 175 um (top) grid | the same | `make checks-spare-cells`, `checks-spare-grid` |
+| scan chains | sixteen in all, shift through each on the final netlist | lane chains 1,037 each, top chains 8 to 14 of 1,200 and chain 15 of 1,197, as release 2.1 | the same lengths | lane chains 1,037 each, top chains 8 to 14 of 1,200 and chain 15 of 1,197 | `make checks-scan` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | every run passes; top 97.1% / 92.6%, lane 97.1% / 93.9%; top 28 of 30 and 17 of 20 by the locked bench alone (29 of 30 with the extra bench), lane as release 2.1 | the same, on the same RTL and benches | top 28 of 30 and 17 of 20 | sign-off, run record *Tests of the register port and test data register repairs* |
 | DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
 
-Open at release 2.1, with their figures:
+Open at release 2.1.1, with their figures:
 
-- The compact top's Liberty views give `clk` a `max_clock_tree_path` under its `min_clock_tree_path`
-  (0.566 against 0.775 ns at the slow corner, hand-off `clock_insertion.txt`), where the standard top's
-  read 1.920 and 0.778 ns. The top's clock pins see 0.49 to 1.80 ns in the same view session in both
-  outlines, and the flat check reads 1.092 to 2.409 ns. The attribute comes from `write_timing_model` and
-  was not traced further, and the hand-off script that tables it does not check the order of the two.
-- The standard top's repair stage reads +0.261 ns, under the plan's bar of +0.4 ns for a full run (review
-  finding G4), and stands in `signoff/pending` as an own row, as at release 2.0. The compact top read
-  +0.284 ns against its bar of +0.1 ns.
-- Hold in both tops is +0.0601 ns, just over the 0.06 ns that the last repair keeps.
+- The locked die goals of both tops (6,900,000 and 5,850,000 um2) belong to release 2.2's outlines with the
+  reorder buffers in SRAM. Release 2.1.1 keeps release 2.1's outlines (7,210,491 and 6,016,576 um2), so
+  `goals` stays open at both tops, in `signoff/pending`, and the tops are not signed off.
+- The standard top's repair stage reads +0.238 ns, under the plan's bar of +0.4 ns for a full run (review
+  finding G4), and stands in `signoff/pending` as an own row. The tops' setup is met with less margin than
+  in release 2.1: +0.136 ns (standard) and +0.086 ns (compact), against +0.202 and +0.234 ns.
+- The compact top's Liberty views give `clk` a `max_clock_tree_path` under its `min_clock_tree_path`, as
+  in release 2.1, and the hand-off script that tables the two does not check their order. It was not
+  traced.
 - Gated groups outside the free registers' clock arrival range after routing: standard lane 8 of 38 (by up
-  to 0.07 ns), compact lane 12 of 38 (by up to 0.05 ns), compact top 1 of 135 (0.01 ns); the standard
-  top's 135 lie within.
-- Surviving mutants: extra benches of the same tops (`tb/fdec_extra_tb.sv`, `tb/fdec_lane_extra_tb.sv`)
-  catch four of the nine that release 2.0 left (lane 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 in
-  runs where they count, runs/2026-12-26-mutants-extra-bench.rst), but a release counts the locked benches
-  alone. Five stay, for reasons read from the RTL, which the sign-off's proof left undecided: lane
-  `update_stage` never reset (it clears within the zero fill, which holds every memory enable low), top
-  `commit_load` never reset (its gate's other enable is 1 wherever it could differ), the fence-out state
-  stuck at 0 in a lane engine (`fill_pending` is never set), `clear_at[2]` inverted in the history write
-  enable (it needs a FILTER and a CLEAR one cycle apart, which the frame schedule never sends) and the
-  fence-out state inverted in the top engine (the engine goes idle on the same edge).
-- Scan capture and ATPG were not simulated, so there is no fault coverage figure. `make report-tables`
-  and `make release-1.2` and `make release-1.3` in full were not run on this release.
+  to 0.07 ns), compact lane 12 of 38 (by up to 0.05 ns), standard top 3 of 135 (tail-buffer words, by up to
+  0.08 ns), compact top 4 of 135 (by up to 0.03 ns).
+- Surviving mutants: a release counts the locked benches alone (lane 28 of 30 and 18 of 20, top 28 of 30
+  and 17 of 20). With the extra benches five survive, the same as at release 2.1 and for the reasons given
+  there (run record *Extra benches for the mutation survivors of release 2.0*): lane `update_stage` never
+  reset, top `commit_load` never reset, the fence-out state stuck at 0 in a lane engine, `clear_at[2]`
+  inverted in the history write enable and the fence-out state inverted in the top engine. The extra
+  bench's `bist_status` run catches `&lane_bist_done_sample` stuck at 1, which the repaired test data
+  register hides from a capture.
+- The extra bench's `reset_ack` and `bist_status` runs count only in the coverage and mutants checks, so a
+  release run does not run them, and no gate-level netlist ran them. `make check-tdr-crossing` models the
+  crossing by a delayed fail and does not model a fail that arrives before done.
+- Scan capture and ATPG were not simulated, so there is no fault coverage figure. `make report-tables`,
+  `make release-2.1`, `make release-1.2` and `make release-1.3` in full and the hot-spot list were not run
+  on this release.
 
 ## Use
 
