@@ -93,3 +93,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 2026-12-27-repair-compact-2,fdec_compact,signoff,2d714d1,0.086,0.000,0.0664,0,0,979981,"compact top's ECO stage again with a hold margin of 0.065 ns: 12 endpoints under it, 12 delay cells, 26 nets rerouted; signoff run --record gave SIGNOFF OPEN, 29 passed, only the die goal open (5,850,000 against 6,016,576 um2); +0.086 / +0.0664 ns, 160.63 mW"
 2026-12-27-ci-2.1.1-candidate,all,ci,db8e8f7,,,,,,,".ci/run on a clean clone with an empty HOME beside the release run (niced): make ci passed in 19.3 minutes, with the TDR crossing check and its bad case"
 2026-12-27-release-2.1.1,all,signoff,62bead2,0.086,0.000,0.0615,0,0,990869,"make signoff THREADS=8 COMPACT_THREADS=7 SIGNOFF_FLAGS=--release on a clean clone: SIGNOFF PASS fdec_lane 30 and fdec_lane_compact 30; SIGNOFF FAIL fdec and fdec_compact, 30 passed each, only goals failed on the locked die goals of release 2.2 (7,210,491 > 6,900,000 and 6,016,576 > 5,850,000 um2); record passed at all four levels; both hand-offs (36 reports each met) and the own checks on both outlines passed; 137 minutes beside a CI run"
+2026-12-27-ci-2.1.1-record,all,ci,ce10daa,,,,,,,".ci/run on a clean clone with an empty HOME after the release record: make ci passed in 14.5 minutes"
